@@ -1,0 +1,497 @@
+=====================================================================
+Inter-Carrier Interference Canceller: Specification
+=====================================================================
+
+1. Design
+=========
+
+The canceller removes the leakage of each carrier of a four-carrier
+coherent superchannel into its neighbours. It sits between the four
+per-carrier equalizers and the FEC demapper, on one core clock of
+1.4 GHz (0.714 ns). Every cycle each carrier can deliver one word of 16
+complex lanes (8 dual-polarization symbols) and receives one word of
+cleaned 10-bit soft samples with 3-bit hard decisions per rail.
+
+The design has two levels. The top, ``icic_top``, holds the input
+registers, the configuration packet parsers, the deskew buffers, the
+decision exchange registers, the reset synchronizer, the test clock
+multiplexer and the port buffers. Four copies of the hardened partition
+``icic_carrier`` (instances ``u_carrier1`` to ``u_carrier4``, west to
+east) each hold the tentative slicer, two leakage FIRs (one per
+neighbour), the subtractor and final slicer, the sign-data delayed LMS,
+the sample buffer and the configuration registers.
+
+This document describes the base revision (QPSK and 16QAM). The 64QAM
+revision is described in section 11.
+
+2. Data formats
+===============
+
+2.1 Sample word
+---------------
+
+A sample word has 16 lanes of 16 bits. Lane ``l`` (0 to 15) occupies bits
+``16l+15:16l``, with I in the upper byte and Q in the lower byte, both in
+two's complement. Lanes 0 to 7 carry polarization X and lanes 8 to 15
+polarization Y, each in symbol order with lane 0 (or 8) the earliest.
+Symbol ``j`` of a polarization in word ``k`` is symbol ``8k+j`` of that
+polarization's stream.
+
+2.2 Decisions
+-------------
+
+A decision rail is sign and magnitude, ``{sign, m[1:0]}``, for the level
+``+(2m+1)`` when sign is 0 and ``-(2m+1)`` when sign is 1. A hard lane is
+``{I[2:0], Q[2:0]}`` at bits ``6l+5:6l`` of a 96-bit decision word. In the
+base revision ``m`` is 0 or 1.
+
+2.3 Soft word
+-------------
+
+A soft lane is ``{I[9:0], Q[9:0]}`` at bits ``20l+19:20l`` of the 320-bit
+soft word, in two's complement. One soft LSB is half an input LSB.
+
+3. Ports
+========
+
+3.1 Top
+-------
+
+The top's ports are listed in the following table. Inputs are placed on the
+south edge and outputs on the north edge, each in carrier order from west
+to east.
+
+===================  =====  =====  ==============================================
+Port                 Dir    Width  Function
+===================  =====  =====  ==============================================
+``clk``              in     1      core clock, 1.4 GHz
+``scan_clk``         in     1      test clock, 200 MHz
+``rst_n``            in     1      reset, asserted low, synchronized inside
+``test_mode``        in     1      selects ``scan_clk``, 0 in functional use
+``scan_en``          in     1      scan shift enable, 0 in functional use
+``scan_in``          in     36     chain inputs, 8(N-1)+7:8(N-1) for carrier N,
+                                   35:32 for the top
+``scan_out``         out    36     chain outputs, same bit assignment
+``eqN_valid``        in     1      word qualifier, no backpressure
+``eqN_packet``       in     1      the word is a configuration packet
+``eqN_data``         in     256    sample word or packet
+``fecN_valid``       out    1      result qualifier
+``fecN_soft``        out    320    soft word
+``fecN_hard``        out    96     decision word
+===================  =====  =====  ==============================================
+
+N runs from 1 to 4. ``fecN_soft`` and ``fecN_hard`` are all zeros in a
+cycle in which ``fecN_valid`` is low.
+
+3.2 Partition
+-------------
+
+The partition's ports are listed in the following table with the edge on
+which each group is placed. Every input is registered inside the
+partition, and every output is driven by a register.
+
+=====================  =====  =====  ====  ======================================
+Port                   Dir    Width  Edge  Function
+=====================  =====  =====  ====  ======================================
+``clk``                in     1      S     clock
+``rst``                in     1      S     synchronous reset, asserted high
+``scan_en``            in     1      S     scan shift enable
+``scan_in``            in     8      S     chain inputs
+``scan_out``           out    8      S     chain outputs
+``sample_valid``       in     1      S     sample word qualifier
+``sample_data``        in     256    S     sample word
+``config_valid``       in     1      S     configuration write qualifier
+``config_address``     in     4      S     configuration address (section 6.1)
+``config_data``        in     168    S     configuration data (section 6.1)
+``result_valid``       out    1      N     result qualifier
+``result_soft``        out    320    N     soft word, zero when not valid
+``result_hard``        out    96     N     decision word, zero when not valid
+``west_out_valid``     out    1      W     tentative decisions valid
+``west_out_dec``       out    96     W     tentative decisions, zero when not valid
+``west_in_valid``      in     1      W     west neighbour's decisions valid
+``west_in_dec``        in     96     W     west neighbour's tentative decisions
+``east_out_valid``     out    1      E     same as ``west_out_valid``
+``east_out_dec``       out    96     E     same as ``west_out_dec``
+``east_in_valid``      in     1      E     east neighbour's decisions valid
+``east_in_dec``        in     96     E     east neighbour's tentative decisions
+=====================  =====  =====  ====  ======================================
+
+An exchange word whose valid is low counts as all-zero, invalid
+decisions. The decision code has no zero level, so the valid bit carries
+it. The RTL ties ``scan_out`` low; the chains are stitched after
+placement.
+
+4. Configuration packets
+========================
+
+4.1 Packet format
+-----------------
+
+A word with ``eqN_packet`` high is a configuration packet. The packet type
+is in bits 3:0 of ``eqN_data``. The fields of each type are listed in the
+following table. Bits not listed are ignored.
+
+===========  ====  ==================================================
+Type         Code  Fields
+===========  ====  ==================================================
+Tap preload  1     bit 4 neighbour (0 west, 1 east), bit 5 polarization
+                   (0 X, 1 Y), tap slot ``i`` (0 to 6) real part at
+                   ``16+24i+11:16+24i``, imaginary part at
+                   ``16+24i+23:16+24i+12``
+Step size    2     bits 11:8, the step exponent ``mu`` (0 to 15)
+Freeze       3     bit 8, 1 stops adaptation, 0 resumes it
+Modulation   4     bits 9:8, 0 QPSK, 1 16QAM
+Alignment    5     bits 15:8, the alignment event number
+===========  ====  ==================================================
+
+Tap slot ``i`` holds the tap for neighbour symbol offset ``i-3``. With
+``TAPS`` below 7, slots outside ``-SPAN`` to ``+SPAN`` (``SPAN =
+(TAPS-1)/2``) are ignored. A packet of another type, and a modulation
+packet with code 2 or 3, is discarded by the parser.
+
+4.2 When a packet takes effect
+------------------------------
+
+A packet never replaces a sample word: it occupies a cycle of its own on
+its carrier, and the sample stream resumes after it. Tap preload, step
+size, freeze and modulation packets apply from the next sample word of
+their own carrier. The parser tags each such packet with the index of that
+word and queues it. The packet is handed to the partition on
+``config_*`` in the cycle in which the deskew releases that word, and the
+partition applies a configuration write to the first sample word at or
+after the cycle of the write. A change therefore takes effect at the same
+symbol whatever the skew between carriers.
+
+Packets that are received while their carrier is not aligned, and packets
+still queued when the deskew overflows, are kept. They are applied, in the
+order received, before the first word released after the next alignment.
+
+Two or more packets can be tagged with one word. The deskew then holds the
+release of all four carriers for one cycle per extra packet, and hands one
+packet per cycle to the partition, so all of them apply from that word in
+the order received.
+
+The parser queue holds 8 packets per carrier. A packet that arrives when
+its carrier's queue is full is discarded. The equalizers must send no more
+than 8 packets on a carrier that have not yet been applied, and packets on
+one carrier must be at least 8 cycles apart.
+
+4.3 Partition configuration writes
+----------------------------------
+
+The partition's configuration addresses are listed in the following table.
+
+=======  ===================  ====================================================
+Address  Register             ``config_data`` fields
+=======  ===================  ====================================================
+0        taps, west, X        tap slot ``i`` real part at ``24i+11:24i``,
+                              imaginary part at ``24i+23:24i+12``
+1        taps, east, X        as address 0
+2        taps, west, Y        as address 0
+3        taps, east, Y        as address 0
+4        step exponent        bits 3:0
+5        freeze               bit 0
+6        modulation           bits 1:0
+7-15     none                 the write is ignored
+=======  ===================  ====================================================
+
+The reset values are: all taps 0, step exponent 8, freeze 0, modulation
+QPSK.
+
+5. Deskew and alignment
+=======================
+
+5.1 Normal operation
+--------------------
+
+Each carrier has a deskew FIFO of 64 words of 256 bits in four 64x64
+macros. Word ``k`` of a carrier (counted from its alignment event) is
+written at address ``k mod 64``, so aligned words share an address and the
+four FIFOs use one read pointer. The deskew releases word ``k`` of all four
+carriers in the same cycle, once every carrier has written it, so words
+then travel through the partitions in lockstep and a cycle without a word
+is common to all four. A read never addresses a word in the cycle it is
+written.
+
+5.2 Alignment events
+--------------------
+
+After reset all carriers are unaligned, and each carrier's sample words
+are dropped. An alignment packet with event number ``E`` arms its carrier:
+the carrier's word count restarts at 0 with the next sample word, and its
+queued packets are retagged to word 0. An armed carrier that receives
+another alignment packet before release starts is armed again with the new
+number, and its words written so far are discarded. Release starts when all
+four carriers are armed with the same event number. Once release has
+started, alignment packets are ignored.
+
+The equalizers must send an alignment packet on all four carriers before
+the same symbol, with a new event number each time (modulo 256), and
+repeat such events periodically, at least once every 4096 words. A carrier
+can therefore be armed with an older event than the others only until the
+next event reaches it.
+
+5.3 Skew and overflow
+---------------------
+
+The deskew absorbs a skew of up to 56 words between carriers, counted from
+the same alignment event, which includes the lag of one cycle that each
+packet adds to its carrier. The equalizers must keep the carriers within
+this skew. An overflow happens when a sample word arrives on a carrier
+whose FIFO already holds 64 unreleased words. The word is not written, and
+all four carriers return to the unaligned state: unreleased words are
+lost, release stops, and words are dropped until the next alignment event.
+Queued packets are kept as stated in section 4.2. Words already released
+finish normally.
+
+5.4 Top latency
+---------------
+
+The top's pipeline from its ports to the partition is listed in the
+following table, for a word on ``eqN_data`` in cycle ``c``.
+
+=======  ===========================================================
+Cycle    Stage
+=======  ===========================================================
+c        word on ``eqN_valid``, ``eqN_packet``, ``eqN_data``
+c+1      input register: a sample word is written to the deskew and
+         the carrier's count advances; a packet is queued or arms
+c+2      earliest release decision: read address to the macros, queue
+         head handed over if tagged with the released word
+c+3      macro read data, configuration handover register
+c+4      earliest cycle on ``sample_data`` and ``config_*``
+=======  ===========================================================
+
+A word is released in the first cycle, from ``c+2`` on, in which every
+carrier has written it and no carrier holds two or more packets tagged
+with it. The top's stated input latency is therefore 4 cycles. The top
+does not register results, so ``fecN_*`` follows ``result_*`` in the same
+cycle, and the port-to-port latency of a word is exactly 16 cycles counted
+from the cycle in which the last of the four carriers delivered it, plus
+one cycle for each cycle that its release was held by packets.
+
+6. Partition pipeline
+=====================
+
+6.1 Stages
+----------
+
+The partition pipeline advances every cycle and carries the valid bit and
+the word's settings (modulation, freeze, step exponent) with each word, so
+the latency in cycles is fixed. For a word on ``sample_data`` in cycle
+``t``, the stages are listed in the following table. "Edge ``i``" is the
+rising edge that ends cycle ``t+i-1``, after which the stage's register
+holds the word.
+
+====  ===================================================================
+Edge  Stage
+====  ===================================================================
+1     input register, settings taken for the word
+2     tentative slicer, registered on ``west_out_dec`` and ``east_out_dec``;
+      sample written to the sample buffer
+3     exchange register in the top channel
+4     neighbour decisions registered from ``west_in_dec`` and ``east_in_dec``
+5     the neighbour's next word registered
+6     decision window formed, tap multiples registered
+7-10  FIR, four stages, both neighbours summed at the end
+11    subtraction of the FIR sum from the buffered sample
+12    final slicer, registered on ``result_*``
+13    LMS error correlation, first stage
+14    LMS error correlation, sums per tap
+15    tap update
+====  ===================================================================
+
+The cancellation latency, from the cycle a word is on ``sample_data`` to
+the cycle its result is on ``result_soft``, is 12 cycles, one less than
+the limit of 13.
+
+6.2 Exchange timing
+-------------------
+
+In the assembled design the neighbour's tentative decisions of the word in
+cycle ``t`` are on ``west_in_dec`` or ``east_in_dec`` in cycle ``t+3``. The
+partition testbench drives the exchange inputs with this timing.
+
+6.3 Decision window
+-------------------
+
+For the word in cycle ``t`` and each neighbour, the window holds three
+words of that neighbour's decisions, each with its valid bit:
+
+* the current word: the exchange input in cycle ``t+3``;
+* the next word: the exchange input in cycle ``t+4`` if valid, else the
+  exchange input in cycle ``t+5`` if valid, else none (all invalid);
+* the previous word: the last valid exchange input in a cycle before
+  ``t+3``, or none after reset.
+
+A one-cycle gap after a word therefore still finds its successor, and a
+gap of two cycles or more gives invalid decisions after it. The history
+advances on valid words only, so the symbols before a gap stay in the
+window. For own lane ``l`` (polarization ``p = l / 8``, position
+``j = l mod 8``) and offset ``k`` (``-SPAN`` to ``+SPAN``), the neighbour
+symbol is position ``j+k`` of the current word's polarization ``p`` when
+``0 <= j+k <= 7``, position ``j+k+8`` of the previous word when ``j+k < 0``,
+and position ``j+k-8`` of the next word when ``j+k > 7``. An invalid symbol
+is counted as zero in the FIR and skipped in the LMS.
+
+6.4 Configuration writes and settings
+-------------------------------------
+
+A configuration write in cycle ``t`` (``config_valid`` high, ``rst`` low)
+applies to every word in a cycle at or after ``t``, and to none before.
+Modulation, freeze and step exponent are taken at edge 1 and travel with
+the word. A tap preload is carried down the pipeline and written to the
+tap registers at the end of cycle ``t+4``, so the word in cycle ``t`` is
+the first whose FIR uses it.
+
+7. Arithmetic
+=============
+
+7.1 Tentative slicer
+--------------------
+
+Each rail ``y`` of the input sample is sliced with the word's modulation:
+the sign is 1 when ``y < 0``; ``m`` is 0 for QPSK, and for 16QAM ``m`` is 1
+when ``|y| >= 64`` and 0 otherwise.
+
+7.2 Leakage FIR
+---------------
+
+Taps are complex, with 12-bit two's-complement real and imaginary parts.
+Tap ``T(n,p,k)`` belongs to neighbour ``n`` (west, east), polarization
+``p`` and offset ``k``. The neighbour decision ``D = Dr + j Di`` takes the
+levels of section 2.2. For own lane ``l``:
+
+``c = sum over n and k of T(n,p,k) * D(n,l,k)``  (complex, exact)
+
+An invalid decision contributes zero. Tap multiples (``T`` and ``3T``)
+are formed once per tap and shared by the 8 lanes of a polarization; a
+lane selects and signs them.
+
+7.3 Subtraction and final slicer
+--------------------------------
+
+For each rail, with ``y`` the input sample of that rail and ``c`` the rail
+of the FIR sum:
+
+``z = sat10(2*y - ((c + 8) >>> 4))``
+
+where ``>>>`` is an arithmetic shift and ``sat10`` saturates to -512 to
+511. ``z`` is the soft output. The final slicer uses the word's modulation
+with thresholds twice those of section 7.1: for 16QAM ``m`` is 1 when
+``|z| >= 128``.
+
+7.4 Sign-data delayed LMS
+-------------------------
+
+The error of a rail is ``e = z - R``, where ``R`` is the reference level of
+the final decision, ``(2m+1) * 64`` with the decision's sign. For tap
+``T(n,p,k)`` the correlation of a valid word is the sum over the 8 lanes
+of polarization ``p`` whose decision ``D(n,l,k)`` is valid:
+
+``gr = sum (eI * sI + eQ * sQ)``, ``gi = sum (eQ * sI - eI * sQ)``
+
+where ``sI`` and ``sQ`` are +1 for a decision sign of 0 and -1 for 1. The
+update of the tap is
+
+``T = sat12(T + round(g / 2^mu))``, ``round(g / 2^mu) = (g + 2^(mu-1)) >>> mu`` for ``mu >= 1``, and ``g`` for ``mu = 0``,
+
+with ``mu`` the word's step exponent. A word that is not valid, or whose
+freeze bit is 1, updates no tap. The update from the word in cycle ``t``
+is written at the end of cycle ``t+14`` and is first used by the FIR of the
+word in cycle ``t+10``.
+
+7.5 Preload and update ordering
+-------------------------------
+
+A preload applies to the words at and after its cycle, and the taps it
+loads must not be changed by an update from an older word. The update of
+a tap group from the word in cycle ``t'`` is therefore discarded when a
+preload of that group is on ``config_*`` in a cycle ``t`` with
+``t-10 <= t' <= t-1``. This covers an update and a preload of one tap in
+one cycle, where the preload wins.
+
+8. Reset
+========
+
+``rst_n`` is sampled by a two-stage synchronizer at the top, followed by a
+filter that asserts the internal reset only after two consecutive low
+samples. Both assertion and release take effect after synchronization. In
+shift mode ``test_mode`` holds the internal reset inactive. The
+synchronized reset reaches each partition's ``rst`` through one register.
+
+For ``rst_n`` low in cycles ``a`` to ``b`` (at least two cycles):
+
+=================================  ==============================
+Event                              Cycles
+=================================  ==============================
+top reset active                   ``a+3`` to ``b+2``
+partition ``rst`` high             ``a+4`` to ``b+3``
+``fecN_valid`` low from            ``a+5``
+first word accepted on ``eqN_*``   ``b+3``
+first word accepted by partition   ``b+4``
+=================================  ==============================
+
+The minimum reset length is 2 cycles of ``clk`` with the clock running. A
+low pulse of one cycle has no effect. A synchronous reset clears every
+valid bit, count, pointer, queue and configuration register in one edge,
+so 2 cycles also clear the deskew and both pipelines. Datapath registers
+have no reset. No port accepts a transfer while the logic behind it is in
+reset.
+
+A reset of a partition alone (``rst`` high) clears that partition's valid
+bits, history and configuration registers to their reset values, and
+drives ``result_valid``, ``west_out_valid`` and ``east_out_valid`` low from
+the cycle after the first reset edge.
+
+9. Clocks, modes and test
+=========================
+
+The clock and mode names below are used by the limits and every sign-off
+SDC.
+
+======  ===============================  ==================  ========
+Mode    Case analysis                    Clock on the flops  Period
+======  ===============================  ==================  ========
+func    test_mode = 0, scan_en = 0       ``clk``             0.714 ns
+shift   test_mode = 1, scan_en = 1       ``scan_clk``        5.0 ns
+======  ===============================  ==================  ========
+
+A clock multiplexer behind a wrapper at the top's clock root selects
+``scan_clk`` when ``test_mode`` is high. The partitions have one clock
+port, and their shift-mode SDC creates ``scan_clk`` on port ``clk``. All
+scan flops use synchronous reset. Clock gates (integrated clock gate cells
+behind a wrapper, test enable on ``scan_en``) gate the LMS tap registers,
+the configuration registers and the datapath stages on invalid cycles.
+Reset is ORed into the enable of every gate that clocks a register with a
+reset value. Each partition has eight scan chains and the top four, each
+on its own ``scan_in`` and ``scan_out`` bit.
+
+10. Memories
+============
+
+All 32 macros are ``fakeregfile_64x64`` (64 words of 64 bits, one read and
+one write port, 8.36 by 28 um, pins on the west edge in M4, typical view
+only).
+
+=====================  ==================  ==================================================
+Use                    Count               Organisation
+=====================  ==================  ==================================================
+deskew buffer, top     4 per carrier, 16   256-bit FIFO, 64 deep, one write pointer per
+                                           carrier, one read pointer shared by all four
+sample buffer          4 per partition     256-bit circular delay line, written every cycle,
+                                           read address a fixed offset behind the write address
+=====================  ==================  ==================================================
+
+The sample buffer is written at edge 2 and read so that the word's sample
+is registered at edge 10, next to the FIR sum. The valid bit travels in
+registers beside the buffer.
+
+11. The 64QAM revision
+======================
+
+The 64QAM revision adds modulation code 2 (64QAM), with ``m`` from 0 to 3.
+The tentative slicer gives ``m = min(3, |y| >> 5)``, the final slicer
+``m = min(3, |z| >> 6)``, the FIR adds the tap multiples ``5T`` and
+``7T``, and the reference level of section 7.4 is ``(2m+1) * 32``. The
+parser accepts code 2. Latency, ports and every other rule are unchanged.

@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeregfile_64x64.sv : simulation model of the 64x64 1R1W macro
+// ============================================================================
+// Port names follow the kit's LEF and Liberty views. Read data changes only
+// on a read; a read and a write of one address in one cycle never occur in
+// this design, so the model leaves that case unspecified.
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
