@@ -159,7 +159,6 @@ module icic_top
   logic [3:0]       arm;
   logic             running;
   logic [6:0]       release_index;
-  logic [3:0]       head_match;
   logic [3:0]       double_match;
   logic [3:0]       read_enable;
   logic [5:0]       read_address;
@@ -170,7 +169,6 @@ module icic_top
     .word_valid    (word_valid),
     .align_valid   (align_valid),
     .align_event   (align_event),
-    .head_match    (head_match),
     .double_match  (double_match),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -200,7 +198,6 @@ module icic_top
     .retag            (arm[0]),
     .running          (running),
     .release_index    (release_index),
-    .head_match       (head_match[0]),
     .double_match     (double_match[0]),
     .handover_valid   (handover_valid[0]),
     .handover_address (handover_address[0]),
@@ -218,7 +215,6 @@ module icic_top
     .retag            (arm[1]),
     .running          (running),
     .release_index    (release_index),
-    .head_match       (head_match[1]),
     .double_match     (double_match[1]),
     .handover_valid   (handover_valid[1]),
     .handover_address (handover_address[1]),
@@ -236,7 +232,6 @@ module icic_top
     .retag            (arm[2]),
     .running          (running),
     .release_index    (release_index),
-    .head_match       (head_match[2]),
     .double_match     (double_match[2]),
     .handover_valid   (handover_valid[2]),
     .handover_address (handover_address[2]),
@@ -254,7 +249,6 @@ module icic_top
     .retag            (arm[3]),
     .running          (running),
     .release_index    (release_index),
-    .head_match       (head_match[3]),
     .double_match     (double_match[3]),
     .handover_valid   (handover_valid[3]),
     .handover_address (handover_address[3]),
@@ -502,10 +496,10 @@ module icic_top
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  logic [3:0]               west_out_valid;
-  logic [3:0][DEC_WORD-1:0] west_out_dec;
-  logic [3:0]               east_out_valid;
-  logic [3:0][DEC_WORD-1:0] east_out_dec;
+  logic [3:1]               west_out_valid;
+  logic [3:1][DEC_WORD-1:0] west_out_dec;
+  logic [2:0]               east_out_valid;
+  logic [2:0][DEC_WORD-1:0] east_out_dec;
   logic [3:0]               west_in_valid;
   logic [3:0][DEC_WORD-1:0] west_in_dec;
   logic [3:0]               east_in_valid;
@@ -525,8 +519,8 @@ module icic_top
     .result_valid   (fec1_valid),
     .result_soft    (fec1_soft),
     .result_hard    (fec1_hard),
-    .west_out_valid (west_out_valid[0]),
-    .west_out_dec   (west_out_dec[0]),
+    .west_out_valid (),
+    .west_out_dec   (),
     .west_in_valid  (west_in_valid[0]),
     .west_in_dec    (west_in_dec[0]),
     .east_out_valid (east_out_valid[0]),
@@ -601,8 +595,8 @@ module icic_top
     .west_out_dec   (west_out_dec[3]),
     .west_in_valid  (west_in_valid[3]),
     .west_in_dec    (west_in_dec[3]),
-    .east_out_valid (east_out_valid[3]),
-    .east_out_dec   (east_out_dec[3]),
+    .east_out_valid (),
+    .east_out_dec   (),
     .east_in_valid  (east_in_valid[3]),
     .east_in_dec    (east_in_dec[3])
   );
