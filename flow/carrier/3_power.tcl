@@ -1,0 +1,56 @@
+# ============================================================================
+# 3_power.tcl : icic_carrier power grid and early abstract
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 2_taps
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# The M6 straps are the partition's supply pins. The top's M7 straps cross them.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap5_width -pitch $strap5_pitch -offset $strap5_offset
+add_pdn_stripe -grid core -layer M6 -width $strap6_width -pitch $strap6_pitch -offset $strap6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# The macros' supply pins are M4 bars across their width, so M5 straps drop
+# onto them at twice the core density.
+set macro_insts [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}]
+define_pdn_grid -name macros -macro -instances $macro_insts \
+  -voltage_domains CORE -halo [list $macro_halo_x 0 $macro_halo_x 0]
+add_pdn_stripe -grid macros -layer M5 -width $strap5_width -pitch $macro5_pitch -offset [expr {$macro5_pitch / 2}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_power
+
+# ----------------------------------------------------------------------------
+# Early abstract
+# ----------------------------------------------------------------------------
+# Pins, outline and supply straps are fixed from here on, so the top can
+# start from this view.
+file mkdir $build_dir/views
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

@@ -1,0 +1,119 @@
+# ============================================================================
+# settings.tcl : icic_carrier layout settings and stage helpers
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and folders
+# ----------------------------------------------------------------------------
+set design          icic_carrier
+set flow_dir        [file dirname [file normalize [info script]]]
+set root_dir        [file normalize $flow_dir/../..]
+set build_dir       [expr {[info exists ::env(CARRIER_BUILD)] ? $::env(CARRIER_BUILD) : "$root_dir/build/carrier"}]
+set netlist         [expr {[info exists ::env(CARRIER_NETLIST)] ? $::env(CARRIER_NETLIST) : "$root_dir/build/synth/icic_carrier/synth.v"}]
+set sdc_file        [expr {[info exists ::env(CARRIER_SDC)] ? $::env(CARRIER_SDC) : "$root_dir/constraints/icic_carrier_flow.sdc"}]
+set threads         8
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef       $platform_dir/lef/fakeregfile_64x64.lef
+set macro_lib       $lib_dir/fakeregfile_64x64.lib
+set vt_flavours     {LVT SLVT}
+set site            asap7sc7p5t
+set tap_cell        TAPCELL_ASAP7_75t_L
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die 115.992 x 186.300 um: 2108 sites by 682 rows inside a 1.08 um margin.
+set core_sites      2108
+set core_rows       682
+set core_margin     1.08
+set macro_master    fakeregfile_64x64
+set macro_halo_x    3.0
+set macro_halo_y    1.08
+set column_row      132
+set pin_layer_ns    M5
+set pin_layer_we    M4
+
+# ----------------------------------------------------------------------------
+# Taps and power
+# ----------------------------------------------------------------------------
+set tap_distance    25
+set rail_width      0.018
+set rail_pitch      0.54
+set strap5_width    0.12
+set strap5_pitch    2.16
+set strap5_offset   1.50
+set strap6_width    0.288
+set strap6_pitch    4.32
+set strap6_offset   1.504
+set macro5_pitch    1.08
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     8
+set scan_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set min_layer       M2
+set max_layer       M6
+set place_density   0.70
+set setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+proc read_kit {{corners {SS}}} {
+  global tech_lef cell_lefs macro_lef lib_dir vt_flavours macro_lib dont_use threads
+  set_thread_count $threads
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $macro_lef
+
+  # One session times one corner unless the stage asks for more.
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    set files {}
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SIMPLE} {
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      }
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    }
+    lappend files $macro_lib
+    foreach lib $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner [string tolower $corner] $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+}
+
+proc open_stage {name {corners {SS}}} {
+  global build_dir sdc_file platform_dir dont_use
+  read_kit $corners
+  read_db $build_dir/$name.odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
