@@ -1,0 +1,193 @@
+=====================================================================
+Inter-Carrier Interference Canceller: Integration
+=====================================================================
+
+1. Design
+=========
+
+The canceller is one hard block, ``icic_top``, placed between the four
+per-carrier equalizers and the FEC demapper. It contains four copies of the
+hardened partition ``icic_carrier`` in one row, carriers 1 to 4 from west
+to east, with the top's logic and 16 memory macros in the channels between
+them. Samples and packets enter on the south edge and results leave on the
+north edge, each group in carrier order. The die is near 514 by 206 um
+until the outline is frozen. The base revision (QPSK and 16QAM) and the
+64QAM revision share the outline, the pins and the power grid, so either
+can be dropped into the same place in the chip.
+
+2. Hand-off views
+=================
+
+``make handoff`` builds the views from the routed databases of both levels
+and writes them to ``build/handoff/base/`` and ``build/handoff/qam64/``,
+one folder per revision. The views are listed in the following table.
+
+=========  ========================================  =============================================
+View       Files                                     Content
+=========  ========================================  =============================================
+GDS        ``icic_top.gds``                          top merged with the four partitions
+LEF        ``icic_top.lef``, ``icic_carrier.lef``    abstracts with signal and supply pins
+Liberty    ``icic_top_CORNER.lib``,                  timing views, one per corner, each written
+           ``icic_carrier_CORNER.lib``               in a session of its own
+Netlist    ``icic_top.v``, ``icic_carrier.v``        routed netlists with scan stitched
+SPEF       ``icic_top_CORNER.spef``,                 extracted parasitics per corner
+           ``icic_carrier_CORNER.spef``
+SDC        ``icic_top_func.sdc``,                    sign-off constraints per mode (section 3)
+           ``icic_top_shift.sdc``
+=========  ========================================  =============================================
+
+The corners are listed in the following table.
+
+=========  =====================  ============
+CORNER     Library                Extraction
+=========  =====================  ============
+slow       SS, 0.63 V, 100 C      max RC
+typical    TT, 0.70 V             nominal
+fast       FF, 0.77 V             min RC
+=========  =====================  ============
+
+The 32 memory macros are ``fakeregfile_64x64``, whose kit view has a
+Liberty for the typical corner only and no layout. Their cells in the GDS
+are empty and must be replaced by the real memory at chip assembly. Every
+timing figure through a macro carries a 10% derate on that typical view
+and is an estimate.
+
+3. Clocks and modes
+===================
+
+The block's clocks are listed in the following table. There are no
+asynchronous clocks, and ``test_mode`` is static in every mode.
+
+============  ========  ===========  =====================================
+Clock         Period    Frequency    Use
+============  ========  ===========  =====================================
+``clk``       0.714 ns  1.4 GHz      every register in ``func``
+``scan_clk``  5.0 ns    200 MHz      every register when ``test_mode`` is
+                                     1, through the root multiplexer
+============  ========  ===========  =====================================
+
+The modes are listed in the following table.
+
+=====  =============  ===========  ============  ========================
+Mode   ``test_mode``  ``scan_en``  Clock         SDC
+=====  =============  ===========  ============  ========================
+func   0              0            ``clk``       ``icic_top_func.sdc``
+shift  1              1            ``scan_clk``  ``icic_top_shift.sdc``
+=====  =============  ===========  ============  ========================
+
+The delays outside the block that its constraints allow for are listed in
+the following table. They count from the mean clock arrival at the
+block's registers, and the block's own insertion delay is in its Liberty
+views. Every port is taken as driven by ``BUFx4_ASAP7_75t_L`` and as
+driving 5 fF.
+
+==============  ======  ===================  ===================
+Ports           Mode    Input delay          Output delay
+==============  ======  ===================  ===================
+``eqN_*``       func    285 ps
+``fecN_*``      func                         357 ps
+other ports     func    285 ps               357 ps
+every port      shift   40% of the period    40% of the period
+==============  ======  ===================  ===================
+
+4. Reset
+========
+
+``rst_n`` is asserted low and is synchronized inside, so it can be driven
+from any clean source. It must stay low for at least 2 cycles of ``clk``
+with the clock running. A one-cycle pulse is filtered out. The first word
+is accepted in the third cycle after the last low cycle of ``rst_n``, and
+the cycle of every effect is given in the Interface, section 8. In ``shift`` mode ``test_mode``
+holds the internal reset inactive, so the block must be reset after a
+scan session before functional use. After every reset the outputs stay
+invalid until the equalizers send an alignment event (section 5).
+
+5. Equalizer obligations
+========================
+
+The equalizers drive ``eqN_valid``, ``eqN_packet`` and ``eqN_data`` of
+their carrier with no backpressure. A configuration packet takes a cycle
+of its own and never replaces a sample word. The rules that the
+equalizers must keep are listed in the following table, with what happens
+when one is broken.
+
+===============================  ======================================  ======================================
+Rule                             Limit                                   When broken
+===============================  ======================================  ======================================
+alignment packet on all four     before the same symbol, with a new      carriers do not release until all
+carriers                         event number each time (modulo 256)     four hold one number
+repetition of alignment events   at least once every 4096 words          a carrier armed with an older event
+                                                                         waits for the next one
+spacing of alignment events      further apart than the skew between     release never starts
+                                 carriers
+skew between carriers            at most 56 words from the same event,   overflow, unreleased words are lost
+                                 one cycle per packet included           and the carriers realign at the next
+                                                                         event
+packets not yet applied          at most 8 per carrier                   the packet is discarded
+spacing of packets               at least 8 cycles on one carrier        queued while there is room
+modulation code                  0 or 1, and also 2 in the 64QAM         the packet is discarded
+                                 revision
+===============================  ======================================  ======================================
+
+A packet applies from the next sample word of its own carrier, and the
+block applies it at that symbol whatever the skew. The packet format is
+given in the Interface, section 5.
+
+6. FEC side
+===========
+
+``fecN_valid`` qualifies each result word, and there is no backpressure,
+so the FEC demapper must take a word from every carrier in every cycle in
+which ``fecN_valid`` is high. Word ``k`` of all four carriers leaves in
+the same cycle, and the four ``fecN_valid`` are equal. ``fecN_soft`` and
+``fecN_hard`` are zero while ``fecN_valid`` is low. The outputs come from
+the partitions' result registers through buffers in the north channel,
+with no register at the top. ``fecN_valid`` is low from reset until all
+four carriers are aligned, and from an overflow until they are aligned
+again.
+
+7. Scan
+=======
+
+The block has 36 scan chains, 8 in each partition and 4 in the top, each
+on its own bit of ``scan_in`` and ``scan_out``. Bits ``8(N-1)+7`` to
+``8(N-1)`` belong to carrier N and bits 35 to 32 to the top, and no chain
+crosses a partition edge. Shift runs at 200 MHz on ``scan_clk`` with
+``test_mode`` and ``scan_en`` high. The clock gates pass the clock while
+``scan_en`` is high. A chain can invert from ``scan_in`` to ``scan_out``,
+because the kit's scan flop has only an inverted output. The chains are
+stitched after placement, so their lengths come with the routed netlist.
+
+8. Power
+========
+
+The block's supply nets are ``VDD`` and ``VSS``. Its supply pins are the
+top's M9 straps over their full length, which stand for a bump array, and
+the chip's bumps must land on them. M8 and M9 carry only the block's
+power grid, and its signals are routed on M1 to M7. Inside, M7 straps
+cross each partition's M6 supply pins.
+
+Static IR drop is at most 3% per rail from the M9 straps to any cell,
+shared as 2% at the top and 1% in each partition. Every memory macro is
+counted at 4 mW, and the top counts each partition at the power of the
+partition's own sign-off run. The drop from the chip's supply to the M9
+straps is not part of this budget. The block's power has not been
+measured yet.
+
+9. Latency
+==========
+
+The fixed latencies are listed in the following table, for a word that the
+last of the four carriers delivers in cycle ``L``.
+
+=============================================  ============  =====================
+Path                                           Cycles        Limit
+=============================================  ============  =====================
+``eqN_data`` to ``fecN_soft``                  16            none
+each cycle of release held by packets          +1
+partition ``sample_data`` to ``result_soft``   12            13
+=============================================  ============  =====================
+
+Upstream carrier-phase recovery takes the hard decisions, so the 13-cycle
+partition limit cannot grow. Two or more packets tagged with one word hold
+its release, as given in the Interface, section 9.1.
