@@ -372,8 +372,8 @@ table.
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packet at a full queue         | The packet is discarded and still takes its cycle.         | 4.2           |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Packet in the cycle in which a | Order free. It lies outside the limit of 8 packets not yet | 4.2           |
-| full queue hands over its head | applied.                                                   |               |
+| Packet in the cycle in which a | Not fixed by the specification. The case lies outside the  | 4.2           |
+| full queue hands over its head | limit of 8 packets not yet applied.                        |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packets less than 8 cycles     | Queued while there is room. They lie outside the           | 4.2           |
 | apart                          | equalizers' limit.                                         |               |
@@ -387,8 +387,12 @@ table.
 | unreleased words               | queued packets are kept. Released words finish, and        |               |
 |                                | ``fecN_valid`` falls after the last of them.               |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Word released in the cycle of  | Order free.                                                | 5.3           |
+| Word released in the cycle of  | Not fixed by the specification.                            | 5.3           |
 | an overflow                    |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Alignment packet on one        | Not fixed by the specification.                            | 5.2, 5.3      |
+| carrier in the cycle of an     |                                                            |               |
+| overflow on another            |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Alignment packet while running | Ignored. It takes its cycle.                               | 5.2           |
 +--------------------------------+------------------------------------------------------------+---------------+
@@ -447,6 +451,9 @@ following table.
 |                                | updates.                                                   |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Write to addresses 7 to 15     | Ignored.                                                   | 4.3           |
++--------------------------------+------------------------------------------------------------+---------------+
+| Modulation write with code 2   | Not fixed by the specification. The parser never sends it. | 4.1, 4.3      |
+| or 3 in the base revision      |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Write or sample word with      | Ignored.                                                   | 6.4, 8        |
 | ``rst`` high                   |                                                            |               |
