@@ -81,7 +81,11 @@ Port                 Dir    Width  Function
 ===================  =====  =====  ==============================================
 
 N runs from 1 to 4. ``fecN_soft`` and ``fecN_hard`` are all zeros in a
-cycle in which ``fecN_valid`` is low.
+cycle in which ``fecN_valid`` is low. A packet is a word with both
+``eqN_valid`` and ``eqN_packet`` high, and ``eqN_packet`` and ``eqN_data``
+are ignored while ``eqN_valid`` is low. The test ports (``scan_clk``,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) are placed on the
+south edge with the other control inputs.
 
 3.2 Partition
 -------------
@@ -118,7 +122,11 @@ Port                   Dir    Width  Edge  Function
 
 An exchange word whose valid is low counts as all-zero, invalid
 decisions. The decision code has no zero level, so the valid bit carries
-it. The RTL ties ``scan_out`` low; the chains are stitched after
+it. At the top, ``east_out_*`` of carrier N drives ``west_in_*`` of carrier
+N+1 through one register, and ``west_out_*`` of carrier N+1 drives
+``east_in_*`` of carrier N the same way. ``west_in_valid`` of carrier 1
+and ``east_in_valid`` of carrier 4 are tied low with zero decisions. The
+RTL ties ``scan_out`` low; the chains are stitched after
 placement.
 
 4. Configuration packets
@@ -140,7 +148,7 @@ Tap preload  1     bit 4 neighbour (0 west, 1 east), bit 5 polarization
                    ``16+24i+23:16+24i+12``
 Step size    2     bits 11:8, the step exponent ``mu`` (0 to 15)
 Freeze       3     bit 8, 1 stops adaptation, 0 resumes it
-Modulation   4     bits 9:8, 0 QPSK, 1 16QAM
+Modulation   4     bits 9:8, 0 QPSK, 1 16QAM (2 and 3 discarded)
 Alignment    5     bits 15:8, the alignment event number
 ===========  ====  ==================================================
 
@@ -171,8 +179,16 @@ release of all four carriers for one cycle per extra packet, and hands one
 packet per cycle to the partition, so all of them apply from that word in
 the order received.
 
-The parser queue holds 8 packets per carrier. A packet that arrives when
-its carrier's queue is full is discarded. The equalizers must send no more
+The parser maps packets to partition writes as follows. A tap preload is
+written to address ``eqN_data[5:4]`` with ``config_data = eqN_data[183:16]``.
+Step size, freeze and modulation go to addresses 4, 5 and 6, with their
+fields from bit 8 of the packet moved to bit 0 of ``config_data`` and the
+other bits of ``config_data`` zero. Alignment packets are not queued, so a
+full queue never discards one.
+
+The parser queue holds 8 packets per carrier. A queue that holds 8
+packets at the start of a cycle discards a packet arriving in that cycle,
+even if its head is handed over in that cycle. The equalizers must send no more
 than 8 packets on a carrier that have not yet been applied, and packets on
 one carrier must be at least 8 cycles apart.
 
@@ -227,20 +243,27 @@ started, alignment packets are ignored.
 
 The equalizers must send an alignment packet on all four carriers before
 the same symbol, with a new event number each time (modulo 256), and
-repeat such events periodically, at least once every 4096 words. A carrier
+repeat such events periodically, at least once every 4096 words and at
+least 64 words apart. A carrier
 can therefore be armed with an older event than the others only until the
 next event reaches it.
 
 5.3 Skew and overflow
 ---------------------
 
-The deskew absorbs a skew of up to 56 words between carriers, counted from
+The deskew absorbs a skew of up to 48 words between carriers, counted from
 the same alignment event, which includes the lag of one cycle that each
 packet adds to its carrier. The equalizers must keep the carriers within
 this skew. An overflow happens when a sample word arrives on a carrier
-whose FIFO already holds 64 unreleased words. The word is not written, and
+whose FIFO already holds 64 unreleased words. A word counts as unreleased
+up to and including the cycle in which it is released, so the deskew
+never reads and writes one address in one cycle. The limit of 48 words
+leaves room for the release holds of section 4.2. The word is not written, and
 all four carriers return to the unaligned state: unreleased words are
 lost, release stops, and words are dropped until the next alignment event.
+A word released in the cycle of an overflow finishes normally, and an
+alignment packet on another carrier in the cycle of an overflow (both at
+the input register) arms that carrier.
 Queued packets are kept as stated in section 4.2. Words already released
 finish normally.
 
@@ -397,7 +420,9 @@ update of the tap is
 ``T = sat12(T + round(g / 2^mu))``, ``round(g / 2^mu) = (g + 2^(mu-1)) >>> mu`` for ``mu >= 1``, and ``g`` for ``mu = 0``,
 
 with ``mu`` the word's step exponent. A word that is not valid, or whose
-freeze bit is 1, updates no tap. The update from the word in cycle ``t``
+freeze bit is 1, updates no tap. The LMS of a word uses exactly the
+decision window, with its valid bits, that the word's own FIR used, so
+gaps never pair a word's error with another word's decisions. The update from the word in cycle ``t``
 is written at the end of cycle ``t+14`` and is first used by the FIR of the
 word in cycle ``t+10``.
 
@@ -491,6 +516,7 @@ registers beside the buffer.
 ======================
 
 The 64QAM revision adds modulation code 2 (64QAM), with ``m`` from 0 to 3.
+The rules below apply to code 2 only, and QPSK and 16QAM are unchanged.
 The tentative slicer gives ``m = min(3, |y| >> 5)``, the final slicer
 ``m = min(3, |z| >> 6)``, the FIR adds the tap multiples ``5T`` and
 ``7T``, and the reference level of section 7.4 is ``(2m+1) * 32``. The
