@@ -51,12 +51,17 @@ set column_sites    [expr {round(($die_width / 2 - $macro_width / 2 - $core_marg
 set column_x        [expr {$core_margin + $column_sites * $site_width}]
 set column_y        [expr {$core_margin + $column_row * $row_height}]
 
+# The macro height (28 um) is no multiple of the M4 pitch, so the macros are
+# stacked one M4 pitch multiple apart to keep every pin on a track.
+set m4_pitch        [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set column_step     [expr {ceil($macro_height / $m4_pitch - 1e-6) * $m4_pitch}]
+
 set slot 0
 foreach index {0 2 1 3} {
   set inst [lindex [lsearch -inline -index 0 $macros $index] 1]
   set orientation [expr {$index < 2 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-    -location [list $column_x [expr {$column_y + $slot * $macro_height}]]
+    -location [list $column_x [expr {$column_y + $slot * $column_step}]]
   $inst setPlacementStatus FIRM
   incr slot
 }

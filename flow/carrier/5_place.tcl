@@ -1,0 +1,101 @@
+# ============================================================================
+# 5_place.tcl : icic_carrier global placement and scan stitching
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 4_scan
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+# Flops are cut into equal vertical strips, one chain each, west to east.
+# Each chain climbs the west half of its strip and returns down the east
+# half, so it starts and ends near its pins on the south edge.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+if {$total < $scan_chains} {
+  error "only $total scan flops"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open $build_dir/scan_chains.txt w]
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+  set strip [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  set half [expr {$length / 2}]
+  set order [concat \
+    [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $block $inst QN]
+  }
+
+  # The RTL ties scan_out low. Free the port from the tie and drive it from
+  # the last flop of the chain.
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out_term getNet]
+  if {$tied ne "NULL"} {
+    $out_term disconnect
+    if {[llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+  }
+  $out_term connect $previous
+
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $length inversions $length"
+  foreach entry $order {
+    puts $report "  [[lindex $entry 0] getName]"
+  }
+}
+close $report
+puts "scan chains: $scan_chains, flops $total"
+
+save_stage 5_place

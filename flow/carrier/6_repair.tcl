@@ -1,0 +1,36 @@
+# ============================================================================
+# 6_repair.tcl : icic_carrier electrical repair and detailed placement
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 5_place
+set_routing_layers -signal $min_layer-$max_layer
+file mkdir $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set rpt $build_dir/reports/6_repair
+report_worst_slack -max                               > $rpt.slack
+report_tns                                           >> $rpt.slack
+report_checks -path_delay max -group_path_count 20 -format end > $rpt.ends
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $rpt.paths
+report_design_area                                    > $rpt.area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv
+
+save_stage 6_repair

@@ -1,0 +1,72 @@
+# ============================================================================
+# carrier.mk : icic_carrier layout targets
+# ============================================================================
+# PNR names the place-and-route command and comes from the tool settings.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+CARRIER_BUILD   ?= build/carrier
+CARRIER_FLOW    := flow/carrier
+CARRIER_NETLIST ?= build/synth/icic_carrier/synth.v
+CARRIER_SDC     ?= constraints/icic_carrier_flow.sdc
+CARRIER_CPUS    ?= 0-7
+CARRIER_STAGES  := 1_floorplan 2_taps 3_power 4_scan 5_place 6_repair
+CARRIER_PLACED  := $(CARRIER_BUILD)/6_repair
+CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
+CARRIER_PICTURE := doc/images/icic_carrier_placed.png
+
+CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
+              CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
+              CARRIER_SDC=$(abspath $(CARRIER_SDC))
+
+.PHONY: carrier carrier-floorplan carrier-place carrier-lef carrier-check \
+        carrier-early carrier-picture carrier-clean
+
+carrier:           $(CARRIER_PLACED).odb
+carrier-floorplan: $(CARRIER_BUILD)/1_floorplan.odb
+carrier-place:     $(CARRIER_PLACED).odb
+carrier-lef:       $(CARRIER_LEF)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it. Threads are pinned to CARRIER_CPUS.
+$(CARRIER_BUILD)/1_floorplan.odb: $(CARRIER_NETLIST) $(CARRIER_SDC)
+$(CARRIER_BUILD)/2_taps.odb:      $(CARRIER_BUILD)/1_floorplan.odb
+$(CARRIER_BUILD)/3_power.odb:     $(CARRIER_BUILD)/2_taps.odb
+$(CARRIER_BUILD)/4_scan.odb:      $(CARRIER_BUILD)/3_power.odb
+$(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb
+$(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
+
+$(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
+	@mkdir -p $(CARRIER_BUILD)/logs
+	$(CARRIER_ENV) taskset -c $(CARRIER_CPUS) $(PNR) -exit $< \
+	  > $(CARRIER_BUILD)/logs/$*.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/$*.log; exit 1; }
+
+$(CARRIER_LEF): $(CARRIER_BUILD)/3_power.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+carrier-check: $(CARRIER_PLACED).odb
+	@mkdir -p $(CARRIER_BUILD)/logs
+	CHECK_DEF=$(CARRIER_PLACED).def taskset -c $(CARRIER_CPUS) $(PNR) -exit scripts/check_floorplan.tcl \
+	  > $(CARRIER_BUILD)/logs/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $(CARRIER_BUILD)/logs/check.log; exit $$status
+
+carrier-early: $(CARRIER_PLACED).odb
+	signoff run signoff/icic_carrier.toml --early $(CARRIER_PLACED).def --out $(CARRIER_BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The layout tool draws no picture, so OpenROAD renders the placed DEF.
+carrier-picture: $(CARRIER_PLACED).odb
+	@mkdir -p $(dir $(CARRIER_PICTURE))
+	PICTURE_DEF=$(CARRIER_PLACED).def PICTURE_PNG=$(CARRIER_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(CARRIER_CPUS) openroad -exit $(CARRIER_FLOW)/picture.tcl > $(CARRIER_BUILD)/logs/picture.log 2>&1
+
+carrier-clean:
+	rm -rf $(CARRIER_BUILD)/*.odb $(CARRIER_BUILD)/*.def $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports
