@@ -151,33 +151,134 @@ module icic_top
   );
 
   // ==========================================================================
-  // Alignment and release
+  // Deskew control
   // ==========================================================================
+  logic [3:0]       written;
+  logic [3:0]       double;
+  logic [3:0]       arming;
+  logic [3:0][7:0]  event_next;
+  logic [3:0]       overflow_hit;
+  logic [3:0]       double_match;
   logic [3:0]       write_enable;
   logic [3:0][5:0]  write_address;
   logic [3:0][6:0]  word_count;
   logic [3:0]       arm;
-  logic             running;
-  logic [6:0]       release_index;
-  logic [3:0]       double_match;
-  logic [3:0]       read_enable;
-  logic [5:0]       read_address;
+  logic [3:0]       running;
+  logic [3:0][6:0]  release_index;
+  logic [3:0]       release_word;
+  logic [3:0]       clear_index;
+  logic [3:0][5:0]  read_address;
 
-  icic_top_release u_release (
+  icic_top_deskew u_deskew_control1 (
     .clk           (core_clk),
     .rst           (top_rst),
-    .word_valid    (word_valid),
-    .align_valid   (align_valid),
-    .align_event   (align_event),
-    .double_match  (double_match),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .word_count    (word_count),
-    .arm           (arm),
-    .running       (running),
-    .release_index (release_index),
-    .read_enable   (read_enable),
-    .read_address  (read_address)
+    .word_valid    (word_valid[0]),
+    .align_valid   (align_valid[0]),
+    .align_event   (align_event[0]),
+    .double_match  (double_match[0]),
+    .written_all   (written),
+    .double_all    (double),
+    .arming_all    (arming),
+    .event_all     (event_next),
+    .overflow_all  (overflow_hit),
+    .written       (written[0]),
+    .double        (double[0]),
+    .arming        (arming[0]),
+    .event_next    (event_next[0]),
+    .overflow_hit  (overflow_hit[0]),
+    .write_enable  (write_enable[0]),
+    .write_address (write_address[0]),
+    .word_count    (word_count[0]),
+    .arm           (arm[0]),
+    .running       (running[0]),
+    .release_index (release_index[0]),
+    .release_word  (release_word[0]),
+    .clear_index   (clear_index[0]),
+    .read_address  (read_address[0])
+  );
+
+  icic_top_deskew u_deskew_control2 (
+    .clk           (core_clk),
+    .rst           (top_rst),
+    .word_valid    (word_valid[1]),
+    .align_valid   (align_valid[1]),
+    .align_event   (align_event[1]),
+    .double_match  (double_match[1]),
+    .written_all   (written),
+    .double_all    (double),
+    .arming_all    (arming),
+    .event_all     (event_next),
+    .overflow_all  (overflow_hit),
+    .written       (written[1]),
+    .double        (double[1]),
+    .arming        (arming[1]),
+    .event_next    (event_next[1]),
+    .overflow_hit  (overflow_hit[1]),
+    .write_enable  (write_enable[1]),
+    .write_address (write_address[1]),
+    .word_count    (word_count[1]),
+    .arm           (arm[1]),
+    .running       (running[1]),
+    .release_index (release_index[1]),
+    .release_word  (release_word[1]),
+    .clear_index   (clear_index[1]),
+    .read_address  (read_address[1])
+  );
+
+  icic_top_deskew u_deskew_control3 (
+    .clk           (core_clk),
+    .rst           (top_rst),
+    .word_valid    (word_valid[2]),
+    .align_valid   (align_valid[2]),
+    .align_event   (align_event[2]),
+    .double_match  (double_match[2]),
+    .written_all   (written),
+    .double_all    (double),
+    .arming_all    (arming),
+    .event_all     (event_next),
+    .overflow_all  (overflow_hit),
+    .written       (written[2]),
+    .double        (double[2]),
+    .arming        (arming[2]),
+    .event_next    (event_next[2]),
+    .overflow_hit  (overflow_hit[2]),
+    .write_enable  (write_enable[2]),
+    .write_address (write_address[2]),
+    .word_count    (word_count[2]),
+    .arm           (arm[2]),
+    .running       (running[2]),
+    .release_index (release_index[2]),
+    .release_word  (release_word[2]),
+    .clear_index   (clear_index[2]),
+    .read_address  (read_address[2])
+  );
+
+  icic_top_deskew u_deskew_control4 (
+    .clk           (core_clk),
+    .rst           (top_rst),
+    .word_valid    (word_valid[3]),
+    .align_valid   (align_valid[3]),
+    .align_event   (align_event[3]),
+    .double_match  (double_match[3]),
+    .written_all   (written),
+    .double_all    (double),
+    .arming_all    (arming),
+    .event_all     (event_next),
+    .overflow_all  (overflow_hit),
+    .written       (written[3]),
+    .double        (double[3]),
+    .arming        (arming[3]),
+    .event_next    (event_next[3]),
+    .overflow_hit  (overflow_hit[3]),
+    .write_enable  (write_enable[3]),
+    .write_address (write_address[3]),
+    .word_count    (word_count[3]),
+    .arm           (arm[3]),
+    .running       (running[3]),
+    .release_index (release_index[3]),
+    .release_word  (release_word[3]),
+    .clear_index   (clear_index[3]),
+    .read_address  (read_address[3])
   );
 
   // ==========================================================================
@@ -196,8 +297,10 @@ module icic_top
     .push_data        (packet_data[0]),
     .push_tag         (word_count[0]),
     .retag            (arm[0]),
-    .running          (running),
-    .release_index    (release_index),
+    .running          (running[0]),
+    .release_index    (release_index[0]),
+    .release_word     (release_word[0]),
+    .clear_index      (clear_index[0]),
     .double_match     (double_match[0]),
     .handover_valid   (handover_valid[0]),
     .handover_address (handover_address[0]),
@@ -213,8 +316,10 @@ module icic_top
     .push_data        (packet_data[1]),
     .push_tag         (word_count[1]),
     .retag            (arm[1]),
-    .running          (running),
-    .release_index    (release_index),
+    .running          (running[1]),
+    .release_index    (release_index[1]),
+    .release_word     (release_word[1]),
+    .clear_index      (clear_index[1]),
     .double_match     (double_match[1]),
     .handover_valid   (handover_valid[1]),
     .handover_address (handover_address[1]),
@@ -230,8 +335,10 @@ module icic_top
     .push_data        (packet_data[2]),
     .push_tag         (word_count[2]),
     .retag            (arm[2]),
-    .running          (running),
-    .release_index    (release_index),
+    .running          (running[2]),
+    .release_index    (release_index[2]),
+    .release_word     (release_word[2]),
+    .clear_index      (clear_index[2]),
     .double_match     (double_match[2]),
     .handover_valid   (handover_valid[2]),
     .handover_address (handover_address[2]),
@@ -247,8 +354,10 @@ module icic_top
     .push_data        (packet_data[3]),
     .push_tag         (word_count[3]),
     .retag            (arm[3]),
-    .running          (running),
-    .release_index    (release_index),
+    .running          (running[3]),
+    .release_index    (release_index[3]),
+    .release_word     (release_word[3]),
+    .clear_index      (clear_index[3]),
     .double_match     (double_match[3]),
     .handover_valid   (handover_valid[3]),
     .handover_address (handover_address[3]),
@@ -265,8 +374,8 @@ module icic_top
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (word_data[0][63:0]),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_enable   (release_word[0]),
+    .read_address  (read_address[0]),
     .read_data     (read_data[0][63:0])
   );
 
@@ -275,8 +384,8 @@ module icic_top
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (word_data[0][127:64]),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_enable   (release_word[0]),
+    .read_address  (read_address[0]),
     .read_data     (read_data[0][127:64])
   );
 
@@ -285,8 +394,8 @@ module icic_top
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (word_data[0][191:128]),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_enable   (release_word[0]),
+    .read_address  (read_address[0]),
     .read_data     (read_data[0][191:128])
   );
 
@@ -295,8 +404,8 @@ module icic_top
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (word_data[0][255:192]),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_enable   (release_word[0]),
+    .read_address  (read_address[0]),
     .read_data     (read_data[0][255:192])
   );
 
@@ -305,8 +414,8 @@ module icic_top
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (word_data[1][63:0]),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_enable   (release_word[1]),
+    .read_address  (read_address[1]),
     .read_data     (read_data[1][63:0])
   );
 
@@ -315,8 +424,8 @@ module icic_top
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (word_data[1][127:64]),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_enable   (release_word[1]),
+    .read_address  (read_address[1]),
     .read_data     (read_data[1][127:64])
   );
 
@@ -325,8 +434,8 @@ module icic_top
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (word_data[1][191:128]),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_enable   (release_word[1]),
+    .read_address  (read_address[1]),
     .read_data     (read_data[1][191:128])
   );
 
@@ -335,8 +444,8 @@ module icic_top
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (word_data[1][255:192]),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_enable   (release_word[1]),
+    .read_address  (read_address[1]),
     .read_data     (read_data[1][255:192])
   );
 
@@ -345,8 +454,8 @@ module icic_top
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (word_data[2][63:0]),
-    .read_enable   (read_enable[2]),
-    .read_address  (read_address),
+    .read_enable   (release_word[2]),
+    .read_address  (read_address[2]),
     .read_data     (read_data[2][63:0])
   );
 
@@ -355,8 +464,8 @@ module icic_top
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (word_data[2][127:64]),
-    .read_enable   (read_enable[2]),
-    .read_address  (read_address),
+    .read_enable   (release_word[2]),
+    .read_address  (read_address[2]),
     .read_data     (read_data[2][127:64])
   );
 
@@ -365,8 +474,8 @@ module icic_top
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (word_data[2][191:128]),
-    .read_enable   (read_enable[2]),
-    .read_address  (read_address),
+    .read_enable   (release_word[2]),
+    .read_address  (read_address[2]),
     .read_data     (read_data[2][191:128])
   );
 
@@ -375,8 +484,8 @@ module icic_top
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (word_data[2][255:192]),
-    .read_enable   (read_enable[2]),
-    .read_address  (read_address),
+    .read_enable   (release_word[2]),
+    .read_address  (read_address[2]),
     .read_data     (read_data[2][255:192])
   );
 
@@ -385,8 +494,8 @@ module icic_top
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (word_data[3][63:0]),
-    .read_enable   (read_enable[3]),
-    .read_address  (read_address),
+    .read_enable   (release_word[3]),
+    .read_address  (read_address[3]),
     .read_data     (read_data[3][63:0])
   );
 
@@ -395,8 +504,8 @@ module icic_top
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (word_data[3][127:64]),
-    .read_enable   (read_enable[3]),
-    .read_address  (read_address),
+    .read_enable   (release_word[3]),
+    .read_address  (read_address[3]),
     .read_data     (read_data[3][127:64])
   );
 
@@ -405,8 +514,8 @@ module icic_top
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (word_data[3][191:128]),
-    .read_enable   (read_enable[3]),
-    .read_address  (read_address),
+    .read_enable   (release_word[3]),
+    .read_address  (read_address[3]),
     .read_data     (read_data[3][191:128])
   );
 
@@ -415,8 +524,8 @@ module icic_top
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (word_data[3][255:192]),
-    .read_enable   (read_enable[3]),
-    .read_address  (read_address),
+    .read_enable   (release_word[3]),
+    .read_address  (read_address[3]),
     .read_data     (read_data[3][255:192])
   );
 
@@ -433,7 +542,7 @@ module icic_top
     .clk              (core_clk),
     .rst              (top_rst),
     .scan_en          (scan_en),
-    .read_enable      (read_enable[0]),
+    .read_enable      (release_word[0]),
     .read_data        (read_data[0]),
     .handover_valid   (handover_valid[0]),
     .handover_address (handover_address[0]),
@@ -449,7 +558,7 @@ module icic_top
     .clk              (core_clk),
     .rst              (top_rst),
     .scan_en          (scan_en),
-    .read_enable      (read_enable[1]),
+    .read_enable      (release_word[1]),
     .read_data        (read_data[1]),
     .handover_valid   (handover_valid[1]),
     .handover_address (handover_address[1]),
@@ -465,7 +574,7 @@ module icic_top
     .clk              (core_clk),
     .rst              (top_rst),
     .scan_en          (scan_en),
-    .read_enable      (read_enable[2]),
+    .read_enable      (release_word[2]),
     .read_data        (read_data[2]),
     .handover_valid   (handover_valid[2]),
     .handover_address (handover_address[2]),
@@ -481,7 +590,7 @@ module icic_top
     .clk              (core_clk),
     .rst              (top_rst),
     .scan_en          (scan_en),
-    .read_enable      (read_enable[3]),
+    .read_enable      (release_word[3]),
     .read_data        (read_data[3]),
     .handover_valid   (handover_valid[3]),
     .handover_address (handover_address[3]),

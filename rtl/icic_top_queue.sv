@@ -14,6 +14,8 @@ module icic_top_queue
   input  logic                     retag,
   input  logic                     running,
   input  logic [6:0]               release_index,
+  input  logic                     release_word,
+  input  logic                     clear_index,
   output logic                     double_match,
   output logic                     handover_valid,
   output logic [CFG_ADDR_BITS-1:0] handover_address,
@@ -49,13 +51,12 @@ module icic_top_queue
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       write_select[i] = accept & (write_pointer == 3'(i));
-      tag_match[i]    = entry_valid[i] & (entry_tag[i] == release_index);
     end
   end
 
   assign second_pointer = read_pointer + 3'd1;
-  assign head_match     = tag_match[read_pointer];
-  assign second_match   = tag_match[second_pointer];
+  assign head_match     = entry_valid[read_pointer] & tag_match[read_pointer];
+  assign second_match   = entry_valid[second_pointer] & tag_match[second_pointer];
   assign double_match   = head_match & second_match;
   assign pop            = running & head_match;
 
@@ -90,15 +91,74 @@ module icic_top_queue
     end
   end
 
-  // tags
+  // ==========================================================================
+  // Tags
+  // ==========================================================================
   // An arming alignment packet restarts the word count, so every queued
   // packet then applies from word 0.
-  always_ff @(posedge clk) begin
+  logic [DEPTH-1:0][6:0] tag_next;
+  logic [6:0]            index_advanced;
+  logic                  push_zero;
+  logic                  push_same;
+  logic                  push_advanced;
+  logic                  retag_same;
+  logic                  retag_advanced;
+  logic [DEPTH-1:0]      match_zero;
+  logic [DEPTH-1:0]      match_same;
+  logic [DEPTH-1:0]      match_advanced;
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (retag) begin
-        entry_tag[i] <= 7'd0;
+        tag_next[i] = 7'd0;
       end else if (write_select[i]) begin
-        entry_tag[i] <= push_tag;
+        tag_next[i] = push_tag;
+      end else begin
+        tag_next[i] = entry_tag[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_tag <= tag_next;
+  end
+
+  // The match against the next release index is registered, so that the
+  // release decision starts from flops. Each candidate tag is compared in
+  // parallel and the late push and release only select.
+  assign index_advanced = release_index + 7'd1;
+  assign push_zero      = push_tag == 7'd0;
+  assign push_same      = push_tag == release_index;
+  assign push_advanced  = push_tag == index_advanced;
+  assign retag_same     = release_index == 7'd0;
+  assign retag_advanced = index_advanced == 7'd0;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (retag) begin
+        match_zero[i]     = 1'b1;
+        match_same[i]     = retag_same;
+        match_advanced[i] = retag_advanced;
+      end else if (write_select[i]) begin
+        match_zero[i]     = push_zero;
+        match_same[i]     = push_same;
+        match_advanced[i] = push_advanced;
+      end else begin
+        match_zero[i]     = entry_tag[i] == 7'd0;
+        match_same[i]     = entry_tag[i] == release_index;
+        match_advanced[i] = entry_tag[i] == index_advanced;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (clear_index) begin
+        tag_match[i] <= match_zero[i];
+      end else if (release_word) begin
+        tag_match[i] <= match_advanced[i];
+      end else begin
+        tag_match[i] <= match_same[i];
       end
     end
   end
