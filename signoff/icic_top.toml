@@ -1,0 +1,61 @@
+# ============================================================================
+# icic_top.toml : sign-off of the canceller top
+# ============================================================================
+include = "signoff/icic_top.limits.toml"
+design = "designs/icic_top.json"
+patience = 4
+
+[files]
+synth = "build/synth/icic_top/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/icic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/icic_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model of the register file has other port names than its views.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Views as the partition's own flow writes them.
+[[macro]]
+name = "icic_carrier"
+lef  = "build/carrier/views/icic_carrier.lef"
+gds  = "build/carrier/views/icic_carrier.gds"
+lib  = { slow = "build/carrier/views/icic_carrier_slow.lib", typical = "build/carrier/views/icic_carrier_typical.lib", fast = "build/carrier/views/icic_carrier_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+stages = 2
+reason = "rst_n comes from outside and is sampled by the two-stage synchronizer u_reset_sync"
+
+# test_mode holds the synchronized reset inactive and scan_en selects the scan
+# inputs, so rst_n reaches no register in shift.
+[[crossing]]
+scheme = "static"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "rst_n is held inactive during scan shift"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
