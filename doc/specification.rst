@@ -285,13 +285,17 @@ c+3      macro read data, configuration handover register
 c+4      earliest cycle on ``sample_data`` and ``config_*``
 =======  ===========================================================
 
-A word is released in the first cycle, from ``c+2`` on, in which every
-carrier has written it and no carrier holds two or more packets tagged
-with it. The top's stated input latency is therefore 4 cycles. The top
-does not register results, so ``fecN_*`` follows ``result_*`` in the same
-cycle, and the port-to-port latency of a word is exactly 16 cycles counted
-from the cycle in which the last of the four carriers delivered it, plus
-one cycle for each cycle that its release was held by packets.
+Words are released in order, one per cycle. A word is released in the
+first cycle, from ``c+2`` on and after the release of the word before it,
+in which every carrier has written it and no carrier holds two or more
+packets tagged with it. The top's stated input latency is therefore 4
+cycles. The top does not register results, so ``fecN_*`` follows
+``result_*`` in the same cycle. The port-to-port latency of a word is
+16 cycles counted from the cycle in which the last of the four carriers
+delivered it, and exactly 16 whenever neither a packet hold nor the
+release of the word before it delayed the release. After a hold under
+continuous traffic, later words keep the extra cycle until a cycle in
+which no carrier delivers a word.
 
 6. Partition pipeline
 =====================
