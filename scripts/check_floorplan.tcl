@@ -229,30 +229,54 @@ foreach inst [$block getInsts] {
 result scan_swap [expr {$plain == 0 && [dict size $scan_flops] > 0}] \
   "[dict size $scan_flops] scan flops, $plain plain flops"
 
+# Hold and repair buffers may stand between two flops of a chain, so the
+# trace follows single-input cells to the next SI pin.
+proc chain_loads {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} { continue }
+    foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend loads $inst }
+        continue
+      }
+      set inputs 0
+      set output "NULL"
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { incr inputs }
+        if {[$term isOutputSignal]} { set output [$term getNet] }
+      }
+      if {$inputs == 1} { lappend nets $output }
+    }
+  }
+  return [list $loads $ports]
+}
+
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set in_net  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set net $in_net
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set ends_at_port 0
   while {1} {
-    set next {}
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend next [$iterm getInst]
-        }
-      }
+    lassign [chain_loads $net] next ports
+    if {[llength $next] != 1} {
+      set ends_at_port [expr {[llength $next] == 0 && "scan_out\[$chain\]" in $ports}]
+      break
     }
-    if {[llength $next] != 1} { break }
     set inst [lindex $next 0]
     if {[dict get $scan_flops [$inst getName]] != 0} { break }
     dict set scan_flops [$inst getName] 1
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  if {$net ne $out_net || $length == 0} { lappend broken $chain }
+  if {!$ends_at_port || $length == 0} { lappend broken $chain }
   lappend lengths $length
 }
 set unchained 0
@@ -262,6 +286,34 @@ dict for {name seen} $scan_flops {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result scan_chains  [expr {[llength $broken] == 0}] "lengths [join $lengths { }], broken [llength $broken]"
 result scan_balance [expr {$spread <= 1 && $unchained == 0}] "spread $spread, $unchained flops on no chain"
+
+# scan_en must reach every SE pin through a buffer tree.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set port_loads [llength [[lindex $nets 0] getITerms]]
+set enabled 0
+set widest 0
+set levels 0
+while {[llength $nets] > 0} {
+  set next {}
+  incr levels
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr enabled
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next
+}
+result scan_enable [expr {$enabled == [dict size $scan_flops] && $port_loads <= 4}] \
+  "$enabled of [dict size $scan_flops] SE pins, port fanout $port_loads, $levels levels, widest fanout $widest"
 
 puts ""
 if {$failures > 0} {

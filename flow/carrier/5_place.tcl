@@ -8,6 +8,58 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer
 
 # ----------------------------------------------------------------------------
+# Port register bands
+# ----------------------------------------------------------------------------
+# Left alone, the placer pulls the input and result registers some 60 um
+# inward, toward the sample buffer and the FIR. Guides hold them in a band
+# along their own edge, so the top's port budgets see a short wire.
+proc port_register {block port} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [[$block findBTerm $port] getIoType] eq "INPUT"} {
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+      }
+      if {[$iterm isOutputSignal] && [[$block findBTerm $port] getIoType] eq "OUTPUT"} {
+        if {[string match SDF* $master]} { return $inst }
+        set inputs [lmap term [$inst getITerms] {
+          expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}
+        }]
+        if {[llength $inputs] == 1} { set next [lindex $inputs 0] }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc port_band {block name y_low y_high ports} {
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $y_low [$core xMax] $y_high
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $ports [$bterm getName]]} { continue }
+    set inst [port_register $block [$bterm getName]]
+    if {$inst ne ""} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "$name: $count registers"
+}
+
+set core  [$block getCoreArea]
+set band  [expr {round($port_band * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+port_band $block south_inputs  [$core yMin] [expr {[$core yMin] + $band}] {sample_*}
+port_band $block north_results [expr {[$core yMax] - $band}] [$core yMax] {result_*}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density

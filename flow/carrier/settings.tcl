@@ -68,6 +68,7 @@ set scan_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set min_layer       M2
 set max_layer       M6
 set place_density   0.70
+set port_band       12.0
 set setup_margin    0.0
 
 # ----------------------------------------------------------------------------
