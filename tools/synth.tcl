@@ -67,6 +67,10 @@ if {$top eq "icic_top"} {
 
 read_sdc -read_dir /opt/signoff constraints/${top}_flow.sdc
 
+# Port budgets count from the mean arrival at the registers. A zero network
+# latency keeps the estimated tree from being taken off every port path.
+set_clock_latency 0 [all_clocks]
+
 # The clock gates are instantiated through their wrapper and must stay as
 # written, enabled or not.
 set_dont_touch [get_cells -hierarchical *u_icg]
