@@ -169,24 +169,21 @@ module icic_carrier
   // ==========================================================================
   // Decision windows
   // ==========================================================================
-  logic [1:0][WINDOW-1:0][5:0] west_window_dec;
-  logic [2:0]                  west_window_valid;
-  logic [1:0][WINDOW-1:0][1:0] west_lms_sign;
-  logic [2:0]                  west_lms_valid;
-  logic [1:0][WINDOW-1:0][5:0] east_window_dec;
-  logic [2:0]                  east_window_valid;
-  logic [1:0][WINDOW-1:0][1:0] east_lms_sign;
-  logic [2:0]                  east_lms_valid;
+  logic [LANES-1:0][TAPS-1:0][7:0] west_fir_select;
+  logic [1:0][WINDOW-1:0][1:0]     west_lms_sign;
+  logic [WINDOW-1:0]               west_lms_valid;
+  logic [LANES-1:0][TAPS-1:0][7:0] east_fir_select;
+  logic [1:0][WINDOW-1:0][1:0]     east_lms_sign;
+  logic [WINDOW-1:0]               east_lms_valid;
 
   icic_carrier_window u_window_west (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .valid        (valid[11:4]),
+    .valid        (valid[10:4]),
     .in_valid     (west_in_valid),
     .in_dec       (west_in_dec),
-    .window_dec   (west_window_dec),
-    .window_valid (west_window_valid),
+    .fir_select   (west_fir_select),
     .lms_sign     (west_lms_sign),
     .lms_valid    (west_lms_valid)
   );
@@ -195,11 +192,10 @@ module icic_carrier
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .valid        (valid[11:4]),
+    .valid        (valid[10:4]),
     .in_valid     (east_in_valid),
     .in_dec       (east_in_dec),
-    .window_dec   (east_window_dec),
-    .window_valid (east_window_valid),
+    .fir_select   (east_fir_select),
     .lms_sign     (east_lms_sign),
     .lms_valid    (east_lms_valid)
   );
@@ -209,8 +205,8 @@ module icic_carrier
   // ==========================================================================
   // Group g is configuration address g: bit 0 is the neighbour (0 west,
   // 1 east) and bit 1 the polarization (0 X, 1 Y).
-  logic [LANES-1:0][1:0][SOFT_BITS-1:0]    error;
-  logic [LANES-1:0][1:0][SOFT_BITS-1:0]    error_negated;
+  logic [LANES-1:0][SOFT_BITS:0]           error_sum;
+  logic [LANES-1:0][SOFT_BITS:0]           error_difference;
   logic [3:0][TAPS-1:0][TAP_BITS-1:0]      real_single;
   logic [3:0][TAPS-1:0][TAP_BITS+1:0]      real_triple;
   logic [3:0][TAPS-1:0][TAP_BITS-1:0]      imag_single;
@@ -248,12 +244,12 @@ module icic_carrier
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),
-      .valid         (valid[14:12]),
+      .valid         (valid[14:11]),
       .step          (step_shift),
       .freeze        (freeze_update),
       .preload_write (preload_write[g]),
-      .error         (error[POL_LANES*P +: POL_LANES]),
-      .error_negated (error_negated[POL_LANES*P +: POL_LANES]),
+      .error_sum        (error_sum[POL_LANES*P +: POL_LANES]),
+      .error_difference (error_difference[POL_LANES*P +: POL_LANES]),
       .sign          (N == 0 ? west_lms_sign[P] : east_lms_sign[P]),
       .sign_valid    (N == 0 ? west_lms_valid : east_lms_valid),
       .update        (update),
@@ -267,17 +263,16 @@ module icic_carrier
   // ==========================================================================
   // Leakage FIRs
   // ==========================================================================
-  logic [LANES-1:0][17:0] west_real;
-  logic [LANES-1:0][17:0] west_imag;
-  logic [LANES-1:0][17:0] east_real;
-  logic [LANES-1:0][17:0] east_imag;
+  logic [LANES-1:0][1:0][16:0] west_real;
+  logic [LANES-1:0][1:0][16:0] west_imag;
+  logic [LANES-1:0][1:0][16:0] east_real;
+  logic [LANES-1:0][1:0][16:0] east_imag;
 
   icic_carrier_fir u_fir_west (
     .clk          (clk),
     .scan_en      (scan_en),
     .valid        (valid[7:6]),
-    .window_dec   (west_window_dec),
-    .window_valid (west_window_valid),
+    .select       (west_fir_select),
     .real_single  ({real_single[2], real_single[0]}),
     .real_triple  ({real_triple[2], real_triple[0]}),
     .imag_single  ({imag_single[2], imag_single[0]}),
@@ -290,8 +285,7 @@ module icic_carrier
     .clk          (clk),
     .scan_en      (scan_en),
     .valid        (valid[7:6]),
-    .window_dec   (east_window_dec),
-    .window_valid (east_window_valid),
+    .select       (east_fir_select),
     .real_single  ({real_single[3], real_single[1]}),
     .real_triple  ({real_triple[3], real_triple[1]}),
     .imag_single  ({imag_single[3], imag_single[1]}),
@@ -317,8 +311,8 @@ module icic_carrier
     .result_valid  (result_valid),
     .result_soft   (result_soft),
     .result_hard   (result_hard),
-    .error         (error),
-    .error_negated (error_negated)
+    .error_sum        (error_sum),
+    .error_difference (error_difference)
   );
 
 endmodule

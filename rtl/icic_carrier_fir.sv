@@ -7,14 +7,13 @@ module icic_carrier_fir
   input  logic                                     clk,
   input  logic                                     scan_en,
   input  logic [7:6]                               valid,
-  input  logic [1:0][POL_LANES+2*SPAN-1:0][5:0]    window_dec,
-  input  logic [2:0]                               window_valid,
+  input  logic [LANES-1:0][TAPS-1:0][7:0]          select,
   input  logic [1:0][TAPS-1:0][TAP_BITS-1:0]       real_single,
   input  logic [1:0][TAPS-1:0][TAP_BITS+1:0]       real_triple,
   input  logic [1:0][TAPS-1:0][TAP_BITS-1:0]       imag_single,
   input  logic [1:0][TAPS-1:0][TAP_BITS+1:0]       imag_triple,
-  output logic [LANES-1:0][17:0]                   sum_real,
-  output logic [LANES-1:0][17:0]                   sum_imag
+  output logic [LANES-1:0][1:0][16:0]             sum_real,
+  output logic [LANES-1:0][1:0][16:0]             sum_imag
 );
 
   // ==========================================================================
@@ -40,40 +39,19 @@ module icic_carrier_fir
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  // Tap i of lane j reads window position j+i, which holds the neighbour
-  // symbol at offset i-SPAN.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int P = l / POL_LANES;
-    localparam int J = l % POL_LANES;
-
-    logic [TAPS-1:0][5:0] decision;
-    logic [TAPS-1:0]      decision_valid;
-
-    for (genvar i = 0; i < TAPS; i++) begin : g_tap
-      localparam int Q = J + i;
-
-      assign decision[i] = window_dec[P][Q];
-
-      if (Q < SPAN) begin : g_previous
-        assign decision_valid[i] = window_valid[0];
-      end else if (Q < SPAN + POL_LANES) begin : g_current
-        assign decision_valid[i] = window_valid[1];
-      end else begin : g_next
-        assign decision_valid[i] = window_valid[2];
-      end
-    end
 
     icic_carrier_fir_lane u_lane (
-      .stage7_clk     (stage7_clk),
-      .stage8_clk     (stage8_clk),
-      .decision       (decision),
-      .decision_valid (decision_valid),
-      .real_single    (real_single[P]),
-      .real_triple    (real_triple[P]),
-      .imag_single    (imag_single[P]),
-      .imag_triple    (imag_triple[P]),
-      .sum_real       (sum_real[l]),
-      .sum_imag       (sum_imag[l])
+      .stage7_clk  (stage7_clk),
+      .stage8_clk  (stage8_clk),
+      .select      (select[l]),
+      .real_single (real_single[P]),
+      .real_triple (real_triple[P]),
+      .imag_single (imag_single[P]),
+      .imag_triple (imag_triple[P]),
+      .sum_real    (sum_real[l]),
+      .sum_imag    (sum_imag[l])
     );
   end
 

@@ -6,106 +6,86 @@ module icic_carrier_fir_lane
 (
   input  logic                             stage7_clk,
   input  logic                             stage8_clk,
-  input  logic [TAPS-1:0][5:0]             decision,
-  input  logic [TAPS-1:0]                  decision_valid,
+  input  logic [TAPS-1:0][7:0]             select,
   input  logic [TAPS-1:0][TAP_BITS-1:0]    real_single,
   input  logic [TAPS-1:0][TAP_BITS+1:0]    real_triple,
   input  logic [TAPS-1:0][TAP_BITS-1:0]    imag_single,
   input  logic [TAPS-1:0][TAP_BITS+1:0]    imag_triple,
-  output logic [17:0]                      sum_real,
-  output logic [17:0]                      sum_imag
+  output logic [1:0][16:0]                 sum_real,
+  output logic [1:0][16:0]                 sum_imag
 );
 
-  localparam int TERM_BITS  = TAP_BITS + 2;
-  localparam int GROUPS     = (TAPS + 1) / 2;
-  localparam int GROUP_BITS = TERM_BITS + 2;
-  localparam int SUM_BITS   = 18;
+  localparam int TERM_BITS    = TAP_BITS + 2;
+  localparam int PRODUCT_BITS = TERM_BITS + 1;
+  localparam int HALF_BITS    = 17;
+  localparam int FIRST_HALF   = (TAPS + 1) / 2;
 
   // ==========================================================================
   // Partial products
   // ==========================================================================
-  // A negative term is taken as its ones' complement, and the missing ones
-  // are added as carry bits in the group sum.
+  // A select is one-hot {-3, -1, +3, +1} or clear. A negative term is taken
+  // as the ones' complement of the multiple, and the missing one is added as
+  // a carry in the product sum.
   function automatic logic [TERM_BITS-1:0] term(
-    input logic                 enable,
-    input logic                 outer,
-    input logic                 negate,
+    input logic [3:0]           level,
     input logic [TAP_BITS-1:0]  single,
     input logic [TERM_BITS-1:0] triple
   );
-    logic [TERM_BITS-1:0] magnitude;
-    magnitude = outer ? triple : {{2{single[TAP_BITS-1]}}, single};
-    return enable ? (magnitude ^ {TERM_BITS{negate}}) : '0;
+    logic [TERM_BITS-1:0] single_wide;
+    single_wide = {{2{single[TAP_BITS-1]}}, single};
+    return (level[0] ? single_wide : '0) | (level[1] ? triple : '0) | (level[2] ? ~single_wide : '0) | (level[3] ? ~triple : '0);
   endfunction
 
-  logic [TAPS-1:0][3:0][TERM_BITS-1:0] product;
-  logic [TAPS-1:0][3:0]                carry;
-
-  // product 0 and 1 form the real part, 2 and 3 the imaginary part
-  always_comb begin
-    for (int i = 0; i < TAPS; i++) begin
-      logic enable;
-      logic sign_i;
-      logic outer_i;
-      logic sign_q;
-      logic outer_q;
-
-      enable  = decision_valid[i];
-      sign_i  = decision[i][5];
-      outer_i = decision[i][3];
-      sign_q  = decision[i][2];
-      outer_q = decision[i][0];
-
-      // Tr*Dr - Ti*Di
-      product[i][0] = term(enable, outer_i, sign_i, real_single[i], real_triple[i]);
-      carry[i][0]   = enable & sign_i;
-      product[i][1] = term(enable, outer_q, ~sign_q, imag_single[i], imag_triple[i]);
-      carry[i][1]   = enable & ~sign_q;
-
-      // Tr*Di + Ti*Dr
-      product[i][2] = term(enable, outer_q, sign_q, real_single[i], real_triple[i]);
-      carry[i][2]   = enable & sign_q;
-      product[i][3] = term(enable, outer_i, sign_i, imag_single[i], imag_triple[i]);
-      carry[i][3]   = enable & sign_i;
-    end
-  end
+  // negating a level swaps its sign bits
+  function automatic logic [3:0] negated(input logic [3:0] level);
+    return {level[1:0], level[3:2]};
+  endfunction
 
   // ==========================================================================
-  // Stage 7: sums of tap pairs
+  // Stage 7: complex product per tap
   // ==========================================================================
-  logic signed [GROUPS-1:0][GROUP_BITS-1:0] group_real;
-  logic signed [GROUPS-1:0][GROUP_BITS-1:0] group_imag;
+  logic [TAPS-1:0][PRODUCT_BITS-1:0] product_real;
+  logic [TAPS-1:0][PRODUCT_BITS-1:0] product_imag;
 
   always_ff @(posedge stage7_clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic signed [GROUP_BITS-1:0] real_total;
-      logic signed [GROUP_BITS-1:0] imag_total;
+    for (int i = 0; i < TAPS; i++) begin
+      logic [3:0] level_i;
+      logic [3:0] level_q;
 
-      real_total = '0;
-      imag_total = '0;
-      for (int i = 2 * g; i < 2 * g + 2; i++) begin
-        if (i < TAPS) begin
-          real_total = real_total + GROUP_BITS'(signed'(product[i][0])) + GROUP_BITS'(signed'(product[i][1])) + GROUP_BITS'(carry[i][0]) + GROUP_BITS'(carry[i][1]);
-          imag_total = imag_total + GROUP_BITS'(signed'(product[i][2])) + GROUP_BITS'(signed'(product[i][3])) + GROUP_BITS'(carry[i][2]) + GROUP_BITS'(carry[i][3]);
-        end
-      end
-      group_real[g] <= real_total;
-      group_imag[g] <= imag_total;
+      level_i = select[i][7:4];
+      level_q = select[i][3:0];
+
+      // Tr*Dr - Ti*Di
+      product_real[i] <= PRODUCT_BITS'(signed'(term(level_i, real_single[i], real_triple[i])))
+                       + PRODUCT_BITS'(signed'(term(negated(level_q), imag_single[i], imag_triple[i])))
+                       + PRODUCT_BITS'(|level_i[3:2])
+                       + PRODUCT_BITS'(|level_q[1:0]);
+
+      // Tr*Di + Ti*Dr
+      product_imag[i] <= PRODUCT_BITS'(signed'(term(level_q, real_single[i], real_triple[i])))
+                       + PRODUCT_BITS'(signed'(term(level_i, imag_single[i], imag_triple[i])))
+                       + PRODUCT_BITS'(|level_q[3:2])
+                       + PRODUCT_BITS'(|level_i[3:2]);
     end
   end
 
   // ==========================================================================
-  // Stage 8: neighbour sum
+  // Stage 8: sums of each half of the taps
   // ==========================================================================
   always_ff @(posedge stage8_clk) begin
-    logic signed [SUM_BITS-1:0] real_total;
-    logic signed [SUM_BITS-1:0] imag_total;
+    logic [1:0][HALF_BITS-1:0] real_total;
+    logic [1:0][HALF_BITS-1:0] imag_total;
 
     real_total = '0;
     imag_total = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      real_total = real_total + SUM_BITS'(signed'(group_real[g]));
-      imag_total = imag_total + SUM_BITS'(signed'(group_imag[g]));
+    for (int i = 0; i < TAPS; i++) begin
+      if (i < FIRST_HALF) begin
+        real_total[0] = real_total[0] + HALF_BITS'(signed'(product_real[i]));
+        imag_total[0] = imag_total[0] + HALF_BITS'(signed'(product_imag[i]));
+      end else begin
+        real_total[1] = real_total[1] + HALF_BITS'(signed'(product_real[i]));
+        imag_total[1] = imag_total[1] + HALF_BITS'(signed'(product_imag[i]));
+      end
     end
     sum_real <= real_total;
     sum_imag <= imag_total;

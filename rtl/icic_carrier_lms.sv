@@ -7,14 +7,14 @@ module icic_carrier_lms
   input  logic                                   clk,
   input  logic                                   rst,
   input  logic                                   scan_en,
-  input  logic [14:12]                           valid,
+  input  logic [14:11]                           valid,
   input  logic [STEP_BITS-1:0]                   step,
   input  logic                                   freeze,
   input  logic                                   preload_write,
-  input  logic [POL_LANES-1:0][1:0][9:0]         error,
-  input  logic [POL_LANES-1:0][1:0][9:0]         error_negated,
+  input  logic [POL_LANES-1:0][10:0]             error_sum,
+  input  logic [POL_LANES-1:0][10:0]             error_difference,
   input  logic [POL_LANES+2*SPAN-1:0][1:0]       sign,
-  input  logic [2:0]                             sign_valid,
+  input  logic [POL_LANES+2*SPAN-1:0]            sign_valid,
   output logic                                   update,
   output logic [TAPS-1:0][13:0]                  delta_real,
   output logic [TAPS-1:0][13:0]                  delta_imag,
@@ -22,7 +22,7 @@ module icic_carrier_lms
   output logic [TAPS-1:0]                        round_imag
 );
 
-  localparam int ERROR_BITS   = 10;
+  localparam int ERROR_BITS   = 11;
   localparam int PART_BITS    = 13;
   localparam int DELTA_BITS   = 14;
   localparam int HALF_LANES   = POL_LANES / 2;
@@ -48,27 +48,55 @@ module icic_carrier_lms
   end
 
   // ==========================================================================
+  // Stage 12: term selects
+  // ==========================================================================
+  // With A = eI + eQ and B = eI - eQ the real term eI*sI + eQ*sQ is +-A when
+  // the signs agree and +-B otherwise, negated for sI. The imaginary term
+  // eQ*sI - eI*sQ takes the other one, negated for ~sQ. Each lane and tap
+  // gets its own copy of {agree, differ, negate real, negate imaginary},
+  // cleared for an invalid symbol, which keeps the fanout of the signs low.
+  logic [TAPS-1:0][POL_LANES-1:0][3:0] select;
+  logic                                stage12_clk;
+
+  icic_clock_gate u_stage12_gate (
+    .clk         (clk),
+    .enable      (valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (stage12_clk)
+  );
+
+  always_ff @(posedge stage12_clk) begin
+    for (int i = 0; i < TAPS; i++) begin
+      for (int j = 0; j < POL_LANES; j++) begin
+        logic enable;
+        logic sign_i;
+        logic sign_q;
+
+        enable = sign_valid[j+i];
+        sign_i = sign[j+i][RAIL_I];
+        sign_q = sign[j+i][RAIL_Q];
+        select[i][j] <= {enable & (sign_i == sign_q), enable & (sign_i != sign_q), enable & sign_i, enable & ~sign_q};
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stage 13: half-polarization sums
   // ==========================================================================
-  // Each term is e, -e or nothing. Symbols that are not valid are skipped.
-  function automatic logic signed [ERROR_BITS-1:0] choose(
-    input logic                  enable,
+  // A negated term is taken as its ones' complement plus a carry.
+  function automatic logic [ERROR_BITS-1:0] choose(
+    input logic                  first_enable,
+    input logic                  second_enable,
     input logic                  negate,
-    input logic [ERROR_BITS-1:0] positive,
-    input logic [ERROR_BITS-1:0] negative
+    input logic [ERROR_BITS-1:0] first,
+    input logic [ERROR_BITS-1:0] second
   );
-    if (!enable) begin
-      return '0;
-    end else if (negate) begin
-      return negative;
-    end else begin
-      return positive;
-    end
+    return ((first_enable ? first : '0) | (second_enable ? second : '0)) ^ {ERROR_BITS{negate}};
   endfunction
 
-  logic signed [TAPS-1:0][1:0][PART_BITS-1:0] part_real;
-  logic signed [TAPS-1:0][1:0][PART_BITS-1:0] part_imag;
-  logic                                       stage13_clk;
+  logic [TAPS-1:0][1:0][PART_BITS-1:0] part_real;
+  logic [TAPS-1:0][1:0][PART_BITS-1:0] part_imag;
+  logic                                stage13_clk;
 
   icic_clock_gate u_stage13_gate (
     .clk         (clk),
@@ -86,27 +114,14 @@ module icic_carrier_lms
         real_total = '0;
         imag_total = '0;
         for (int j = HALF_LANES * h; j < HALF_LANES * (h + 1); j++) begin
-          logic enable;
-          logic sign_i;
-          logic sign_q;
+          logic agree;
+          logic differ;
+          logic negate_real;
+          logic negate_imag;
 
-          if (j + i < SPAN) begin
-            enable = sign_valid[0];
-          end else if (j + i < SPAN + POL_LANES) begin
-            enable = sign_valid[1];
-          end else begin
-            enable = sign_valid[2];
-          end
-          sign_i = sign[j+i][RAIL_I];
-          sign_q = sign[j+i][RAIL_Q];
-
-          // eI*sI + eQ*sQ
-          real_total = real_total + PART_BITS'(choose(enable, sign_i, error[j][RAIL_I], error_negated[j][RAIL_I]));
-          real_total = real_total + PART_BITS'(choose(enable, sign_q, error[j][RAIL_Q], error_negated[j][RAIL_Q]));
-
-          // eQ*sI - eI*sQ
-          imag_total = imag_total + PART_BITS'(choose(enable, sign_i, error[j][RAIL_Q], error_negated[j][RAIL_Q]));
-          imag_total = imag_total + PART_BITS'(choose(enable, ~sign_q, error[j][RAIL_I], error_negated[j][RAIL_I]));
+          {agree, differ, negate_real, negate_imag} = select[i][j];
+          real_total = real_total + PART_BITS'(signed'(choose(agree, differ, negate_real, error_sum[j], error_difference[j]))) + PART_BITS'(negate_real);
+          imag_total = imag_total + PART_BITS'(signed'(choose(agree, differ, negate_imag, error_difference[j], error_sum[j]))) + PART_BITS'(negate_imag);
         end
         part_real[i][h] <= real_total;
         part_imag[i][h] <= imag_total;

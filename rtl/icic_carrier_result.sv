@@ -9,19 +9,19 @@ module icic_carrier_result
   input  logic                                 scan_en,
   input  logic [11:8]                          valid,
   input  logic [1:0]                           modulation,
-  input  logic [LANES-1:0][17:0]               west_real,
-  input  logic [LANES-1:0][17:0]               west_imag,
-  input  logic [LANES-1:0][17:0]               east_real,
-  input  logic [LANES-1:0][17:0]               east_imag,
+  input  logic [LANES-1:0][1:0][16:0]          west_real,
+  input  logic [LANES-1:0][1:0][16:0]          west_imag,
+  input  logic [LANES-1:0][1:0][16:0]          east_real,
+  input  logic [LANES-1:0][1:0][16:0]          east_imag,
   input  logic [WORD_BITS-1:0]                 buffer_data,
   output logic                                 result_valid,
   output logic [SOFT_WORD-1:0]                 result_soft,
   output logic [DEC_WORD-1:0]                  result_hard,
-  output logic [LANES-1:0][1:0][SOFT_BITS-1:0] error,
-  output logic [LANES-1:0][1:0][SOFT_BITS-1:0] error_negated
+  output logic [LANES-1:0][SOFT_BITS:0]        error_sum,
+  output logic [LANES-1:0][SOFT_BITS:0]        error_difference
 );
 
-  localparam int SUM_BITS     = 18;
+  localparam int SUM_BITS     = 19;
   localparam int ROUNDED_BITS = 15;
 
   // rail index: 1 is I (real), 0 is Q (imaginary)
@@ -85,13 +85,13 @@ module icic_carrier_result
 
   always_ff @(posedge stage9_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic signed [SUM_BITS:0] real_total;
-      logic signed [SUM_BITS:0] imag_total;
+      logic signed [SUM_BITS-1:0] real_total;
+      logic signed [SUM_BITS-1:0] imag_total;
 
-      real_total = (SUM_BITS+1)'(signed'(west_real[l])) + (SUM_BITS+1)'(signed'(east_real[l])) + (SUM_BITS+1)'(8);
-      imag_total = (SUM_BITS+1)'(signed'(west_imag[l])) + (SUM_BITS+1)'(signed'(east_imag[l])) + (SUM_BITS+1)'(8);
-      rounded[l][RAIL_I] <= real_total[SUM_BITS:4];
-      rounded[l][RAIL_Q] <= imag_total[SUM_BITS:4];
+      real_total = SUM_BITS'(signed'(west_real[l][0])) + SUM_BITS'(signed'(west_real[l][1])) + SUM_BITS'(signed'(east_real[l][0])) + SUM_BITS'(signed'(east_real[l][1])) + SUM_BITS'(8);
+      imag_total = SUM_BITS'(signed'(west_imag[l][0])) + SUM_BITS'(signed'(west_imag[l][1])) + SUM_BITS'(signed'(east_imag[l][0])) + SUM_BITS'(signed'(east_imag[l][1])) + SUM_BITS'(8);
+      rounded[l][RAIL_I] <= real_total[SUM_BITS-1:4];
+      rounded[l][RAIL_Q] <= imag_total[SUM_BITS-1:4];
     end
   end
 
@@ -133,8 +133,9 @@ module icic_carrier_result
   // ==========================================================================
   logic                                 dense;
   logic [LANES-1:0][1:0][2:0]           decision;
-  logic [LANES-1:0][1:0][SOFT_BITS-1:0] difference;
-  logic [LANES-1:0][1:0][SOFT_BITS-1:0] difference_negated;
+  logic [LANES-1:0][1:0][SOFT_BITS-1:0] error;
+  logic [LANES-1:0][SOFT_BITS:0]        sum;
+  logic [LANES-1:0][SOFT_BITS:0]        difference;
   logic [SOFT_WORD-1:0]                 soft_word;
   logic [DEC_WORD-1:0]                  hard_word;
 
@@ -158,10 +159,11 @@ module icic_carrier_result
         end else begin
           level = outer ? 4'sd3 : 4'sd1;
         end
-        decision[l][r]           = {negative, 1'b0, outer};
-        difference[l][r]         = {value[SOFT_BITS-1:6] - level, value[5:0]};
-        difference_negated[l][r] = -difference[l][r];
+        decision[l][r] = {negative, 1'b0, outer};
+        error[l][r]    = {value[SOFT_BITS-1:6] - level, value[5:0]};
       end
+      sum[l]        = (SOFT_BITS+1)'(signed'(error[l][RAIL_I])) + (SOFT_BITS+1)'(signed'(error[l][RAIL_Q]));
+      difference[l] = (SOFT_BITS+1)'(signed'(error[l][RAIL_I])) - (SOFT_BITS+1)'(signed'(error[l][RAIL_Q]));
       soft_word[SOFT_BITS*2*l +: 2*SOFT_BITS] = {cleaned[l][RAIL_I], cleaned[l][RAIL_Q]};
       hard_word[6*l +: 6]                     = {decision[l][RAIL_I], decision[l][RAIL_Q]};
     end
@@ -181,8 +183,8 @@ module icic_carrier_result
   end
 
   always_ff @(posedge error_clk) begin
-    error         <= difference;
-    error_negated <= difference_negated;
+    error_sum        <= sum;
+    error_difference <= difference;
   end
 
 endmodule

@@ -7,21 +7,15 @@ module icic_carrier_window
   input  logic                                       clk,
   input  logic                                       rst,
   input  logic                                       scan_en,
-  input  logic [11:4]                                valid,
+  input  logic [10:4]                                valid,
   input  logic                                       in_valid,
   input  logic [DEC_WORD-1:0]                        in_dec,
-  output logic [1:0][POL_LANES+2*SPAN-1:0][5:0]      window_dec,
-  output logic [2:0]                                 window_valid,
+  output logic [LANES-1:0][TAPS-1:0][7:0]           fir_select,
   output logic [1:0][POL_LANES+2*SPAN-1:0][1:0]      lms_sign,
-  output logic [2:0]                                 lms_valid
+  output logic [POL_LANES+2*SPAN-1:0]                lms_valid
 );
 
   localparam int WINDOW = POL_LANES + 2 * SPAN;
-
-  // window_valid and lms_valid bits
-  localparam int PREVIOUS = 0;
-  localparam int CURRENT  = 1;
-  localparam int NEXT     = 2;
 
   // ==========================================================================
   // Exchange input register
@@ -109,16 +103,37 @@ module icic_carrier_window
   // ==========================================================================
   // The next word is the exchange word one cycle after the current one, or
   // the word on the port one cycle later still when that one was a gap.
-  logic                      next_valid;
-  logic [1:0][SPAN-1:0][5:0] next_dec;
-  logic                      stage6_clk;
+  logic                        next_valid;
+  logic [1:0][SPAN-1:0][5:0]   next_dec;
+  logic [1:0][WINDOW-1:0][5:0] window_dec;
+  logic [WINDOW-1:0]           position_valid;
+  logic                        stage6_clk;
+
+  // {-3, -1, +3, +1} one-hot from a rail's sign and m
+  function automatic logic [3:0] level_select(input logic negative, input logic outer);
+    return {negative & outer, negative & ~outer, ~negative & outer, ~negative & ~outer};
+  endfunction
 
   assign next_valid = exchange_valid | (in_valid & ~rst);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < SPAN; s++) begin
-        next_dec[p][s] = exchange_valid ? exchange_dec[6*(POL_LANES*p+s) +: 6] : in_dec[6*(POL_LANES*p+s) +: 6];
+        next_dec[p][s]                  = exchange_valid ? exchange_dec[6*(POL_LANES*p+s) +: 6] : in_dec[6*(POL_LANES*p+s) +: 6];
+        window_dec[p][s]                = previous_dec[p][s];
+        window_dec[p][SPAN+POL_LANES+s] = next_dec[p][s];
+      end
+      for (int j = 0; j < POL_LANES; j++) begin
+        window_dec[p][SPAN+j] = current_dec[6*(POL_LANES*p+j) +: 6];
+      end
+    end
+    for (int q = 0; q < WINDOW; q++) begin
+      if (q < SPAN) begin
+        position_valid[q] = previous_valid;
+      end else if (q < SPAN + POL_LANES) begin
+        position_valid[q] = current_valid;
+      end else begin
+        position_valid[q] = next_valid;
       end
     end
   end
@@ -130,23 +145,25 @@ module icic_carrier_window
     .gated_clk   (stage6_clk)
   );
 
+  // Every lane gets its own decoded copy of the symbols it multiplies, which
+  // keeps the fanout of these registers within one lane. Per rail the four
+  // bits select +T, +3T, -T or -3T, and all are clear for an invalid symbol.
   always_ff @(posedge stage6_clk) begin
-    window_valid[PREVIOUS] <= previous_valid;
-    window_valid[CURRENT]  <= current_valid;
-    window_valid[NEXT]     <= next_valid;
-    for (int p = 0; p < 2; p++) begin
-      for (int s = 0; s < SPAN; s++) begin
-        window_dec[p][s]                  <= previous_dec[p][s];
-        window_dec[p][SPAN+POL_LANES+s]   <= next_dec[p][s];
-      end
-      for (int j = 0; j < POL_LANES; j++) begin
-        window_dec[p][SPAN+j] <= current_dec[6*(POL_LANES*p+j) +: 6];
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < TAPS; i++) begin
+        logic [5:0] symbol;
+        logic       enable;
+
+        symbol = window_dec[l/POL_LANES][l%POL_LANES+i];
+        enable = position_valid[l%POL_LANES+i];
+        fir_select[l][i][7:4] <= enable ? level_select(symbol[5], symbol[3]) : 4'b0000;
+        fir_select[l][i][3:0] <= enable ? level_select(symbol[2], symbol[0]) : 4'b0000;
       end
     end
   end
 
   // ==========================================================================
-  // Stages 7 to 12: signs for the LMS
+  // Stages 6 to 11: signs for the LMS
   // ==========================================================================
   // The window travels with its word, so the LMS correlates each error with
   // the decisions that its own FIR sum used.
@@ -160,9 +177,9 @@ module icic_carrier_window
     end
   end
 
-  for (genvar s = 7; s <= 12; s++) begin : g_delay
+  for (genvar s = 6; s <= 11; s++) begin : g_delay
     logic [1:0][WINDOW-1:0][1:0] sign;
-    logic [2:0]                  sign_valid;
+    logic [WINDOW-1:0]           sign_valid;
     logic                        delay_clk;
 
     icic_clock_gate u_gate (
@@ -172,10 +189,10 @@ module icic_carrier_window
       .gated_clk   (delay_clk)
     );
 
-    if (s == 7) begin : g_first
+    if (s == 6) begin : g_first
       always_ff @(posedge delay_clk) begin
         sign       <= window_sign;
-        sign_valid <= window_valid;
+        sign_valid <= position_valid;
       end
     end else begin : g_next
       always_ff @(posedge delay_clk) begin
@@ -185,7 +202,7 @@ module icic_carrier_window
     end
   end
 
-  assign lms_sign  = g_delay[12].sign;
-  assign lms_valid = g_delay[12].sign_valid;
+  assign lms_sign  = g_delay[11].sign;
+  assign lms_valid = g_delay[11].sign_valid;
 
 endmodule
