@@ -12,8 +12,8 @@ module icic_carrier_fir
   input  logic [1:0][TAPS-1:0][TAP_BITS+1:0]       real_triple,
   input  logic [1:0][TAPS-1:0][TAP_BITS-1:0]       imag_single,
   input  logic [1:0][TAPS-1:0][TAP_BITS+1:0]       imag_triple,
-  output logic [LANES-1:0][1:0][16:0]             sum_real,
-  output logic [LANES-1:0][1:0][16:0]             sum_imag
+  output logic [LANES-1:0][1:0][16:0]              sum_real,
+  output logic [LANES-1:0][1:0][16:0]              sum_imag
 );
 
   // ==========================================================================

@@ -27,7 +27,7 @@ module icic_carrier_lms
   localparam int DELTA_BITS   = 14;
   localparam int HALF_LANES   = POL_LANES / 2;
 
-  // rail index of error, error_negated and sign
+  // rail index of sign
   localparam int RAIL_I = 1;
   localparam int RAIL_Q = 0;
 

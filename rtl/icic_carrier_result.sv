@@ -80,7 +80,7 @@ module icic_carrier_result
   // ==========================================================================
   // Stage 9: both neighbours, rounded
   // ==========================================================================
-  // (c + 8) >>> 4 is kept, the low bits of c are not needed afterwards.
+  // Only (c + 8) >>> 4 is kept, since the low bits of c are not used again.
   logic [LANES-1:0][1:0][ROUNDED_BITS-1:0] rounded;
 
   always_ff @(posedge stage9_clk) begin
