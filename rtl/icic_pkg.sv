@@ -4,7 +4,7 @@
 package icic_pkg;
 
   // sizing parameter: leakage FIR taps per neighbour (3, 5 or 7)
-  localparam int TAPS          = 7;
+  localparam int TAPS          = 3;
   localparam int SPAN          = (TAPS - 1) / 2;
 
   // word layout
