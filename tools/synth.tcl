@@ -41,6 +41,10 @@ set_dont_use [list \
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count 8
 
+# SLVT is priced at 1.2 times its LVT twin, which held it near 10% of the
+# partition's cells for 2% more cells. At the default price it reached 28%.
+set_layout_estimate -figures {leak_price 0.2}
+
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
