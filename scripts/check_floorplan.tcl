@@ -188,22 +188,28 @@ result exchange_pairs [expr {$unpaired == 0}] "$unpaired west and east pins at d
 set top_routing [[$tech findLayer $max_layer] getRoutingLevel]
 result routing_layers [expr {$min_layer eq "M2" && $max_layer eq "M6"}] "signal routing $min_layer to $max_layer"
 
-set high 0
-set supply_pins {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      set layer [$wire getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} { incr high }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer [$wire getTechLayers] {
-      if {[$layer getRoutingLevel] > $top_routing} { incr high }
-    }
+# Routed layers are read from the DEF text, which names the layer of every
+# wire and special wire.
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_routing} {
+    lappend high_layers [$layer getName]
   }
 }
+set high 0
+set def [open $def_file]
+set section ""
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*(SPECIALNETS|NETS)\s} $line -> section]} { continue }
+  if {[regexp {^\s*END\s+(SPECIALNETS|NETS)} $line]} { set section ""; continue }
+  if {$section eq ""} { continue }
+  foreach word [regexp -all -inline {\S+} $line] {
+    if {$word in $high_layers} { incr high }
+  }
+}
+close $def
+
+set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} { continue }
   foreach bpin [$bterm getBPins] {
@@ -287,7 +293,7 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 result scan_chains  [expr {[llength $broken] == 0}] "lengths [join $lengths { }], broken [llength $broken]"
 result scan_balance [expr {$spread <= 1 && $unchained == 0}] "spread $spread, $unchained flops on no chain"
 
-# scan_en must reach every SE pin through a buffer tree.
+# scan_en must reach every SE pin through a tree of buffers and inverters.
 set nets [list [[$block findBTerm scan_en] getNet]]
 set port_loads [llength [[lindex $nets 0] getITerms]]
 set enabled 0
@@ -304,7 +310,7 @@ while {[llength $nets] > 0} {
       set inst [$iterm getInst]
       if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
         incr enabled
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend next [[$inst findITerm Y] getNet]
       }
     }

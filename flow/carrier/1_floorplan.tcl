@@ -51,10 +51,11 @@ set column_sites    [expr {round(($die_width / 2 - $macro_width / 2 - $core_marg
 set column_x        [expr {$core_margin + $column_sites * $site_width}]
 set column_y        [expr {$core_margin + $column_row * $row_height}]
 
-# The macro height (28 um) is no multiple of the M4 pitch, so the macros are
-# stacked one M4 pitch multiple apart to keep every pin on a track.
+# The macros are stacked a whole number of M4 pitches apart, so that every
+# pin is on a track, and at least the wide-metal spacing of M4 apart, since
+# their M4 obstructions cover nearly the whole macro.
 set m4_pitch        [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
-set column_step     [expr {ceil($macro_height / $m4_pitch - 1e-6) * $m4_pitch}]
+set column_step     [expr {ceil(($macro_height + $macro_spacing) / $m4_pitch - 1e-6) * $m4_pitch}]
 
 set slot 0
 foreach index {0 2 1 3} {

@@ -11,7 +11,6 @@ CARRIER_FLOW    := flow/carrier
 CARRIER_NETLIST ?= build/synth/icic_carrier/synth.v
 CARRIER_SDC     ?= constraints/icic_carrier_flow.sdc
 CARRIER_CPUS    ?= 0-7
-CARRIER_STAGES  := 1_floorplan 2_taps 3_power 4_scan 5_place 6_repair
 CARRIER_PLACED  := $(CARRIER_BUILD)/6_repair
 CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
 CARRIER_PICTURE := doc/images/icic_carrier_placed.png
@@ -20,12 +19,14 @@ CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC))
 
-.PHONY: carrier carrier-floorplan carrier-place carrier-lef carrier-check \
-        carrier-early carrier-picture carrier-clean
+.PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
+        carrier-check carrier-early carrier-picture carrier-clean
 
-carrier:           $(CARRIER_PLACED).odb
+carrier:           $(CARRIER_BUILD)/final.def
 carrier-floorplan: $(CARRIER_BUILD)/1_floorplan.odb
 carrier-place:     $(CARRIER_PLACED).odb
+carrier-cts:       $(CARRIER_BUILD)/7_cts.odb
+carrier-route:     $(CARRIER_BUILD)/8_route.odb
 carrier-lef:       $(CARRIER_LEF)
 
 # ----------------------------------------------------------------------------
@@ -39,6 +40,8 @@ $(CARRIER_BUILD)/3_power.odb:     $(CARRIER_BUILD)/2_taps.odb
 $(CARRIER_BUILD)/4_scan.odb:      $(CARRIER_BUILD)/3_power.odb
 $(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb
 $(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
+$(CARRIER_BUILD)/7_cts.odb:       $(CARRIER_BUILD)/6_repair.odb
+$(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb
 
 $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	@mkdir -p $(CARRIER_BUILD)/logs
@@ -46,6 +49,9 @@ $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	  > $(CARRIER_BUILD)/logs/$*.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/$*.log; exit 1; }
 
 $(CARRIER_LEF): $(CARRIER_BUILD)/3_power.odb
+
+$(CARRIER_BUILD)/final.def: $(CARRIER_BUILD)/8_route.odb
+	cp $(CARRIER_BUILD)/8_route.def $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -69,4 +75,4 @@ carrier-picture: $(CARRIER_PLACED).odb
 	  taskset -c $(CARRIER_CPUS) openroad -exit $(CARRIER_FLOW)/picture.tcl > $(CARRIER_BUILD)/logs/picture.log 2>&1
 
 carrier-clean:
-	rm -rf $(CARRIER_BUILD)/*.odb $(CARRIER_BUILD)/*.def $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports
+	rm -rf $(CARRIER_BUILD)/*.odb $(CARRIER_BUILD)/*.def $(CARRIER_BUILD)/scan_chains.txt $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports

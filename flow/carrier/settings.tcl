@@ -39,6 +39,7 @@ set macro_master    fakeregfile_64x64
 set macro_halo_x    3.0
 set macro_halo_y    1.08
 set column_row      132
+set macro_spacing   0.072
 set pin_layer_ns    M5
 set pin_layer_we    M4
 
@@ -70,6 +71,24 @@ set max_layer       M6
 set place_density   0.70
 set port_band       12.0
 set setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+set clock_min_layer   M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew        60
+set clock_skew        30
+set hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment  0.20
+set fill_cells        [concat {*}[lmap flavour {L SL} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
+}]]
 
 # ----------------------------------------------------------------------------
 # Stage helpers
@@ -104,11 +123,15 @@ proc read_kit {{corners {SS}}} {
   }
 }
 
-proc open_stage {name {corners {SS}}} {
+proc open_stage {name {corners {SS}} {tree_built 0}} {
   global build_dir sdc_file platform_dir dont_use
   read_kit $corners
   read_db $build_dir/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
 }

@@ -1,0 +1,45 @@
+# ============================================================================
+# 8_route.tcl : icic_carrier global and detailed routing
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 7_cts {SS FF} 1
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_wire_rc -clock -layer M5
+file mkdir $build_dir/reports
+set rpt $build_dir/reports/8_route
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -congestion_report_file $rpt.congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -congestion_report_file $rpt.congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer    $max_layer \
+  -output_drc           $rpt.drc
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max  > $rpt.slack
+report_worst_slack -min >> $rpt.slack
+report_tns              >> $rpt.slack
+report_checks -path_delay max -group_path_count 5 -corner ss  > $rpt.paths
+report_checks -path_delay min -group_path_count 5 -corner ff >> $rpt.paths
+report_design_area       > $rpt.area
+
+save_stage 8_route
