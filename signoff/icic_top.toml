@@ -5,6 +5,10 @@ include = "signoff/icic_top.limits.toml"
 design = "designs/icic_top.json"
 patience = 4
 
+# An early run can point this at the views of a placed partition.
+[vars]
+carrier_views = "build/carrier/views"
+
 [files]
 synth = "build/synth/icic_top/synth.v"
 def   = "build/top/final.def"
@@ -32,9 +36,9 @@ model = ["models/fakeregfile_64x64.sv"]
 # Views as the partition's own flow writes them.
 [[macro]]
 name = "icic_carrier"
-lef  = "build/carrier/views/icic_carrier.lef"
-gds  = "build/carrier/views/icic_carrier.gds"
-lib  = { slow = "build/carrier/views/icic_carrier_slow.lib", typical = "build/carrier/views/icic_carrier_typical.lib", fast = "build/carrier/views/icic_carrier_fast.lib" }
+lef  = "$carrier_views/icic_carrier.lef"
+gds  = "$carrier_views/icic_carrier.gds"
+lib  = { slow = "$carrier_views/icic_carrier_slow.lib", typical = "$carrier_views/icic_carrier_typical.lib", fast = "$carrier_views/icic_carrier_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Reset and scan
