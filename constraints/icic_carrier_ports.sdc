@@ -4,10 +4,19 @@
 # Needs $core, the words that at_mean_arrival gave for clk.
 
 # ----------------------------------------------------------------------------
-# Samples, configuration and reset
+# Samples and configuration
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core -max 400 [get_ports {rst sample_* config_*}]
-set_input_delay {*}$core -min 0   [get_ports {rst sample_* config_*}]
+set_input_delay {*}$core -max 400 [get_ports {sample_* config_*}]
+set_input_delay {*}$core -min 0   [get_ports {sample_* config_*}]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst is ORed into clock gate enables, whose check falls at the gate's early
+# clock pin. Its driver is a top register beside the partition, so the budget
+# is shorter than that of the other inputs.
+set_input_delay {*}$core -max 250 [get_ports rst]
+set_input_delay {*}$core -min 0   [get_ports rst]
 
 # ----------------------------------------------------------------------------
 # Decision exchange

@@ -135,7 +135,8 @@ or to its register.
 =====================================  ======  ====  ====  ======  =============
 Ports                                  Dir     Max   Min   Inside  Far end
 =====================================  ======  ====  ====  ======  =============
-``sample_*``, ``config_*``, ``rst``    in      400   0     294     top register
+``sample_*``, ``config_*``             in      400   0     294     top register
+``rst``                                in      250   0     444     top register
 ``west_in_*``, ``east_in_*``           in      400   0     294     exchange
                                                                    register
 ``scan_en``, ``scan_in``               in      400   0     294     top port
@@ -149,6 +150,13 @@ channel wire and a repeater, and the 30 ps offset, which is 190 ps. Inputs
 from a top port need 285 + 70 + 30 = 385 ps. The budget of 400 ps covers
 both and leaves 294 ps inside, where a port buffer, the wire to the input
 register and its setup need about 100 ps.
+
+``rst`` comes from a register of its own at the top, placed beside the
+partition, which needs the same 190 ps. Inside, ``rst`` is ORed into the
+enables of clock gates. Their check falls at the gate's clock pin, which the
+tree reaches up to 120 ps before the registers' mean, and their setup time
+is about 73 ps. At 400 ps the first routed partition missed that check by
+37 ps, so ``rst`` has 250 ps, which leaves 444 ps inside.
 
 The exchange outputs cross a vertical channel of at most 10 um to the
 exchange register. Their far end needs about 80 ps of wire and setup and the
@@ -175,6 +183,23 @@ and the offset add 100 ps.
 
 The partition's sign-off configuration states these budgets as its own
 port limits, so sign-off holds the partition's constraints to them.
+
+4.4 First routed partition
+--------------------------
+
+The budgets were timed on the first routed partition, with its built
+clock tree and parasitics estimated from placement, at the slow corner.
+The worst slack of each group is listed in the following table. These
+figures are not sign-off figures.
+
+=====================================  ===========
+Ports                                  Worst slack
+=====================================  ===========
+``sample_*`` to the input register     +104 ps
+``rst`` to the clock gates             +113 ps
+``west_out_*``, ``east_out_*``         +95 ps
+``result_*``                           +48 ps
+=====================================  ===========
 
 5. Exceptions
 =============

@@ -37,6 +37,11 @@ modes     = ["func"]
 output_ns = [-0.030, 0.350]
 
 [[timing.port]]
+name      = ["rst"]
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
