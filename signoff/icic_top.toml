@@ -41,6 +41,12 @@ gds  = "$carrier_views/icic_carrier.gds"
 lib  = { slow = "$carrier_views/icic_carrier_slow.lib", typical = "$carrier_views/icic_carrier_typical.lib", fast = "$carrier_views/icic_carrier_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The supply pins are the M9 straps over their full length, which stand for
+# the bump array, so the grid is fed over them and no source points are given.
+
+# ----------------------------------------------------------------------------
 # Reset and scan
 # ----------------------------------------------------------------------------
 [[crossing]]
