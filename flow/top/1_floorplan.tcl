@@ -1,0 +1,221 @@
+# ============================================================================
+# 1_floorplan.tcl : die, partitions, deskew macros and pins of icic_top
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+read_verilog $netlist
+link_design icic_top
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# ----------------------------------------------------------------------------
+# Partitions and die
+# ----------------------------------------------------------------------------
+# The partitions are found by their master's class and ordered by the carrier
+# number in the instance name, which runs west to east.
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [$master getName] ne "fakeregfile_64x64"} {
+    if {[regexp {carrier([0-9]+)$} [$inst getName] -> number]} {
+      lappend partitions [list $number $inst]
+    }
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 4} {
+  error "floorplan: expected 4 partitions, found [llength $partitions]"
+}
+
+set partition_master [[lindex $partitions 0 1] getMaster]
+set partition_width  [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} { break }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# Every channel is a whole number of sites wide and of rows high, and never
+# wider than the limit.
+set channel_x [expr {floor($channel_limit / $site_width) * $site_width}]
+set channel_y [expr {floor($channel_limit / $row_height) * $row_height}]
+
+set die_width  [expr {4 * $partition_width + 5 * $channel_x}]
+set die_height [expr {$partition_height + 2 * $channel_y}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+                     -core_area [list 0 0 $die_width $die_height] \
+                     -site $site_name
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, channels %.3f (x) %.3f (y) um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $channel_x $channel_y]
+
+set partition_x {}
+foreach entry $partitions {
+  lassign $entry number inst
+  set x [expr {$channel_x + ($number - 1) * ($partition_width + $channel_x)}]
+  place_macro -macro_name [$inst getName] -location [list $x $channel_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  lappend partition_x $x
+}
+
+# ----------------------------------------------------------------------------
+# Deskew macros
+# ----------------------------------------------------------------------------
+# The four macros of carrier N lie turned (R270) in the north channel over
+# partition N, banks 0 to 3 from west to east like the partition's lanes, with
+# their back flush with the partition and their pin edge toward the die edge.
+# The partition's exchange pins fill its west and east edges from 31 um to
+# 155 um, which leaves no room for upright macros in the vertical channels,
+# and macros in the south channel would leave the input and handover logic
+# only a strip of six rows.
+set macro_master [[ord::get_db] findMaster fakeregfile_64x64]
+set macro_length [um [$macro_master getHeight]]
+set macro_depth  [um [$macro_master getWidth]]
+set macro_gap    [expr {($partition_width - 4 * $macro_length) / 5.0}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $macro_master} {
+    if {![regexp {deskew([0-9]+)_bank([0-9]+)} [$inst getName] -> carrier bank]} {
+      error "floorplan: [$inst getName] names no carrier and bank"
+    }
+    lappend macros [list $carrier $bank $inst]
+    set macro_of($carrier,$bank) $inst
+  }
+}
+if {[llength $macros] != 16} {
+  error "floorplan: expected 16 deskew macros, found [llength $macros]"
+}
+
+# The macro's pins lie on M4 at a 0.096 um pitch, so each macro is shifted
+# until its pins sit on M5 tracks, from which the router drops onto them.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_offset [lindex $m5_tracks 0]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_offset}]
+
+foreach entry $macros {
+  lassign $entry carrier bank inst
+  set partition_left [lindex $partition_x [expr {$carrier - 1}]]
+  set x [expr {$partition_left + $macro_gap + $bank * ($macro_length + $macro_gap)}]
+  set y [expr {$channel_y + $partition_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270 -exact
+
+  set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set shift   [expr {round(double($pin_x - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset - $pin_x}]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$origin_x + $shift}] $origin_y
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each port is placed on the free track of the pin layer nearest to the pin
+# that it feeds or is fed by: equalizer data under the partition's sample
+# pins, results over its result pins, chain ends beside its chain pins. The
+# top's wires then run straight across the channels.
+set pin_layer_db [$tech findLayer $pin_layer]
+set pin_tracks   [[$block findTrackGrid $pin_layer_db] getGridX]
+set track_offset [um [lindex $pin_tracks 0]]
+set track_pitch  [um [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]]
+set pin_spacing  2
+array set used_tracks {}
+
+proc instance_pin_x {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "floorplan: [$inst getName] has no pin $pin" }
+  set box [$iterm getBBox]
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc place_port {port edge x} {
+  global track_pitch track_offset pin_spacing used_tracks die_width die_height pin_layer
+  set track [expr {int(round(($x - $track_offset) / $track_pitch))}]
+  set last  [expr {int(floor(($die_width - $track_offset) / $track_pitch)) - 1}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      if {$candidate < 1 || $candidate > $last} { continue }
+      set free 1
+      for {set near [expr {$candidate - $pin_spacing + 1}]} {$near < $candidate + $pin_spacing} {incr near} {
+        if {[info exists used_tracks($edge,$near)]} { set free 0; break }
+      }
+      if {$free} {
+        set used_tracks($edge,$candidate) 1
+        set pin_x [expr {$track_offset + $candidate * $track_pitch}]
+        set pin_y [expr {$edge eq "south" ? 0 : $die_height}]
+        place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $pin_y] -force_to_die_boundary
+        return
+      }
+    }
+  }
+  error "floorplan: no free track for $port"
+}
+
+# equalizer inputs under their partition, results above it
+foreach entry $partitions {
+  lassign $entry number inst
+  foreach bit [lsort -integer [lmap port [get_ports eq${number}_data*] {regsub {.*\[([0-9]+)\]} [get_name $port] {\1}}]] {
+    place_port "eq${number}_data\[$bit\]" south [instance_pin_x $inst "sample_data\[$bit\]"]
+  }
+  place_port eq${number}_valid  south [instance_pin_x $inst sample_valid]
+  place_port eq${number}_packet south [instance_pin_x $inst config_valid]
+
+  foreach group {soft hard} {
+    foreach port [get_ports fec${number}_${group}*] {
+      set bit [regsub {.*\[([0-9]+)\]} [get_name $port] {\1}]
+      place_port [get_name $port] north [instance_pin_x $inst "result_${group}\[$bit\]"]
+    }
+  }
+  place_port fec${number}_valid north [instance_pin_x $inst result_valid]
+
+  # partition chains pass straight through
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {8 * ($number - 1) + $chain}]
+    place_port "scan_in\[$bit\]"  south [instance_pin_x $inst "scan_in\[$chain\]"]
+    place_port "scan_out\[$bit\]" south [instance_pin_x $inst "scan_out\[$chain\]"]
+  }
+
+  # The top's chain N-1 is stitched over the logic of carrier N, so its ends
+  # sit beside that partition's own chain pins.
+  set top_bit [expr {31 + $number}]
+  place_port "scan_in\[$top_bit\]"  south [expr {[instance_pin_x $inst "scan_in\[0\]"] - 2.0}]
+  place_port "scan_out\[$top_bit\]" south [expr {[instance_pin_x $inst "scan_out\[7\]"] + 2.0}]
+}
+
+# Clock, reset and test controls enter at the middle of the south edge, under
+# the centre channel, where the clock multiplexer and reset synchronizer feed
+# all four partitions at equal distance.
+set middle [expr {$die_width / 2}]
+set offset 0.0
+foreach port {clk scan_clk test_mode rst_n scan_en} {
+  place_port $port south [expr {$middle + $offset}]
+  set offset [expr {$offset >= 0 ? -($offset + 0.5) : -$offset + 0.5}]
+}
+
+foreach port [get_ports *] {
+  set bterm [$block findBTerm [get_name $port]]
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [get_name $port] has no place"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# Rows are cut around the partitions and macros with no halo, since a halo
+# would take a large share of a 10 um channel. Pieces narrower than 2 um, such
+# as those between two macros, are dropped.
+cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 2.0
+
+save_stage 1_floorplan

@@ -1,0 +1,162 @@
+# ============================================================================
+# 3_power.tcl : well taps and power grid of icic_top
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 2_scan_swap
+set block [ord::get_db_block]
+set db    [ord::get_db]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_distance 25.0
+tapcell -distance $tap_distance -tapcell_master $tap_master
+
+# Channel rows are 10 um pieces between macros, and the stock pattern can
+# leave such a piece without a tap. Every row piece is walked here and gets a
+# tap wherever a stretch of it lies farther than the tap distance from a tap
+# in the same row, which holds the long rows to the same rule.
+set tap_cell  [$db findMaster $tap_master]
+set tap_width [um [$tap_cell getWidth]]
+array set row_taps {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_cell} {
+    lassign [$inst getLocation] x y
+    lappend row_taps($y) [um $x]
+  }
+}
+
+set added 0
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set left  [um [$box xMin]]
+  set right [um [$box xMax]]
+  set y     [$box yMin]
+  set site_width [um [[$row getSite] getWidth]]
+  set taps {}
+  if {[info exists row_taps($y)]} {
+    foreach x $row_taps($y) {
+      if {$x >= $left && $x < $right} { lappend taps $x }
+    }
+  }
+  set taps  [lsort -real $taps]
+  set reach $left
+  set new   {}
+  foreach x [concat $taps [list [expr {$right + $tap_distance}]]] {
+    while {$x - $reach > $tap_distance} {
+      set target [expr {min($reach + $tap_distance, $right - $tap_width)}]
+      set target [expr {$left + floor(($target - $left) / $site_width) * $site_width}]
+      lappend new $target
+      set reach [expr {$target + $tap_width + $tap_distance}]
+    }
+    set reach [expr {max($reach, $x + $tap_width + $tap_distance)}]
+  }
+  foreach x $new {
+    set name "TAP_ROW_[$row getName]_[incr added]"
+    set tap [odb::dbInst_create $block $tap_cell $name]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [ord::microns_to_dbu $x] $y
+    $tap setPlacementStatus LOCKED
+  }
+}
+puts "power: $added taps added by the row walk"
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M7 straps repeat six times per partition pitch, so every partition sees the
+# same pattern and each vertical channel holds one pair at its centre.
+set partition     [lindex [get_cells -filter "ref_name == icic_carrier" *] 0]
+set partition_box [[$block findInst [get_name $partition]] getBBox]
+set channel_x     [um [$partition_box xMin]]
+set period        [expr {[um [$partition_box xMax]] - [um [$partition_box xMin]] + $channel_x}]
+
+set m7_width   0.544
+set m7_spacing 1.0
+set m7_pitch   [expr {$period / 6.0}]
+set m7_offset  [expr {$channel_x / 2.0 - $m7_width - $m7_spacing / 2.0}]
+
+set m8_width   1.6
+set m8_spacing 2.0
+set m8_pitch   20.52
+set m8_offset  4.0
+
+set m9_width   1.6
+set m9_spacing 2.0
+set m9_pitch   [expr {2 * $m7_pitch}]
+set m9_offset  [expr {$m7_offset + $m7_pitch / 2.0}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Default via arrays between M8 and M9 break the cut spacing rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# The partition's supply pins are its M6 straps, which the M7 straps cross.
+# Vias between M6 and M7 need the wider cut pitch too.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells icic_carrier
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Deskew macros
+# ----------------------------------------------------------------------------
+# The macro's supply pins are M4 bars across its depth, upright once the
+# macro is turned. M6 straps cross them through stacked vias and meet the M7
+# pairs that pass over the macro.
+define_pdn_grid -name deskew -voltage_domains CORE -macro -cells fakeregfile_64x64
+add_pdn_stripe -grid deskew -layer M6 -width 0.288 -spacing 0.6 -pitch 2.7 -offset 0.8
+add_pdn_connect -grid deskew -layers {M4 M6}
+add_pdn_connect -grid deskew -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# pdngen makes a pin of every rail and strap that reaches the die edge, and
+# the core fills the die here. The pins are rebuilt from the M9 straps alone,
+# which stand for the bump array.
+foreach net {VDD VSS} {
+  set bterm  [$block findBTerm $net]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach strap $straps {
+    odb::dbBox_create $bpin {*}$strap
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+# M8 and M9 carry no resistance in the platform, which stops the grid
+# analysis. These are the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_power

@@ -1,0 +1,38 @@
+# ============================================================================
+# 5_place.tcl : repair, legalization and placed timing of icic_top
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 4_global_place
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# A fanout limit gives scan_en and the resets a buffer tree, since the kit's
+# libraries set none.
+set_max_fanout 24 [current_design]
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Placed timing, slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max > $reports/5_place_wns.rpt
+report_tns >> $reports/5_place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.rpt
+report_worst_slack -max
+report_tns
+
+save_stage 5_place
