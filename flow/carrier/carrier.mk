@@ -14,13 +14,15 @@ CARRIER_CPUS    ?= 0-7
 CARRIER_PLACED  := $(CARRIER_BUILD)/6_repair
 CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
 CARRIER_PICTURE := doc/images/icic_carrier_placed.png
+CARRIER_CORNERS := slow typical fast
+CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC))
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
-        carrier-check carrier-early carrier-picture carrier-clean
+        carrier-views carrier-check carrier-early carrier-picture carrier-clean
 
 carrier:           $(CARRIER_BUILD)/final.def
 carrier-floorplan: $(CARRIER_BUILD)/1_floorplan.odb
@@ -28,6 +30,7 @@ carrier-place:     $(CARRIER_PLACED).odb
 carrier-cts:       $(CARRIER_BUILD)/7_cts.odb
 carrier-route:     $(CARRIER_BUILD)/8_route.odb
 carrier-lef:       $(CARRIER_LEF)
+carrier-views:     $(CARRIER_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -54,6 +57,15 @@ $(CARRIER_BUILD)/final.def: $(CARRIER_BUILD)/8_route.odb
 	cp $(CARRIER_BUILD)/8_route.def $@
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The slow session also writes the abstract again from the routed design.
+$(CARRIER_BUILD)/views/icic_carrier_%.lib: $(CARRIER_BUILD)/8_route.odb $(CARRIER_FLOW)/9_views.tcl
+	@mkdir -p $(CARRIER_BUILD)/logs
+	$(CARRIER_ENV) CARRIER_CORNER=$* taskset -c $(CARRIER_CPUS) $(PNR) -exit $(CARRIER_FLOW)/9_views.tcl \
+	  > $(CARRIER_BUILD)/logs/9_views_$*.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/9_views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 carrier-check: $(CARRIER_PLACED).odb
@@ -68,11 +80,13 @@ carrier-early: $(CARRIER_PLACED).odb
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The layout tool draws no picture, so OpenROAD renders the placed DEF.
+# The layout tool draws no picture, so OpenROAD renders the placed DEF at
+# 0.2 um a pixel and ImageMagick shrinks it to keep the file small.
 carrier-picture: $(CARRIER_PLACED).odb
-	@mkdir -p $(dir $(CARRIER_PICTURE))
-	PICTURE_DEF=$(CARRIER_PLACED).def PICTURE_PNG=$(CARRIER_PICTURE) QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(dir $(CARRIER_PICTURE)) $(CARRIER_BUILD)/logs
+	PICTURE_DEF=$(CARRIER_PLACED).def PICTURE_PNG=$(CARRIER_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(CARRIER_CPUS) openroad -exit $(CARRIER_FLOW)/picture.tcl > $(CARRIER_BUILD)/logs/picture.log 2>&1
+	convert $(CARRIER_BUILD)/placed_full.png -resize 80% -colors 16 $(CARRIER_PICTURE)
 
 carrier-clean:
 	rm -rf $(CARRIER_BUILD)/*.odb $(CARRIER_BUILD)/*.def $(CARRIER_BUILD)/scan_chains.txt $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports
