@@ -170,13 +170,13 @@ at the slow corner in the flow's constraints, with placement wires
 estimated before routing and extracted after it. The macros have a
 typical view only, so every figure that involves them is an estimate.
 
-=====================  ===========  ========  =========  ========  ======
-Stage                  Utilization  WNS (ps)  TNS (ps)   Hold (ps) DRC
-=====================  ===========  ========  =========  ========  ======
-Placed and repaired    51.6%        -16.8     -49        n/a       n/a
-Clock tree and hold    53.9%        -39.1     -4,008     +1.2      n/a
-Routed                 54.3%        -26.5     -1,058     -1.4      0
-=====================  ===========  ========  =========  ========  ======
+===================  ===========  ========  ========  =========  ===
+Stage                Utilization  WNS (ps)  TNS (ps)  Hold (ps)  DRC
+===================  ===========  ========  ========  =========  ===
+Placed and repaired  51.6%        -16.8     -49       n/a        n/a
+Clock tree and hold  53.9%        -39.1     -4,008    +1.2       n/a
+Routed               54.3%        -26.5     -1,058    -1.4       0
+===================  ===========  ========  ========  =========  ===
 
 The base revision therefore lands near 55% after scan, tree and repair,
 below the 61% of the plan. The 64QAM revision adds about 8% of logic,
