@@ -92,7 +92,12 @@ south edge with the other control inputs.
 
 The partition's ports are listed in the following table with the edge on
 which each group is placed. Every input is registered inside the
-partition, and every output is driven by a register.
+partition, and every output is driven by a register. The one exception is
+``rst``, which also drives the enables of the clock gates over registers
+with reset values. It comes from a register of its own at the top, placed
+beside the partition, and has a tighter budget for that reason. The port
+budgets and their derivation are given in the constraints document
+(Inter-Carrier Interference Canceller: Timing Constraints, section 4).
 
 =====================  =====  =====  ====  ======================================
 Port                   Dir    Width  Edge  Function
