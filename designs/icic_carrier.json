@@ -28,7 +28,7 @@
       "+test=reset +seed=7",
       "+test=random_start +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10 +drop=150"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,6 +89,7 @@ module icic_carrier_tb;
     logic [1:0]              line_modulation;
     int                      noise_amplitude;
     int                      raw_per_mille;
+    int                      drop_per_mille;
 
     int                      own_level        [4][LANES][2];
     int                      neighbour_level  [2][4][LANES][2];
@@ -275,6 +276,7 @@ module icic_carrier_tb;
       line_modulation = MOD_QPSK;
       noise_amplitude = 3;
       raw_per_mille   = 60;
+      drop_per_mille  = 0;
       side_live[WEST] = 1;
       side_live[EAST] = 1;
       for (int index = 0; index < 4; index++) begin
@@ -733,7 +735,9 @@ module icic_carrier_tb;
       inputs.east_in_valid = exchange_valid[EAST][leaving];
       inputs.east_in_dec   = inputs.east_in_valid ? exchange_dec[EAST][leaving] : random_bits();
 
-      // sample word, and the neighbours' words of the same cycle
+      // Sample word, and the neighbours' words of the same cycle. A dropped
+      // neighbour word tests that the window follows the exchange valid bits
+      // alone, which lockstep traffic cannot tell from the own valid bit.
       exchange_valid[WEST][entry] = 0;
       exchange_valid[EAST][entry] = 0;
       if (request.word && !request.reset) begin
@@ -741,7 +745,7 @@ module icic_carrier_tb;
         inputs.sample_valid = 1'b1;
         inputs.sample_data  = own_sample();
         for (int side = 0; side < 2; side++) begin
-          exchange_valid[side][entry] = side_live[side];
+          exchange_valid[side][entry] = side_live[side] && !chance(drop_per_mille);
           exchange_dec[side][entry]   = tentative_word(neighbour_sample[side][words_sent % 4],
                                                        line_modulation);
         end
@@ -948,6 +952,7 @@ module icic_carrier_tb;
     if (!$value$plusargs("side=%s", side)) side = "west";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     bench = new(seed);
+    void'($value$plusargs("drop=%d", bench.drop_per_mille));
     if (!bench.build(test, side)) begin
       $display("unknown test %s", test);
       bench.failures++;
