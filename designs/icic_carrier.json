@@ -35,7 +35,7 @@
   "model": "tb/icic_tb_pkg.sv",
   "macros": [{"name": "fakeregfile_64x64", "model": "models/fakeregfile_64x64.sv"}],
   "platform": "asap7",
-  "flow": {"config": "flow/carrier/config.mk", "sdc": ["constraints/icic_carrier_flow.sdc"]},
+  "flow": {"config": "flow/carrier/carrier.mk", "sdc": ["constraints/icic_carrier_flow.sdc"]},
   "goal": {"figure": "bench_max_latency_cycles", "claimed": 12},
   "lineage": {"kind": "own", "documents": []}
 }

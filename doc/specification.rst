@@ -371,6 +371,12 @@ is counted as zero in the FIR and skipped in the LMS.
 
 A configuration write in cycle ``t`` (``config_valid`` high, ``rst`` low)
 applies to every word in a cycle at or after ``t``, and to none before.
+The partition needs no spacing between writes. Writes in consecutive
+cycles apply in order, and a later write to one register wins. Tap slots
+outside ``-SPAN`` to ``+SPAN`` are ignored, and a modulation write with
+code 2 or 3 is stored but slices as QPSK in the base revision (the parser
+never sends one). The decision window follows the exchange valid bits
+alone, whatever ``sample_valid`` is.
 Modulation, freeze and step exponent are taken at edge 1 and travel with
 the word. A tap preload is carried down the pipeline and written to the
 tap registers at the end of cycle ``t+4``, so the word in cycle ``t`` is
@@ -476,7 +482,11 @@ reset.
 A reset of a partition alone (``rst`` high) clears that partition's valid
 bits, history and configuration registers to their reset values, and
 drives ``result_valid``, ``west_out_valid`` and ``east_out_valid`` low from
-the cycle after the first reset edge.
+the cycle after the first reset edge. Exchange inputs in a cycle with
+``rst`` high are ignored, and the previous word of the decision window is
+none until the first valid exchange word after reset. A preload still on
+its way to the tap registers, and every pending LMS update, is dropped by
+the reset.
 
 9. Clocks, modes and test
 =========================
