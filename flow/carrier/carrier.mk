@@ -24,7 +24,7 @@ CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
 
-carrier:           $(CARRIER_BUILD)/final.def
+carrier:           $(CARRIER_BUILD)/final.gds
 carrier-floorplan: $(CARRIER_BUILD)/1_floorplan.odb
 carrier-place:     $(CARRIER_PLACED).odb
 carrier-cts:       $(CARRIER_BUILD)/7_cts.odb
@@ -55,6 +55,11 @@ $(CARRIER_LEF): $(CARRIER_BUILD)/3_power.odb
 
 $(CARRIER_BUILD)/final.def: $(CARRIER_BUILD)/8_route.odb
 	cp $(CARRIER_BUILD)/8_route.def $@
+
+# KLayout merges the cell layouts into the routed DEF.
+$(CARRIER_BUILD)/final.gds: $(CARRIER_BUILD)/final.def $(CARRIER_FLOW)/gds.py
+	klayout -zz -r $(CARRIER_FLOW)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  > $(CARRIER_BUILD)/logs/gds.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Views
