@@ -170,19 +170,23 @@ its carrier, and the sample stream resumes after it. Tap preload, step
 size, freeze and modulation packets apply from the next sample word of
 their own carrier. The parser tags each such packet with the index of that
 word and queues it. The packet is handed to the partition on
-``config_*`` in the cycle in which the deskew releases that word, and the
-partition applies a configuration write to the first sample word at or
-after the cycle of the write. A change therefore takes effect at the same
-symbol whatever the skew between carriers.
+``config_*`` when the deskew is about to release that word (section 5.4),
+and the partition applies a configuration write to the first sample word
+at or after the cycle of the write. A change therefore takes effect at the
+same symbol whatever the skew between carriers.
+
+Every word carries at most one packet. When an earlier packet on the
+carrier, queued since its alignment, already holds the index of the next
+sample word or a later one, the new packet is tagged with the index after
+the latest tag instead. Two packets with no sample word between them
+therefore apply from two consecutive words, in the order received.
 
 Packets that are received while their carrier is not aligned, and packets
-still queued when the deskew overflows, are kept. They are applied, in the
-order received, before the first word released after the next alignment.
-
-Two or more packets can be tagged with one word. The deskew then holds the
-release of all four carriers for one cycle per extra packet, and hands one
-packet per cycle to the partition, so all of them apply from that word in
-the order received.
+still queued when the carrier is armed or the deskew overflows, are kept
+as early packets. Early packets are handed to the partition, one per
+cycle and in the order received, while release is stopped, and release
+does not start until every carrier has handed over its early packets. They
+therefore apply before the first word released after the alignment.
 
 The parser maps packets to partition writes as follows. A tap preload is
 written to address ``eqN_data[5:4]`` with ``config_data = eqN_data[183:16]``.
@@ -193,9 +197,9 @@ full queue never discards one.
 
 The parser queue holds 8 packets per carrier. A queue that holds 8
 packets at the start of a cycle discards a packet arriving in that cycle,
-even if its head is handed over in that cycle. The equalizers must send no more
-than 8 packets on a carrier that have not yet been applied, and packets on
-one carrier must be at least 8 cycles apart.
+even if its head is handed over in that cycle. The equalizers must send no
+more than 8 packets on a carrier that have not yet been applied, and
+packets on one carrier must be at least 8 cycles apart.
 
 4.3 Partition configuration writes
 ----------------------------------
@@ -234,43 +238,51 @@ then travel through the partitions in lockstep and a cycle without a word
 is common to all four. A read never addresses a word in the cycle it is
 written.
 
+The release decision is made in four identical copies, one beside each
+carrier, from status that each carrier registers and sends to every copy
+through a second register. Every status crosses the die in a cycle of its
+own, and every copy sees it in the same cycle, so the copies always agree.
+The cycle numbers below follow from these two registers.
+
 5.2 Alignment events
 --------------------
 
 After reset all carriers are unaligned, and each carrier's sample words
 are dropped. An alignment packet with event number ``E`` arms its carrier:
 the carrier's word count restarts at 0 with the next sample word, and its
-queued packets are retagged to word 0. An armed carrier that receives
-another alignment packet before release starts is armed again with the new
-number, and its words written so far are discarded. Release starts when all
-four carriers are armed with the same event number. Once release has
-started, alignment packets are ignored.
+queued packets become early packets (section 4.2). An armed carrier that
+receives another alignment packet before release starts is armed again
+with the new number, and its words written so far are discarded.
+
+Release starts in cycle ``d`` when, at the end of cycle ``d-2``, every
+carrier was armed with the same event number and held no early packet.
+Word 0 is then the first word to release. Once release has started,
+alignment packets are ignored.
 
 The equalizers must send an alignment packet on all four carriers before
 the same symbol, with a new event number each time (modulo 256), and
 repeat such events periodically, at least once every 4096 words and at
-least 64 words apart. A carrier
-can therefore be armed with an older event than the others only until the
-next event reaches it.
+least 64 words apart. A carrier can therefore be armed with an older event
+than the others only until the next event reaches it.
 
 5.3 Skew and overflow
 ---------------------
 
-The deskew absorbs a skew of up to 48 words between carriers, counted from
+The deskew absorbs a skew of up to 56 words between carriers, counted from
 the same alignment event, which includes the lag of one cycle that each
 packet adds to its carrier. The equalizers must keep the carriers within
-this skew. An overflow happens when a sample word arrives on a carrier
-whose FIFO already holds 64 unreleased words. A word counts as unreleased
-up to and including the cycle in which it is released, so the deskew
-never reads and writes one address in one cycle. The limit of 48 words
-leaves room for the release holds of section 4.2. The word is not written, and
-all four carriers return to the unaligned state: unreleased words are
-lost, release stops, and words are dropped until the next alignment event.
-A word released in the cycle of an overflow finishes normally, and an
-alignment packet on another carrier in the cycle of an overflow (both at
-the input register) arms that carrier.
-Queued packets are kept as stated in section 4.2. Words already released
-finish normally.
+this skew. An overflow happens when a sample word is in a carrier's input
+register (cycle ``o``) while its FIFO holds 64 unreleased words. A word
+counts as unreleased up to and including the cycle in which it is
+released, so the deskew never reads and writes one address in one cycle.
+
+The overflowing word is not written. Words in the input registers in
+cycles ``o+1`` and ``o+2`` are handled as usual, and release goes on in
+those cycles, so a word released up to cycle ``o+2`` finishes normally. At
+the end of cycle ``o+2`` all four carriers return to the unaligned state:
+unreleased words are lost, release stops, and words are dropped until the
+next alignment event. Queued packets become early packets. An alignment
+packet in a carrier's input register in cycle ``o+2`` arms that carrier.
 
 5.4 Top latency
 ---------------
@@ -284,23 +296,30 @@ Cycle    Stage
 c        word on ``eqN_valid``, ``eqN_packet``, ``eqN_data``
 c+1      input register: a sample word is written to the deskew and
          the carrier's count advances; a packet is queued or arms
-c+2      earliest release decision: read address to the macros, queue
-         head handed over if tagged with the released word
-c+3      macro read data, configuration handover register
-c+4      earliest cycle on ``sample_data`` and ``config_*``
+c+2      the carrier's written status registered beside it
+c+3      status registered at every release copy; earliest release
+         decision, with read address to the macros
+c+4      macro read data, configuration handover register
+c+5      earliest cycle on ``sample_data`` and ``config_*``
 =======  ===========================================================
 
-Words are released in order, one per cycle. A word is released in the
-first cycle, from ``c+2`` on and after the release of the word before it,
-in which every carrier has written it and no carrier holds two or more
-packets tagged with it. The top's stated input latency is therefore 4
-cycles. The top does not register results, so ``fecN_*`` follows
-``result_*`` in the same cycle. The port-to-port latency of a word is
-16 cycles counted from the cycle in which the last of the four carriers
-delivered it, and exactly 16 whenever neither a packet hold nor the
-release of the word before it delayed the release. After a hold under
-continuous traffic, later words keep the extra cycle until a cycle in
-which no carrier delivers a word.
+Words are released in order, one per cycle. Word ``k`` is released in the
+first cycle ``d``, after the release of word ``k-1``, in which release has
+started and every carrier wrote word ``k`` at or before the end of cycle
+``d-2``. In every cycle in which release has started, each carrier's
+queue head is handed over if its tag equals the index of the next word to
+release, whether or not that word is released in the cycle. The
+handover is registered at the end of the cycle, so the write reaches
+``config_*`` in the same cycle as a word released in the same decision
+cycle.
+
+The top's stated input latency is therefore 5 cycles. The top does not
+register results, so ``fecN_*`` follows ``result_*`` in the same cycle.
+The port-to-port latency of a word is 17 cycles counted from the cycle in
+which the last of the four carriers delivered it, and exactly 17 whenever
+the release of the word before it did not delay it. That happens only
+after release starts with words already waiting, until a cycle in which
+no carrier delivers a word.
 
 6. Partition pipeline
 =====================
