@@ -2,7 +2,7 @@
 # icic_top.toml : sign-off of the canceller top
 # ============================================================================
 include = "signoff/icic_top.limits.toml"
-design = "designs/icic_top.json"
+design = "design.json"
 patience = 4
 
 # An early run can point this at the views of a placed partition.
