@@ -164,19 +164,24 @@ There is no synchronizer in the partition, so no chain can end on one.
 8. Utilization
 ==============
 
-The first layout of the base revision (``TAPS`` = 3, 64,058 cells and
+The first layout of the base revision (``TAPS`` = 3, 62,733 cells and
 12,212 flops from synthesis) is listed in the following table. Timing is
-at the slow corner in the flow's constraints, with placement wires
-estimated before routing and extracted after it. The macros have a
-typical view only, so every figure that involves them is an estimate.
+the worst of the slow and fast corners in the flow's constraints, with
+placement wires estimated before routing and extracted after it. The
+macros have a typical view only, so every figure that involves them is an
+estimate.
 
 ===================  ===========  ========  ========  =========  ===
 Stage                Utilization  WNS (ps)  TNS (ps)  Hold (ps)  DRC
 ===================  ===========  ========  ========  =========  ===
-Placed and repaired  51.6%        -16.8     -49       n/a        n/a
-Clock tree and hold  53.9%        -39.1     -4,008    +1.2       n/a
-Routed               54.3%        -26.5     -1,058    -1.4       0
+Placed and repaired  51.7%        +10.0     0         n/a        n/a
+Clock tree and hold  54.6%        +14.1     0         +9.3       n/a
+Routed               55.2%        +6.8      0         +7.2       0
 ===================  ===========  ========  ========  =========  ===
+
+Hold repair adds about 7,400 buffers, more than half of them on the scan paths
+between neighbouring flops. Every port is buffered, so no port meets
+logic directly.
 
 The base revision therefore lands near 55% after scan, tree and repair,
 below the 61% of the plan. The 64QAM revision adds about 8% of logic,

@@ -10,6 +10,8 @@ file mkdir $build_dir/reports
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every port gets a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -80,7 +80,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_slew        60
 set clock_skew        30
-set hold_margin       5
+set hold_margin       10
 
 # ----------------------------------------------------------------------------
 # Routing
