@@ -31,6 +31,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's patches, so the layout is saved first.
+save_stage 8_route
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -41,5 +44,3 @@ report_tns              >> $rpt.slack
 report_checks -path_delay max -group_path_count 5 -corner ss  > $rpt.paths
 report_checks -path_delay min -group_path_count 5 -corner ff >> $rpt.paths
 report_design_area       > $rpt.area
-
-save_stage 8_route
