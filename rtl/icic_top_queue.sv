@@ -10,13 +10,14 @@ module icic_top_queue
   input  logic                     push,
   input  logic [CFG_ADDR_BITS-1:0] push_address,
   input  logic [PRELOAD_BITS-1:0]  push_data,
-  input  logic [6:0]               push_tag,
-  input  logic                     retag,
+  input  logic                     armed,
+  input  logic                     arm,
+  input  logic                     overflow_return,
+  input  logic                     word_written,
+  input  logic [6:0]               word_count,
   input  logic                     running,
   input  logic [6:0]               release_index,
-  input  logic                     release_word,
-  input  logic                     clear_index,
-  output logic                     double_match,
+  output logic                     early_held,
   output logic                     handover_valid,
   output logic [CFG_ADDR_BITS-1:0] handover_address,
   output logic [PRELOAD_BITS-1:0]  handover_data
@@ -24,29 +25,38 @@ module icic_top_queue
 
   localparam int DEPTH = QUEUE_DEPTH;
 
-  logic [DEPTH-1:0]                    entry_valid;
   logic [DEPTH-1:0][6:0]               entry_tag;
   logic [DEPTH-1:0][CFG_ADDR_BITS-1:0] entry_address;
   logic [DEPTH-1:0][PRELOAD_BITS-1:0]  entry_data;
   logic [2:0]                          write_pointer;
   logic [2:0]                          read_pointer;
-  logic [2:0]                          second_pointer;
+  logic [3:0]                          occupancy;
+  logic [3:0]                          early_count;
+  logic [6:0]                          next_tag;
 
   // ==========================================================================
   // Push and pop
   // ==========================================================================
   logic             full;
   logic             accept;
-  logic             pop;
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] tag_match;
+  logic [DEPTH-1:0] tag_equal;
+  logic             early_push;
+  logic             tagged_push;
   logic             head_match;
-  logic             second_match;
+  logic             pop;
+  logic             early_pop;
+  logic             mark_early;
+  logic             early_left;
+  logic [3:0]       occupancy_next;
+  logic [3:0]       early_count_next;
+  logic [DEPTH-1:0] write_select;
 
   // A full queue discards the new packet even when the head leaves in the
   // same cycle.
-  assign full   = &entry_valid;
-  assign accept = push & ~full;
+  assign full        = occupancy == 4'(DEPTH);
+  assign accept      = push & ~full;
+  assign early_push  = accept & ~armed;
+  assign tagged_push = accept & armed;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -54,112 +64,75 @@ module icic_top_queue
     end
   end
 
-  assign second_pointer = read_pointer + 3'd1;
-  assign head_match     = entry_valid[read_pointer] & tag_match[read_pointer];
-  assign second_match   = entry_valid[second_pointer] & tag_match[second_pointer];
-  assign double_match   = head_match & second_match;
-  assign pop            = running & head_match;
+  // Every tag is compared before the head is selected, which keeps the
+  // release index off the read pointer's multiplexer.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      tag_equal[i] = entry_tag[i] == release_index;
+    end
+  end
+
+  // Early packets always sit at the head, because every queued packet turns
+  // early at once and none is tagged while the carrier is unaligned.
+  assign head_match = (occupancy != 4'd0) & ~early_held & tag_equal[read_pointer];
+  assign pop        = running ? head_match : early_held;
+  assign early_pop  = pop & ~running;
+
+  // early marking
+  assign mark_early       = arm | overflow_return;
+  assign occupancy_next   = occupancy + 4'(accept) - 4'(pop);
+  assign early_count_next = mark_early ? occupancy_next : early_count + 4'(early_push) - 4'(early_pop);
+
+  // The flag is formed without the adders above, which would otherwise sit
+  // behind the read pointer's multiplexer on the path to early_held.
+  always_comb begin
+    if (mark_early) begin
+      early_left = accept | (occupancy > 4'd1) | ((occupancy == 4'd1) & ~pop);
+    end else begin
+      early_left = early_push | (early_count > 4'd1) | ((early_count == 4'd1) & ~early_pop);
+    end
+  end
 
   // ==========================================================================
-  // Pointers and flags
+  // Pointers and counts
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
+      occupancy     <= 4'd0;
+      early_count   <= 4'd0;
+      early_held    <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= second_pointer;
+        read_pointer <= read_pointer + 3'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write_select[i]) begin
-          entry_valid[i] <= 1'b1;
-        end else if (pop && read_pointer == 3'(i)) begin
-          entry_valid[i] <= 1'b0;
-        end
-      end
+      occupancy   <= occupancy_next;
+      early_count <= early_count_next;
+      early_held  <= early_left;
     end
   end
 
   // ==========================================================================
   // Tags
   // ==========================================================================
-  // An arming alignment packet restarts the word count, so every queued
-  // packet then applies from word 0.
-  logic [DEPTH-1:0][6:0] tag_next;
-  logic [6:0]            index_advanced;
-  logic                  push_zero;
-  logic                  push_same;
-  logic                  push_advanced;
-  logic                  retag_same;
-  logic                  retag_advanced;
-  logic [DEPTH-1:0]      match_zero;
-  logic [DEPTH-1:0]      match_same;
-  logic [DEPTH-1:0]      match_advanced;
+  // next_tag is the larger of the word count and the latest tag plus one, so
+  // a packet that follows another with no sample word between them takes the
+  // next word.
+  logic tag_advance;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (retag) begin
-        tag_next[i] = 7'd0;
-      end else if (write_select[i]) begin
-        tag_next[i] = push_tag;
-      end else begin
-        tag_next[i] = entry_tag[i];
-      end
-    end
-  end
+  assign tag_advance = tagged_push | (word_written & (next_tag == word_count));
 
   always_ff @(posedge clk) begin
-    entry_tag <= tag_next;
-  end
-
-  // The match against the next release index is registered, so that the
-  // release decision starts from flops. Each candidate tag is compared in
-  // parallel and the late push and release only select.
-  assign index_advanced = release_index + 7'd1;
-  assign push_zero      = push_tag == 7'd0;
-  assign push_same      = push_tag == release_index;
-  assign push_advanced  = push_tag == index_advanced;
-  assign retag_same     = release_index == 7'd0;
-  assign retag_advanced = index_advanced == 7'd0;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (retag) begin
-        match_zero[i]     = 1'b1;
-        match_same[i]     = retag_same;
-        match_advanced[i] = retag_advanced;
-      end else if (write_select[i]) begin
-        match_zero[i]     = push_zero;
-        match_same[i]     = push_same;
-        match_advanced[i] = push_advanced;
-      end else begin
-        match_zero[i]     = entry_tag[i] == 7'd0;
-        match_same[i]     = entry_tag[i] == release_index;
-        match_advanced[i] = entry_tag[i] == index_advanced;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (clear_index) begin
-        tag_match[i] <= match_zero[i];
-      end else if (release_word) begin
-        tag_match[i] <= match_advanced[i];
-      end else begin
-        tag_match[i] <= match_same[i];
-      end
+    if (rst) begin
+      next_tag <= 7'd0;
+    end else if (arm) begin
+      next_tag <= 7'd0;
+    end else if (tag_advance) begin
+      next_tag <= next_tag + 7'd1;
     end
   end
 
@@ -167,7 +140,10 @@ module icic_top_queue
   // Entries
   // ==========================================================================
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic entry_clk;
+    logic                     entry_clk;
+    logic [6:0]               tag;
+    logic [CFG_ADDR_BITS-1:0] address;
+    logic [PRELOAD_BITS-1:0]  data;
 
     icic_clock_gate u_entry_gate (
       .clk         (clk),
@@ -177,9 +153,14 @@ module icic_top_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_address[i] <= push_address;
-      entry_data[i]    <= push_data;
+      tag     <= next_tag;
+      address <= push_address;
+      data    <= push_data;
     end
+
+    assign entry_tag[i]     = tag;
+    assign entry_address[i] = address;
+    assign entry_data[i]    = data;
   end
 
   // ==========================================================================
