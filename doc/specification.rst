@@ -178,8 +178,11 @@ same symbol whatever the skew between carriers.
 Every word carries at most one packet. When an earlier packet on the
 carrier, queued since its alignment, already holds the index of the next
 sample word or a later one, the new packet is tagged with the index after
-the latest tag instead. Two packets with no sample word between them
-therefore apply from two consecutive words, in the order received.
+the latest tag instead. The latest tag is that of the last packet queued
+since the carrier was armed, whether or not it has been handed over, and a
+packet discarded by a full queue does not count. Two packets with no
+sample word between them therefore apply from two consecutive words, in
+the order received.
 
 Packets that are received while their carrier is not aligned, and packets
 still queued when the carrier is armed or the deskew overflows, are kept
@@ -281,8 +284,11 @@ cycles ``o+1`` and ``o+2`` are handled as usual, and release goes on in
 those cycles, so a word released up to cycle ``o+2`` finishes normally. At
 the end of cycle ``o+2`` all four carriers return to the unaligned state:
 unreleased words are lost, release stops, and words are dropped until the
-next alignment event. Queued packets become early packets. An alignment
+next alignment event. Queued packets become early packets, including a
+packet queued from the input register in cycle ``o+2``. An alignment
 packet in a carrier's input register in cycle ``o+2`` arms that carrier.
+Release cannot start in cycle ``o+3``, whose start status still shows the
+carriers armed from before the overflow.
 
 5.4 Top latency
 ---------------
