@@ -1,0 +1,26 @@
+# ============================================================================
+# Makefile : build, layout, checks and sign-off of both levels
+# ============================================================================
+SHELL        := /bin/bash
+BUILD        := build
+THREADS      ?= 8
+
+.PHONY: all synth place route views handoff ci signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Tool rules and per-level layout stages
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+include flow/carrier/carrier.mk
+include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one named step, keep its log, count it.
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# signoff --only exits 0 on PARTIAL; a check that fails and is not pending
+# makes it exit 1.
+signoff_only() {
+  local config="$1" only="$2" out="$3"
+  signoff run "$config" --only "$only" --out "$out"
+}
+
+# ----------------------------------------------------------------------------
+# Function: lock, design files, benches and mutants on RTL
+# ----------------------------------------------------------------------------
+step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,mutants build/ci/so-carrier-function
+step top-function     signoff_only signoff/icic_top.toml     lock,design,bench         build/ci/so-top-function
+
+# ----------------------------------------------------------------------------
+# Synthesis and layout at full size
+# ----------------------------------------------------------------------------
+step synthesis        make synth
+step carrier-layout   make carrier-route
+step top-layout       make top-place
+
+# ----------------------------------------------------------------------------
+# Constraints and floorplan targets on the placed databases
+# ----------------------------------------------------------------------------
+step carrier-early    make carrier-early
+step top-early        make top-early
+step carrier-floorplan make carrier-check
+step top-floorplan    make top-check
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "failed:$failures"; exit 1; }
