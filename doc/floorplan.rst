@@ -119,8 +119,8 @@ table.
 =====  ==========  ==========  ==========  ==================================
 Layer  Direction   Width (um)  Pitch (um)  Use
 =====  ==========  ==========  ==========  ==================================
-M1     horizontal  0.018       0.54        rails, on every row boundary
-M2     horizontal  0.018       0.54        rails, over M1
+M1     along rows  0.018       0.54        rails, on every row boundary
+M2     along rows  0.018       0.54        rails, over M1
 M5     vertical    0.120       2.16        straps, offset 1.50 um
 M5     vertical    0.120       1.08        over the macros, onto their M4 bars
 M6     horizontal  0.288       4.32        straps and supply pins
