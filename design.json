@@ -36,7 +36,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/icic_top_model_pkg.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": ["fakeregfile_64x64", "icic_carrier"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/icic_top_flow.sdc"]},
   "goal": {"figure": "bench_symbols_per_cycle", "claimed": 8.0},

@@ -671,7 +671,8 @@ module icic_top_tb;
   // Carrier 4 stops until a leading carrier overflows, with packets queued
   // on carriers 1 and 2. An alignment packet on carrier 4 that reaches its
   // input register as the overflow takes effect arms it, and the same event
-  // on the others completes it.
+  // on the others completes it. A second overflow follows with no alignment
+  // near it.
   task automatic test_overflow();
     item_t item;
     int    leader;
@@ -722,6 +723,37 @@ module icic_top_tb;
     append_packet(2, freeze_packet(1));
     for (int n = 0; n < 3; n++) append_packet(n, alignment_packet(event_number));
     append_all_words(250);
+    drain();
+
+    // Carrier 3 stops and the others overflow with nothing arriving as it
+    // takes effect. Carrier 1's queued packets must leave at once, so that
+    // when it is armed last, release starts with no delay.
+    for (int n = 0; n < CARRIERS; n++) items[n].delete();
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (n != 2) append_words(n, 30);
+    end
+    append_packet(0, step_packet(2));
+    append_words(0, 10);
+    append_packet(0, freeze_packet(0));
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (n != 2) append_words(n, 90);
+    end
+    while (!model.overflow_seen) begin
+      tick();
+      if (cycle > 4000) begin
+        fail("no second overflow");
+        return;
+      end
+    end
+    run(12);
+    clear_streams();
+    event_number++;
+    for (int n = 0; n < CARRIERS; n++) begin
+      skip_to(n, 900);
+      if (n == 0) append_idle(n, 3);
+      append_packet(n, alignment_packet(event_number));
+    end
+    append_all_words(150);
     drain();
   endtask
 
