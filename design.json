@@ -38,7 +38,7 @@
   "model": "tb/icic_top_model_pkg.sv",
   "macros": ["fakeregfile_64x64", "icic_carrier"],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/icic_top_flow.sdc"]},
+  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/icic_top_flow.sdc"]},
   "goal": {"figure": "bench_symbols_per_cycle", "claimed": 8.0},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -81,7 +81,8 @@ Port                 Dir    Width  Function
 ===================  =====  =====  ==============================================
 
 N runs from 1 to 4. ``fecN_soft`` and ``fecN_hard`` are all zeros in a
-cycle in which ``fecN_valid`` is low. A packet is a word with both
+cycle in which ``fecN_valid`` is low, and ``scan_out`` is all zeros in
+functional mode. A packet is a word with both
 ``eqN_valid`` and ``eqN_packet`` high, and ``eqN_packet`` and ``eqN_data``
 are ignored while ``eqN_valid`` is low. The test ports (``scan_clk``,
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) are placed on the
@@ -187,7 +188,8 @@ the order received.
 Packets that are received while their carrier is not aligned, and packets
 still queued when the carrier is armed or the deskew overflows, are kept
 as early packets. Early packets are handed to the partition, one per
-cycle and in the order received, while release is stopped, and release
+cycle and in the order received, while release is stopped, the first of
+them in the cycle after it is queued, and release
 does not start until every carrier has handed over its early packets. They
 therefore apply before the first word released after the alignment.
 
@@ -288,7 +290,11 @@ next alignment event. Queued packets become early packets, including a
 packet queued from the input register in cycle ``o+2``. An alignment
 packet in a carrier's input register in cycle ``o+2`` arms that carrier.
 Release cannot start in cycle ``o+3``, whose start status still shows the
-carriers armed from before the overflow.
+carriers armed from before the overflow. A word in an input register in
+cycle ``o+1`` or ``o+2`` that again finds its FIFO full is a new overflow,
+which returns all carriers to the unaligned state two cycles later, so an
+equalizer should stop sending until its next alignment event once its
+carrier has overflowed.
 
 5.4 Top latency
 ---------------
