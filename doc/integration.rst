@@ -10,17 +10,22 @@ per-carrier equalizers and the FEC demapper. It contains four copies of the
 hardened partition ``icic_carrier`` in one row, carriers 1 to 4 from west
 to east, with the top's logic and 16 memory macros in the channels between
 them. Samples and packets enter on the south edge and results leave on the
-north edge, each group in carrier order. The die is near 514 by 206 um
-until the outline is frozen. The base revision (QPSK and 16QAM) and the
-64QAM revision share the outline, the pins and the power grid, so either
-can be dropped into the same place in the chip.
+north edge, each group in carrier order. The die is 513.918 by 206.280 um
+(Inter-Carrier Interference Canceller: Top Floorplan, section 2) until the
+outline is frozen. The base revision (QPSK and 16QAM) and the 64QAM
+revision share the outline, the pins and the power grid, so either can be
+dropped into the same place in the chip.
+
+The block's behaviour at its ports is fixed by the Inter-Carrier
+Interference Canceller: Specification and stated cycle by cycle in the
+Inter-Carrier Interference Canceller: Interface. This document covers what
+the chip must provide around the block.
 
 2. Hand-off views
 =================
 
-``make handoff`` builds the views from the routed databases of both levels
-and writes them to ``build/handoff/base/`` and ``build/handoff/qam64/``,
-one folder per revision. The views are listed in the following table.
+The views handed to chip integration are listed in the following table,
+one set per revision.
 
 =========  ========================================  =============================================
 View       Files                                     Content
@@ -36,15 +41,21 @@ SDC        ``icic_top_func.sdc``,                    sign-off constraints per mo
            ``icic_top_shift.sdc``
 =========  ========================================  =============================================
 
-The corners are listed in the following table.
+At present only the partition's views are built. ``make carrier`` writes
+its merged GDS and ``make carrier-views`` its LEF and the three Liberty
+views, all in ``build/carrier/``. The top is laid out as far as placement,
+and the ``handoff`` target that is to collect both levels has no rule yet.
 
-=========  =====================  ============
-CORNER     Library                Extraction
-=========  =====================  ============
-slow       SS, 0.63 V, 100 C      max RC
-typical    TT, 0.70 V             nominal
-fast       FF, 0.77 V             min RC
-=========  =====================  ============
+The corners are listed in the following table. Parasitics are extracted
+with the platform's one set of extraction rules at every corner.
+
+=========  =================================
+CORNER     Library
+=========  =================================
+slow       SS, 0.63 V, 100 C
+typical    TT, 0.70 V, 25 C
+fast       FF, 0.77 V, 0 C
+=========  =================================
 
 The 32 memory macros are ``fakeregfile_64x64``, whose kit view has a
 Liberty for the typical corner only and no layout. Their cells in the GDS
@@ -79,7 +90,8 @@ The delays outside the block that its constraints allow for are listed in
 the following table. They count from the mean clock arrival at the
 block's registers, and the block's own insertion delay is in its Liberty
 views. Every port is taken as driven by ``BUFx4_ASAP7_75t_L`` and as
-driving 5 fF.
+driving 5 fF. The derivation is in the Inter-Carrier Interference
+Canceller: Timing Constraints, section 3 (Top port budgets).
 
 ==============  ======  ===================  ===================
 Ports           Mode    Input delay          Output delay
@@ -97,10 +109,11 @@ every port      shift   40% of the period    40% of the period
 from any clean source. It must stay low for at least 2 cycles of ``clk``
 with the clock running. A one-cycle pulse is filtered out. The first word
 is accepted in the third cycle after the last low cycle of ``rst_n``, and
-the cycle of every effect is given in the Interface, section 8. In ``shift`` mode ``test_mode``
-holds the internal reset inactive, so the block must be reset after a
-scan session before functional use. After every reset the outputs stay
-invalid until the equalizers send an alignment event (section 5).
+the cycle of every effect is given in the Interface, section 8 (Reset). In
+``shift`` mode ``test_mode`` holds the internal reset inactive, so the
+block must be reset after a scan session before functional use. After
+every reset the outputs stay invalid until the equalizers send an
+alignment event (section 5).
 
 5. Equalizer obligations
 ========================
@@ -114,24 +127,29 @@ when one is broken.
 ===============================  ======================================  ======================================
 Rule                             Limit                                   When broken
 ===============================  ======================================  ======================================
-alignment packet on all four     before the same symbol, with a new      carriers do not release until all
-carriers                         event number each time (modulo 256)     four hold one number
+alignment events                 on all four carriers before the same    no release until all four carriers
+                                 symbol, with a new event number each    are armed with one number
+                                 time (modulo 256)
 repetition of alignment events   at least once every 4096 words          a carrier armed with an older event
                                                                          waits for the next one
-spacing of alignment events      further apart than the skew between     release never starts
-                                 carriers
+spacing of alignment events      at least 64 words                       not stated by the specification
 skew between carriers            at most 56 words from the same event,   overflow, unreleased words are lost
                                  one cycle per packet included           and the carriers realign at the next
                                                                          event
-packets not yet applied          at most 8 per carrier                   the packet is discarded
+packets not yet applied          at most 8 per carrier                   a packet that finds 8 queued is
+                                                                         discarded
 spacing of packets               at least 8 cycles on one carrier        queued while there is room
 modulation code                  0 or 1, and also 2 in the 64QAM         the packet is discarded
                                  revision
 ===============================  ======================================  ======================================
 
 A packet applies from the next sample word of its own carrier, and the
-block applies it at that symbol whatever the skew. The packet format is
-given in the Interface, section 5.
+block applies it at that symbol whatever the skew. Packets sent with no
+sample word between them apply from consecutive words, in the order sent.
+A packet sent while the carrier is not aligned applies before the first
+word that leaves after the next alignment, and release waits until every
+such packet has been handed over. The packet format and the tagging rule
+are given in the Interface, section 5 (Configuration packets).
 
 6. FEC side
 ===========
@@ -142,9 +160,12 @@ which ``fecN_valid`` is high. Word ``k`` of all four carriers leaves in
 the same cycle, and the four ``fecN_valid`` are equal. ``fecN_soft`` and
 ``fecN_hard`` are zero while ``fecN_valid`` is low. The outputs come from
 the partitions' result registers through buffers in the north channel,
-with no register at the top. ``fecN_valid`` is low from reset until all
-four carriers are aligned, and from an overflow until they are aligned
-again.
+with no register at the top.
+
+``fecN_valid`` is low from reset until all four carriers are aligned and
+release has started. After an overflow it falls once the words released
+before the overflow took effect have left, and stays low until the
+carriers are aligned again.
 
 7. Scan
 =======
@@ -152,11 +173,12 @@ again.
 The block has 36 scan chains, 8 in each partition and 4 in the top, each
 on its own bit of ``scan_in`` and ``scan_out``. Bits ``8(N-1)+7`` to
 ``8(N-1)`` belong to carrier N and bits 35 to 32 to the top, and no chain
-crosses a partition edge. Shift runs at 200 MHz on ``scan_clk`` with
-``test_mode`` and ``scan_en`` high. The clock gates pass the clock while
-``scan_en`` is high. A chain can invert from ``scan_in`` to ``scan_out``,
-because the kit's scan flop has only an inverted output. The chains are
-stitched after placement, so their lengths come with the routed netlist.
+crosses a partition edge. Every scan port is placed on the south edge.
+Shift runs at 200 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en``
+high. The clock gates pass the clock while ``scan_en`` is high. A chain
+can invert from ``scan_in`` to ``scan_out``, because the kit's scan flop
+has only an inverted output. The chains are stitched after placement, so
+their lengths come with the routed netlist.
 
 8. Power
 ========
@@ -177,17 +199,19 @@ measured yet.
 9. Latency
 ==========
 
-The fixed latencies are listed in the following table, for a word that the
+The latencies are listed in the following table, for a word that the
 last of the four carriers delivers in cycle ``L``.
 
 =============================================  ============  =====================
 Path                                           Cycles        Limit
 =============================================  ============  =====================
-``eqN_data`` to ``fecN_soft``                  16            none
-each cycle of release held by packets          +1
+``eqN_data`` to ``sample_data`` (top input)    5             none
+``eqN_data`` to ``fecN_soft``                  17            none
 partition ``sample_data`` to ``result_soft``   12            13
 =============================================  ============  =====================
 
-Upstream carrier-phase recovery takes the hard decisions, so the 13-cycle
-partition limit cannot grow. Two or more packets tagged with one word hold
-its release, as given in the Interface, section 9.1.
+A word can leave later than 17 cycles only when release starts with words
+already waiting. Words are then released one a cycle, and each waits
+behind the one before it until a cycle in which no carrier delivers a
+word. Packets never delay a word. Upstream carrier-phase recovery takes the
+hard decisions, so the 13-cycle partition limit cannot grow.

@@ -11,51 +11,55 @@ the FEC demapper. Each of its four partitions, ``icic_carrier``
 (``u_carrier1`` to ``u_carrier4``, west to east), takes one released
 stream with its configuration writes and trades tentative decisions with
 its neighbours. This document states what is seen at both boundaries,
-cycle by cycle, and the state behind it. The arithmetic is that of the
-Specification, section 7 (Arithmetic).
+cycle by cycle, and the state behind it. The behaviour is fixed by the
+Inter-Carrier Interference Canceller: Specification, cited below as the
+Specification. Its arithmetic (section 7, Arithmetic) and word formats
+(section 2, Data formats) are not repeated here.
 
 Every port is sampled and driven on the rising edge of ``clk``. Cycle
 ``c`` is the cycle in which a value is on a port. A register that takes a
 value at the edge that ends cycle ``c`` shows it in cycle ``c+1``. A word
-is a cycle in which its valid is high. Word formats are those of the
-Specification, section 2 (Data formats).
+is a cycle in which its valid is high.
 
 2. Latency
 ==========
 
 The fixed latencies between the ports are listed in the following table.
 ``L`` is the cycle in which the last of the four carriers delivered a
-word on ``eqN_data``, and ``H`` the number of cycles by which packets
-held its release (section 9.1).
+word on ``eqN_data``, and ``W`` the number of cycles by which the release
+of the word before it delayed its own release (section 7.4).
 
-+----------------------------------------------+----------+---------------+
-| Path                                         | Cycles   | Specification |
-|                                              |          | section       |
-+==============================================+==========+===============+
-| ``eqN_data`` to ``sample_data``, earliest    | 4        | 5.4           |
-+----------------------------------------------+----------+---------------+
-| ``sample_data`` to ``west_out_dec`` and      | 2        | 6.1           |
-| ``east_out_dec``                             |          |               |
-+----------------------------------------------+----------+---------------+
-| ``west_out_dec`` of a partition to           | 1        | 6.2           |
-| ``east_in_dec`` of its neighbour             |          |               |
-+----------------------------------------------+----------+---------------+
-| ``sample_data`` to ``result_soft``           | 12       | 6.1           |
-+----------------------------------------------+----------+---------------+
-| ``result_*`` to ``fecN_*``                   | 0        | 5.4           |
-+----------------------------------------------+----------+---------------+
-| ``eqN_data`` in cycle ``L`` to ``fecN_soft`` | ``16+H`` | 5.4           |
-+----------------------------------------------+----------+---------------+
++-----------------------------------------------+------------+---------------+
+| Path                                          | Cycles     | Specification |
+|                                               |            | section       |
++===============================================+============+===============+
+| ``eqN_data`` to ``sample_data``, earliest     | 5          | 5.4           |
++-----------------------------------------------+------------+---------------+
+| ``sample_data`` to ``west_out_dec`` and       | 2          | 6.1           |
+| ``east_out_dec``                              |            |               |
++-----------------------------------------------+------------+---------------+
+| ``west_out_dec`` of a partition to            | 1          | 3.2, 6.2      |
+| ``east_in_dec`` of its neighbour              |            |               |
++-----------------------------------------------+------------+---------------+
+| ``sample_data`` to ``result_soft``            | 12         | 6.1           |
++-----------------------------------------------+------------+---------------+
+| ``result_*`` to ``fecN_*``                    | 0          | 5.4           |
++-----------------------------------------------+------------+---------------+
+| ``eqN_data`` in cycle ``L`` to ``fecN_soft``  | ``17+W``   | 5.4           |
++-----------------------------------------------+------------+---------------+
 
 The cancellation latency limit of 13 cycles applies to ``sample_data`` to
-``result_soft``.
+``result_soft``. ``W`` is 0 except after release starts with words
+already waiting, and then only until a cycle in which no carrier delivers
+a word.
 
 3. Top ports
 ============
 
 The top's ports are listed in the following table. N runs from 1 to 4,
-and each group is placed in carrier order from west to east. Cycles
-``a`` to ``b`` are those in which ``rst_n`` is low (section 8).
+and the ``eqN`` and ``fecN`` groups are placed in carrier order from west
+to east. Cycles ``a`` to ``b`` are those in which ``rst_n`` is low
+(section 8).
 
 =================  ===  =====  ====  ========================================  ==================
 Port               Dir  Width  Edge  Timing                                    Value in reset
@@ -65,14 +69,14 @@ Port               Dir  Width  Edge  Timing                                    V
                                      is 1
 ``rst_n``          in   1      S     low for at least 2 cycles of ``clk``
 ``test_mode``      in   1      S     static, 0 in ``func``, 1 in ``shift``
-``scan_en``        in   1      S     static 0 in ``func``, 1 in ``shift``
+``scan_en``        in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_in``        in   36     S     shifted on ``scan_clk``
-``scan_out``       out  36     N     shifted on ``scan_clk``                   0 in the RTL
+``scan_out``       out  36     S     shifted on ``scan_clk``                   0 in the RTL
 ``eqN_valid``      in   1      S     sampled at the edge ending cycle ``c``,    ignored
                                      285 ps input delay
 ``eqN_packet``     in   1      S     as ``eqN_valid``                          ignored
 ``eqN_data``       in   256    S     as ``eqN_valid``                          ignored
-``fecN_valid``     out  1      N     word in cycle ``L+16+H``, 357 ps          0 from cycle ``a+5``
+``fecN_valid``     out  1      N     word in cycle ``L+17+W``, 357 ps          0 from cycle ``a+5``
                                      output delay
 ``fecN_soft``      out  320    N     as ``fecN_valid``, 0 when it is low       0 from cycle ``a+5``
 ``fecN_hard``      out  96     N     as ``fecN_valid``, 0 when it is low       0 from cycle ``a+5``
@@ -90,14 +94,13 @@ one carrier are counted from its alignment event (section 7).
 
 All four ``fecN_valid`` rise and fall together, because the deskew
 releases word ``k`` of every carrier in one cycle (Specification,
-section 5.1).
+section 5.1, Normal operation).
 
 4. Partition ports
 ==================
 
 The partition's ports are listed in the following table. ``t`` is the
-cycle in which a word is on ``sample_data``. Every input is registered
-inside the partition and every output comes from a register.
+cycle in which a word is on ``sample_data``.
 
 =====================  ===  =====  ====  ========================================  ===================
 Port                   Dir  Width  Edge  Timing                                    Value in reset
@@ -105,7 +108,7 @@ Port                   Dir  Width  Edge  Timing                                 
 ``clk``                in   1      S     0.714 ns in ``func``, 5.0 ns in
                                          ``shift``
 ``rst``                in   1      S     synchronous, asserted high
-``scan_en``            in   1      S     static 0 in ``func``, 1 in ``shift``
+``scan_en``            in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_in``            in   8      S     shifted on the clock
 ``scan_out``           out  8      S     shifted on the clock                      0 in the RTL
 ``sample_valid``       in   1      S     word in cycle ``t``                       ignored
@@ -119,32 +122,42 @@ Port                   Dir  Width  Edge  Timing                                 
 ``result_hard``        out  96     N     cycle ``t+12``, 0 when not valid          0
 ``west_out_valid``     out  1      W     cycle ``t+2``                             0
 ``west_out_dec``       out  96     W     cycle ``t+2``, 0 when not valid           0
-``west_in_valid``      in   1      W     west neighbour's word of cycle ``t``
+``west_in_valid``      in   1      W     west neighbour's word of cycle ``t``      ignored
                                          in cycle ``t+3``
-``west_in_dec``        in   96     W     with ``west_in_valid``
+``west_in_dec``        in   96     W     with ``west_in_valid``                    ignored
 ``east_out_valid``     out  1      E     as ``west_out_valid``                     0
 ``east_out_dec``       out  96     E     as ``west_out_dec``                       0
-``east_in_valid``      in   1      E     east neighbour's word of cycle ``t``
+``east_in_valid``      in   1      E     east neighbour's word of cycle ``t``      ignored
                                          in cycle ``t+3``
-``east_in_dec``        in   96     E     with ``east_in_valid``
+``east_in_dec``        in   96     E     with ``east_in_valid``                    ignored
 =====================  ===  =====  ====  ========================================  ===================
 
-The outputs take their reset value from the cycle after the first edge at
-which ``rst`` is high. An exchange word whose valid is low counts as
-invalid decisions, which are zero in the FIR and skipped in the LMS.
+Every input is registered inside the partition and every output comes
+from a register. ``rst`` is the exception, because it also drives the
+enables of the clock gates over registers with reset values. It comes
+from a register of its own at the top (``carrierN_rst``), placed beside
+the partition, and its tighter budget is derived in the Inter-Carrier
+Interference Canceller: Timing Constraints, section 4.3 (Budgets). The
+outputs take their reset value from the cycle after the first edge at
+which ``rst`` is high.
 
 In the top, ``east_out_*`` of carrier N reaches ``west_in_*`` of carrier
 N+1 through one register in the channel, and ``west_out_*`` of carrier
 N+1 reaches ``east_in_*`` of carrier N the same way. ``west_in_valid`` of
 carrier 1 and ``east_in_valid`` of carrier 4 are held low, with zero
-decisions.
+decisions. The channel register keeps its last decisions while its valid
+is low, so ``west_in_dec`` and ``east_in_dec`` need not be zero then. An
+exchange word whose valid is low counts as invalid decisions, which are
+zero in the FIR and skipped in the LMS.
 
 For the word in cycle ``t``, each neighbour's decision window holds its
 current word (exchange input in cycle ``t+3``), its next word (cycle
 ``t+4`` if valid, else cycle ``t+5`` if valid, else invalid) and its
 previous word (the last valid exchange input before cycle ``t+3``, or
-invalid after reset). The window and its valid bits travel with the word
-to the LMS (Specification, sections 6.3 and 7.4).
+invalid after reset). The window follows the exchange valid bits alone,
+whatever ``sample_valid`` is, and travels with its valid bits to the LMS
+(Specification, sections 6.3, Decision window, and 7.4, Sign-data delayed
+LMS).
 
 5. Configuration packets
 ========================
@@ -176,7 +189,8 @@ code 2 or 3.
 ------------------------
 
 Each kept packet other than alignment becomes one configuration write on
-its carrier's ``config_*``, as listed in the following table.
+its carrier's ``config_*``, as listed in the following table. The bits of
+``config_data`` not listed are zero.
 
 ===========  ==================  ==============================================
 Type         ``config_address``  ``config_data``
@@ -188,16 +202,41 @@ Modulation   6                   bits 1:0 from ``eqN_data[9:8]``
 Alignment    none                arms the deskew (section 7)
 ===========  ==================  ==============================================
 
-A configuration packet applies from the next sample word of its own
-carrier. Its write is on ``config_*`` in the cycle in which that word is
-on ``sample_data``, or earlier when the release is held (section 9.1),
-so a change takes effect at the same symbol on every skew.
+A configuration packet applies from the sample word of its own carrier
+whose index is its tag (section 5.3). Its write reaches ``config_*``
+after the word before that one and no later than the word itself. It
+comes in the same cycle as the word when the word is released in the
+cycle of the handover, and earlier when the word still waits for another
+carrier. The partition applies a write to the first word at or after it,
+so a change takes effect at the same symbol whatever the skew. An early
+packet (section 5.3) is written while release is stopped, so it applies
+before the first word released after the alignment.
 
-5.3 Parser queue
+5.3 Tags
+--------
+
+A packet queued while its carrier is armed is tagged with the index of
+the carrier's next sample word. When the latest tag is already that index
+or a later one, the packet is tagged with the latest tag plus one
+instead. The latest tag is that of the last packet queued since the
+carrier was armed, whether or not it has been handed over, and a
+discarded packet does not count. Every word therefore carries at most one
+packet, and packets with no sample word between them apply from
+consecutive words in the order received.
+
+For example, packets A, B and C that arrive one after the other just
+before word 10 are tagged 10, 11 and 12. A packet D that follows word 10
+is tagged 13, not 11.
+
+A packet received while its carrier is unaligned is not tagged. It is
+queued as an early packet, as is every packet still queued when its
+carrier is armed or when an overflow takes effect.
+
+5.4 Parser queue
 ----------------
 
-Each carrier has a queue of configuration packets in arrival order. Its
-contents are listed in the following table.
+Each carrier has a queue (``u_queueN``) of configuration packets in
+arrival order. Its contents are listed in the following table.
 
 =================  ========  ========  ==================================================
 Item               Range     Reset     Rule
@@ -206,15 +245,24 @@ entries            0 to 8    0         one pushed per kept packet, at the end of
                                        ``c+1`` for a packet on ``eqN_data`` in cycle ``c``
 entry write        address,  none      the configuration write of section 5.2
                    data
-entry tag          word      none      index of the carrier's next sample word at
-                   index               arrival, 0 for a packet received while unaligned
-head handover      one a     none      in a cycle in which the word that the head is
-                   cycle               tagged with is released or held
+entry tag          word      none      section 5.3
+                   index
+entry early flag   0 or 1    none      set as the packet is queued while unaligned, and
+                                       on every entry when the carrier is armed or an
+                                       overflow takes effect
+latest tag         word      none      section 5.3, cleared when the carrier is armed
+                   index
+head handover      one a     none      an early head in every cycle while release is
+                   cycle               stopped, a tagged head in every cycle in which
+                                       release has started and its tag equals the
+                                       index of the next word to release
 =================  ========  ========  ==================================================
 
-The queue keeps its entries through an overflow, and every entry is
-retagged to word 0 when its carrier is armed. Reset empties it. Alignment
-packets are not queued.
+A queue that holds 8 entries at the start of a cycle discards the packet
+in its input register in that cycle, even if the head is handed over in
+that cycle. Early entries always lie at the head of the queue. Reset
+empties the queue. Alignment packets are never queued, so a full queue
+never discards one.
 
 6. Partition configuration registers
 ====================================
@@ -238,55 +286,91 @@ Address  Register             ``config_data`` fields                     Reset
 =======  ===================  =========================================  ==========
 
 A write in cycle ``t`` (``config_valid`` high, ``rst`` low) applies to
-every word in cycle ``t`` or later and to none before. Step exponent,
-freeze and modulation are taken at edge 1 and travel with the word, so
-both slicers and the LMS of one word use one setting. A tap preload is
-written to the tap registers at the end of cycle ``t+4``, so the word in
-cycle ``t`` is the first whose FIR uses it. An LMS update from the word in
-cycle ``t`` is written at the end of cycle ``t+14`` and is first used by
-the FIR of the word in cycle ``t+10``.
+every word in cycle ``t`` or later and to none before. Writes need no
+spacing. Writes in consecutive cycles apply in order, and a later write to
+one register wins. Tap slots outside ``-SPAN`` to ``+SPAN`` are ignored.
+A modulation write with code 2 or 3 is stored and slices as QPSK in the
+base revision.
+
+Step exponent, freeze and modulation are taken at edge 1 and travel with
+the word, so both slicers and the LMS of one word use one setting. A tap
+preload is written to the tap registers at the end of cycle ``t+4``, so
+the word in cycle ``t`` is the first whose FIR uses it. An LMS update from
+the word in cycle ``t`` is written at the end of cycle ``t+14`` and is
+first used by the FIR of the word in cycle ``t+10``.
 
 The partition's other state is listed in the following table.
 
-=====================  ================================  =========================
+=====================  ================================  ===========================
 State                  Contents                          Reset
-=====================  ================================  =========================
+=====================  ================================  ===========================
 tap registers          4 groups of ``TAPS`` complex      all 0
                        taps, 12-bit real and imaginary
+preload in flight      a write on its way to the tap     dropped
+                       registers
+LMS updates            updates not yet written           dropped
 decision history       per neighbour, last valid word    invalid
                        with its valid bits
 pipeline valid bits    one per stage and word            0
 datapath registers     samples, sums, windows            none
-=====================  ================================  =========================
+=====================  ================================  ===========================
 
 7. Deskew and alignment
 =======================
 
-7.1 Carrier states
+7.1 Structure
+-------------
+
+Each carrier has its own slice of the deskew, placed beside its
+partition. The instances of carrier N are listed in the following table.
+
+=============================================  ==============================================
+Instance                                       Contents
+=============================================  ==============================================
+``u_inputN``                                   input register and packet parser
+``u_queueN``                                   packet queue of section 5.4
+``u_deskew_controlN``                          write side, status registers, and one copy
+                                               of the release decision (``u_release``)
+``u_deskewN_bank0`` to ``u_deskewN_bank3``     FIFO macros, lanes 0 to 3 in bank 0 up to
+                                               lanes 12 to 15 in bank 3
+``u_handoverN``                                read data, ``sample_*`` and ``config_*``
+                                               registers
+``carrierN_rst``                               register that drives the partition's ``rst``
+=============================================  ==============================================
+
+The four release copies take the same inputs and make the same decision
+in every cycle. Each carrier registers its status beside it, and each
+copy registers the status of all four carriers again, so every status
+crosses the die in a cycle of its own (Specification, section 5.1, Normal
+operation). The exchange registers are ``u_exchange12``, ``u_exchange21``,
+``u_exchange23``, ``u_exchange32``, ``u_exchange34`` and ``u_exchange43``,
+each named after the carrier it comes from and the carrier it feeds.
+
+7.2 Carrier states
 ------------------
 
-Each carrier of the deskew is in one of three states. The states and
-what each input does in them are listed in the following table.
+Each carrier of the deskew is unaligned or armed with an event number,
+and release is shared by all four. The states and what each input does
+in them are listed in the following table.
 
-==============  =========================  ==========================  ====================
-State           Sample word                Alignment packet ``E``      Configuration packet
-==============  =========================  ==========================  ====================
-unaligned       dropped                    armed with ``E``            queued, tag 0
-armed ``E``     written, count advances    armed with the new          queued with the
-                                           number, words written so    word count
-                                           far discarded
-running         written, count advances    ignored                     queued with the
-                                                                       word count
-==============  =========================  ==========================  ====================
+==============================  =========================  ==========================  ======================
+State                           Sample word                Alignment packet ``E``      Configuration packet
+==============================  =========================  ==========================  ======================
+unaligned                       dropped                    armed with ``E``            queued as early
+armed ``A``, release stopped    written, count advances    armed with ``E``, words     queued with a tag
+                                                           written so far discarded
+armed ``A``, release started    written, count advances    ignored                     queued with a tag
+==============================  =========================  ==========================  ======================
 
-Reset puts every carrier in the unaligned state. When all four carriers
-are armed with the same event number, all four become running and
-release starts at word 0. An overflow returns all four carriers to the
-unaligned state from either armed or running (section 9.1). Arming
-restarts the carrier's word count at 0 with its next sample word and
-retags its queue to word 0.
+Reset makes every carrier unaligned with release stopped. Arming
+restarts the carrier's word count at 0 with its next sample word, and
+turns its queued packets into early packets. Release starts in cycle
+``d`` when, at the end of cycle ``d-2``, every carrier was armed with the
+same event number and held no early packet. Word 0 is then the first word
+to release. An overflow returns every carrier to unaligned and stops
+release (section 7.5).
 
-7.2 Counts and pointers
+7.3 Counts and pointers
 -----------------------
 
 The deskew's counts and pointers are listed in the following table.
@@ -294,27 +378,67 @@ The deskew's counts and pointers are listed in the following table.
 ====================  ===========  ============  =================================================
 Item                  Scope        Reset         Rule
 ====================  ===========  ============  =================================================
-state                 carrier      unaligned     section 7.1
-event number          carrier      none          0 to 255, held while armed
+armed, event number   carrier      unaligned     section 7.2, event number 0 to 255
 word count            carrier      0             index of the next sample word, counted from
                                                  the alignment event
 write address         carrier      0             word count mod 64
-release index         shared       0             next word to release, read address is
-                                                 release index mod 64
+status                carrier      0             word count, armed, event number, early packet
+                                                 held and overflow, registered beside the
+                                                 carrier and again at every release copy
+release index         shared       0             next word to release, one identical copy in
+                                                 each release copy, read address is release
+                                                 index mod 64
 occupancy             carrier      0             word count minus release index, 0 to 64
 ====================  ===========  ============  =================================================
 
-Word ``k`` of a carrier on ``eqN_data`` in cycle ``c`` is written at the
-end of cycle ``c+1``. While running, word ``k`` is released in the first
-cycle after the last carrier wrote it in which no carrier holds two or
-more packets tagged with it. In that cycle its read address goes to the
-macros and each carrier's queue head tagged with ``k`` is handed over.
-Word and write are on ``sample_data`` and ``config_*`` two cycles later.
+7.4 Release
+-----------
+
+A sample word on ``eqN_data`` in cycle ``c`` is written at the end of
+cycle ``c+1``. Words are released in order, one per cycle. Word ``k`` is
+released in the first cycle ``d``, after the release of word ``k-1``, in
+which release has started and every carrier wrote word ``k`` at or before
+the end of cycle ``d-2``. In that cycle its read address goes to the
+macros, and the word is on ``sample_data`` in cycle ``d+2``. The earliest
+release is therefore in cycle ``c+3``.
+
+In every cycle in which release has started, each carrier's queue head is
+handed over if its tag equals the index of the next word to release,
+whether or not that word is released in the cycle. The write is on
+``config_*`` two cycles later, in the same cycle as a word released in
+the cycle of the handover. While release is stopped, each carrier hands
+over one early packet a cycle instead. Once release has started, packets
+never delay a word.
+
+7.5 Skew and overflow
+---------------------
 
 The deskew absorbs 56 words of skew between carriers, counted from the
-same alignment event and including the cycle that each packet takes on its
-carrier. A word counts as unreleased up to and including the cycle of its
-release, so the macros never read and write one address in one cycle.
+same alignment event and including the cycle that each packet takes on
+its carrier. A word counts as unreleased up to and including the cycle of
+its release, so the macros never read and write one address in one
+cycle.
+
+An overflow happens when a sample word is in a carrier's input register
+in cycle ``o`` while its FIFO holds 64 unreleased words. The cycles that
+follow are listed in the following table.
+
+=======  ================================================================
+Cycle    Effect
+=======  ================================================================
+``o``    the overflowing word is not written, other input registers are
+         handled as usual and release goes on
+``o+1``  input registers handled as usual, release goes on
+``o+2``  as ``o+1``, and an alignment packet in the input register arms
+         its carrier; at the end of the cycle every carrier returns to
+         unaligned, unreleased words are lost, release stops and every
+         queued packet becomes early
+``o+3``  release cannot start, because the start status still shows the
+         carriers armed from before the overflow
+=======  ================================================================
+
+A word released up to cycle ``o+2`` finishes normally, and ``fecN_valid``
+falls after the last of them.
 
 8. Reset
 ========
@@ -323,23 +447,28 @@ release, so the macros never read and write one address in one cycle.
 effect, for ``rst_n`` low in cycles ``a`` to ``b``, are listed in the
 following table.
 
-=================================  ==============
+=================================  ======================
 Event                              Cycles
-=================================  ==============
+=================================  ======================
 top reset active                   ``a+3`` to ``b+2``
 partition ``rst`` high             ``a+4`` to ``b+3``
 ``fecN_valid`` low from            ``a+5``
 first word accepted on ``eqN_*``   ``b+3``
 first word accepted by partition   ``b+4``
-=================================  ==============
+=================================  ======================
 
 The minimum length is 2 cycles of ``clk`` with the clock running, and a
 low pulse of one cycle has no effect. A reset clears every valid bit,
 count, pointer, queue and configuration register in one edge. Datapath
 registers have no reset. In ``shift`` mode ``test_mode`` holds the reset
-inactive. A reset of one partition alone clears that partition's valid
-bits, history and configuration registers, and its exchange outputs
-carry invalid decisions to its neighbours.
+inactive.
+
+A reset of one partition alone (``rst`` high) clears that partition's
+valid bits, history and configuration registers, drops its preload in
+flight and its pending LMS updates, and ignores its exchange inputs. Its
+exchange outputs carry invalid decisions to its neighbours. After the
+reset the previous word of its decision window is invalid until the first
+valid exchange word.
 
 9. Requests that meet
 =====================
@@ -354,70 +483,97 @@ table.
 | Case                           | Outcome                                                    | Specification |
 |                                |                                                            | section       |
 +================================+============================================================+===============+
-| Two or more packets of one     | Release of that word is held on all four carriers for one  | 4.2, 5.4      |
-| carrier tagged with one word   | cycle per extra packet. One packet a cycle is handed over, |               |
-|                                | in arrival order, and all apply from that word. For one    |               |
-|                                | register the packet received last wins.                    |               |
+| Two or more packets on one     | Tagged with consecutive words, and applied from them in    | 4.2           |
+| carrier with no sample word    | the order received. No release waits.                      |               |
+| between them                   |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| One packet on each of several  | No hold. Each partition takes its own write with the word. | 4.2           |
+| Packet after a word whose      | Tagged with the latest tag plus one.                       | 4.2           |
+| index an earlier packet        |                                                            |               |
+| already holds                  |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| One packet on each of several  | Each partition takes its own write with that word.         | 4.2           |
 | carriers tagged with one word  |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Fewer packets on one carrier   | Order free. That carrier hands its packets over in any of  | 4.2, 7.5      |
-| than on another, all tagged    | the held cycles or in the release cycle, with the same     |               |
-| with one held word             | outcome, because no word lies between them.                |               |
+| Head tagged with the next word | Handed over at once. The write reaches ``config_*`` before | 4.2, 5.4, 6.4 |
+| while that word waits for      | its word, which still uses it, and after the word before.  |               |
+| another carrier                |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packet while all four carriers | The packet takes a cycle of its own and delays the rest of | 4.2, 5.3      |
 | send a word every cycle        | its carrier's words by one cycle. No word is lost, and the |               |
 |                                | lag counts in the 56-word skew.                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Packet at a full queue         | The packet is discarded and still takes its cycle.         | 4.2           |
-+--------------------------------+------------------------------------------------------------+---------------+
-| Packet in the cycle in which a | Not fixed by the specification. The case lies outside the  | 4.2           |
-| full queue hands over its head | limit of 8 packets not yet applied.                        |               |
+| Packet at a queue that holds 8 | Discarded, even if the head is handed over in that cycle.  | 4.2           |
+| entries at the start of the    | It still takes its cycle and does not count as the latest  |               |
+| cycle                          | tag.                                                       |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packets less than 8 cycles     | Queued while there is room. They lie outside the           | 4.2           |
-| apart                          | equalizers' limit.                                         |               |
+| apart                          | equalizers' rule.                                          |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Deskew read and write of one   | Never in one cycle. A word is read at the earliest in the  | 5.1, 5.4      |
-| address                        | cycle after its write, and word ``k+64`` overflows while   |               |
-|                                | word ``k`` is unreleased.                                  |               |
+| Packet while its carrier is    | Queued as early and handed over, one a cycle in arrival    | 4.2           |
+| unaligned                      | order, while release is stopped. It applies before word 0. |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Overflow: a sample word on a   | The word is not written and all four carriers become       | 5.3           |
-| carrier that holds 64          | unaligned. Unreleased words are lost, release stops and    |               |
-| unreleased words               | queued packets are kept. Released words finish, and        |               |
-|                                | ``fecN_valid`` falls after the last of them.               |               |
+| Packets still queued when      | They become early packets and are handed over before       | 4.2, 5.2      |
+| their carrier is armed         | release starts.                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Word released in the cycle of  | Not fixed by the specification.                            | 5.3           |
-| an overflow                    |                                                            |               |
+| Every carrier armed with one   | Release starts in cycle ``x+2``, where ``x`` is the first  | 4.2, 5.2      |
+| number while a carrier still   | cycle at whose end no carrier holds an early packet. Words |               |
+| holds early packets            | wait meanwhile and are then released one a cycle.          |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet on one        | Not fixed by the specification.                            | 5.2, 5.3      |
-| carrier in the cycle of an     |                                                            |               |
-| overflow on another            |                                                            |               |
-+--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet while running | Ignored. It takes its cycle.                               | 5.2           |
-+--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet while armed   | Armed again with the new number. Words written so far are  | 5.2           |
-|                                | discarded, the count restarts and the queue is retagged to |               |
-|                                | word 0.                                                    |               |
+| Last carrier armed with the    | An alignment packet on ``eqN_data`` in cycle ``c`` arms at | 5.2, 5.4      |
+| common number                  | the end of ``c+1``. With no early packet left, release     |               |
+|                                | starts in ``c+3``, and word 0 is released once every       |               |
+|                                | carrier has written it.                                    |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Carriers armed with different  | No release. Each carrier stays armed until its next        | 5.2, 5.3      |
 | numbers                        | alignment packet. A carrier that fills its FIFO meanwhile  |               |
 |                                | overflows and returns all four to unaligned.               |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Last carrier armed with the    | All four become running. Word 0 is released once every     | 5.2, 4.2      |
-| common number                  | carrier has written it, with the packets kept from before  |               |
-|                                | alignment.                                                 |               |
+| Alignment packet while release | Ignored. It takes its cycle.                               | 5.2           |
+| has started                    |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Alignment packet while armed   | Armed again with the new number. Words written so far are  | 5.2           |
+| and release is stopped         | discarded, the count restarts and queued packets become    |               |
+|                                | early.                                                     |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Deskew read and write of one   | Never in one cycle. A word is read at the earliest two     | 5.1, 5.3, 5.4 |
+| address                        | cycles after its write, and word ``k+64`` overflows while  |               |
+|                                | word ``k`` is unreleased.                                  |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Word released in cycles ``o``  | Finishes normally.                                         | 5.3           |
+| to ``o+2`` of an overflow      |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Configuration packet in an     | Queued as usual, and early from the end of ``o+2``.        | 5.3           |
+| input register in cycles       |                                                            |               |
+| ``o+1`` or ``o+2``             |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Alignment packet in an input   | Arms its carrier, although release still runs in that      | 5.3           |
+| register in cycle ``o+2``      | cycle.                                                     |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Alignment packet in an input   | Handled as usual. An arm taken then is undone at the end   | 5.2, 5.3      |
+| register in cycle ``o`` or     | of ``o+2``.                                                |               |
+| ``o+1``                        |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Second sample word on a full   | Not stated by the specification. The RTL and the reference | 5.3           |
+| FIFO in cycle ``o+1`` or       | model take it as an overflow of its own, which takes       |               |
+| ``o+2``                        | effect two cycles after it and undoes an arm from the      |               |
+|                                | first one.                                                 |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Release start due in cycle     | Not taken. Release cannot start in that cycle.             | 5.3           |
+| ``o+3``                        |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packet or word during reset    | Lost. The first word accepted is in cycle ``b+3``.         | 8             |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Traffic in cycle ``b+3``, the  | Accepted. A sample word is dropped because its carrier is  | 5.2, 8        |
 | first after reset              | unaligned, an alignment packet arms, and a configuration   |               |
-|                                | packet is queued for word 0.                               |               |
+|                                | packet is queued as early.                                 |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | ``rst_n`` low for one cycle    | No effect.                                                 | 8             |
 +--------------------------------+------------------------------------------------------------+---------------+
 | ``eqN_packet`` high with       | No word. Nothing happens.                                  | 3.1           |
 | ``eqN_valid`` low              |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Packet of an unknown type, or  | Discarded by the parser. It still takes its cycle.         | 4.1           |
+| modulation code 2 or 3         |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 
 9.2 Partition
@@ -433,9 +589,7 @@ following table.
 | Configuration write and sample | The word uses the new setting.                             | 6.4           |
 | word in one cycle              |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Two writes to one register in  | The word uses the later write.                             | 4.2, 6.4      |
-| consecutive cycles before one  |                                                            |               |
-| word                           |                                                            |               |
+| Writes in consecutive cycles   | Applied in order. A later write to one register wins.      | 6.4           |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Tap preload and LMS update of  | The preload wins and the update is dropped.                | 7.5           |
 | one tap in one cycle           |                                                            |               |
@@ -452,14 +606,23 @@ following table.
 +--------------------------------+------------------------------------------------------------+---------------+
 | Write to addresses 7 to 15     | Ignored.                                                   | 4.3           |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Modulation write with code 2   | Not fixed by the specification. The parser never sends it. | 4.1, 4.3      |
+| Tap slot outside ``-SPAN`` to  | Ignored.                                                   | 4.1, 6.4      |
+| ``+SPAN``                      |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Modulation write with code 2   | Stored, and slices as QPSK. The parser never sends it.     | 6.4           |
 | or 3 in the base revision      |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Write or sample word with      | Ignored.                                                   | 6.4, 8        |
-| ``rst`` high                   |                                                            |               |
+| Write, sample word or exchange | Ignored.                                                   | 6.4, 8        |
+| input with ``rst`` high        |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Sample word in the first cycle | Accepted, with an invalid previous word in its window.     | 6.3, 8        |
-| after ``rst``                  |                                                            |               |
+| ``rst`` with a preload in      | Both are dropped.                                          | 8             |
+| flight or LMS updates pending  |                                                            |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Sample word in the first cycle | Accepted, with an invalid previous word in its window      | 6.3, 8        |
+| after ``rst``                  | until the first valid exchange word.                       |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Valid exchange input in a      | Enters the decision history as usual.                      | 6.4           |
+| cycle without a sample word    |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Sample buffer read and write   | Never one address. The read address is a fixed offset      | 10            |
 |                                | behind the write address.                                  |               |
