@@ -1,0 +1,91 @@
+# ============================================================================
+# checks.mk : scan shift and four-state reset checks
+# ============================================================================
+# SIM and PNR name the simulator and the layout tool and come from the tool
+# settings. Include this file after the layout rules of both levels.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+CHECKS_BUILD    ?= build/checks
+CHECKS_CPUS     ?= 0-7
+SIM_RUN         ?= $(SIM) sim
+SCAN_CARRIER_DB ?= $(or $(CARRIER_BUILD),build/carrier)/8_route.odb
+SCAN_TOP_DB     ?= $(or $(TOP_BUILD),build/top)/5_place.odb
+SCAN_BUILD      := $(CHECKS_BUILD)/scan
+XCHECK_BUILD    := $(CHECKS_BUILD)/xcheck
+
+.PHONY: checks check-scan check-scan-carrier check-scan-top check-xprop \
+        check-xprop-carrier check-xprop-top checks-selftest check-scan-selftest \
+        check-xprop-selftest
+
+checks:     check-scan check-xprop
+check-scan: check-scan-carrier check-scan-top
+check-xprop: check-xprop-carrier check-xprop-top
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The netlists are written from the layout databases, which hold the stitched
+# chains. The top runs twice: its own four chains with the partitions tied
+# through, then all 36 with the partition netlist in every instance.
+$(SCAN_BUILD)/icic_carrier.v: $(SCAN_CARRIER_DB) scripts/scan_netlist.tcl
+$(SCAN_BUILD)/icic_top.v:     $(SCAN_TOP_DB) scripts/scan_netlist.tcl
+
+$(SCAN_BUILD)/%.v:
+	@mkdir -p $(@D)
+	SCAN_DB=$(firstword $^) SCAN_NETLIST=$@ taskset -c $(CHECKS_CPUS) $(PNR) -exit scripts/scan_netlist.tcl \
+	  > $(SCAN_BUILD)/$*_netlist.log 2>&1 || { tail -20 $(SCAN_BUILD)/$*_netlist.log; rm -f $@; exit 1; }
+
+SCAN_RUN = taskset -c $(CHECKS_CPUS) python3 scripts/scan_shift.py --simulator "$(SIM_RUN)"
+
+check-scan-carrier: $(SCAN_BUILD)/icic_carrier.v
+	$(SCAN_RUN) carrier --netlist $< --out $(SCAN_BUILD)/carrier
+
+check-scan-top: $(SCAN_BUILD)/icic_top.v $(SCAN_BUILD)/icic_carrier.v
+	$(SCAN_RUN) top --netlist $< --out $(SCAN_BUILD)/top
+	$(SCAN_RUN) full --netlist $< --carrier-netlist $(SCAN_BUILD)/icic_carrier.v --out $(SCAN_BUILD)/full
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+XCHECK_RUN = taskset -c $(CHECKS_CPUS) python3 scripts/xcheck.py --simulator "$(SIM_RUN)"
+
+check-xprop-carrier:
+	$(XCHECK_RUN) carrier --out $(XCHECK_BUILD)/carrier
+
+check-xprop-top:
+	$(XCHECK_RUN) top --out $(XCHECK_BUILD)/top
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+# Each check must fail here. The scan check gets the partition netlist with
+# scan_en cut from the first pin that takes it, and a missing netlist. The
+# reset check gets the partition RTL without reset in the enable of the
+# setting registers' clock gate.
+SCAN_BAD   := $(SCAN_BUILD)/bad
+XCHECK_BAD := $(XCHECK_BUILD)/bad
+
+checks-selftest: check-scan-selftest check-xprop-selftest
+
+check-scan-selftest: $(SCAN_BUILD)/icic_carrier.v
+	@mkdir -p $(SCAN_BAD)
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $< > $(SCAN_BAD)/icic_carrier.v
+	! cmp -s $< $(SCAN_BAD)/icic_carrier.v
+	! $(SCAN_RUN) carrier --netlist $(SCAN_BAD)/icic_carrier.v --out $(SCAN_BAD)/run > $(SCAN_BAD)/cut.log
+	grep -E '^  chain .* FAIL' $(SCAN_BAD)/cut.log
+	grep -E '^FAIL .* did not return the pattern' $(SCAN_BAD)/cut.log
+	! $(SCAN_RUN) carrier --netlist $(SCAN_BAD)/missing.v --out $(SCAN_BAD)/missing > $(SCAN_BAD)/missing.log
+	grep -E '^FAIL  no netlist' $(SCAN_BAD)/missing.log
+	@echo "PASS  scan shift check fails on a cut scan enable and on a missing netlist"
+
+check-xprop-selftest:
+	@mkdir -p $(XCHECK_BAD)
+	rm -rf $(XCHECK_BAD)/rtl && cp -r rtl $(XCHECK_BAD)/rtl
+	sed -i 's/assign setting_enable = rst | /assign setting_enable = /' $(XCHECK_BAD)/rtl/icic_carrier_config.sv
+	! cmp -s rtl/icic_carrier_config.sv $(XCHECK_BAD)/rtl/icic_carrier_config.sv
+	! $(XCHECK_RUN) carrier --rtl $(XCHECK_BAD)/rtl --out $(XCHECK_BAD)/run > $(XCHECK_BAD)/gate.log
+	grep -E '^  UNKNOWN .*u_config\.step' $(XCHECK_BAD)/gate.log
+	grep -E '^FAIL  xcheck carrier' $(XCHECK_BAD)/gate.log
+	@echo "PASS  reset check fails on a setting gate without reset"
