@@ -711,9 +711,12 @@ module icic_top
   assign east_in_valid[3] = 1'b0;
   assign east_in_dec[3]   = '0;
 
+  // Each exchange register is reset with its source partition, one cycle
+  // after the top, so it never forwards a valid bit that the partition held
+  // before its own reset.
   icic_top_exchange u_exchange12 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier1_rst),
     .scan_en   (scan_en),
     .in_valid  (east_out_valid[0]),
     .in_dec    (east_out_dec[0]),
@@ -723,7 +726,7 @@ module icic_top
 
   icic_top_exchange u_exchange21 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier2_rst),
     .scan_en   (scan_en),
     .in_valid  (west_out_valid[1]),
     .in_dec    (west_out_dec[1]),
@@ -733,7 +736,7 @@ module icic_top
 
   icic_top_exchange u_exchange23 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier2_rst),
     .scan_en   (scan_en),
     .in_valid  (east_out_valid[1]),
     .in_dec    (east_out_dec[1]),
@@ -743,7 +746,7 @@ module icic_top
 
   icic_top_exchange u_exchange32 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier3_rst),
     .scan_en   (scan_en),
     .in_valid  (west_out_valid[2]),
     .in_dec    (west_out_dec[2]),
@@ -753,7 +756,7 @@ module icic_top
 
   icic_top_exchange u_exchange34 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier3_rst),
     .scan_en   (scan_en),
     .in_valid  (east_out_valid[2]),
     .in_dec    (east_out_dec[2]),
@@ -763,7 +766,7 @@ module icic_top
 
   icic_top_exchange u_exchange43 (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst       (carrier4_rst),
     .scan_en   (scan_en),
     .in_valid  (west_out_valid[3]),
     .in_dec    (west_out_dec[3]),
