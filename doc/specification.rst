@@ -503,6 +503,10 @@ first word accepted on ``eqN_*``   ``b+3``
 first word accepted by partition   ``b+4``
 =================================  ==============================
 
+The exchange registers at the top are reset together with the partitions
+(``a+4`` to ``b+3``), so a partition leaving reset never receives a valid
+bit that its neighbour held before its own reset.
+
 The minimum reset length is 2 cycles of ``clk`` with the clock running. A
 low pulse of one cycle has no effect. A synchronous reset clears every
 valid bit, count, pointer, queue and configuration register in one edge,

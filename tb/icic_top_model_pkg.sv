@@ -318,17 +318,17 @@ package icic_top_model_pkg;
         result_trace[0] = sample_valid ? sample_trace : '0;
       end
 
-      // exchange registers, datapath kept through reset
+      // exchange registers, reset with their source partition
       for (int n = 0; n < CARRIERS; n++) begin
         if (n > 0) begin
-          west_in_valid[n] = top_rst ? 1'b0 : carrier_out[n-1].east_out_valid;
+          west_in_valid[n] = partition_rst ? 1'b0 : carrier_out[n-1].east_out_valid;
           west_in_dec[n]   = carrier_out[n-1].east_out_dec;
         end else begin
           west_in_valid[n] = 1'b0;
           west_in_dec[n]   = '0;
         end
         if (n < CARRIERS - 1) begin
-          east_in_valid[n] = top_rst ? 1'b0 : carrier_out[n+1].west_out_valid;
+          east_in_valid[n] = partition_rst ? 1'b0 : carrier_out[n+1].west_out_valid;
           east_in_dec[n]   = carrier_out[n+1].west_out_dec;
         end else begin
           east_in_valid[n] = 1'b0;
