@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 include flow/carrier/carrier.mk
 include flow/top/top.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -55,6 +55,13 @@ step carrier-floorplan make carrier-check
 step top-floorplan    make top-check
 
 # ----------------------------------------------------------------------------
+# Own checks: scan shift through every chain, four-state reset
+# ----------------------------------------------------------------------------
+step scan-shift       make check-scan
+step reset-xprop      make check-xprop
+step checks-selftest  make checks-selftest
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo "ci: $passed passed, $failed failed"
