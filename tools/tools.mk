@@ -31,3 +31,14 @@ $(SYNTH_BUILD)/%/synth.v: tools/synth.tcl $(SYNTH_SOURCES) constraints/%_flow.sd
 	rm -f $(@D)/run.json
 	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $* \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation and presence
+# ----------------------------------------------------------------------------
+SIM_RUN ?= $(SIM) sim
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
