@@ -9,7 +9,6 @@
 # ----------------------------------------------------------------------------
 CHECKS_BUILD    ?= build/checks
 CHECKS_CPUS     ?= 0-7
-SIM_RUN         ?= $(SIM) sim
 SCAN_CARRIER_DB ?= $(or $(CARRIER_BUILD),build/carrier)/8_route.odb
 SCAN_TOP_DB     ?= $(or $(TOP_PLACED),build/top/5_place).odb
 SCAN_BUILD      := $(CHECKS_BUILD)/scan
