@@ -102,8 +102,11 @@ stacked 28.080 um (585 pitches) apart. Every pin is then on an M4 track.
 The 0.080 um gaps hold no rows.
 
 The column is centred vertically with about 37 um of rows below and
-above it. The input register and the sample write are placed below, and
-the subtractor, final slicer and result registers above. Rows are cut
+above it. The input register is placed below it and the subtractor, final
+slicer and result registers above it. Placement guides hold the registers
+behind ``sample_*`` in a 12 um band along the south edge and those behind
+``result_*`` in one along the north edge, because the placer alone left
+them about 60 um inside, near the macros and the FIR. Rows are cut
 3.0 um from each macro side (pin access on M4) and 1.08 um from the top
 and bottom of the column. Every row piece beside the column is about
 50 um long, so none is too short for a tap.
