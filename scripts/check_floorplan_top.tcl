@@ -81,8 +81,10 @@ result channels [expr {$widest <= $channel_limit && $narrowest > 0}] \
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
-# Inside the die, on the manufacturing grid, overlapping nothing, turned R270
-# in the north channel over their own partition, banks west to east.
+# Inside the die, on the manufacturing grid, overlapping nothing, in the north
+# channel over their own partition, banks west to east, turned with their data
+# pins toward the die edge and toward the lanes they hold (R270 for banks 0
+# and 1, MYR90 for banks 2 and 3).
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -114,13 +116,45 @@ foreach inst $macros {
   regexp {deskew([0-9]+)_bank([0-9]+)} [$inst getName] -> carrier bank
   set partition [[lindex [lsearch -inline -index 0 $partitions $carrier] 1] getBBox]
   set slot [expr {([$box xMin] - [$partition xMin]) * 4 / [$partition dx]}]
-  if {[$inst getOrient] ne "R270" || [$box yMin] != [$partition yMax] ||
+  set orientation [expr {$bank < 2 ? "R270" : "MYR90"}]
+  if {[$inst getOrient] ne $orientation || [$box yMin] != [$partition yMax] ||
       [$box xMin] < [$partition xMin] || [$box xMax] > [$partition xMax] || $slot != $bank} {
     set placed_right 0; lappend slot_details "[$inst getName] [$inst getOrient] not in its slot"
   }
 }
 result macro_legality  $legal        [expr {$legal ? "inside, on grid, fixed, no overlap" : [join $legal_details "; "]}]
-result macro_placement $placed_right [expr {$placed_right ? "R270, north channel, bank order over own partition" : [join $slot_details "; "]}]
+result macro_placement $placed_right [expr {$placed_right ? "north channel, bank order over own partition, R270 and MYR90" : [join $slot_details "; "]}]
+
+# ----------------------------------------------------------------------------
+# Datapath registers
+# ----------------------------------------------------------------------------
+# The input and handover registers of carrier N are fixed in the south channel
+# under partition N.
+set register_count 0
+set register_errors {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(input|handover)([1-4])\.(input_data|sample_data|config_data|config_address)\\\[} [$inst getName] -> module carrier field]} {
+    continue
+  }
+  incr register_count
+  set box [$inst getBBox]
+  set partition [[lindex [lsearch -inline -index 0 $partitions $carrier] 1] getBBox]
+  if {![$inst isFixed] || [$box yMax] > [$partition yMin] ||
+      [$box xMin] < [$partition xMin] || [$box xMax] > [$partition xMax]} {
+    lappend register_errors "[$inst getName] not fixed under partition $carrier"
+  }
+}
+set expected 0
+foreach mterm [[[lindex $partitions 0 1] getMaster] getMTerms] {
+  switch -glob [$mterm getName] {
+    sample_data*    { incr expected 2 }
+    config_data*    -
+    config_address* { incr expected }
+  }
+}
+set expected [expr {4 * $expected}]
+result datapath_registers [expr {$register_count == $expected && [llength $register_errors] == 0}] \
+  [expr {[llength $register_errors] ? [join [lrange $register_errors 0 4] "; "] : "$register_count of $expected fixed in the south channel under their partition"}]
 
 # ----------------------------------------------------------------------------
 # Pins

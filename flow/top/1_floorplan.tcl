@@ -70,13 +70,15 @@ foreach entry $partitions {
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
-# The four macros of carrier N lie turned (R270) in the north channel over
-# partition N, banks 0 to 3 from west to east like the partition's lanes, with
-# their back flush with the partition and their pin edge toward the die edge.
-# The partition's exchange pins fill its west and east edges from 31 um to
-# 155 um, which leaves no room for upright macros in the vertical channels,
-# and macros in the south channel would leave the input and handover logic
-# only a strip of six rows.
+# The four macros of carrier N lie turned in the north channel over partition
+# N, banks 0 to 3 from west to east like the partition's lanes, with their
+# back flush with the partition and their pin edge toward the die edge. The
+# data pins sit at one end of a macro, so banks 0 and 1 (R270) keep them at
+# their west end and banks 2 and 3 (MYR90) at their east end, nearest to the
+# sample pins of their lanes. The partition's exchange pins fill its west and
+# east edges from 31 um to 155 um, which leaves no room for upright macros in
+# the vertical channels, and macros in the south channel would leave the input
+# and handover registers only a strip of six rows.
 set macro_master [[ord::get_db] findMaster fakeregfile_64x64]
 set macro_length [um [$macro_master getHeight]]
 set macro_depth  [um [$macro_master getWidth]]
@@ -107,7 +109,8 @@ foreach entry $macros {
   set partition_left [lindex $partition_x [expr {$carrier - 1}]]
   set x [expr {$partition_left + $macro_gap + $bank * ($macro_length + $macro_gap)}]
   set y [expr {$channel_y + $partition_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270 -exact
+  set orientation [expr {$bank < 2 ? "R270" : "MYR90"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 
   set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
   set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

@@ -11,8 +11,13 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
+# tapcell cuts the rows again, with a halo of 2 um unless told otherwise, and
+# that halo took a third of the channel rows. It is held to none in x and one
+# row in y, since the rail of a row that touches a partition or macro would
+# lie on that block's obstruction.
 set tap_distance 25.0
-tapcell -distance $tap_distance -tapcell_master $tap_master
+set row_height   [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 0 -halo_width_y $row_height
 
 # Channel rows are 10 um pieces between macros, and the stock pattern can
 # leave such a piece without a tap. Every row piece is walked here and gets a

@@ -14,8 +14,11 @@ file mkdir $reports
 # libraries set none.
 set_max_fanout 24 [current_design]
 
+# Design repair keeps a fifth of each slew and load limit in hand, because the
+# global routes of the macro address nets run longer than the placement
+# estimate.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 estimate_parasitics -placement

@@ -51,6 +51,7 @@ set channel_limit    10.0
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set pin_layer        M5
+set layer_adjustment 0.20
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
@@ -62,6 +63,7 @@ proc load_stage {name} {
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
 }
 
 proc save_stage {name} {

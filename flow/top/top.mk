@@ -20,7 +20,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_SDC=$(abspath $(TOP_SDC)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF))
 
-.PHONY: top top-floorplan top-place top-check top-early top-picture top-clean
+.PHONY: top top-floorplan top-place top-check top-congestion top-early top-picture top-clean
 
 top:           $(TOP_PLACED).odb
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -50,6 +50,14 @@ top-check: $(TOP_PLACED).odb
 	$(TOP_ENV) CHECK_DEF=$(abspath $(TOP_PLACED).def) taskset -c $(TOP_CPUS) $(PNR) -exit scripts/check_floorplan_top.tcl \
 	  > $(TOP_BUILD)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(TOP_BUILD)/logs/check.log; exit $$status
+
+# trial global route
+top-congestion: $(TOP_PLACED).odb $(TOP_FLOW)/congestion.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) taskset -c $(TOP_CPUS) $(PNR) -exit $(TOP_FLOW)/congestion.tcl \
+	  > $(TOP_BUILD)/logs/congestion.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/congestion.log; exit 1; }
+	@grep -A11 'Final congestion report' $(TOP_BUILD)/logs/congestion.log
+	@cat $(TOP_BUILD)/reports/congestion_timing.rpt
 
 top-early: $(TOP_PLACED).odb
 	signoff run signoff/icic_top.toml --early $(TOP_PLACED).def --out $(TOP_BUILD)/early
