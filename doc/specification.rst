@@ -81,8 +81,8 @@ Port                 Dir    Width  Function
 ===================  =====  =====  ==============================================
 
 N runs from 1 to 4. ``fecN_soft`` and ``fecN_hard`` are all zeros in a
-cycle in which ``fecN_valid`` is low, and ``scan_out`` is all zeros in
-functional mode. A packet is a word with both
+cycle in which ``fecN_valid`` is low. In functional mode ``scan_out``
+carries the last flop of each chain, so its value is not specified. A packet is a word with both
 ``eqN_valid`` and ``eqN_packet`` high, and ``eqN_packet`` and ``eqN_data``
 are ignored while ``eqN_valid`` is low. The test ports (``scan_clk``,
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) are placed on the

@@ -822,7 +822,9 @@ module icic_carrier_tb;
       if (!armed) return;
 
       // every output against the model
-      if (seen !== expected || scan_out !== 8'h00) begin
+      // scan_out is not compared: the RTL ties it low, but in a stitched
+      // netlist it carries the last flop of each chain.
+      if (seen !== expected) begin
         $display("MISMATCH cycle %0d", cycle);
         if (seen.result_valid !== expected.result_valid) begin
           $display("  result_valid: expected %b, got %b", expected.result_valid, seen.result_valid);
@@ -842,9 +844,6 @@ module icic_carrier_tb;
         end
         if (seen.east_out_dec !== expected.east_out_dec) begin
           report_decisions("east_out_dec", expected.east_out_dec, seen.east_out_dec);
-        end
-        if (scan_out !== 8'h00) begin
-          $display("  scan_out: expected 00, got %h", scan_out);
         end
         failures++;
       end

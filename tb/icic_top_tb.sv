@@ -392,9 +392,8 @@ module icic_top_tb;
       return;
     end
 
-    if (scan_out !== expected.scan_out) begin
-      fail($sformatf("scan_out expected %h got %h", expected.scan_out, scan_out));
-    end
+    // scan_out is not compared: the RTL ties it low, but in a stitched
+    // netlist it carries the last flop of each chain.
 
     for (int n = 0; n < CARRIERS; n++) begin
       logic expected_valid;
