@@ -26,7 +26,15 @@ synth-top:     $(SYNTH_BUILD)/icic_top/synth.v
 
 # The script writes the netlist, the reference and stages for equivalence,
 # and its reports into the level's own folder.
-$(SYNTH_BUILD)/%/synth.v: tools/synth.tcl $(SYNTH_SOURCES) constraints/%_flow.sdc $(SYNTH_SDC)
+# Each level depends only on its own sources, so a top edit leaves the
+# partition's netlist and layout current.
+CARRIER_SOURCES := rtl/icic_pkg.sv rtl/icic_sram_64x64.sv rtl/icic_clock_gate.sv \
+                   $(wildcard rtl/icic_carrier*.sv)
+
+$(SYNTH_BUILD)/icic_carrier/synth.v: $(CARRIER_SOURCES)
+$(SYNTH_BUILD)/icic_top/synth.v:     $(SYNTH_SOURCES)
+
+$(SYNTH_BUILD)/%/synth.v: tools/synth.tcl constraints/%_flow.sdc $(SYNTH_SDC)
 	@mkdir -p $(@D)
 	rm -f $(@D)/run.json
 	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $* \
