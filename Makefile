@@ -16,6 +16,8 @@ include tools/tools.mk
 include flow/carrier/carrier.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -47,6 +47,12 @@ step carrier-layout   make carrier-route
 step top-layout       make top-place
 
 # ----------------------------------------------------------------------------
+# Equivalence of the last netlists
+# ----------------------------------------------------------------------------
+step carrier-equivalence make equiv-carrier
+step top-equivalence     make equiv-top
+
+# ----------------------------------------------------------------------------
 # Constraints and floorplan targets on the placed databases
 # ----------------------------------------------------------------------------
 step carrier-early    make carrier-early

@@ -72,3 +72,64 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# With TAPS = 3 only tap slots 2 to 4 of a preload are used (slots 0, 1, 5 and
+# 6 are ignored by specification), and the base revision's levels never use
+# the m[1] bit of a neighbour's decision rail, which only 64QAM sets.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "config_data[4]", "config_data[5]", "config_data[6]", "config_data[7]",
+          "config_data[8]", "config_data[9]", "config_data[10]", "config_data[11]",
+          "config_data[12]", "config_data[13]", "config_data[14]", "config_data[15]",
+          "config_data[16]", "config_data[17]", "config_data[18]", "config_data[19]",
+          "config_data[20]", "config_data[21]", "config_data[22]", "config_data[23]",
+          "config_data[24]", "config_data[25]", "config_data[26]", "config_data[27]",
+          "config_data[28]", "config_data[29]", "config_data[30]", "config_data[31]",
+          "config_data[32]", "config_data[33]", "config_data[34]", "config_data[35]",
+          "config_data[36]", "config_data[37]", "config_data[38]", "config_data[39]",
+          "config_data[40]", "config_data[41]", "config_data[42]", "config_data[43]",
+          "config_data[44]", "config_data[45]", "config_data[46]", "config_data[47]",
+          "config_data[120]", "config_data[121]", "config_data[122]",
+          "config_data[123]", "config_data[124]", "config_data[125]",
+          "config_data[126]", "config_data[127]", "config_data[128]",
+          "config_data[129]", "config_data[130]", "config_data[131]",
+          "config_data[132]", "config_data[133]", "config_data[134]",
+          "config_data[135]", "config_data[136]", "config_data[137]",
+          "config_data[138]", "config_data[139]", "config_data[140]",
+          "config_data[141]", "config_data[142]", "config_data[143]",
+          "config_data[144]", "config_data[145]", "config_data[146]",
+          "config_data[147]", "config_data[148]", "config_data[149]",
+          "config_data[150]", "config_data[151]", "config_data[152]",
+          "config_data[153]", "config_data[154]", "config_data[155]",
+          "config_data[156]", "config_data[157]", "config_data[158]",
+          "config_data[159]", "config_data[160]", "config_data[161]",
+          "config_data[162]", "config_data[163]", "config_data[164]",
+          "config_data[165]", "config_data[166]", "config_data[167]"
+]
+reason = "tap slots outside the span of TAPS = 3 are ignored by specification"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "west_in_dec[4]", "west_in_dec[1]", "west_in_dec[10]", "west_in_dec[7]",
+          "west_in_dec[16]", "west_in_dec[13]", "west_in_dec[22]", "west_in_dec[19]",
+          "west_in_dec[28]", "west_in_dec[25]", "west_in_dec[34]", "west_in_dec[31]",
+          "west_in_dec[40]", "west_in_dec[37]", "west_in_dec[46]", "west_in_dec[43]",
+          "west_in_dec[52]", "west_in_dec[49]", "west_in_dec[58]", "west_in_dec[55]",
+          "west_in_dec[64]", "west_in_dec[61]", "west_in_dec[70]", "west_in_dec[67]",
+          "west_in_dec[76]", "west_in_dec[73]", "west_in_dec[82]", "west_in_dec[79]",
+          "west_in_dec[88]", "west_in_dec[85]", "west_in_dec[94]", "west_in_dec[91]",
+          "east_in_dec[4]", "east_in_dec[1]", "east_in_dec[10]", "east_in_dec[7]",
+          "east_in_dec[16]", "east_in_dec[13]", "east_in_dec[22]", "east_in_dec[19]",
+          "east_in_dec[28]", "east_in_dec[25]", "east_in_dec[34]", "east_in_dec[31]",
+          "east_in_dec[40]", "east_in_dec[37]", "east_in_dec[46]", "east_in_dec[43]",
+          "east_in_dec[52]", "east_in_dec[49]", "east_in_dec[58]", "east_in_dec[55]",
+          "east_in_dec[64]", "east_in_dec[61]", "east_in_dec[70]", "east_in_dec[67]",
+          "east_in_dec[76]", "east_in_dec[73]", "east_in_dec[82]", "east_in_dec[79]",
+          "east_in_dec[88]", "east_in_dec[85]", "east_in_dec[94]", "east_in_dec[91]"
+]
+reason = "the m[1] bit of a neighbour decision rail is set only by 64QAM, which the base revision lacks"
