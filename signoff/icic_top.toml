@@ -37,7 +37,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "icic_carrier"
 lef  = "$carrier_views/icic_carrier.lef"
-gds  = "$carrier_views/icic_carrier.gds"
+gds  = "build/carrier/final.gds"
 lib  = { slow = "$carrier_views/icic_carrier_slow.lib", typical = "$carrier_views/icic_carrier_typical.lib", fast = "$carrier_views/icic_carrier_fast.lib" }
 
 # ----------------------------------------------------------------------------
