@@ -1,0 +1,44 @@
+=====================================================================
+Inter-Carrier Interference Canceller: Runs
+=====================================================================
+
+1. Run table
+============
+
+Every run that decided something is listed in the following table, oldest
+first. Slack is at the slow corner (SS, 0.63 V, 100 C) in mode ``func``
+with the flow's constraints unless a note says otherwise. Overflow is the
+global router's total, and DRC the detailed router's violation count. A
+dash means the stage did not produce the figure.
+
+====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
+Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells    Overflow  DRC  Area um2    Commit, record
+====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
+1     carrier       synthesis, TAPS 7      --        --         --        124,526  --        --   16,774      d39343f, synthesis.rst
+2     carrier       synthesis, TAPS 3      +1 est.   --         --        64,058   --        --   9,547       40b8783, synthesis.rst
+3     top           synthesis              +6 est.   --         --        20,362   --        --   7,314       40b8783, synthesis.rst
+4     top           placement              -324      -11,507    --        --       128,656   --   --          06f5817, top_release.rst
+5     carrier       placement              +10.0     0          --        62,733   --        --   51.7% util  456d545
+6     carrier       clock tree             +14.1     0          +9.3      --       --        --   54.6% util  456d545
+7     carrier       detailed route, GDS    +6.8      0          +7.2      --       0         0    55.2% util  9d3cda7
+8     top           placement, new RTL     +52.0     0          --        --       51        --   5,011       aff0e04, top_congestion.rst
+====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
+
+"est." marks the synthesis estimate, which has no placement or tree. The
+overflow of run 4 comes from a trial global route of the placed top, which
+is not yet a stage of the flow.
+
+2. Records
+==========
+
+The records of the runs that changed the design are listed in the following
+table.
+
+=============================  ============================================================
+Record                         Subject
+=============================  ============================================================
+``synthesis.rst``              first cell counts, the sizing parameter and the Vt price
+``top_release.rst``            the release decision across the die and its pipelining
+``reset_exchange.rst``         the exchange registers left reset one cycle early
+``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
+=============================  ============================================================
