@@ -37,7 +37,7 @@ signoff_only() {
 # Function: lock, design files, benches and mutants on RTL
 # ----------------------------------------------------------------------------
 step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,mutants build/ci/so-carrier-function
-step top-function     signoff_only signoff/icic_top.toml     lock,design,bench         build/ci/so-top-function
+step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,mutants build/ci/so-top-function
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout at full size
