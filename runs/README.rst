@@ -22,6 +22,7 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 6     carrier       clock tree             +14.1     0          +9.3      --       --        --   54.6% util  456d545
 7     carrier       detailed route, GDS    +6.8      0          +7.2      --       0         0    55.2% util  9d3cda7
 8     top           placement, new RTL     +52.0     0          --        --       51        --   5,011       aff0e04, top_congestion.rst
+9     carrier       whole sign-off, PASS   +9.6      0          +6.8      62,729   0         0    55.2% util  61a118f, signoff_carrier.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "est." marks the synthesis estimate, which has no placement or tree. The
@@ -41,4 +42,5 @@ Record                         Subject
 ``top_release.rst``            the release decision across the die and its pipelining
 ``reset_exchange.rst``         the exchange registers left reset one cycle early
 ``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
+``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 =============================  ============================================================

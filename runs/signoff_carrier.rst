@@ -1,0 +1,68 @@
+=====================================================================
+Run Record: First Whole Sign-off of the Partition
+=====================================================================
+
+1. Result
+=========
+
+The partition ``icic_carrier`` passed its first whole sign-off run
+(``signoff run signoff/icic_carrier.toml -j 6 --record``) on the routed
+layout of the base revision, at commit 61a118f. The verdict line was
+``SIGNOFF PASS icic_carrier: 28 passed``. The check lines are kept in
+``reports/icic_carrier_signoff.txt``, and the recorded figures in
+``signoff.csv``. The main figures are listed in the following table.
+
+=========================  ==========  ===============================
+Figure                     Value       Limit or note
+=========================  ==========  ===============================
+Setup slack, SS, func      +9.6 ps     0.714 ns clock, 5% OCV
+Hold slack, FF             +6.8 ps     both modes
+Setup slack, SS, shift     +2,365 ps   5.0 ns scan clock
+Clock skew                 26.3 ps
+Port-register skew         13.2 ps     35.7 ps
+Clock-pin slew, typical    44.1 ps     60 ps
+Utilization                55.2%       base near 61%, final 66%
+Cells (synthesis)          62,729      136,000 planned ceiling
+Placed cells               74,439      with scan, tree and repair
+Power, workload            128.7 mW    SRAMs 46.9 mW of it
+Static IR drop             0.58%       1% partition share
+Router and DRC violations  0
+Lines, branches covered    100%, 100%  90%
+Mutants caught             96.7%       85% (control 100%, 70%)
+Latency                    12 cycles   13
+=========================  ==========  ===============================
+
+2. What the first run found
+===========================
+
+The run before it, on the same layout, failed four checks. Every
+gate-level run of the final netlist failed at cycle 1, because both
+testbenches compared ``scan_out`` with zero, which the RTL drives but the
+stitched netlist does not. The testbenches no longer compare ``scan_out``,
+and the specification says so. The workload's failure also stopped the
+``power`` and ``ir`` checks. The ``structure`` check failed on 156 unread
+inputs, which are the tap slots outside the span of ``TAPS`` = 3 and the
+``m[1]`` bit of each neighbour decision rail that only 64QAM sets. They are
+listed with their reasons under ``[[allow]]``. The results are listed in
+the following table.
+
+=============  =========================  ==========
+Check          First run                  Second run
+=============  =========================  ==========
+gatesim        FAIL, 10 of 20             PASS
+structure      FAIL, unread inputs        PASS
+power, ir      ERROR, workload failed     PASS
+record         ERROR, no row              recorded
+=============  =========================  ==========
+
+3. Notes
+========
+
+The macros have a typical timing view only, so paths through them are
+estimates with a 10% derate, and their power is the 4 mW per macro that
+the limits state. DRC ran on 46 of 228 windows of the die, as the command
+draws them, and the kit has no LVS deck, so LVS traced metal and vias to
+the cell pins without extracting devices. The ``rtl`` check proved all but
+26 of 37,823 points, which rest on 20,000 random cycles. One mutant
+survives (``icic_carrier_lms.sv`` line 78), and is believed to change no
+output.
