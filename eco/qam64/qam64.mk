@@ -1,0 +1,55 @@
+# ============================================================================
+# qam64.mk : 64QAM revision, patched copy, benches and synthesis
+# ============================================================================
+# The revision's sign-off configurations name these folders.
+QAM64_DIR     := eco/qam64
+QAM64_BUILD   := $(BUILD)/qam64
+QAM64_SRC     := $(QAM64_BUILD)/src
+QAM64_PATCHES := $(QAM64_DIR)/rtl.patch $(QAM64_DIR)/tb.patch
+QAM64_CHECKS  ?= design,bench,mutants
+QAM64_JOBS    ?= 4
+
+.PHONY: qam64-src qam64-bench qam64-synth
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# Sign-off reads every path from the project's root, so the copy's design
+# files are pointed at the copy's own sources after patching.
+qam64-src:
+	rm -rf $(QAM64_SRC)
+	mkdir -p $(QAM64_SRC)
+	cp -r rtl tb models designs design.json $(QAM64_SRC)/
+	for patch in $(QAM64_PATCHES); do \
+	  patch -d $(QAM64_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -i 's#"\(rtl\|tb\|models\)/#"$(QAM64_SRC)/\1/#g' $(QAM64_SRC)/design.json $(QAM64_SRC)/designs/icic_carrier.json
+
+# ----------------------------------------------------------------------------
+# Benches and mutants
+# ----------------------------------------------------------------------------
+# Both levels run even when the first fails, so one pass shows both.
+qam64-bench: qam64-src
+	signoff validate signoff/icic_carrier_qam64.toml
+	signoff validate signoff/icic_top_qam64.toml
+	status=0; \
+	for level in carrier top; do \
+	  signoff run signoff/icic_$${level}_qam64.toml --only $(QAM64_CHECKS) -j $(QAM64_JOBS) \
+	    --out $(QAM64_BUILD)/signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Trial synthesis
+# ----------------------------------------------------------------------------
+# The project's synthesis rules read rtl/ and constraints/ and write
+# build/synth/ under the folder that they run in. They run in a folder of
+# links beside the copy, so that a new copy leaves the netlists in place.
+QAM64_SYNTH := $(QAM64_BUILD)/synth
+
+qam64-synth: qam64-src
+	mkdir -p $(QAM64_SYNTH)
+	ln -sfn $(abspath $(QAM64_SRC))/rtl $(QAM64_SYNTH)/rtl
+	ln -sfn $(CURDIR)/constraints $(QAM64_SYNTH)/constraints
+	ln -sfn $(CURDIR)/tools $(QAM64_SYNTH)/tools
+	$(MAKE) -C $(QAM64_SYNTH) -f $(CURDIR)/tools/tools.mk BUILD=build synth-carrier synth-top
