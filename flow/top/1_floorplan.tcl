@@ -47,7 +47,20 @@ set row_height [um [$site getHeight]]
 set channel_x [expr {floor($channel_limit / $site_width) * $site_width}]
 set channel_y [expr {floor($channel_limit / $row_height) * $row_height}]
 
-set die_width  [expr {4 * $partition_width + 5 * $channel_x}]
+# The partitions stand at a whole number of sites and of M5 pitches from the
+# die edge, so that their pins lie on the top's tracks. Placed 9.990 um
+# apart, three of the four had their pins between the top's M5 tracks, and
+# the router found no way into 3,950 of their pins.
+set m5_pitch [[$tech findLayer M5] getPitch]
+set site_dbu [$site getWidth]
+set a $m5_pitch
+set b $site_dbu
+while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
+set pitch_grid [um [expr {$m5_pitch * $site_dbu / $a}]]
+set partition_pitch [expr {floor(($partition_width + $channel_x) / $pitch_grid) * $pitch_grid}]
+set channel_x       [expr {floor($channel_x / $pitch_grid) * $pitch_grid}]
+
+set die_width  [expr {$partition_width + 3 * $partition_pitch + 2 * $channel_x}]
 set die_height [expr {$partition_height + 2 * $channel_y}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -61,7 +74,7 @@ puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, channels %.3f (x) %.3f
 set partition_x {}
 foreach entry $partitions {
   lassign $entry number inst
-  set x [expr {$channel_x + ($number - 1) * ($partition_width + $channel_x)}]
+  set x [expr {$channel_x + ($number - 1) * $partition_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $channel_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partition_x $x

@@ -12,12 +12,15 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 # Taps
 # ----------------------------------------------------------------------------
 # tapcell cuts the rows again, with a halo of 2 um unless told otherwise, and
-# that halo took a third of the channel rows. It is held to none in x and one
-# row in y, since the rail of a row that touches a partition or macro would
-# lie on that block's obstruction.
+# that halo took a third of the channel rows. It is held to one row in y,
+# since the rail of a row that touches a partition or macro would lie on that
+# block's obstruction, and to eight sites in x, since a cell that abuts a
+# partition's side has no way into its pins past the obstruction.
 set tap_distance 25.0
-set row_height   [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 0 -halo_width_y $row_height
+set site         [[lindex [$block getRows] 0] getSite]
+set row_height   [um [$site getHeight]]
+set halo_x       [expr {8 * [um [$site getWidth]]}]
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $halo_x -halo_width_y $row_height
 
 # Channel rows are 10 um pieces between macros, and the stock pattern can
 # leave such a piece without a tap. Every row piece is walked here and gets a
@@ -81,10 +84,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # M7 straps repeat six times per partition pitch, so every partition sees the
 # same pattern and each vertical channel holds one pair at its centre.
-set partition     [lindex [get_cells -filter "ref_name == icic_carrier" *] 0]
-set partition_box [[$block findInst [get_name $partition]] getBBox]
-set channel_x     [um [$partition_box xMin]]
-set period        [expr {[um [$partition_box xMax]] - [um [$partition_box xMin]] + $channel_x}]
+set partition_x [lsort -real [lmap cell [get_cells -filter "ref_name == icic_carrier" *] {
+  um [[[$block findInst [get_name $cell]] getBBox] xMin]
+}]]
+set channel_x   [lindex $partition_x 0]
+set period      [expr {[lindex $partition_x 1] - [lindex $partition_x 0]}]
 
 set m7_width   0.544
 set m7_spacing 1.0

@@ -8,6 +8,13 @@ set reports $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own. The clock ports are
+# left to the clock tree stage.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # A fanout limit gives scan_en and the resets a buffer tree, since the kit's

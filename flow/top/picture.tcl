@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : image of the placed top for the documents
+# picture.tcl : image of the placed or routed top for the documents
 # ============================================================================
 # Runs in openroad, which draws; the router's database is passed as DEF.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -10,9 +10,12 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $::env(CARRIER_LEF)
 read_def $::env(PICTURE_DEF)
 
+# The routed picture shows signal and clock wires over the cells. Supplies
+# and M6 stay hidden, since the straps would cover the channels.
+set wires [info exists ::env(PICTURE_WIRES)]
 save_image -resolution 0.27 \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M6 false} \

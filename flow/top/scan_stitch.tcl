@@ -14,7 +14,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match "SDFH*" [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst [[$inst findITerm CLK] getNet]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -39,7 +39,11 @@ proc output_net {inst} {
 # Chains
 # ----------------------------------------------------------------------------
 # The flops are cut into four equal groups from west to east, one a chain.
-# Each chain starts at its scan_in pin and takes the nearest free flop next.
+# Each chain starts at its scan_in pin and takes the nearest free flop next,
+# staying behind the same clock gate while that gate has flops left. A link
+# between two gates' branches of the tree misses hold in shift by up to
+# 20 ps at the fast corner, and ordering by place alone made over 4,000 such
+# links.
 # The kit's scan flop has QN only, so every link inverts and the data shifted
 # out are those shifted in, inverted once per flop.
 set report {}
@@ -51,6 +55,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   lassign [port_location "scan_in\[$bit\]"] here_x here_y
   set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set here_clock ""
   set order {}
   while {[llength $group] > 0} {
     set best_index 0
@@ -58,13 +63,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set index 0
     foreach flop $group {
       set distance [expr {abs([lindex $flop 0] - $here_x) + abs([lindex $flop 1] - $here_y)}]
+      if {[lindex $flop 3] ne $here_clock} {
+        set distance [expr {$distance + (1 << 40)}]
+      }
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
         set best_index $index
       }
       incr index
     }
-    lassign [lindex $group $best_index] here_x here_y inst
+    lassign [lindex $group $best_index] here_x here_y inst here_clock
     set group [lreplace $group $best_index $best_index]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]

@@ -25,21 +25,34 @@ read_lef $lef_dir/fakeregfile_64x64.lef
 read_lef $carrier_lef
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views
 # ----------------------------------------------------------------------------
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
+# A stage that times more than the slow corner sets corners before it
+# sources this file. The partition is timed by its own view of each corner.
+if {![info exists corners]} { set corners {SS} }
+set carrier_views $::env(CARRIER_VIEW_DIR)
+set view_names    {SS slow TT typical FF fast}
 
-# The partition is a black box until its timing view is written, so the
-# paths into and out of it stay unconstrained until then.
-if {[info exists ::env(CARRIER_LIB)] && [file exists $::env(CARRIER_LIB)]} {
-  read_liberty $::env(CARRIER_LIB)
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  lappend files $lib_dir/fakeregfile_64x64.lib
+  lappend files $carrier_views/icic_carrier_[dict get $view_names $corner].lib
+  foreach file $files {
+    if {[llength $corners] > 1} {
+      read_liberty -corner [string tolower $corner] $file
+    } else {
+      read_liberty $file
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -54,12 +67,31 @@ set pin_layer        M5
 set layer_adjustment 0.20
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew        60
+set clock_skew        30
+set hold_margin       10
+set fill_cells        [concat {*}[lmap flavour {L SL} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
+}]]
+
 # ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
-proc load_stage {name} {
+# Port budgets follow the tree once it stands, so later stages read the
+# constraints with clock_tree_built set and time propagated clocks.
+proc load_stage {name {tree_built 0}} {
   read_db $::build/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists ::env(TOP_HOOKS)]} {
+    source $::env(TOP_HOOKS)
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -69,4 +101,46 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# The partition's registers lie behind its clk pin by the insertion delay of
+# its view, interpolated at the pin's slew. Each line gives that arrival
+# against the mean arrival at the top's own registers, at one corner.
+proc view_insertion {corner slew} {
+  set file [open $::carrier_views/icic_carrier_[dict get $::view_names [string toupper $corner]].lib]
+  set text [read $file]
+  close $file
+  set result {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text [string first {pin("clk")} $text]]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    set table [string first "lu_table_template($template)" $text]
+    regexp -start $table {index_1\("([^"]+)"\)} $text -> index
+    set index  [split $index ,]
+    set values [split $values ,]
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && [lindex $index [expr {$i + 1}]] < $slew} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    lappend result [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  return [expr {([lindex $result 0] + [lindex $result 1]) / 2.0}]
+}
+
+proc report_partition_clocks {file} {
+  set out [open $file w]
+  foreach corner [string tolower $::corners] {
+    set mean [mean_clock_arrival clk $corner]
+    puts $out [format "corner %s  top registers mean %.1f ps" $corner $mean]
+    foreach pin [lsort [lmap item [get_pins u_carrier*/clk] {get_full_name $item}]] {
+      with_output_to_variable text {report_arrival -scene $corner $pin}
+      regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+      set arrival [expr {($early + $late) / 2.0}]
+      set slew    [get_property [get_pins $pin] slew_max_rise]
+      set inside  [view_insertion $corner $slew]
+      puts $out [format "  %-14s pin %6.1f  slew %5.1f  inside %6.1f  registers %6.1f  off the mean %+6.1f ps" \
+        $pin $arrival $slew $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
+    }
+  }
+  close $out
 }

@@ -10,37 +10,73 @@ TOP_BUILD   ?= build/top
 TOP_FLOW    := flow/top
 TOP_NETLIST ?= build/synth/icic_top/synth.v
 TOP_SDC     ?= constraints/icic_top_flow.sdc
+TOP_HOOKS   ?= tools/pnr_hooks.tcl
 TOP_CPUS    ?= 0-7
-TOP_STAGES  := 1_floorplan 2_scan_swap 3_power 4_global_place 5_place
+TOP_STAGES  := 1_floorplan 2_scan_swap 3_power 4_global_place 5_place 6_cts 7_global_route 8_detail_route
 TOP_PLACED  := $(TOP_BUILD)/5_place
+TOP_ROUTED  := $(TOP_BUILD)/8_detail_route
+TOP_CORNERS := slow typical fast
+TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
+               $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/icic_top_$(corner).lib)
 TOP_PICTURE := doc/images/icic_top_placed.png
+TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
           TOP_SDC=$(abspath $(TOP_SDC)) \
-          CARRIER_LEF=$(abspath $(CARRIER_LEF))
+          TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
+          CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
+          CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views)
 
-.PHONY: top top-floorplan top-place top-check top-congestion top-early top-picture top-clean
+.PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
+        top-check top-congestion top-early top-picture top-clean
 
-top:           $(TOP_PLACED).odb
-top-floorplan: $(TOP_BUILD)/1_floorplan.odb
-top-place:     $(TOP_PLACED).odb
+top:              $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+top-floorplan:    $(TOP_BUILD)/1_floorplan.odb
+top-place:        $(TOP_PLACED).odb
+top-cts:          $(TOP_BUILD)/6_cts.odb
+top-global-route: $(TOP_BUILD)/7_global_route.odb
+top-route:        $(TOP_ROUTED).odb
+top-views:        $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own, with a
-# DEF beside it. The partition enters as its abstract.
-$(TOP_BUILD)/1_floorplan.odb:    $(TOP_NETLIST) $(TOP_SDC) $(CARRIER_LEF)
+# DEF beside it. The partition enters as its abstract and its timing views.
+$(TOP_BUILD)/1_floorplan.odb:    $(TOP_NETLIST) $(TOP_SDC) $(CARRIER_LEF) $(CARRIER_VIEWS)
 $(TOP_BUILD)/2_scan_swap.odb:    $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_power.odb:        $(TOP_BUILD)/2_scan_swap.odb
-$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS)
 $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb
+$(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
+$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
 
 $(TOP_BUILD)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) taskset -c $(TOP_CPUS) $(PNR) -exit $< \
 	  > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
+
+$(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
+	cp $(TOP_ROUTED).def $@
+
+# KLayout merges the cell layouts and the partition's GDS into the routed DEF.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py $(CARRIER_BUILD)/final.gds
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd carrier_lef=$(CARRIER_LEF) -rd carrier_gds=$(CARRIER_BUILD)/final.gds \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# One session a corner. The slow session also writes the abstract.
+$(TOP_BUILD)/views/icic_top.lef: $(TOP_BUILD)/views/icic_top_slow.lib
+
+$(TOP_BUILD)/views/icic_top_%.lib: $(TOP_ROUTED).odb $(TOP_FLOW)/9_views.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) TOP_CORNER=$* taskset -c $(TOP_CPUS) $(PNR) -exit $(TOP_FLOW)/9_views.tcl \
+	  > $(TOP_BUILD)/logs/9_views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_views_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -63,14 +99,20 @@ top-early: $(TOP_PLACED).odb
 	signoff run signoff/icic_top.toml --early $(TOP_PLACED).def --out $(TOP_BUILD)/early
 
 # ----------------------------------------------------------------------------
-# Picture
+# Pictures
 # ----------------------------------------------------------------------------
-# The layout tool draws no picture, so OpenROAD renders the placed DEF.
-top-picture: $(TOP_PLACED).odb
+# The layout tool draws no picture, so OpenROAD renders the placed and the
+# routed DEF.
+top-picture: $(TOP_PLACED).odb $(TOP_BUILD)/final.def
 	@mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD)/logs
 	PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=$(TOP_PICTURE) CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_ROUTED_PICTURE) PICTURE_WIRES=1 \
+	  CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1
 
 top-clean:
-	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/views \
+	  $(TOP_BUILD)/logs $(TOP_BUILD)/reports
