@@ -23,11 +23,15 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 7     carrier       detailed route, GDS    +6.8      0          +7.2      --       0         0    55.2% util  9d3cda7
 8     top           placement, new RTL     +52.0     0          --        --       51        --   5,011       aff0e04, top_congestion.rst
 9     carrier       whole sign-off, PASS   +9.6      0          +6.8      62,729   0         0    55.2% util  61a118f, signoff_carrier.rst
+10    top           clock tree             +4.7      0          +12.2     --       --        --   4,456 mov.  9ff7f96, top_route.rst
+11    top           global route           -55.9     -347       -138.4    --       228       --   4,573 mov.  9ff7f96, top_route.rst
+12    top           detailed route         --        --         --        --       --        --   --          9ff7f96, top_route.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "est." marks the synthesis estimate, which has no placement or tree. The
 overflow of run 4 comes from a trial global route of the placed top, which
-is not yet a stage of the flow.
+is not yet a stage of the flow. "mov." marks the area of the movable cells
+alone. Run 12 stopped at the router's pin access and has no figures.
 
 2. Records
 ==========
@@ -42,5 +46,6 @@ Record                         Subject
 ``top_release.rst``            the release decision across the die and its pipelining
 ``reset_exchange.rst``         the exchange registers left reset one cycle early
 ``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
+``top_route.rst``              the top's partition views, clock tree and routing
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 =============================  ============================================================
