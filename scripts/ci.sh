@@ -44,7 +44,7 @@ step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,m
 # ----------------------------------------------------------------------------
 step synthesis        make synth
 step carrier-layout   make carrier-route
-step top-layout       make top-place
+step top-layout       make top-global-route
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlists
