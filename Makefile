@@ -18,6 +18,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/signoff.mk
+include eco/qam64/qam64.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

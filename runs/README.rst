@@ -26,9 +26,10 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 10    top           clock tree             +4.7      0          +12.2     --       --        --   4,456 mov.  9ff7f96, top_route.rst
 11    top           global route           -55.9     -347       -138.4    --       228       --   4,573 mov.  9ff7f96, top_route.rst
 12    top           detailed route         --        --         --        --       --        --   --          9ff7f96, top_route.rst
+13    carrier64     detailed route         +9.5      0          -0.8      75,512   --        0    63.4% util  bcf16ee, qam64_trial.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
-"est." marks the synthesis estimate, which has no placement or tree. The
+"carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
 overflow of run 4 comes from a trial global route of the placed top, which
 is not yet a stage of the flow. "mov." marks the area of the movable cells
 alone. Run 12 stopped at the router's pin access and has no figures.
@@ -48,4 +49,5 @@ Record                         Subject
 ``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
 ``top_route.rst``              the top's partition views, clock tree and routing
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
+``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 =============================  ============================================================

@@ -130,10 +130,36 @@ holds a clock gate of the LMS sign delay enabled. The revision changes
 none of that logic. The benches took 0.3 s
 (partition) and 4.5 s (top) of the 40 s allowed for all runs of a level.
 
-5. Not checked
+5. Trial layout in the base outline
+===================================
+
+The revision's partition netlist was then laid out in the base's outline
+with the base's flow, unchanged (``make carrier-route
+CARRIER_BUILD=build/qam64/carrier
+CARRIER_NETLIST=build/qam64/synth/build/synth/icic_carrier/synth.v``), in
+1 minute 18 seconds. The flow's reports against the base's run 7 are
+listed in the following table.
+
+=================  ==========  ==========
+Figure             Base        64QAM
+=================  ==========  ==========
+Utilization        55.2%       63.4%
+Setup WNS, routed  +6.8 ps     +9.5 ps
+Hold WNS, routed   +7.2 ps     -0.8 ps
+Router DRC         0           0
+=================  ==========  ==========
+
+The revision lands at 63.4% in the present outline, below the 66% that
+the final revision must reach, so the outline can shrink by about 4% of
+its area (about 113.7 by 182.6 um) before it is frozen. The base then
+lands near 57%, not 61%, because the revision grows the cell area by
+about 15% where the plan assumed 8%. The small hold miss is the kind
+that the routed hold margin of the flow is meant to absorb, and was not
+chased in this trial.
+
+6. Not checked
 ==============
 
-The figures are from synthesis only. No layout of the revision was run,
-so the utilization of section 3 is a projection, and no timing after
-placement, no equivalence, coverage or gate-level run was made. The
-configurations hold only what the three checks need.
+No sign-off check ran on the revision's layout, and no equivalence,
+coverage or gate-level run was made on it. The configurations hold only
+what the three checks need.
