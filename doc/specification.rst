@@ -575,3 +575,11 @@ The tentative slicer gives ``m = min(3, |y| >> 5)``, the final slicer
 ``m = min(3, |z| >> 6)``, the FIR adds the tap multiples ``5T`` and
 ``7T``, and the reference level of section 7.4 is ``(2m+1) * 32``. The
 parser accepts code 2. Latency, ports and every other rule are unchanged.
+
+The FIR always uses the neighbour's full decision, so a carrier in QPSK or
+16QAM next to a 64QAM carrier cancels with the levels 5 and 7 that the
+neighbour sends. The 64QAM levels lie at ``16(2m+1)`` input LSBs, half the
+spacing of the other codes, so the taps that cancel a given leakage halve
+after a change to or from 64QAM and adapt again unless they are preloaded.
+Code 3 is still discarded by the parser and slices as QPSK if written to a
+partition.
