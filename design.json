@@ -29,6 +29,7 @@
       "+test=events",
       "+test=packets",
       "+test=reset",
+      "+test=start",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -842,6 +842,65 @@ module icic_top_tb;
     drain();
   endtask
 
+  // Carrier 3 is armed alone and overflows, and goes on sending words that
+  // must be dropped while the others are armed with the next event and take
+  // packets as they wait for it. Carrier 1 is armed again, with an event of
+  // its own, in the cycle before release starts, so every release copy runs
+  // on with event numbers that no longer agree.
+  task automatic test_start();
+    int lone_event;
+    int next_event;
+    reset_for(8);
+    run(3);
+    lone_event   = 40;
+    next_event   = 41;
+    event_number = 42;
+
+    // carrier 3 alone, 64 words and 24 more
+    skip_to(2, 0);
+    append_packet(2, alignment_packet(lone_event));
+    append_words(2, DESKEW_DEPTH + 24);
+    append_idle(2, 50);
+
+    // next event after the overflow returns
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (n != 2) begin
+        append_idle(n, 75);
+        append_packet(n, alignment_packet(next_event));
+      end
+    end
+
+    // packets while armed
+    // The step exponent 5 keeps bits 15:8 of the step packet off the event
+    // number, so a parser that took it for an alignment packet would arm
+    // carrier 2 with another event.
+    skip_to(1, 1000);
+    append_words(1, 10);
+    append_packet(1, step_packet(5));
+    append_words(1, 20);
+    append_idle(1, 33);
+    skip_to(3, 1000);
+    append_words(3, 14);
+    append_packet(3, freeze_packet(1));
+    append_words(3, 16);
+    append_idle(3, 33);
+
+    // carrier 1 fills its buffer
+    skip_to(0, 3000);
+    append_words(0, DESKEW_DEPTH);
+
+    // carrier 3 completes the event, carrier 1 rearms a cycle later
+    skip_to(2, 1000);
+    append_packet(2, alignment_packet(next_event));
+    append_packet(0, alignment_packet(event_number));
+    skip_to(0, 1000);
+    for (int n = 0; n < CARRIERS; n++) begin
+      append_words(n, 1200 - next_word[n]);
+    end
+    drain();
+    if (model.overflows == 0 || model.rearms == 0) fail("start case not reached");
+  endtask
+
   // Reset alone, in mid-traffic at 2 cycles with traffic in the first
   // cycle after it, a 1-cycle pulse, and a longer reset with traffic on.
   task automatic test_reset();
@@ -1012,6 +1071,7 @@ module icic_top_tb;
       "events":       test_events();
       "packets":      test_packets();
       "reset":        test_reset();
+      "start":        test_start();
       "random_start": test_random_start();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
