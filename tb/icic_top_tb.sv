@@ -846,7 +846,8 @@ module icic_top_tb;
   // must be dropped while the others are armed with the next event and take
   // packets as they wait for it. Carrier 1 is armed again, with an event of
   // its own, in the cycle before release starts, so every release copy runs
-  // on with event numbers that no longer agree.
+  // on with event numbers that no longer agree. Only an event that reaches
+  // one carrier can arm it in that cycle within the skew limit.
   task automatic test_start();
     int lone_event;
     int next_event;
@@ -885,9 +886,10 @@ module icic_top_tb;
     append_words(3, 16);
     append_idle(3, 33);
 
-    // carrier 1 fills its buffer
+    // carrier 1 keeps within the skew before its own event
     skip_to(0, 3000);
-    append_words(0, DESKEW_DEPTH);
+    append_idle(0, 44);
+    append_words(0, 20);
 
     // carrier 3 completes the event, carrier 1 rearms a cycle later
     skip_to(2, 1000);
