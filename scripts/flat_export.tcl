@@ -1,12 +1,12 @@
 # ============================================================================
-# flat_export.tcl : placed top netlist and estimated parasitics
+# flat_export.tcl : top netlist and estimated parasitics
 # ============================================================================
-# Usage: PNR -exit scripts/flat_export.tcl with EXPORT_DB, EXPORT_NETLIST and
-# EXPORT_SPEF set.
+# Usage: PNR -exit scripts/flat_export.tcl with EXPORT_DB, EXPORT_NETLIST,
+# EXPORT_SPEF and EXPORT_ESTIMATE (placement or global_routing) set.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-foreach name {EXPORT_DB EXPORT_NETLIST EXPORT_SPEF} {
+foreach name {EXPORT_DB EXPORT_NETLIST EXPORT_SPEF EXPORT_ESTIMATE} {
   if {![info exists ::env($name)]} {
     puts "ERROR flat_export: $name is not set"
     exit 1
@@ -14,6 +14,10 @@ foreach name {EXPORT_DB EXPORT_NETLIST EXPORT_SPEF} {
 }
 if {![file readable $::env(EXPORT_DB)]} {
   puts "ERROR flat_export: no database $::env(EXPORT_DB)"
+  exit 1
+}
+if {$::env(EXPORT_ESTIMATE) ni {placement global_routing}} {
+  puts "ERROR flat_export: EXPORT_ESTIMATE is $::env(EXPORT_ESTIMATE), not placement or global_routing"
   exit 1
 }
 
@@ -35,5 +39,5 @@ read_db $::env(EXPORT_DB)
 # Netlist and parasitics
 # ----------------------------------------------------------------------------
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement -spef_file $::env(EXPORT_SPEF)
+estimate_parasitics -$::env(EXPORT_ESTIMATE) -spef_file $::env(EXPORT_SPEF)
 write_verilog $::env(EXPORT_NETLIST)

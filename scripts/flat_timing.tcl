@@ -3,17 +3,18 @@
 # ============================================================================
 # Usage: sta -exit scripts/flat_timing.tcl with FLAT_MODE, FLAT_CORNER,
 # FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_CARRIER_NETLIST, FLAT_CARRIER_SPEF,
-# FLAT_SEQ_LIBS, FLAT_ESTIMATE and FLAT_OUT set, and FLAT_SDC to replace
-# the top's sign-off constraints of the mode.
+# FLAT_SEQ_LIBS, FLAT_TOP_SOURCE (placed, routes or signoff) and FLAT_OUT
+# set, and FLAT_SDC to replace the top's sign-off constraints of the mode.
 
-set mode      $::env(FLAT_MODE)
-set corner    $::env(FLAT_CORNER)
-set estimate  $::env(FLAT_ESTIMATE)
-set out       $::env(FLAT_OUT)
-set root      [file dirname [file dirname [file normalize [info script]]]]
-set sdc       [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/icic_top_$mode.sdc"}]
-set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set instances {u_carrier1 u_carrier2 u_carrier3 u_carrier4}
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set top_source $::env(FLAT_TOP_SOURCE)
+set planned    [expr {$top_source eq "placed"}]
+set out        $::env(FLAT_OUT)
+set root       [file dirname [file dirname [file normalize [info script]]]]
+set sdc        [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/icic_top_$mode.sdc"}]
+set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set instances  {u_carrier1 u_carrier2 u_carrier3 u_carrier4}
 file mkdir $out
 
 proc read_file {path} {
@@ -34,6 +35,7 @@ proc stop {message} {
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_CARRIER_NETLIST FLAT_CARRIER_SPEF} {
   if {![file readable $::env($name)]} { stop "$name: no file $::env($name)" }
 }
+if {$top_source ni {placed routes signoff}} { stop "FLAT_TOP_SOURCE is $top_source, not placed, routes or signoff" }
 if {![file readable $sdc]} { stop "no constraints $sdc" }
 
 set libraries {}
@@ -216,7 +218,7 @@ proc assign_top_clock {latency} {
 # the partition registers. This is the arrival that the top's tree is planned
 # to give, so the paths inside and across the partitions are timed as they
 # will be once it is built.
-if {$estimate} {
+if {$planned} {
   set ::clock_tree_built 0
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -242,7 +244,7 @@ if {$estimate} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-if {!$estimate} { top_clock_network }
+if {!$planned} { top_clock_network }
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -253,9 +255,13 @@ proc figure {name value detail} {
   puts [format "%-18s %12s  %s" $name $value $detail]
 }
 
-set source [expr {$estimate ? "placed top with parasitics estimated from placement, top clock at the planned arrival without a tree" : "routed top with extracted parasitics and its clock tree"}]
-puts "flat_timing $mode $corner: [string toupper [expr {$estimate ? "estimate" : "extracted"}]], $source"
-figure source [expr {$estimate ? "estimate" : "extracted"}] $source
+set descriptions {
+  placed  "ESTIMATE, placed top with parasitics from placement, top clock at the planned arrival without a tree"
+  routes  "ESTIMATE, global-routed top with parasitics from its global routes and its clock tree"
+  signoff "routed top with extracted parasitics and its clock tree"
+}
+puts "flat_timing $mode $corner: [dict get $descriptions $top_source]"
+figure source $top_source [dict get $descriptions $top_source]
 
 foreach {side name} {max setup min hold} {
   report_worst_slack -$side -digits 2 > $out/$name.wns

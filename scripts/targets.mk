@@ -26,23 +26,27 @@ FLAT_THREADS    ?= 2
 FLAT_MODES      := func shift
 FLAT_CORNERS    := SS FF
 FLAT_VIEWS      := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_FIGURES    := $(foreach view,$(FLAT_VIEWS),$(FLAT_BUILD)/$(view)/figures.tsv)
 FLAT_CARRIER    := $(CARRIER_OUT)/layout/final.v
 FLAT_SEQ_LIBS   := $(TARGETS_BUILD)/liberty
 FLAT_SEQ_COPIES := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(FLAT_CORNERS),\
                      $(FLAT_SEQ_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 # The top is timed from its sign-off outputs once a whole run has written
-# them, and until then from its placed database with estimated parasitics.
-ifneq ($(wildcard $(TOP_OUT)/layout/final.v),)
-FLAT_ESTIMATE   := 0
+# them. Until then its latest database is timed with parasitics estimated by
+# the layout tool, from the global routes once it has a clock tree, or else
+# from placement at the planned clock arrival.
+TARGETS_TOP_ROUTES ?= $(or $(TOP_BUILD),build/top)/7_global_route
+
+FLAT_SOURCE     ?= $(if $(wildcard $(TOP_OUT)/layout/final.v),signoff,$(if $(wildcard $(TARGETS_TOP_ROUTES).odb),routes,placed))
+
+ifeq ($(FLAT_SOURCE),signoff)
 FLAT_TOP        := $(TOP_OUT)/layout/final.v
 flat_top_spef    = $(TOP_OUT)/parasitics/$(1).spef
 else
-FLAT_ESTIMATE   := 1
-FLAT_TOP        := $(FLAT_BUILD)/placed/icic_top.v
-flat_top_spef    = $(FLAT_BUILD)/placed/icic_top.spef
+FLAT_TOP        := $(FLAT_BUILD)/$(FLAT_SOURCE)/icic_top.v
+flat_top_spef    = $(FLAT_BUILD)/$(FLAT_SOURCE)/icic_top.spef
 endif
+FLAT_FIGURES    := $(foreach view,$(FLAT_VIEWS),$(FLAT_BUILD)/$(FLAT_SOURCE)/$(view)/figures.tsv)
 
 .PHONY: targets target-flat target-slvt target-utilization target-channels target-ir \
         targets-selftest target-flat-selftest target-slvt-selftest \
@@ -71,12 +75,17 @@ $(TOP_OUT)/%:
 # delay model reads gates whose inputs switch together slower, which put
 # partition paths that sign-off passes 120 ps short.
 $(FLAT_BUILD)/placed/icic_top.v: $(TARGETS_TOP_DB).odb scripts/flat_export.tcl
+$(FLAT_BUILD)/routes/icic_top.v:  $(TARGETS_TOP_ROUTES).odb scripts/flat_export.tcl
+$(FLAT_BUILD)/placed/icic_top.v: EXPORT_ESTIMATE := placement
+$(FLAT_BUILD)/routes/icic_top.v: EXPORT_ESTIMATE := global_routing
+
+$(FLAT_BUILD)/%/icic_top.v:
 	@mkdir -p $(@D)
-	EXPORT_DB=$(abspath $<) EXPORT_NETLIST=$(abspath $@) EXPORT_SPEF=$(abspath $(@D))/icic_top.spef \
-	  taskset -c $(TARGETS_CPUS) $(PNR) -exit scripts/flat_export.tcl \
+	EXPORT_DB=$(abspath $(firstword $^)) EXPORT_NETLIST=$(abspath $@) EXPORT_SPEF=$(abspath $(@D))/icic_top.spef \
+	  EXPORT_ESTIMATE=$(EXPORT_ESTIMATE) taskset -c $(TARGETS_CPUS) $(PNR) -exit scripts/flat_export.tcl \
 	  > $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; rm -f $@; exit 1; }
 
-$(FLAT_BUILD)/placed/icic_top.spef: $(FLAT_BUILD)/placed/icic_top.v
+$(FLAT_BUILD)/%/icic_top.spef: $(FLAT_BUILD)/%/icic_top.v ;
 
 # OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1,
 # which leaves the registers behind it untimed, so the copies of the flop
@@ -87,12 +96,12 @@ $(FLAT_SEQ_LIBS)/%.lib: $(ASAP7)/lib/NLDM/%.lib
 	! cmp -s $< $@ || { rm -f $@; exit 1; }
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval \
-  $(FLAT_BUILD)/$(mode)_$(corner)/figures.tsv: constraints/icic_top_$(mode).sdc \
+  $(FLAT_BUILD)/$(FLAT_SOURCE)/$(mode)_$(corner)/figures.tsv: constraints/icic_top_$(mode).sdc \
   $(call flat_top_spef,$(corner)) $(CARRIER_OUT)/parasitics/$(corner).spef)))
 
-flat_mode   = $(word 1,$(subst _, ,$*))
-flat_corner = $(word 2,$(subst _, ,$*))
-FLAT_RUN    = FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_SEQ_LIBS=$(abspath $(FLAT_SEQ_LIBS)) \
+flat_mode   = $(word 1,$(subst _, ,$(notdir $*)))
+flat_corner = $(word 2,$(subst _, ,$(notdir $*)))
+FLAT_RUN    = FLAT_TOP_SOURCE=$(FLAT_SOURCE) FLAT_SEQ_LIBS=$(abspath $(FLAT_SEQ_LIBS)) \
               taskset -c $(TARGETS_CPUS) $(FLAT_STA) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
 $(FLAT_BUILD)/%/figures.tsv: scripts/flat_timing.tcl $(FLAT_TOP) $(FLAT_CARRIER) $(FLAT_SEQ_COPIES)

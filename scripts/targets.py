@@ -107,8 +107,11 @@ def check_flat(judge, args):
         if missing or not skews:
             judge.item(f"{view}", False, f"{path} lacks {', '.join(sorted(missing)) or 'port_skew_ps'}")
             continue
-        estimate = figures["source"][0] == "estimate"
-        note = ", estimate on the placed top" if estimate else ""
+        source = figures["source"][0]
+        if source not in ("placed", "routes", "signoff"):
+            raise CannotRun(f"{path} names an unknown top source {source!r}")
+        note = {"placed": ", estimate on the placed top", "routes": ", estimate on the top's global routes",
+                "signoff": ""}[source]
         for side in ("setup", "hold"):
             worst = number(figures[f"{side}_wns_ps"][0], f"{side} WNS in {path}")
             total = number(figures[f"{side}_tns_ps"][0], f"{side} TNS in {path}")
@@ -118,13 +121,13 @@ def check_flat(judge, args):
                 judge.item(f"port_skew/{view}", False, detail)
                 continue
             skew = number(value, f"port skew in {path}")
-            if estimate:
+            if source == "placed":
                 judge.item(f"port_skew/{view}", False,
                            f"not measured: the placed top has no clock tree ({skew:.1f} ps against the planned arrival)")
                 continue
             over = " (over the 30 ps target)" if skew > PORT_SKEW_TARGET_PS else ""
             judge.item(f"port_skew/{view}", skew <= PORT_SKEW_BAR_PS,
-                       f"{skew:.1f} ps (at most {PORT_SKEW_BAR_PS}){over}, {detail}")
+                       f"{skew:.1f} ps (at most {PORT_SKEW_BAR_PS}){over}{note}, {detail}")
 
 
 # ----------------------------------------------------------------------------
