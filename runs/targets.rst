@@ -35,76 +35,95 @@ check fails above 35.7 ps.
 =========
 
 The figures below come from ``make -j4 targets`` with the scripts of
-commit 88fbcca, on these builds:
+commit 5e10c7c, on these builds:
 
 * the partition: its whole sign-off run of 23:29 (``SIGNOFF PASS``), which
   wrote the netlist and SPEF, and its routed DEF of 23:00;
-* the top: its placed database (stage ``5_place``) of 23:39, written from
-  the working tree at commit 0d5ba85.
+* the top: its global-routed database (stage ``7_global_route``) of 00:51,
+  with its clock tree, and its placed database of 00:50 for the channels.
 
-The top has no clock tree and no routing yet, so its parasitics are
-estimated from placement and every result that involves it is an
-estimate, marked ESTIMATE in the output. Its clock nets are given no delay
-and no slew, and its registers and clock gates are clocked at the mean
-arrival of the partition registers (205.4 ps at SS, 126.8 ps at FF). This
-is the arrival that the top's tree is planned to give, so the partition
-trees are timed as they are built and the paths across the boundary see
-the planned clocking. Once the top's whole sign-off run has written its
-netlist and SPEF, the same target times the routed top with its tree.
+The top is not yet detailed-routed, so its parasitics are estimated from
+its global routes and every result that involves it is an estimate,
+marked ESTIMATE in the output. Once the top's whole sign-off run has
+written its netlist and SPEF, the same target times those instead.
 
 3. Results
 ==========
 
 The results are listed in the following table.
 
-=====================  =============================================  =======
+=====================  =============================================  ============
 Target                 Measured                                       Verdict
-=====================  =============================================  =======
-Flat setup, func SS    +9.6 ps, TNS 0 (estimate)                      PASS
-Flat setup, func FF    +208.4 ps, TNS 0 (estimate)                    PASS
-Flat setup, shift SS   +2,724.2 ps, TNS 0 (estimate)                  PASS
-Flat setup, shift FF   +2,851.4 ps, TNS 0 (estimate)                  PASS
-Flat hold, func SS     -21.7 ps, TNS -16,211 ps (estimate)            FAIL
-Flat hold, func FF     -22.4 ps, TNS -17,491 ps (estimate)            FAIL
-Flat hold, shift SS    -21.7 ps, TNS -16,211 ps (estimate)            FAIL
-Flat hold, shift FF    -22.4 ps, TNS -17,405 ps (estimate)            FAIL
-Port skew, SS          13.2 ps on 5,705 port registers (planned)      not measured
-Port skew, FF          8.7 ps on 5,705 port registers (planned)       not measured
+=====================  =============================================  ============
+Flat setup, func SS    -51.0 ps, TNS -89.4 ps (estimate)              FAIL
+Flat setup, func FF    +194.0 ps, TNS 0 (estimate)                    PASS
+Flat setup, shift SS   +2,630.7 ps, TNS 0 (estimate)                  PASS
+Flat setup, shift FF   +2,789.8 ps, TNS 0 (estimate)                  PASS
+Flat hold, func SS     +9.0 ps (estimate)                             PASS
+Flat hold, func FF     -4.5 ps, TNS -8.0 ps (estimate)                FAIL
+Flat hold, shift SS    +9.0 ps (estimate)                             PASS
+Flat hold, shift FF    -4.5 ps, TNS -8.0 ps (estimate)                FAIL
+Port skew, SS          26.8 ps on 5,705 port registers (estimate)     PASS
+Port skew, FF          20.7 ps on 5,705 port registers (estimate)     PASS
 SLVT, partition        12.9%, 9,601 of 74,439 cells                   PASS
-SLVT, top              4.0%, 1,095 of 27,595 cells                    PASS
-SLVT, whole design     12.1%, 39,499 of 325,351 cells                 PASS
+SLVT, top              6.4%, 2,167 of 34,108 cells                    PASS
+SLVT, whole design     12.2%, 40,571 of 331,864 cells                 PASS
 Partition utilization  55.2%                                          PASS
-Top channels           7 gaps, each 9.990 um                          PASS
+Top channels           widest 9.990 um, narrowest 9.720 um            PASS
 IR drop, VDD           partition 0.53%, top not measured              not measured
 IR drop, VSS           partition 0.58%, top not measured              not measured
-=====================  =============================================  =======
+=====================  =============================================  ============
 
-The flat setup slack at func SS is the partition's own worst path
-(``g_group[3].u_lms.select[69]`` to ``part_real[64]``), the same +9.6 ps
-that the partition's sign-off gives, so the two levels add no setup miss
-at the planned clocking. The hold misses are at the top's input ports,
-where the placed top has had no hold repair yet. At func FF all 1,035 of
-them start at an input port (1,024 on ``eqN_data``, the rest on
-``eqN_valid``, ``eqN_packet``, ``scan_in`` and ``rst_n``), and none ends
-in a partition. The five worst at func SS are listed below.
+Every flat timing miss lies inside the top, and no path into, out of or
+inside a partition misses. The five setup misses at func SS start on the
+release decisions of carriers 1 and 4, and the three hold misses at
+func FF lie between registers of the packet queues of carriers 1 and 3.
+All of them are listed below, and their sums are the TNS figures above.
 
 ::
 
-   rst_n        -> u_reset_sync.stage1_n                  -21.7 ps
-   scan_in[32]  -> u_queue1.gen_entry[1].data[103]        -20.3 ps
-   scan_in[35]  -> u_queue4.gen_entry[7].data[61]         -19.7 ps
-   scan_in[34]  -> u_queue3.gen_entry[2].data[96]         -19.6 ps
-   scan_in[33]  -> u_handover2.stage_data[84]             -17.9 ps
+   setup, func SS
+   u_deskew_control1.u_release.event_copy[1] -> u_handover1.u_stage_gate.u_icg   -51.0 ps
+   u_deskew_control1.u_release.event_copy[1] -> u_queue1.early_count[2]          -13.7 ps
+   u_deskew_control1.u_release.event_copy[1] -> u_queue1.early_count[3]          -10.5 ps
+   u_deskew_control1.u_release.event_copy[1] -> u_queue1.occupancy[2]             -7.2 ps
+   u_deskew_control4.u_release.event_copy[7] -> u_handover4.u_stage_gate.u_icg    -7.0 ps
 
-The port skew is taken against clock arrivals that the check itself
-places at the top, so it shows only the spread of the partition port
-registers around the partition's mean. At SS it is the 13.2 ps that the
-partition's sign-off gives, on the same register
-(``u_window_west.exchange_valid``). It is reported, and the check fails as
-not measured until the top has a tree. The utilization is
-counted from the DEF as standard cells, taps and macros over the core
+   hold, func FF
+   u_queue1.gen_entry[5].tag[6]     -> u_queue1.gen_entry[6].tag[5]               -4.5 ps
+   u_queue1.gen_entry[6].data[157]  -> u_queue1.gen_entry[6].data[160]            -3.4 ps
+   u_queue3.next_tag[0]             -> u_queue3.gen_entry[5].tag[0]               -0.1 ps
+
+The port skew is within the 30 ps target at both corners. Its worst
+registers are ``u_carrier1/u_result.result_soft[188]`` at SS (27 ps early)
+and ``u_carrier3/u_control.valid[6]`` at FF (21 ps late). The utilization
+is counted from the DEF as standard cells, taps and macros over the core
 area, without the filler and decap cells, and agrees with sign-off's
 55.24%.
+
+The first run of the day timed the placed top of 23:39, which had no
+clock tree. Its clock nets were given no delay and no slew, and its
+registers were clocked at the mean arrival of the partition registers,
+which is the arrival that the top's tree is planned to give. The same
+target still does this with ``FLAT_SOURCE=placed``. The two runs are
+listed in the following table.
+
+==============================  =====================  =====================
+Figure                          Placed top, planned    Global-routed top
+                                clock, 23:39           with its tree, 00:51
+==============================  =====================  =====================
+Setup WNS, func SS              +9.6 ps                -51.0 ps
+Hold WNS, func FF               -22.4 ps               -4.5 ps
+Hold misses, func FF            1,035, at input ports  3, in the queues
+Port skew, SS                   not measured           26.8 ps
+Port skew, FF                   not measured           20.7 ps
+==============================  =====================  =====================
+
+On the placed top the setup slack at func SS was the partition's own
+worst path (``g_group[3].u_lms.select[69]`` to ``part_real[64]``), the
+same +9.6 ps that the partition's sign-off gives. Every hold miss started
+at a top input port before the top's hold repair (1,024 of them on
+``eqN_data``), counted in a session at four threads.
 
 4. Cause and fix
 ================
@@ -138,7 +157,8 @@ timed with the constraints as written.
 =======================
 
 ``make targets-selftest`` passes only when each check fails on a bad
-input, judged without the pending list. The inputs and outcomes are
+input, judged without the pending list. It passed on the builds of
+section 2. The inputs and outcomes are
 listed in the following table.
 
 ====================  ==========================================  =====================================
@@ -146,12 +166,12 @@ Check                 Bad input                                   Outcome
 ====================  ==========================================  =====================================
 flat timing           partition netlist missing                   ERROR, no file
 flat timing           partition SPEF cut after 20 MB              SPEF syntax error, no figures written
-flat timing           top SDC with the clock at 600 ps            FAIL, setup -104.4 ps at func SS
+flat timing           top SDC with the clock at 600 ps            FAIL, setup -129.6 ps at func SS
 SLVT share            every LVT cell of the partition made SLVT   FAIL at 100%
 SLVT share            partition netlist missing                   FAIL, cannot run
 utilization           partition DEF with 341 of its 682 rows      FAIL at 110.2%
 utilization           DEF missing                                 FAIL, cannot run
-channels              top die 40 um wider                         FAIL, east channel 49.990 um
+channels              top die 40 um wider                         FAIL, east channel 49.936 um
 channels              floorplan check log missing                 FAIL, cannot run
 IR drop               0.9% and 2.5% on VDD                        FAIL at 3.40%, VSS passes at 1.80%
 IR drop               top report without an ir check              FAIL, cannot run
@@ -160,10 +180,9 @@ IR drop               top report without an ir check              FAIL, cannot r
 6. Not measured
 ===============
 
-The port skew across levels and the top's share of the IR drop wait for
-the top's clock tree, routing and whole sign-off run. Until then their
-checks fail. The flat hold misses wait for the top's hold repair. The
-hold figures moved by up to 0.4 ps between sessions at two and four
-threads, so the make target pins two. Paths
-through the deskew and sample-buffer macros rest on their typical-only
-view, as at sign-off.
+The top's share of the IR drop waits for the top's whole sign-off run, so
+its check fails until then. The flat figures of the top rest on
+parasitics estimated from its global routes. The hold figures moved by up
+to 0.4 ps between sessions at two and four threads, so the make target
+pins two. Paths through the deskew and sample-buffer macros rest on their
+typical-only view, as at sign-off.
