@@ -131,10 +131,9 @@ at a top input port before the top's hold repair (1,024 of them on
 The layout tool can time the flat design in seconds, but its delay model
 slows a gate whose inputs carry one signal and switch together. It did so
 in the flat design but not in the partition alone, and on the first flat
-run it put
-partition paths that sign-off passes 120 ps short. OpenSTA has no such
-model, so the flat check runs in OpenSTA, as sign-off does, at about four
-minutes a session. The worst setup slack of the partition paths at func SS
+run it put partition paths that sign-off passes 120 ps short. OpenSTA has
+no such model, so the flat check runs in OpenSTA, as sign-off does, at
+about four minutes a session. The worst setup slack of the partition paths at func SS
 is listed in the following table.
 
 ==========================================  =============================
