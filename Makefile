@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/carrier/carrier.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/targets.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include eco/qam64/qam64.mk
