@@ -51,5 +51,4 @@ Record                         Subject
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure
-``top_route.rst``              the top's clock tree, global route and the stop at pin access
 =============================  ============================================================
