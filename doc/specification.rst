@@ -583,3 +583,284 @@ spacing of the other codes, so the taps that cancel a given leakage halve
 after a change to or from 64QAM and adapt again unless they are preloaded.
 Code 3 is still discarded by the parser and slices as QPSK if written to a
 partition.
+
+12. Floorplan and power
+=======================
+
+12.1 Top
+--------
+
+The top is a die of 513.000 by 206.280 um (2.487 : 1) with the four
+partitions in one row, all in orientation R0, carriers 1 to 4 from west to
+east. Every gap between two partitions, and between a partition and the
+die edge, is a channel of at most 10 um, and the top's logic and its 16
+deskew macros are placed in these channels. Each channel is a whole number
+of sites or rows wide, and each partition stands a whole number of M5
+pitches from the die edge, so that its pins lie on the top's M5 tracks. The
+outline is listed in the following table.
+
+==============================  ===========================================
+Figure                          Value
+==============================  ===========================================
+Die                             513.000 x 206.280 um, core equal to the die
+Partition origin                x = 9.936 + 125.712 (N-1) um, y = 9.990 um
+Channel, west and east edges    9.936 um
+Channel between partitions      9.720 um
+Channel, south and north edges  9.990 um
+Rows in the channels            14,630 um2
+==============================  ===========================================
+
+The four deskew macros of carrier N (``u_deskewN_bank0`` to ``bank3``)
+are placed turned in the north channel over partition N, banks 0 to 3 from
+west to east, with their backs against the partition and their pins toward
+the die edge. Banks 0 and 1 are turned R270 and banks 2 and 3 MYR90, which
+puts the data pins of each bank at the end nearest the lanes it holds. The
+vertical channels hold no macro, because the partition's exchange pins fill
+its west and east edges.
+
+The input register of each carrier is fixed along the south edge over its
+``eqN`` pins, and the handover register under the partition's sample and
+configuration pins, bit by bit under the pin it feeds. The exchange
+registers stand in the vertical channels at the height of the exchange
+pins. The queues, the release copies and the rest of the top are placed by
+timing in the south channels and the lower vertical channels.
+
+Every top port is placed on M5 at the free track nearest the partition pin
+that it feeds or is fed by. The pin plan is listed in the following table.
+
+=============================================  =====  ======================================
+Ports                                          Edge   Place
+=============================================  =====  ======================================
+``eqN_data``, ``eqN_valid``, ``eqN_packet``    South  under the matching ``sample_*`` and
+                                                      ``config_valid`` pins of partition N
+``fecN_valid``, ``fecN_soft``, ``fecN_hard``   North  over the matching ``result_*`` pins
+``scan_in[8N-8+i]``, ``scan_out[8N-8+i]``      South  under ``scan_in[i]``, ``scan_out[i]``
+                                                      of partition N
+``scan_in[31+N]``, ``scan_out[31+N]``          South  beside those of carrier N
+``clk``, ``scan_clk``, ``test_mode``,          South  under the centre channel
+``rst_n``, ``scan_en``
+=============================================  =====  ======================================
+
+The detailed figures and their derivation are given in the Inter-Carrier
+Interference Canceller: Top Floorplan, sections 2 to 4 and 8.
+
+12.2 Partition
+--------------
+
+The partition is 115.992 by 186.300 um, with a core of 113.832 by
+184.140 um (20,961 um2) inside a margin of 1.080 um. Its layout is a
+mirror image about the north-south axis. The west FIR and its LMS are
+placed in the west half and the east ones in the east half, so the
+exchange reaches each half from its own side. Samples enter on the south
+edge and results leave on the north edge. The pin plan is listed in the
+following table.
+
+=====  =====  ====  ==========================================================
+Edge   Layer  Pins  Order, west to east or south to north
+=====  =====  ====  ==========================================================
+South  M5     449   ``sample_data[127:0]``, configuration, ``scan_*[3:0]``,
+                    ``sample_valid``, ``rst``, ``clk``, ``scan_en``,
+                    ``scan_*[7:4]``, configuration, ``sample_data[255:128]``
+North  M5     417   lane by lane, soft then hard, ``result_valid`` between
+                    lanes 7 and 8
+West   M4     194   valid bits, then ``west_out_dec[b]`` and ``west_in_dec[b]``
+                    interleaved, over the middle two thirds of the edge
+East   M4     194   as west, each output at the height of the matching input
+                    on the west edge
+=====  =====  ====  ==========================================================
+
+The four sample-buffer macros stand in one column on the north-south axis,
+28.080 um apart, so that every pin lies on an M4 track. Their placement is
+listed in the following table, from south to north.
+
+====================  ==========  ======  ================  =========
+Instance              Lanes       Orient  Origin (um)       Pins face
+====================  ==========  ======  ================  =========
+``u_sample_buffer0``  0 to 3      R0      53.838, 36.720    west
+``u_sample_buffer2``  8 to 11     MY      53.838, 64.800    east
+``u_sample_buffer1``  4 to 7      R0      53.838, 92.880    west
+``u_sample_buffer3``  12 to 15    MY      53.838, 120.960   east
+====================  ==========  ======  ================  =========
+
+The registers behind ``sample_*`` and ``result_*`` are held by placement
+guides in 12 um bands along the south and north edges. The detailed
+figures are given in the Inter-Carrier Interference Canceller: Partition
+Floorplan, sections 2 to 4.
+
+12.3 Utilization and freeze
+---------------------------
+
+Utilization counts standard cells, taps and macros over the core area. The
+measured figures in the present outline are listed in the following table.
+
+================  ===========  =======================================  ===========
+Revision          Target       Measured                                 State
+================  ===========  =======================================  ===========
+Base              near 61%     55.2%, routed and signed off             measured
+64QAM             at most 66%  63.4%, trial layout, not signed off      estimate
+================  ===========  =======================================  ===========
+
+The partition outline is not frozen yet. The 64QAM revision grows the
+cell area by about 15% against the 8% of the plan, so the two limits
+cannot both be met. An outline that puts the revision at 66% is about 4%
+smaller in area (about 113.7 by 182.6 um) and puts the base near 57%. The
+outline may shrink by this amount at RTL freeze, and the top's die and
+channels then follow the new partition abstract (Run Record: 64QAM
+Revision, Trial Synthesis and Benches, sections 3 and 5).
+
+12.4 Layers
+-----------
+
+The layers of each level are listed in the following table.
+
+=========  ==========================  ======================================
+Level      Signals                     Power grid
+=========  ==========================  ======================================
+Partition  M2 to M6, M1 for cell pins  M1 and M2 rails, M5 and M6 straps
+Top        M2 to M7, clocks M4 to M7   M1 and M2 rails, M6 over the deskew
+                                       macros, M7, M8 and M9 straps
+=========  ==========================  ======================================
+
+Nothing of the partition lies above M6. M7 is the only layer of the top
+that crosses a partition, and it carries the buses between the north and
+south channels. M8 and M9 carry power alone.
+
+12.5 Power grid
+---------------
+
+The grid of both levels is listed in the following table. Pitch is that of
+one net. The partition alternates VDD and VSS straps, and the top places
+its straps in VDD and VSS pairs.
+
+=========  =======  ==========  ==========  ==========  ====================================
+Level      Layer    Direction   Width (um)  Pitch (um)  Use
+=========  =======  ==========  ==========  ==========  ====================================
+Partition  M1, M2   along rows  0.018       0.540       rails
+Partition  M5       vertical    0.120       2.160       straps
+Partition  M5       vertical    0.120       1.080       over the macros, onto their M4 bars
+Partition  M6       horizontal  0.288       4.320       straps and supply pins
+Top        M1, M2   along rows  0.018       0.540       rails in the channels
+Top        M6       horizontal  0.288       8.000       one pair over each deskew macro
+Top        M7       vertical    0.544       20.952      cross the partitions' M6 pins
+Top        M8       horizontal  1.600       20.520      straps
+Top        M9       vertical    1.600       41.904      supply pins, 12 a net, full height
+=========  =======  ==========  ==========  ==========  ====================================
+
+The top's supply pins are its M9 straps over the full die height, which
+stand for a bump array. The M7 pitch is one sixth of the partition pitch,
+so every partition sees the same straps.
+
+The static IR drop of the two levels adds, so the limit of 3% per rail is
+shared between them. Every SRAM macro counts 4 mW, and the top counts each
+partition at the power of the partition's own sign-off run. The shares and
+the measured drops are listed in the following table.
+
+=========  ======  ================================================
+Level      Share   Measured
+=========  ======  ================================================
+Partition  1%      0.53% VDD, 0.58% VSS, at 128.7 mW (sign-off run)
+Top        2%      not yet measured, the top is not detail-routed
+Sum        3%      not yet formed
+=========  ======  ================================================
+
+The grid of each level is described in the Inter-Carrier Interference
+Canceller: Partition Floorplan, section 5, and Top Floorplan, section 5.
+
+13. Clocking
+============
+
+13.1 Clock structure
+--------------------
+
+``clk`` and ``scan_clk`` enter under the centre channel, each through a
+port buffer, and meet at the clock multiplexer at the top's clock root,
+which selects ``scan_clk`` while ``test_mode`` is high. One tree runs from
+the multiplexer through the clock gates to every register of the top, to
+the deskew macros of each carrier through one buffer of their own
+(``deskewN_clock_buffer``), and to the ``clk`` pin of each partition. Each
+partition builds its own tree from ``clk`` through its clock gates. The
+modes and their case analysis are given in section 9. Each level also has
+a flow constraint file, read by synthesis and layout, in which both clocks
+are live as exclusive groups and the test controls are free, so that the
+clock tree and hold repair see the shift paths (Inter-Carrier Interference
+Canceller: Timing Constraints, sections 1 and 5).
+
+Every clock gate is an ``ICGx2_ASAP7_75t_L`` behind the clock gate wrapper,
+with its test enable on ``scan_en``. The gates are listed in the following
+table.
+
+=========  ==========================================  ======================================
+Level      Registers                                   Enable
+=========  ==========================================  ======================================
+Partition  input register                              ``sample_valid``
+Partition  configuration registers                     write or ``rst``
+Partition  preload on its way to the taps               preload valid of the stage before
+Partition  tentative decisions                         word valid, output valid or ``rst``
+Partition  exchange inputs and history                 exchange valid
+Partition  stages 5 to 14, sign delay, tap multiples   valid bit of the stage before
+Partition  result registers                            valid, ``result_valid`` or ``rst``
+Partition  tap registers                               LMS update, preload or ``rst``
+Top        input register                              ``eqN_valid``
+Top        queue entries                               write to the entry
+Top        handover registers                          read data or handover valid
+Top        exchange decisions                          exchange valid
+=========  ==========================================  ======================================
+
+13.2 Insertion delay and skew
+-----------------------------
+
+The top's tree reaches each partition's ``clk`` pin early by the
+partition's insertion delay, read from the partition's timing view (about
+220 ps at SS and 135 ps at FF). The partition's port registers then fall
+within 30 ps of the mean clock arrival at the top's registers, and every
+partition port budget counts from that arrival. The sign-off bar for the
+skew at port registers is 35.7 ps, 5% of the period. The targets and the
+measured figures are listed in the following table.
+
+==================================  ========  ==============================================
+Figure                              Target    Measured
+==================================  ========  ==============================================
+Partition port-register skew        35.7 ps   13.2 ps, partition sign-off
+Partition clock skew                          26.3 ps, partition sign-off
+Partition clock-pin slew            60 ps     44.1 ps typical, partition sign-off
+Partition registers off the top's   30 ps     -26.1 to +4.3 ps at SS after the top's tree,
+mean arrival                                  placement estimate
+Port-register skew across levels    30 ps     26.8 ps SS, 20.7 ps FF, flat, global routes
+==================================  ========  ==============================================
+
+The top is not yet detail-routed, so the last two rows are estimates. The
+flow's own report on the global routes of its last committed run shows the
+partitions up to 74 ps ahead of the top's registers, and the tree is to be
+balanced again on the routed top. The tree settings, the measured arrivals
+and the global-route figures are given in the Inter-Carrier Interference
+Canceller: Top Floorplan, sections 10 and 11, and the flat figures in Run
+Record: Flat Timing and the Targets Outside Sign-off, section 3.
+
+``rst`` also drives the enables of partition clock gates, whose check
+falls at the gate's clock pin, up to 120 ps before the registers' mean
+arrival. Its budget is tighter for that reason (Inter-Carrier Interference
+Canceller: Timing Constraints, section 4.3).
+
+13.3 Scan chains
+----------------
+
+The design has 36 scan chains, each on its own ``scan_in`` and
+``scan_out`` bit, and no chain crosses a partition edge. Shift runs at
+200 MHz on ``scan_clk``. The chains are listed in the following table.
+
+=========  ==========================  ===================================================
+Level      Chains                      Order
+=========  ==========================  ===================================================
+Partition  8, ``scan_in[7:0]`` to      eight vertical strips of equal count, west to
+           ``scan_out[7:0]``           east, each up its west half and down its east
+                                       half, lengths within one flop
+Top        4, ``scan_in[35:32]`` to    flops sorted west to east in four groups of
+           ``scan_out[35:32]``         2,562 or 2,563, stitched clock gate by clock gate
+=========  ==========================  ===================================================
+
+The kit's scan flop has only an inverted output, so each flop inverts the
+bit it shifts. The three flops of the reset synchronizer are kept out of
+the chains. A chain of the top stays behind one clock gate while that gate
+has flops left in its group, because a link between the branches of two
+gates misses hold in shift at the fast corner (Inter-Carrier Interference
+Canceller: Top Floorplan, section 7).
