@@ -71,7 +71,8 @@ Port               Dir  Width  Edge  Timing                                    V
 ``test_mode``      in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_en``        in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_in``        in   36     S     shifted on ``scan_clk``
-``scan_out``       out  36     S     shifted on ``scan_clk``                   0 in the RTL
+``scan_out``       out  36     S     shifted on ``scan_clk``, not specified    not specified
+                                     in ``func``
 ``eqN_valid``      in   1      S     sampled at the edge ending cycle ``c``,    ignored
                                      285 ps input delay
 ``eqN_packet``     in   1      S     as ``eqN_valid``                          ignored
@@ -83,7 +84,9 @@ Port               Dir  Width  Edge  Timing                                    V
 =================  ===  =====  ====  ========================================  ==================
 
 Bits ``8(N-1)+7`` to ``8(N-1)`` of ``scan_in`` and ``scan_out`` belong to
-carrier N and bits 35 to 32 to the top. Input and output delays count
+carrier N and bits 35 to 32 to the top. In ``func`` each ``scan_out`` bit
+carries the last flop of its chain, so its value is not specified there
+and a testbench must not compare it. Input and output delays count
 from the mean clock arrival at the registers. There is no backpressure on
 either side.
 
@@ -110,7 +113,8 @@ Port                   Dir  Width  Edge  Timing                                 
 ``rst``                in   1      S     synchronous, asserted high
 ``scan_en``            in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_in``            in   8      S     shifted on the clock
-``scan_out``           out  8      S     shifted on the clock                      0 in the RTL
+``scan_out``           out  8      S     shifted on the clock, not specified in    not specified
+                                         ``func``
 ``sample_valid``       in   1      S     word in cycle ``t``                       ignored
 ``sample_data``        in   256    S     with ``sample_valid``                     ignored
 ``config_valid``       in   1      S     write in cycle ``t`` applies from the     ignored
@@ -176,14 +180,14 @@ Tap preload  1     bit 4 neighbour (0 west, 1 east), bit 5 polarization (0 X, 1 
                    imaginary part at ``16+24i+23:16+24i+12``
 Step size    2     bits 11:8, step exponent ``mu`` (0 to 15)
 Freeze       3     bit 8, 1 stops adaptation and 0 resumes it
-Modulation   4     bits 9:8, 0 QPSK, 1 16QAM
+Modulation   4     bits 9:8, 0 QPSK, 1 16QAM, 2 64QAM in the 64QAM revision
 Alignment    5     bits 15:8, alignment event number
 ===========  ====  ================================================================
 
 Tap slot ``i`` holds the tap for neighbour symbol offset ``i-3``. With
 ``TAPS`` below 7, slots outside ``-SPAN`` to ``+SPAN`` are ignored. The
 parser discards a packet of any other code and a modulation packet with
-code 2 or 3.
+code 3, and in the base revision also one with code 2 (section 10).
 
 5.2 Configuration writes
 ------------------------
@@ -452,6 +456,7 @@ Event                              Cycles
 =================================  ======================
 top reset active                   ``a+3`` to ``b+2``
 partition ``rst`` high             ``a+4`` to ``b+3``
+exchange registers in reset        ``a+4`` to ``b+3``
 ``fecN_valid`` low from            ``a+5``
 first word accepted on ``eqN_*``   ``b+3``
 first word accepted by partition   ``b+4``
@@ -462,6 +467,12 @@ low pulse of one cycle has no effect. A reset clears every valid bit,
 count, pointer, queue and configuration register in one edge. Datapath
 registers have no reset. In ``shift`` mode ``test_mode`` holds the reset
 inactive.
+
+Each exchange register is reset by the reset register of its source
+partition (``carrierN_rst``), so it leaves reset in the same cycle as both partitions that it
+joins. A partition that leaves reset therefore never receives a valid bit
+that its neighbour held before the reset, whatever the length of the
+reset.
 
 A reset of one partition alone (``rst`` high) clears that partition's
 valid bits, history and configuration registers, drops its preload in
@@ -572,8 +583,8 @@ table.
 | ``eqN_packet`` high with       | No word. Nothing happens.                                  | 3.1           |
 | ``eqN_valid`` low              |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Packet of an unknown type, or  | Discarded by the parser. It still takes its cycle.         | 4.1           |
-| modulation code 2 or 3         |                                                            |               |
+| Packet of an unknown type, or  | Discarded by the parser. It still takes its cycle. The     | 4.1, 11       |
+| modulation code 2 or 3         | 64QAM revision queues code 2 (section 10).                 |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 
 9.2 Partition
@@ -629,3 +640,32 @@ following table.
 +--------------------------------+------------------------------------------------------------+---------------+
 | Exchange input with valid low  | Invalid decisions, zero in the FIR and skipped in the LMS. | 3.2, 6.3      |
 +--------------------------------+------------------------------------------------------------+---------------+
+
+10. The 64QAM revision
+======================
+
+The 64QAM revision has the same ports, pins, latencies, packet format,
+addresses and rules as the base, except for modulation code 2
+(Specification, section 11, The 64QAM revision). The differences that are
+seen at the ports and registers are listed in the following table.
+
+==============================  =======================  ============================
+Item                            Base revision            64QAM revision
+==============================  =======================  ============================
+modulation packet, code 2       discarded by the parser  queued, written to address 6
+modulation packet, code 3       discarded by the parser  discarded by the parser
+modulation register holds 2     slices as QPSK           slices as 64QAM
+modulation register holds 3     slices as QPSK           slices as QPSK
+decision magnitude ``m``        0 or 1                   0 to 3
+==============================  =======================  ============================
+
+The decision magnitude is that of every rail on ``west_out_dec``,
+``east_out_dec``, ``result_hard`` and ``fecN_hard``. The slicer thresholds
+and the LMS reference level of code 2 are given in the Specification,
+section 11.
+
+A partition always cancels with the neighbour's full decision, whatever
+its own modulation, so a carrier in QPSK or 16QAM next to a 64QAM carrier
+takes levels 5 and 7 from it. The 64QAM levels lie at half the spacing of
+the other codes, so the taps that cancel a given leakage halve after a
+change to or from 64QAM and adapt again unless they are preloaded.
