@@ -10,9 +10,10 @@ per-carrier equalizers and the FEC demapper. It contains four copies of the
 hardened partition ``icic_carrier`` in one row, carriers 1 to 4 from west
 to east, with the top's logic and 16 memory macros in the channels between
 them. Samples and packets enter on the south edge and results leave on the
-north edge, each group in carrier order. The die is 513.918 by 206.280 um
-(Inter-Carrier Interference Canceller: Top Floorplan, section 2) until the
-outline is frozen. The base revision (QPSK and 16QAM) and the 64QAM
+north edge, each group in carrier order. The die is 513.000 by 206.280 um
+(Inter-Carrier Interference Canceller: Top Floorplan, section 2). The
+outline is not frozen yet and may shrink by about 4% of its area at RTL
+freeze (Specification, section 12.3). The base revision (QPSK and 16QAM) and the 64QAM
 revision share the outline, the pins and the power grid, so either can be
 dropped into the same place in the chip.
 
@@ -21,30 +22,78 @@ Interference Canceller: Specification and stated cycle by cycle in the
 Inter-Carrier Interference Canceller: Interface. This document covers what
 the chip must provide around the block.
 
-2. Hand-off views
-=================
+2. Hand-off
+===========
 
-The views handed to chip integration are listed in the following table,
-one set per revision.
+2.1 Views
+---------
 
-=========  ========================================  =============================================
-View       Files                                     Content
-=========  ========================================  =============================================
-GDS        ``icic_top.gds``                          top merged with the four partitions
-LEF        ``icic_top.lef``, ``icic_carrier.lef``    abstracts with signal and supply pins
-Liberty    ``icic_top_CORNER.lib``,                  timing views, one per corner, each written
-           ``icic_carrier_CORNER.lib``               in a session of its own
-Netlist    ``icic_top.v``, ``icic_carrier.v``        routed netlists with scan stitched
-SPEF       ``icic_top_CORNER.spef``,                 extracted parasitics per corner
+The views handed to chip integration are listed in the following table.
+Each level has its own set, so the partition can also be reused alone.
+
+=========  ==========================================  ===========================================
+View       Files                                       Content
+=========  ==========================================  ===========================================
+GDS        ``icic_top.gds``, ``icic_carrier.gds``      the top merged with the four partitions,
+                                                       and the partition alone
+LEF        ``icic_top.lef``, ``icic_carrier.lef``      abstracts with signal and supply pins
+Liberty    ``icic_top_CORNER.lib``,                    timing views, one per corner, each written
+           ``icic_carrier_CORNER.lib``                 in a session of its own
+Netlist    ``icic_top.v``, ``icic_carrier.v``          routed netlists with scan stitched, without
+                                                       fill, decap and tap cells
+SPEF       ``icic_top_CORNER.spef``,                   extracted parasitics per corner
            ``icic_carrier_CORNER.spef``
-SDC        ``icic_top_func.sdc``,                    sign-off constraints per mode (section 3)
-           ``icic_top_shift.sdc``
-=========  ========================================  =============================================
+SDC        ``icic_top_MODE.sdc``,                      constraints of ``func`` and ``shift``
+           ``icic_carrier_MODE.sdc``                   (section 3), written on the routed layout
+=========  ==========================================  ===========================================
 
-At present only the partition's views are built. ``make carrier`` writes
-its merged GDS and ``make carrier-views`` its LEF and the three Liberty
-views, all in ``build/carrier/``. The top is laid out as far as placement,
-and the ``handoff`` target that is to collect both levels has no rule yet.
+2.2 Building the views
+----------------------
+
+``make handoff`` collects both levels into ``build/handoff/base/``
+(``HANDOFF_DIR``). For each level it first checks that the layout flow
+has left its final DEF and GDS, its abstract and its three timing views,
+and the top also needs the partition's abstract and timing views. It then
+copies the GDS, the abstract and the timing views, and writes the netlist,
+the parasitics and the constraints of each mode from the final DEF. Each
+written SDC holds the reference register of every port budget and needs
+neither the margins file nor the budget helper. The views are taken as the
+flow left them and are not rebuilt, so ``make carrier carrier-views`` and
+``make top`` must run first.
+
+Both levels are tried in one run, and the target fails while any view is
+missing, after naming every missing file. At present it writes the
+partition's full set. The top's detailed route is not yet clean, so
+``make handoff`` fails on the top. In the last run it stopped at the top's
+parasitics, which the extraction refused for 584 faults of the routed
+layout.
+
+2.3 The 64QAM revision
+----------------------
+
+The 64QAM revision is built as a patched copy of the frozen base, whose
+RTL and scripts stay unchanged. Its targets are listed in the following
+table.
+
+=================  =====================================================================
+Target             Action
+=================  =====================================================================
+``qam64-src``      copies the RTL, testbenches, models and design files into
+                   ``build/qam64/src/`` and applies the RTL and testbench patches of
+                   ``eco/qam64/``
+``qam64-bench``    validates the revision's sign-off configurations of both levels and
+                   runs their design, testbench and mutant checks on the copy
+``qam64-synth``    synthesizes both levels of the copy into ``build/qam64/synth/``
+=================  =====================================================================
+
+The revision's sign-off configurations include the same locked limits as
+the base. Its partition was laid out by the base's partition flow inside
+the base outline as a trial (Run Record: 64QAM Revision, Trial Synthesis
+and Benches, section 5). The revision has no layout target of its own yet,
+so its layout, its sign-off and its hand-off views are still to come.
+``HANDOFF_DIR`` and the layout folders are make variables, so the
+revision's views can be collected beside the base's under the same file
+names.
 
 The corners are listed in the following table. Parasitics are extracted
 with the platform's one set of extraction rules at every corner.
@@ -178,7 +227,8 @@ Shift runs at 200 MHz on ``scan_clk`` with ``test_mode`` and ``scan_en``
 high. The clock gates pass the clock while ``scan_en`` is high. A chain
 can invert from ``scan_in`` to ``scan_out``, because the kit's scan flop
 has only an inverted output. The chains are stitched after placement, so
-their lengths come with the routed netlist.
+their lengths come with the routed netlist. In ``func`` each ``scan_out``
+bit carries the last flop of its chain, so its value is not specified.
 
 8. Power
 ========
@@ -193,8 +243,9 @@ Static IR drop is at most 3% per rail from the M9 straps to any cell,
 shared as 2% at the top and 1% in each partition. Every memory macro is
 counted at 4 mW, and the top counts each partition at the power of the
 partition's own sign-off run. The drop from the chip's supply to the M9
-straps is not part of this budget. The block's power has not been
-measured yet.
+straps is not part of this budget. The partition's sign-off run measured
+128.7 mW in the testbench's workload, with a static drop of 0.58% of the
+supply. The top's power and drop have not been measured yet.
 
 9. Latency
 ==========
