@@ -262,7 +262,11 @@ with the new number, and its words written so far are discarded.
 Release starts in cycle ``d`` when, at the end of cycle ``d-2``, every
 carrier was armed with the same event number and held no early packet.
 Word 0 is then the first word to release. Once release has started,
-alignment packets are ignored.
+alignment packets are ignored. A carrier armed again in cycle ``d-1``
+does not stop the start, so release pairs its words with the others'
+from a different event until the next overflow or reset, and its early
+packets stay queued, ahead of later packets, until release stops. The
+equalizers' rules below exclude this case.
 
 The equalizers must send an alignment packet on all four carriers before
 the same symbol, with a new event number each time (modulo 256), and
@@ -612,7 +616,7 @@ Rows in the channels            14,630 um2
 
 The four deskew macros of carrier N (``u_deskewN_bank0`` to ``bank3``)
 are placed turned in the north channel over partition N, banks 0 to 3 from
-west to east, with their backs against the partition and their pins toward
+west to east, with their backs to the partition and their pins toward
 the die edge. Banks 0 and 1 are turned R270 and banks 2 and 3 MYR90, which
 puts the data pins of each bank at the end nearest the lanes it holds. The
 vertical channels hold no macro, because the partition's exchange pins fill

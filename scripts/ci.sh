@@ -66,6 +66,7 @@ step top-floorplan    make top-check
 step scan-shift       make check-scan
 step reset-xprop      make check-xprop
 step checks-selftest  make checks-selftest
+step lms-select-proof make -C tests/cases/lms_select prove selftest
 
 # ----------------------------------------------------------------------------
 # Summary
