@@ -59,7 +59,8 @@ soft word, in two's complement. One soft LSB is half an input LSB.
 
 The top's ports are listed in the following table. Inputs are placed on the
 south edge and outputs on the north edge, each in carrier order from west
-to east.
+to east, except ``scan_out``, which is placed on the south edge with the
+other test ports.
 
 ===================  =====  =====  ==============================================
 Port                 Dir    Width  Function
@@ -93,9 +94,10 @@ south edge with the other control inputs.
 
 The partition's ports are listed in the following table with the edge on
 which each group is placed. Every input is registered inside the
-partition, and every output is driven by a register. The one exception is
-``rst``, which also drives the enables of the clock gates over registers
-with reset values. It comes from a register of its own at the top, placed
+partition, and every output is driven by a register. The exceptions are
+``scan_en``, which drives the scan enables of the flops and the test
+enables of the clock gates, and ``rst``, which also drives the enables of
+the clock gates over registers with reset values. It comes from a register of its own at the top, placed
 beside the partition, and has a tighter budget for that reason. The port
 budgets and their derivation are given in the constraints document
 (Inter-Carrier Interference Canceller: Timing Constraints, section 4).
@@ -545,7 +547,9 @@ A clock multiplexer behind a wrapper at the top's clock root selects
 port, and their shift-mode SDC creates ``scan_clk`` on port ``clk``. All
 scan flops use synchronous reset. Clock gates (integrated clock gate cells
 behind a wrapper, test enable on ``scan_en``) gate the LMS tap registers,
-the configuration registers and the datapath stages on invalid cycles.
+the configuration registers and the datapath stages on invalid cycles in
+the partitions, and the input, queue, handover and exchange registers at
+the top.
 Reset is ORed into the enable of every gate that clocks a register with a
 reset value. Each partition has eight scan chains and the top four, each
 on its own ``scan_in`` and ``scan_out`` bit.
