@@ -82,10 +82,12 @@ result channels [expr {$widest <= $channel_limit && $narrowest > 0}] \
 # Deskew macros
 # ----------------------------------------------------------------------------
 # Inside the die, on the manufacturing grid, overlapping nothing, in the north
-# channel over their own partition, banks west to east, turned with their data
+# channel less than two M4 pitches over their own partition, banks west to
+# east, turned with their data
 # pins toward the die edge and toward the lanes they hold (R270 for banks 0
 # and 1, MYR90 for banks 2 and 3).
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend macros $inst }
@@ -117,13 +119,54 @@ foreach inst $macros {
   set partition [[lindex [lsearch -inline -index 0 $partitions $carrier] 1] getBBox]
   set slot [expr {([$box xMin] - [$partition xMin]) * 4 / [$partition dx]}]
   set orientation [expr {$bank < 2 ? "R270" : "MYR90"}]
-  if {[$inst getOrient] ne $orientation || [$box yMin] != [$partition yMax] ||
+  set rise [expr {[$box yMin] - [$partition yMax]}]
+  if {[$inst getOrient] ne $orientation || $rise <= 0 || $rise >= 2 * $m4_pitch ||
       [$box xMin] < [$partition xMin] || [$box xMax] > [$partition xMax] || $slot != $bank} {
     set placed_right 0; lappend slot_details "[$inst getName] [$inst getOrient] not in its slot"
   }
 }
 result macro_legality  $legal        [expr {$legal ? "inside, on grid, fixed, no overlap" : [join $legal_details "; "]}]
 result macro_placement $placed_right [expr {$placed_right ? "north channel, bank order over own partition, R270 and MYR90" : [join $slot_details "; "]}]
+
+# ----------------------------------------------------------------------------
+# Block pins on tracks
+# ----------------------------------------------------------------------------
+# Every signal pin of a partition or macro must lie on a track of the top, on
+# its own layer across the preferred direction, and a macro pin also on an M5
+# track, from which it is reached. A pin between tracks has no access point.
+proc track_axis {layer_name axis} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid  [$::block findTrackGrid $layer]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  return [list $origin $step]
+}
+
+proc on_track {value axis_pattern} {
+  lassign $axis_pattern origin step
+  return [expr {($value - $origin) % $step == 0}]
+}
+
+set m4_rows    [track_axis M4 y]
+set m5_columns [track_axis M5 x]
+set off_track  {}
+set pin_count  0
+foreach inst $blocks {
+  set is_macro [expr {[[$inst getMaster] getName] eq "fakeregfile_64x64"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+    set mpin  [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    set box   [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pin_count
+    set ok [expr {$layer eq "M4" ? [on_track $y $m4_rows] : [on_track $x $m5_columns]}]
+    if {$is_macro} { set ok [expr {$ok && [on_track $x $m5_columns]}] }
+    if {!$ok} { lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] on $layer" }
+  }
+}
+result block_pin_tracks [expr {[llength $off_track] == 0}] \
+  [expr {[llength $off_track] ? "[llength $off_track] off track: [join [lrange $off_track 0 4] {; }]" : "$pin_count partition and macro pins on the top's M4 and M5 tracks"}]
 
 # ----------------------------------------------------------------------------
 # Datapath registers

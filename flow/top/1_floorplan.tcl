@@ -80,6 +80,20 @@ foreach entry $partitions {
   lappend partition_x $x
 }
 
+# The exchange pins on the partitions' west and east edges lie on the
+# partition's own M4 tracks, which start 6 nm above the top's because the
+# south channel (9.990 um) is no whole number of M4 pitches. With the stock
+# grid the router found no access point for 1,358 of them (DRT-0073), so the
+# top's M4 tracks are moved onto the partition's.
+set m4_layer  [$tech findLayer M4]
+set m4_grid   [$block findTrackGrid $m4_layer]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set m4_offset [expr {($m4_origin + [ord::microns_to_dbu $channel_y]) % $m4_step}]
+lassign [$m4_grid getGridPatternX 0] m4_x_origin m4_x_count m4_x_step
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset [um $m4_x_origin] -x_pitch [um $m4_x_step] \
+               -y_offset [um $m4_offset]   -y_pitch [um $m4_step]
+
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
@@ -113,6 +127,14 @@ if {[llength $macros] != 16} {
 
 # The macro's pins lie on M4 at a 0.096 um pitch, so each macro is shifted
 # until its pins sit on M5 tracks, from which the router drops onto them.
+# Each is also raised until its pins sit on an M4 track, since off the track
+# every via onto a pin broke the rule that M4 wires along the layer lie on
+# tracks. The rise is at least the widest M1 to M4 spacing, because a macro
+# 4 nm above the partition broke the spacing of their obstructions.
+set block_gap 0
+foreach name {M1 M2 M3 M4} {
+  set block_gap [expr {max($block_gap, [[$tech findLayer $name] getSpacing])}]
+}
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set m5_offset [lindex $m5_tracks 0]
 set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_offset}]
@@ -127,10 +149,13 @@ foreach entry $macros {
 
   set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
   set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set shift   [expr {round(double($pin_x - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset - $pin_x}]
+  set rise    [expr {($m4_offset - $pin_y) % $m4_step}]
+  while {$rise < $block_gap} { incr rise $m4_step }
   lassign [$inst getLocation] origin_x origin_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$origin_x + $shift}] $origin_y
+  $inst setLocation [expr {$origin_x + $shift}] [expr {$origin_y + $rise}]
   $inst setPlacementStatus FIRM
 }
 

@@ -64,14 +64,22 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The tree reaches each partition's clk pin early by the insertion delay of
 # its timing view, so the partition's registers line up with the top's.
-# The platform's clock wire estimate averages the layers, about three times
-# the resistance of M5, and would oversize the tree.
-set_wire_rc -clock -layer M5
+# The tree builder prices its trunks by the layers that they will be routed
+# on, whatever set_wire_rc -clock says (M4, M5 and the platform's value gave
+# the same tree).
+#
+# Trunks of more than 80 um between buffers ran up to 400 um through the
+# crowded channels on the global routes, with 306 ps of slew on one. The
+# router gives the clock nets a wide rule by default when blocks cover most
+# of the core, and the crowded channels cannot spare the tracks: the global
+# route dropped it on 69 nets and overflowed twice as much with it.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -max_slew $clock_slew \
-  -max_skew $clock_skew
+  -max_skew $clock_skew \
+  -distance_between_buffers 80 \
+  -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

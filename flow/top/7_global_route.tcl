@@ -5,7 +5,6 @@ set corners {SS FF}
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_cts 1
-set_wire_rc -clock -layer M5
 set reports $build/reports
 file mkdir $reports
 set rpt $reports/7_global_route
@@ -22,12 +21,55 @@ set rpt $reports/7_global_route
 set_global_routing_layer_adjustment $signal_layers 0.10
 global_route -congestion_report_file $rpt.congestion -congestion_iterations 100 -allow_congestion -verbose
 
+estimate_parasitics -global_routing
+report_partition_clocks $reports/7_global_route_first.rpt
+
+# ----------------------------------------------------------------------------
+# Partition clock delay
+# ----------------------------------------------------------------------------
+# The tree is balanced on placement estimates, and on the global routes the
+# top's own branches, which run the length of the crowded channels, come out
+# 35 to 55 ps slower at SS while the partitions' short branches barely move.
+# A partition whose registers then fall more than the skew limit ahead of the
+# top's mean gets a buffer ahead of its clk pin, one a round. The extracted
+# routed layout reads the top's branches about 40 ps faster than the global
+# routes, so a partition is not delayed any further than into the limit.
+set block      [ord::get_db_block]
+set delay_cell BUFx4_ASAP7_75t_L
+
+for {set round 1} {$round <= 8} {incr round} {
+  set mean  [mean_clock_arrival clk ss]
+  set early {}
+  foreach pin [partition_clock_pins] {
+    lassign [partition_arrival ss $pin] arrival slew inside
+    if {$arrival + $inside - $mean < -$clock_skew} { lappend early $pin }
+  }
+  if {[llength $early] == 0} { break }
+
+  global_route -start_incremental
+  foreach pin $early {
+    set partition [lindex [split $pin /] 0]
+    set box [[[$block findInst $partition] findITerm clk] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]
+    set name ${partition}_clock_delay$round
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the global routes
 # ----------------------------------------------------------------------------
+# The write data buses cross the partitions on M7 with no row on the way,
+# so their drivers must be sized here. On the routed layout their slew came
+# out a third above the estimate of the global routes, which a margin of 10%
+# left 53 ps over the limit on 32 nets.
 unset_dont_use [get_lib_cells */HB*]
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement

@@ -5,7 +5,6 @@ set corners {SS FF}
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 7_global_route 1
-set_wire_rc -clock -layer M5
 set reports $build/reports
 file mkdir $reports
 set rpt $reports/8_detail_route

@@ -3,8 +3,8 @@
 # ============================================================================
 # One corner a session: with several loaded, every view takes the slow
 # corner's clock-to-output, which would hide hold at the next level.
-set corner  $::env(TOP_CORNER)
-set corners [dict get {slow SS typical TT fast FF} $corner]
+set view_corner $::env(TOP_CORNER)
+set corners     [dict get {slow SS typical TT fast FF} $view_corner]
 
 # The driving cell of the constraints would be counted into every arc.
 set ::env(ICIC_TIMING_VIEW) 1
@@ -17,12 +17,12 @@ file mkdir $build/views
 # Timing view
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name icic_top_$corner -cell_name icic_top \
-  $build/views/icic_top_$corner.lib
+write_timing_model -library_name icic_top_$view_corner -cell_name icic_top \
+  $build/views/icic_top_$view_corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/icic_top.lef
 }

@@ -127,17 +127,25 @@ proc view_insertion {corner slew} {
   return [expr {([lindex $result 0] + [lindex $result 1]) / 2.0}]
 }
 
+proc partition_arrival {corner pin} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+  set arrival [expr {($early + $late) / 2.0}]
+  set slew    [get_property [get_pins $pin] slew_max_rise]
+  return [list $arrival $slew [view_insertion $corner $slew]]
+}
+
+proc partition_clock_pins {} {
+  return [lsort [lmap item [get_pins u_carrier*/clk] {get_full_name $item}]]
+}
+
 proc report_partition_clocks {file} {
   set out [open $file w]
   foreach corner [string tolower $::corners] {
     set mean [mean_clock_arrival clk $corner]
     puts $out [format "corner %s  top registers mean %.1f ps" $corner $mean]
-    foreach pin [lsort [lmap item [get_pins u_carrier*/clk] {get_full_name $item}]] {
-      with_output_to_variable text {report_arrival -scene $corner $pin}
-      regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
-      set arrival [expr {($early + $late) / 2.0}]
-      set slew    [get_property [get_pins $pin] slew_max_rise]
-      set inside  [view_insertion $corner $slew]
+    foreach pin [partition_clock_pins] {
+      lassign [partition_arrival $corner $pin] arrival slew inside
       puts $out [format "  %-14s pin %6.1f  slew %5.1f  inside %6.1f  registers %6.1f  off the mean %+6.1f ps" \
         $pin $arrival $slew $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
     }
