@@ -18,36 +18,47 @@ on the north-south axis.
 
 ## Status
 
-This is the base revision (QPSK and 16QAM), at the trial-netlist stage:
-the specification, the reference models, the RTL of both levels, both
-testbenches, the constraints, synthesis, floorplans, scan and placement of
-both levels exist. The partition also runs through clock tree, routing and
-GDS. The design is **not signed off**; no whole sign-off run has passed at
-either level. Known misses are listed in `signoff/pending`.
+This is the base revision (QPSK and 16QAM). The specification, the
+reference models, the RTL of both levels, both testbenches, the
+constraints, synthesis, floorplans, scan and placement of both levels
+exist, and the 64QAM revision exists as patches in `eco/qam64/`.
+
+- **Closed:** the partition `icic_carrier` passed a whole sign-off run
+  (SIGNOFF PASS, 28 checks), see [runs/signoff_carrier.rst](runs/signoff_carrier.rst).
+- **Open:** the top `icic_top` is laid out through detailed routing, which
+  still leaves router violations at the deskew macros' pins, and has no
+  whole sign-off run, so the design is **not signed off**. The partition
+  outline is not yet frozen (the 64QAM revision lands at 63.4% of it, and
+  the final revision must reach 66%). RTL freeze has not been declared.
+  Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, listed in
-[runs/README.rst](runs/README.rst). "Sign-off" is the partition's whole
-sign-off run at commit 61a118f (run 9), which gave SIGNOFF PASS; the top has
-been placed but not yet routed, so its figures are from placement.
+[runs/README.rst](runs/README.rst). The partition's figures are from its
+whole sign-off run at commit 61a118f (run 9, SIGNOFF PASS). The top is laid
+out through detailed routing but not yet clean or signed off, so its figures
+come from the flow's own reports and from the flat timing run of
+[runs/targets.rst](runs/targets.rst), which estimates the top's parasitics
+from global routes.
 
-| Target | Limit | Partition | Top | Run |
+| Target | Limit | Partition (signed off) | Top (not signed off) | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +9.6 ps setup (sign-off) | +52.0 ps setup (placed) | 9, 8 |
-| Hold at FF | met | +6.8 ps (sign-off) | not yet timed | 9 |
-| Scan shift clock | 5.0 ns | +2,365 ps setup (sign-off) | not yet timed | 9 |
-| Input delay, eq* | 285 ps | -- | in the top's constraints | -- |
-| Output delay, fec* | 357 ps | result_* budget 457 ps met | not yet routed | 9 |
-| Port-register skew | 35.7 ps | 13.2 ps | not yet measured | 9 |
-| SLVT share | at most 25% of cells | 6.2% at synthesis | 0.1% at synthesis | 2, 3 |
-| Partition utilization | 66% final, base near 61% | 55.2% (outline not yet resized) | -- | 9 |
-| Top channels | at most 10 um | -- | 9.990 um | 8 |
-| Layers | partition M1-M6, top M7, M8-M9 power | M2-M6 signals, M6 supply pins | M2-M7 signals, M9 supply pins | 9, 8 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +9.6 ps setup | +52.0 ps placed, -55.9 ps on global routes | 9, 8, 11 |
+| Hold at FF | met | +6.8 ps | -4.5 ps flat estimate before routed repair | 9, targets |
+| Scan shift, both corners | 5.0 ns | +2,365 ps setup, hold met | +2,630.7 ps flat estimate | 9, targets |
+| Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | not yet signed off | 9 |
+| Port-register skew | 35.7 ps | 13.2 ps | 26.8 ps across levels, estimate | 9, targets |
+| Clock-pin slew, typical | 60 ps | 44.1 ps | 59.5 ps at SS after the tree | 9, 10 |
+| SLVT share | at most 25% of cells | 12.9% | 12.2% of the whole design | targets |
+| Partition utilization | 66% final, base near 61% | 55.2% base, 63.4% 64QAM trial (outline not yet frozen) | -- | 9, 13 |
+| Top channels | at most 10 um | -- | 9.720 to 9.990 um | targets |
+| Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 9, 8 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.58% | not yet measured | 9 |
 | Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 9 |
 | Throughput | 8 symbols per cycle | -- | 8.000 | top bench |
-| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized, 74,439 placed | 20,322 synthesized | 2, 9 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7%, 100% | 96.7%, 100% | 9, CI |
+| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized, 74,439 placed | 331,864 placed with four partitions | 9, targets |
 
 ## Use
 
