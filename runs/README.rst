@@ -27,6 +27,10 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 11    top           global route           -55.9     -347       -138.4    --       228       --   4,573 mov.  9ff7f96, top_route.rst
 12    top           detailed route         --        --         --        --       --        --   --          9ff7f96, top_route.rst
 13    carrier64     detailed route         +9.5      0          -0.8      75,512   --        0    63.4% util  bcf16ee, qam64_trial.rst
+14    top           clock tree             -1.2      -1.7       +10.1     --       --        --   4,450 mov.  20ae69e, top_detail_route.rst
+15    top           global route           -22.8     -112       +7.1      --       144       --   4,603 mov.  328c587, top_detail_route.rst
+16    top           detailed route, GDS    -40.1     -488       +3.9      --       --        12k  4,603 mov.  328c587, top_detail_route.rst
+17    top           layout sign-off, func  -28.0     -151       +4.2      --       --        16k  5,600       328c587, top_detail_route.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -48,6 +52,7 @@ Record                         Subject
 ``reset_exchange.rst``         the exchange registers left reset one cycle early
 ``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
 ``top_route.rst``              the top's partition views, clock tree and routing
+``top_detail_route.rst``       the top's pin access, clock balance on global routes and detailed route
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure
