@@ -26,7 +26,8 @@ exist, and the 64QAM revision exists as patches in `eco/qam64/`.
 - **Closed:** the partition `icic_carrier` passed a whole sign-off run
   (SIGNOFF PASS, 28 checks), see [runs/signoff_carrier.rst](runs/signoff_carrier.rst).
 - **Open:** the top `icic_top` is laid out through detailed routing, which
-  still leaves router violations at the deskew macros' pins, and has no
+  leaves 12,722 router violations, 12,616 of them at the pins of the turned
+  deskew macros (see [runs/top_detail_route.rst](runs/top_detail_route.rst)), and has no
   whole sign-off run, so the design is **not signed off**. The partition
   outline is not yet frozen (the 64QAM revision lands at 63.4% of it, and
   the final revision must reach 66%). RTL freeze has not been declared.
@@ -44,12 +45,12 @@ from global routes.
 
 | Target | Limit | Partition (signed off) | Top (not signed off) | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +9.6 ps setup | +52.0 ps placed, -55.9 ps on global routes | 9, 8, 11 |
-| Hold at FF | met | +6.8 ps | -4.5 ps flat estimate before routed repair | 9, targets |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +9.6 ps setup | -28.0 ps routed (sign-off slack check, not clean) | 9, 17 |
+| Hold at FF | met | +6.8 ps | +4.2 ps routed | 9, 17 |
 | Scan shift, both corners | 5.0 ns | +2,365 ps setup, hold met | +2,630.7 ps flat estimate | 9, targets |
 | Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | not yet signed off | 9 |
 | Port-register skew | 35.7 ps | 13.2 ps | 26.8 ps across levels, estimate | 9, targets |
-| Clock-pin slew, typical | 60 ps | 44.1 ps | 59.5 ps at SS after the tree | 9, 10 |
+| Clock-pin slew, typical | 60 ps | 44.1 ps | 37.7 ps, partitions' port registers within 11.5 ps of the top's mean | 9, 17 |
 | SLVT share | at most 25% of cells | 12.9% | 12.2% of the whole design | targets |
 | Partition utilization | 66% final, base near 61% | 55.2% base, 63.4% 64QAM trial (outline not yet frozen) | -- | 9, 13 |
 | Top channels | at most 10 um | -- | 9.720 to 9.990 um | targets |
