@@ -42,11 +42,53 @@ def read_violations(path):
     return len(re.findall(r"^violation type", text, re.MULTILINE))
 
 
+def read_strip_wires(path, strip):
+    """Count signal wires on M6 within the given distance of the west or east edge."""
+    units = None
+    west = east = None
+    count = 0
+    section = None
+    layer = None
+    for line in pathlib.Path(path).open():
+        words = line.split()
+        if not words:
+            continue
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) for word in words if re.fullmatch(r"-?[0-9.]+", word)]
+            west, east = min(numbers[0::2]), max(numbers[0::2])
+        elif words[0] == "NETS":
+            section = "nets"
+        elif words[:2] == ["END", "NETS"]:
+            section = None
+        elif section == "nets":
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                    layer = words[index + 1]
+            if layer != "M6":
+                continue
+            line = re.sub(r"RECT\s*\([^)]*\)", "", line)
+            xs = re.findall(r"\(\s*(-?[0-9]+|\*)\s+(?:-?[0-9]+|\*)", line)
+            for x in xs:
+                if x == "*":
+                    continue
+                position = float(x)
+                if position < west + strip * units or position > east - strip * units:
+                    count += 1
+    if units is None or west is None:
+        raise ValueError(f"{path}: no units or die area")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--slack", required=True, help="stage slack report")
     parser.add_argument("--drc", help="router violation report of a routed stage")
+    parser.add_argument("--def", dest="def_file", help="routed DEF of a partition")
+    parser.add_argument("--strip", type=float, default=30.0,
+                        help="width of the edge strips that keep M6 to the top, um")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -83,6 +125,21 @@ def main():
             print(f"OPEN  {key}: {count} violations, listed in {args.pending}")
         else:
             print(f"FAIL  {key}: {count} violations")
+            failures += 1
+
+    # The partition's abstract leaves M6 open to the top along its west and
+    # east edges, so no signal of the partition may run there.
+    if args.def_file:
+        try:
+            count = read_strip_wires(args.def_file, args.strip)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  {args.level}: {error}")
+            return 1
+        key = f"flow_strips/{args.level}"
+        if count == 0:
+            print(f"PASS  {key}: no signal wire on M6 within {args.strip:g} um of the west and east edges")
+        else:
+            print(f"FAIL  {key}: {count} signal wire points on M6 within {args.strip:g} um of the west and east edges")
             failures += 1
 
     return 1 if failures else 0

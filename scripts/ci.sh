@@ -50,17 +50,19 @@ step top-layout       make top-global-route
 # Flow slack and router violations against the pending list
 # ----------------------------------------------------------------------------
 step carrier-flow     python3 scripts/check_flow.py --level carrier \
-                        --slack build/carrier/reports/8_route.slack --drc build/carrier/reports/8_route.drc
+                        --slack build/carrier/reports/8_route.slack --drc build/carrier/reports/8_route.drc \
+                        --def build/carrier/8_route.def
 step top-flow         python3 scripts/check_flow.py --level top \
                         --slack build/top/reports/7_global_route.slack
 
-# The check must fail on a negative slack, on router violations and on a
-# report with a missing line.
+# The check must fail on a negative slack, on router violations, on a
+# report with a missing line and on a partition wire in the top's M6 strips.
 flow_check_selftest() {
   local cases=tests/cases/flow_check
   ! python3 scripts/check_flow.py --level selftest --slack $cases/negative.slack &&
   ! python3 scripts/check_flow.py --level selftest --slack build/carrier/reports/8_route.slack --drc $cases/two.drc &&
-  ! python3 scripts/check_flow.py --level selftest --slack $cases/no_hold.slack
+  ! python3 scripts/check_flow.py --level selftest --slack $cases/no_hold.slack &&
+  ! python3 scripts/check_flow.py --level selftest --slack build/carrier/reports/8_route.slack --def $cases/strip.def
 }
 step flow-selftest    flow_check_selftest
 

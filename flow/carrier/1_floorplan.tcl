@@ -49,13 +49,26 @@ set macro_width     [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height    [expr {[$macro_master_db getHeight] / double($dbu)}]
 set column_sites    [expr {round(($die_width / 2 - $macro_width / 2 - $core_margin) / $site_width)}]
 set column_x        [expr {$core_margin + $column_sites * $site_width}]
-set column_y        [expr {$core_margin + $column_row * $row_height}]
 
 # The macros are stacked a whole number of M4 pitches apart, so that every
 # pin is on a track, and at least the wide-metal spacing of M4 apart, since
 # their M4 obstructions cover nearly the whole macro.
 set m4_pitch        [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set column_step     [expr {ceil(($macro_height + $macro_spacing) / $m4_pitch - 1e-6) * $m4_pitch}]
+set column_height   [expr {3 * $column_step + $macro_height}]
+
+# The column is centred on the nearest row that puts the pins on M4 tracks.
+set m4_grid   [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_offset [lindex [$m4_grid getGridY] 0]
+set pin_box   [[lindex [[$macro_master_db findMTerm "rdata_out\[0\]"] getMPins] 0] getBBox]
+set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set centre    [expr {round(($die_height - $column_height) / 2 / $row_height - $core_margin / $row_height)}]
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+  set column_row [expr {$centre + $step}]
+  set row_y [expr {round(($core_margin + $column_row * $row_height) * $dbu)}]
+  if {($row_y + $pin_y - $m4_offset) % round($m4_pitch * $dbu) == 0} { break }
+}
+set column_y        [expr {$core_margin + $column_row * $row_height}]
 
 set slot 0
 foreach index {0 2 1 3} {
@@ -132,8 +145,15 @@ for {set bit 0} {$bit < 96} {incr bit} {
 set edge_keep 2.0
 place_edge $south south $pin_layer_ns $edge_keep [expr {$die_width - $edge_keep}]
 place_edge $north north $pin_layer_ns $edge_keep [expr {$die_width - $edge_keep}]
-place_edge $west  west  $pin_layer_we [expr {$die_height / 6}] [expr {5 * $die_height / 6}]
-place_edge $east  east  $pin_layer_we [expr {$die_height / 6}] [expr {5 * $die_height / 6}]
+
+# The top's deskew macros stand upright in the vertical channels, two beside
+# the lower part of each edge and two beside the upper part, with their pins
+# toward the partition. The exchange pins keep to the band between them.
+set exchange_keep [expr {2 * $column_step + 3.0}]
+set exchange_low  $exchange_keep
+set exchange_high [expr {$die_height - $exchange_keep}]
+place_edge $west  west  $pin_layer_we $exchange_low $exchange_high
+place_edge $east  east  $pin_layer_we $exchange_low $exchange_high
 
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}

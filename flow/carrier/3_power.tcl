@@ -45,6 +45,18 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ----------------------------------------------------------------------------
+# Top routing strips
+# ----------------------------------------------------------------------------
+# The top routes on M6 over the partition's west and east edges, between the
+# supply straps, to bring the buses of the deskew macros beside the partition
+# out of the vertical channels. Signals stay off M6 there.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [[ord::get_db_block] getDieArea]
+set strip [ord::microns_to_dbu $top_strip]
+odb::dbObstruction_create [ord::get_db_block] $m6 [$die xMin] [$die yMin] [expr {[$die xMin] + $strip}] [$die yMax]
+odb::dbObstruction_create [ord::get_db_block] $m6 [expr {[$die xMax] - $strip}] [$die yMin] [$die xMax] [$die yMax]
+
 save_stage 3_power
 
 # ----------------------------------------------------------------------------
@@ -53,4 +65,4 @@ save_stage 3_power
 # Pins, outline and supply straps are fixed from here on, so the top can
 # start from this view.
 file mkdir $build_dir/views
-write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+write_abstract $build_dir/views/$design.lef

@@ -24,5 +24,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 # Abstract
 # ----------------------------------------------------------------------------
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  write_abstract $build_dir/views/$design.lef
 }

@@ -31,14 +31,13 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 115.992 x 186.300 um: 2108 sites by 682 rows inside a 1.08 um margin.
-set core_sites      2108
-set core_rows       682
+# Die 115.344 x 183.600 um: 2096 sites by 672 rows inside a 1.08 um margin.
+set core_sites      2096
+set core_rows       672
 set core_margin     1.08
 set macro_master    fakeregfile_64x64
 set macro_halo_x    3.0
 set macro_halo_y    1.08
-set column_row      132
 set macro_spacing   0.072
 set pin_layer_ns    M5
 set pin_layer_we    M4
@@ -68,6 +67,7 @@ set scan_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ----------------------------------------------------------------------------
 set min_layer       M2
 set max_layer       M6
+set top_strip       30.0
 set place_density   0.70
 set port_band       12.0
 set setup_margin    0.0
@@ -134,6 +134,27 @@ proc open_stage {name {corners {SS}} {tree_built 0}} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
+}
+
+# The abstract blocks every layer that the partition uses. Along the west and
+# east edges the partition leaves M6 to its supply straps, which are pins, so
+# its M6 blockage is cut back to the part between those strips.
+proc write_abstract {path} {
+  global top_strip
+  write_abstract_lef -bloat_occupied_layers $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set blockage [string first "  OBS" $text]
+  set pattern {(\n\s*LAYER M6 ;\n\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;)}
+  if {$blockage < 0 || ![regexp -start $blockage $pattern $text -> head x0 y0 x1 y1 tail]} {
+    error "abstract: no M6 blockage in $path"
+  }
+  set rect [format "%s%.3f %s %.3f %s%s" $head [expr {$x0 + $top_strip}] $y0 [expr {$x1 - $top_strip}] $y1 $tail]
+  regsub -start $blockage $pattern $text [string map {\\ \\\\ & \\&} $rect] text
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
 }
 
 proc save_stage {name} {
