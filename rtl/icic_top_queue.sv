@@ -139,11 +139,21 @@ module icic_top_queue
   // ==========================================================================
   // Entries
   // ==========================================================================
+  // The tag has a clock gate of its own, because it stands with the queue's
+  // control while the address and data stand on the far side of the partition.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic                     tag_clk;
     logic                     entry_clk;
     logic [6:0]               tag;
     logic [CFG_ADDR_BITS-1:0] address;
     logic [PRELOAD_BITS-1:0]  data;
+
+    icic_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (write_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
 
     icic_clock_gate u_entry_gate (
       .clk         (clk),
@@ -152,8 +162,11 @@ module icic_top_queue
       .gated_clk   (entry_clk)
     );
 
+    always_ff @(posedge tag_clk) begin
+      tag <= next_tag;
+    end
+
     always_ff @(posedge entry_clk) begin
-      tag     <= next_tag;
       address <= push_address;
       data    <= push_data;
     end
