@@ -30,6 +30,7 @@ module icic_top_queue
   logic [DEPTH-1:0][PRELOAD_BITS-1:0]  entry_data;
   logic [2:0]                          write_pointer;
   logic [2:0]                          read_pointer;
+  logic [DEPTH-1:0]                    head_select;
   logic [3:0]                          occupancy;
   logic [3:0]                          early_count;
   logic [6:0]                          next_tag;
@@ -116,6 +117,18 @@ module icic_top_queue
     end
   end
 
+  // The head's address and data are selected by a one-hot copy of the read
+  // pointer. The entries stand across the partition from the queue's control,
+  // and a decoder shared with the tag compare pulled the pop path over the
+  // partition and back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_select <= DEPTH'(1);
+    end else if (pop) begin
+      head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+    end
+  end
+
   // ==========================================================================
   // Tags
   // ==========================================================================
@@ -179,8 +192,15 @@ module icic_top_queue
   // ==========================================================================
   // Head
   // ==========================================================================
-  assign handover_valid   = pop;
-  assign handover_address = entry_address[read_pointer];
-  assign handover_data    = entry_data[read_pointer];
+  assign handover_valid = pop;
+
+  always_comb begin
+    handover_address = '0;
+    handover_data    = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      handover_address |= entry_address[i] & {CFG_ADDR_BITS{head_select[i]}};
+      handover_data    |= entry_data[i] & {PRELOAD_BITS{head_select[i]}};
+    end
+  end
 
 endmodule
