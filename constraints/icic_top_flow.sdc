@@ -35,7 +35,13 @@ set_input_delay {*}$core -max 285 [get_ports rst_n]
 set_input_delay {*}$core -min 0   [get_ports rst_n]
 
 # test
-set_input_delay  {*}$test -max 2000 [get_ports {test_mode scan_en scan_in*}]
-set_input_delay  {*}$test -min 0    [get_ports {test_mode scan_en scan_in*}]
+set_input_delay  {*}$test -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$test -min 0    [get_ports {scan_en scan_in*}]
+
+# test_mode is set before either clock runs and meets the clock multiplexer,
+# whose check falls on the low half of scan_clk. A delay of 2000 ps after the
+# mean arrival lay past that edge, so it gets 500 ps here.
+set_input_delay  {*}$test -max 500  [get_ports test_mode]
+set_input_delay  {*}$test -min 0    [get_ports test_mode]
 set_output_delay {*}$test -max 2000 [get_ports scan_out*]
 set_output_delay {*}$test -min 0    [get_ports scan_out*]

@@ -81,11 +81,12 @@ result channels [expr {$widest <= $channel_limit && $narrowest > 0}] \
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
-# Inside the die, on the manufacturing grid, overlapping nothing, in the north
-# channel less than two M4 pitches over their own partition, banks west to
-# east, turned with their data
-# pins toward the die edge and toward the lanes they hold (R270 for banks 0
-# and 1, MYR90 for banks 2 and 3).
+# Inside the die, on the manufacturing grid, overlapping nothing, and upright
+# in a vertical channel beside their own partition: banks 0 and 1 in the
+# channel west of it, banks 2 and 3 in the channel east of it, banks 0 and 2
+# within the partition's lower third and banks 1 and 3 within its upper
+# third, pins toward the partition (MY or R180 west of it, R0 or MX east of
+# it) and data pins toward the nearer die edge.
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set macros {}
@@ -117,16 +118,27 @@ foreach inst $macros {
   }
   regexp {deskew([0-9]+)_bank([0-9]+)} [$inst getName] -> carrier bank
   set partition [[lindex [lsearch -inline -index 0 $partitions $carrier] 1] getBBox]
-  set slot [expr {([$box xMin] - [$partition xMin]) * 4 / [$partition dx]}]
-  set orientation [expr {$bank < 2 ? "R270" : "MYR90"}]
-  set rise [expr {[$box yMin] - [$partition yMax]}]
-  if {[$inst getOrient] ne $orientation || $rise <= 0 || $rise >= 2 * $m4_pitch ||
-      [$box xMin] < [$partition xMin] || [$box xMax] > [$partition xMax] || $slot != $bank} {
+  set east_side [expr {$bank >= 2}]
+  set upper     [expr {$bank % 2}]
+  if {$east_side} {
+    set beside [expr {[$box xMin] >= [$partition xMax] && [$box xMax] - [$partition xMax] <= [ord::microns_to_dbu 10.0]}]
+    set orientation [expr {$upper ? "MX" : "R0"}]
+  } else {
+    set beside [expr {[$box xMax] <= [$partition xMin] && [$partition xMin] - [$box xMin] <= [ord::microns_to_dbu 10.0]}]
+    set orientation [expr {$upper ? "R180" : "MY"}]
+  }
+  set third [expr {[$partition dy] / 3}]
+  if {$upper} {
+    set height_right [expr {[$box yMin] >= [$partition yMax] - $third && [$box yMax] <= [$partition yMax]}]
+  } else {
+    set height_right [expr {[$box yMin] >= [$partition yMin] && [$box yMax] <= [$partition yMin] + $third}]
+  }
+  if {[$inst getOrient] ne $orientation || !$beside || !$height_right} {
     set placed_right 0; lappend slot_details "[$inst getName] [$inst getOrient] not in its slot"
   }
 }
 result macro_legality  $legal        [expr {$legal ? "inside, on grid, fixed, no overlap" : [join $legal_details "; "]}]
-result macro_placement $placed_right [expr {$placed_right ? "north channel, bank order over own partition, R270 and MYR90" : [join $slot_details "; "]}]
+result macro_placement $placed_right [expr {$placed_right ? "upright beside own partition, banks 0 and 1 west, 2 and 3 east, pins toward it" : [join $slot_details "; "]}]
 
 # ----------------------------------------------------------------------------
 # Block pins on tracks

@@ -44,7 +44,7 @@ step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,m
 # ----------------------------------------------------------------------------
 step synthesis        make synth
 step carrier-layout   make carrier-route
-step top-layout       make top-global-route
+step top-layout       make top-route
 
 # ----------------------------------------------------------------------------
 # Flow slack and router violations against the pending list
@@ -53,7 +53,7 @@ step carrier-flow     python3 scripts/check_flow.py --level carrier \
                         --slack build/carrier/reports/8_route.slack --drc build/carrier/reports/8_route.drc \
                         --def build/carrier/8_route.def
 step top-flow         python3 scripts/check_flow.py --level top \
-                        --slack build/top/reports/7_global_route.slack
+                        --slack build/top/reports/8_eco.slack --drc build/top/reports/8_eco.drc
 
 # The check must fail on a negative slack, on router violations, on a
 # report with a missing line and on a partition wire in the top's M6 strips.

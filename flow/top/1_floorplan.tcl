@@ -97,19 +97,23 @@ make_tracks M4 -x_offset [um $m4_x_origin] -x_pitch [um $m4_x_step] \
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
-# The four macros of carrier N lie turned in the north channel over partition
-# N, banks 0 to 3 from west to east like the partition's lanes, with their
-# back flush with the partition and their pin edge toward the die edge. The
-# data pins sit at one end of a macro, so banks 0 and 1 (R270) keep them at
-# their west end and banks 2 and 3 (MYR90) at their east end, nearest to the
-# sample pins of their lanes. The partition's exchange pins fill its west and
-# east edges from 31 um to 155 um, which leaves no room for upright macros in
-# the vertical channels, and macros in the south channel would leave the input
-# and handover registers only a strip of six rows.
+# The macros stand upright in the vertical channels with their pins toward
+# the partition of their carrier. Banks 0 and 1 of carrier N are in the
+# channel west of partition N and banks 2 and 3 in the channel east of it, so
+# each bank is beside the half of the partition that takes its lanes. Banks 0
+# and 2 stand in the lower part of the channel with their data pins at their
+# south end, and their buses run down the channel to the input and handover
+# registers. Banks 1 and 3 stand in the upper part with their data pins at
+# their north end, and their buses cross the north channel and the partition
+# on M7. The partition's exchange pins lie in the band between. The macros
+# keep to the partition's height, because the corners of the south and north
+# channels carry the channels' own wires and the buses that leave the macros.
+# With the outer macros at the die edge, both had to cross them on M6 alone.
+# Turned macros cannot be used: their M4 pins then lie in one row along the
+# layer, 0.096 um apart, where a via with its minimum-area metal needs 0.108.
 set macro_master [[ord::get_db] findMaster fakeregfile_64x64]
-set macro_length [um [$macro_master getHeight]]
-set macro_depth  [um [$macro_master getWidth]]
-set macro_gap    [expr {($partition_width - 4 * $macro_length) / 5.0}]
+set macro_width  [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -118,41 +122,67 @@ foreach inst [$block getInsts] {
       error "floorplan: [$inst getName] names no carrier and bank"
     }
     lappend macros [list $carrier $bank $inst]
-    set macro_of($carrier,$bank) $inst
   }
 }
 if {[llength $macros] != 16} {
   error "floorplan: expected 16 deskew macros, found [llength $macros]"
 }
 
-# The macro's pins lie on M4 at a 0.096 um pitch, so each macro is shifted
-# until its pins sit on M5 tracks, from which the router drops onto them.
-# Each is also raised until its pins sit on an M4 track, since off the track
-# every via onto a pin broke the rule that M4 wires along the layer lie on
-# tracks. The rise is at least the widest M1 to M4 spacing, because a macro
-# 4 nm above the partition broke the spacing of their obstructions.
-set block_gap 0
-foreach name {M1 M2 M3 M4} {
-  set block_gap [expr {max($block_gap, [[$tech findLayer $name] getSpacing])}]
+# Channel k lies west of partition k + 1, so channel 0 is the west edge
+# channel and channel 4 the east one.
+set channel_left {}
+for {set k 0} {$k <= 4} {incr k} {
+  lappend channel_left [expr {$k == 0 ? 0.0 : [lindex $partition_x [expr {$k - 1}]] + $partition_width}]
 }
+
+# Macros are stacked a whole number of M4 pitches apart and at least the
+# wide-metal spacing of M4, since their M4 obstructions fill the macro. The
+# back of each macro keeps two sites from the partition or die edge behind it.
+set m4_step_um  [um $m4_step]
+set macro_step  [expr {ceil(($macro_height + 0.072) / $m4_step_um - 1e-6) * $m4_step_um}]
+set back_gap    [expr {2 * $site_width}]
+set bottom      $channel_y
+set top         [expr {$channel_y + $partition_height - $macro_height}]
+
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set m5_offset [lindex $m5_tracks 0]
 set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_offset}]
 
 foreach entry $macros {
   lassign $entry carrier bank inst
-  set partition_left [lindex $partition_x [expr {$carrier - 1}]]
-  set x [expr {$partition_left + $macro_gap + $bank * ($macro_length + $macro_gap)}]
-  set y [expr {$channel_y + $partition_height}]
-  set orientation [expr {$bank < 2 ? "R270" : "MYR90"}]
+  set east_side [expr {$bank >= 2}]
+  set upper     [expr {$bank % 2}]
+  set channel   [expr {$carrier - 1 + $east_side}]
+  set left      [lindex $channel_left $channel]
+  set right     [expr {$channel == 4 ? $die_width : [lindex $partition_x $channel]}]
+
+  # In a channel between two partitions the western carrier's bank takes the
+  # slot nearer the die edge.
+  set inner [expr {$channel > 0 && $channel < 4 && !$east_side}]
+  if {$east_side} {
+    set x [expr {$right - $back_gap - $macro_width}]
+    set orientation [expr {$upper ? "MX" : "R0"}]
+  } else {
+    set x [expr {$left + $back_gap}]
+    set orientation [expr {$upper ? "R180" : "MY"}]
+  }
+  if {$upper} {
+    set y [expr {$top - $inner * $macro_step}]
+  } else {
+    set y [expr {$bottom + $inner * $macro_step}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 
+  # The pins are moved onto the top's M4 tracks, inward from the channel's
+  # ends, and their edge onto an M5 track, toward the partition that they
+  # face, so that the gap behind the macro stays as set.
   set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
   set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set shift   [expr {round(double($pin_x - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset - $pin_x}]
   set rise    [expr {($m4_offset - $pin_y) % $m4_step}]
-  while {$rise < $block_gap} { incr rise $m4_step }
+  if {$upper && $rise != 0} { set rise [expr {$rise - $m4_step}] }
+  set shift   [expr {($m5_offset - $pin_x) % $m5_pitch}]
+  if {$east_side && $shift != 0} { set shift [expr {$shift - $m5_pitch}] }
   lassign [$inst getLocation] origin_x origin_y
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$origin_x + $shift}] [expr {$origin_y + $rise}]

@@ -129,15 +129,11 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------------
 # Deskew macros
 # ----------------------------------------------------------------------------
-# The macro's supply pins are M4 bars across its depth, upright once the
-# macro is turned. One pair of M6 straps crosses them through stacked vias and
-# meets the M7 pairs that pass over the macro. More pairs take M6 tracks that
-# the north channel needs, since M6 is its only horizontal layer over the
-# macros (the trial global route overflowed 12% more with three pairs).
+# The macro's supply pins are M4 bars across its width, and the M7 pair at the
+# centre of each vertical channel crosses them. Stacked vias join the two,
+# which leaves M5 and M6 over the macro to the buses that leave its pins.
 define_pdn_grid -name deskew -voltage_domains CORE -macro -cells fakeregfile_64x64
-add_pdn_stripe -grid deskew -layer M6 -width 0.288 -spacing 0.6 -pitch 8.0 -offset 3.5
-add_pdn_connect -grid deskew -layers {M4 M6}
-add_pdn_connect -grid deskew -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid deskew -layers {M4 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -15,9 +15,8 @@ set block [ord::get_db_block]
 # registers are placed here bit by bit under the partition pin that the bit
 # feeds, and fixed: the input register in the six rows along the die edge over
 # its eqN pins, the handover registers in the six rows under the partition.
-# Their buses to the deskew macros then cross the partition straight on M7.
-# Left to the placer, these registers spread into the vertical channels and
-# their buses ran along the north channel to the macros.
+# Left to the placer, these registers spread into the vertical channels, away
+# from the pins that they serve.
 set site      [[lindex [$block getRows] 0] getSite]
 set site_step [$site getWidth]
 set row_step  [$site getHeight]
@@ -92,6 +91,163 @@ foreach partition [$block getInsts] {
   incr fixed [expr {[llength $input_bank] + [llength $handover_bank]}]
 }
 puts "global_place: $fixed datapath registers fixed under their pins"
+
+# ----------------------------------------------------------------------------
+# Exchange bands
+# ----------------------------------------------------------------------------
+# Between its lower and upper macros each vertical channel holds only the
+# exchange registers of the two partitions beside it, in a fence. Any other
+# logic there has to reach the south channel past the lower macros, whose own
+# buses fill the channel, and the first global route with the band open
+# overflowed there by up to 450%. The bands of the edge channels stay empty.
+set partition_boxes {}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] eq "icic_carrier"} {
+    regexp {carrier([0-9]+)$} [$partition getName] -> number
+    lappend partition_boxes [list $number [$partition getBBox]]
+  }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+set die         [$block getDieArea]
+set die_middle  [expr {([$die yMin] + [$die yMax]) / 2}]
+
+for {set channel 0} {$channel <= 4} {incr channel} {
+  set left  [expr {$channel == 0 ? [$die xMin] : [[lindex $partition_boxes [expr {$channel - 1}] 1] xMax]}]
+  set right [expr {$channel == 4 ? [$die xMax] : [[lindex $partition_boxes $channel 1] xMin]}]
+  set low   [$die yMin]
+  set high  [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} { continue }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} { continue }
+    if {[$box yMax] < $die_middle} {
+      set low [expr {max($low, [$box yMax])}]
+    } else {
+      set high [expr {min($high, [$box yMin])}]
+    }
+  }
+
+  # The edge bands hold taps, which a hard blockage would count as misplaced.
+  if {$channel == 0 || $channel == 4} {
+    set blockage [odb::dbBlockage_create $block $left $low $right $high]
+    $blockage setSoft
+    continue
+  }
+  set region [odb::dbRegion_create $block exchange_band_$channel]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $low $right $high
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_exchange${channel}[expr {$channel + 1}].*" [$inst getName]] ||
+        [string match "u_exchange[expr {$channel + 1}]${channel}.*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "global_place: exchange band %d, %.1f to %.1f um, %d cells" \
+    $channel [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] $members]
+}
+
+# ----------------------------------------------------------------------------
+# Packet queues
+# ----------------------------------------------------------------------------
+# The south channel cannot hold all of the top's logic, since the macros now
+# fill most of the vertical channels. The entries of each carrier's packet
+# queue, with the head multiplexer that reads them, stand in the north channel
+# over their partition. Their data comes from registers and the head goes to
+# the handover register, and M7 crosses the partition in about 40 ps. Left to
+# the placer, the flops of one entry spread over both channels, and the
+# entry's clock gate then drove a branch across the partition. The tags stay
+# in the south channel with the queue's control, since the release index is
+# compared with them on the way to the pop, and the one-hot head select that
+# drives the multiplexer stands with the entries. The multiplexer's cells
+# lost the queue's name in synthesis, so they are found as the cells whose
+# every input is driven from the entries, the head select or cells already
+# found.
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+foreach entry $partition_boxes {
+  lassign $entry number box
+  array unset member
+  array unset driver_ok
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "u_queue${number}.*" $name] || ![sequential $inst]} { continue }
+    if {([string match "*gen_entry*" $name] && ![string match "*.tag*" $name] &&
+         ![string match "*u_tag_gate*" $name]) || [string match "*head_select*" $name]} {
+      set member($name) 1
+      set driver_ok($name) 1
+    }
+  }
+  set flops [array size member]
+
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[info exists member([$inst getName])] || [sequential $inst]} { continue }
+      if {[[$inst getMaster] getType] ne "CORE"} { continue }
+      set inputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+        }
+        if {$driver eq "" || ![info exists driver_ok($driver)]} { set inside 0; break }
+        incr inputs
+      }
+      if {$inside && $inputs > 0} {
+        set member([$inst getName]) 1
+        set driver_ok([$inst getName]) 1
+        set grown 1
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create $block queue_$number]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+  foreach name [array names member] {
+    $region addInst [$block findInst $name]
+  }
+  puts "global_place: queue $number, $flops entry registers and [expr {[array size member] - $flops}] cells behind them in the north channel"
+
+  # The queue's other registers, the read pointer among them, are held in
+  # the south channel under their partition. The multiplexer's load pulled
+  # the read pointer toward the north channel, and the pop, which runs from
+  # the read pointer back to it, then crossed the partition twice.
+  set control [odb::dbRegion_create $block queue_control_$number]
+  $control setRegionType INCLUSIVE
+  odb::dbBox_create $control [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[sequential $inst] && ![info exists member($name)] && [string match "u_queue${number}.*" $name]} {
+      $control addInst $inst
+    }
+  }
+
+  # The carrier's deskew control and release copy drive the pop, and are
+  # held under the middle three fifths of their partition. Left free, they
+  # were placed under another partition (-380.8 ps placed). Held under the
+  # whole partition, they crowded the south channel's corners with the
+  # release buses and the macros' buses, where detailed routing left 1,482
+  # violations.
+  set inset   [expr {[$box dx] / 5}]
+  set release [odb::dbRegion_create $block release_$number]
+  $release setRegionType INCLUSIVE
+  odb::dbBox_create $release [expr {[$box xMin] + $inset}] [$die yMin] [expr {[$box xMax] - $inset}] [$box yMin]
+  foreach inst [$block getInsts] {
+    if {[sequential $inst] && [string match "u_deskew_control${number}.*" [$inst getName]]} {
+      $release addInst $inst
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # First pass for the chain order

@@ -8,6 +8,15 @@ set reports $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
+# Exchange bands
+# ----------------------------------------------------------------------------
+# The fences served global placement only. Without them, repair and clock
+# buffers of the exchange registers can stand beside their loads in the band.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every port that switches gets a buffer of its own. The clock ports are

@@ -24,31 +24,39 @@ foreach port {clk scan_clk} {
 # ----------------------------------------------------------------------------
 # The tree builder puts register files and partitions on one macro tree,
 # balanced to the partitions' insertion delay, which clocked the deskew
-# macros some 200 ps before their registers. Each carrier's four macros are
-# therefore moved behind a buffer of their own, so that they form a branch
-# that is balanced against the registers.
+# macros some 200 ps before their registers. The macros of each half of a
+# vertical channel are therefore moved behind a buffer of their own, at the
+# end of the exchange band beside them, so that they form a branch that is
+# balanced against the registers.
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-for {set carrier 1} {$carrier <= 4} {incr carrier} {
-  set pins {}
-  set x_sum 0
-  set y_sum 0
-  foreach inst [$block getInsts] {
-    if {![string match "u_deskew${carrier}_bank*" [$inst getName]]} { continue }
-    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} { continue }
-    foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
-      set box [$iterm getBBox]
-      incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-      lappend pins $iterm
-    }
+set die          [$block getDieArea]
+set die_middle   [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
+array unset clock_group
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} { continue }
+  set box   [$inst getBBox]
+  set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+  set upper [expr {[$box yMin] > $die_middle}]
+  set key   "[expr {$x / [ord::microns_to_dbu 20.0]}]_$upper"
+  foreach pin {rclk wclk} {
+    lappend clock_group($key) [$inst findITerm $pin]
   }
-  set root_net [[lindex $pins 0] getNet]
+  set edge [expr {$upper ? [$box yMin] - 2 * $row_height : [$box yMax] + $row_height}]
+  if {![info exists band_end($key)]} { set band_end($key) $edge }
+  set band_end($key) [expr {$upper ? min($band_end($key), $edge) : max($band_end($key), $edge)}]
+  set macro_x($key) $x
+}
 
-  set buffer [odb::dbInst_create $block $macro_buffer deskew${carrier}_clock_buffer]
-  set net    [odb::dbNet_create $block deskew${carrier}_clock]
+set index 0
+foreach key [lsort [array names clock_group]] {
+  set pins $clock_group($key)
+  set root_net [[lindex $pins 0] getNet]
+  incr index
+  set buffer [odb::dbInst_create $block $macro_buffer deskew_clock_buffer$index]
+  set net    [odb::dbNet_create $block deskew_clock$index]
   $net setSigType CLOCK
-  $buffer setLocation [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]
+  $buffer setLocation $macro_x($key) $band_end($key)
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
@@ -57,6 +65,7 @@ for {set carrier 1} {$carrier <= 4} {incr carrier} {
     $iterm connect $net
   }
 }
+puts "cts: $index deskew macro clock buffers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -79,6 +88,8 @@ clock_tree_synthesis \
   -max_slew $clock_slew \
   -max_skew $clock_skew \
   -distance_between_buffers 80 \
+  -clone_clock_gates \
+  -useful_skew 70 \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
@@ -92,6 +103,41 @@ estimate_parasitics -placement
 report_clock_skew                 > $reports/6_cts_tree.rpt
 report_clock_latency             >> $reports/6_cts_tree.rpt
 report_partition_clocks $reports/6_cts_partitions.rpt
+
+# ----------------------------------------------------------------------------
+# Clock gate delay
+# ----------------------------------------------------------------------------
+# The tree balances the registers, so a clock gate's clock pin comes ahead of
+# them by its own branch, up to 210 ps here, and the gating checks of the
+# handover and queue gates missed by up to 134 ps on the global routes. Each
+# gate whose enable misses gets buffers ahead of its clock pin, one at a time,
+# until the check passes or the gate's registers would fall 40 ps behind the
+# mean arrival, which the handover's port budget to the partition allows.
+set gate_buffer BUFx4_ASAP7_75t_L
+set delayed 0
+set mean [mean_clock_arrival clk ss]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set clock  [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  for {set step 0} {$step < 12} {incr step} {
+    set slack [get_property $enable slack_max]
+    if {$slack eq "" || $slack == "INF" || $slack > 5.0} { break }
+    set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set late 0
+    foreach sink $sinks {
+      set late [expr {max($late, [get_property $sink arrival_max_rise])}]
+    }
+    if {$late > $mean + 40.0} { break }
+    set name [get_full_name $gate]_delay$step
+    insert_buffer -buffer_cell $gate_buffer -load_pins $clock -buffer_name $name -net_name ${name}_net
+    incr delayed
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $delayed buffers ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -98,6 +98,11 @@ foreach macro [$block getInsts] {
 puts "sized $sized drivers of macro pins to x4"
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+
+# Hold repair puts the kit's weak hold cells at the head of some long nets,
+# where their slew reached 912 ps and cost the setup of the paths behind.
+# Design repair is run again on what it left.
+repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $rpt.congestion -congestion_iterations 100 -allow_congestion -verbose

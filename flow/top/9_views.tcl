@@ -10,7 +10,7 @@ set corners     [dict get {slow SS typical TT fast FF} $view_corner]
 set ::env(ICIC_TIMING_VIEW) 1
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 8_detail_route 1
+load_stage 8_eco 1
 file mkdir $build/views
 
 # ----------------------------------------------------------------------------

@@ -12,9 +12,9 @@ TOP_NETLIST ?= build/synth/icic_top/synth.v
 TOP_SDC     ?= constraints/icic_top_flow.sdc
 TOP_HOOKS   ?= tools/pnr_hooks.tcl
 TOP_CPUS    ?= 0-7
-TOP_STAGES  := 1_floorplan 2_scan_swap 3_power 4_global_place 5_place 6_cts 7_global_route 8_detail_route
+TOP_STAGES  := 1_floorplan 2_scan_swap 3_power 4_global_place 5_place 6_cts 7_global_route 8_detail_route 8_eco
 TOP_PLACED  := $(TOP_BUILD)/5_place
-TOP_ROUTED  := $(TOP_BUILD)/8_detail_route
+TOP_ROUTED  := $(TOP_BUILD)/8_eco
 TOP_CORNERS := slow typical fast
 TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
                $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/icic_top_$(corner).lib)
@@ -52,6 +52,7 @@ $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
+$(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb
 
 $(TOP_BUILD)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP_BUILD)/logs
