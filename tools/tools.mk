@@ -79,9 +79,8 @@ EQUIV_KEYS_carrier   :=
 # clocks reach the registers through the clock multiplexer, which the
 # control rule cannot judge, so it is off and glitches there go unchecked.
 EQUIV_DESIGN_top     := icic_top
-# The top is proved at its last stage that completes: global routing, until
-# detailed routing of the top works.
-EQUIV_DB_top          = $(TOP_BUILD)/7_global_route.odb
+# The top is proved at its last stage, the repaired routed layout.
+EQUIV_DB_top          = $(TOP_BUILD)/8_eco.odb
 EQUIV_CLOCKS_top     := 'clk', 'scan_clk'
 EQUIV_REF_top        := --blackbox icic_carrier
 EQUIV_KEYS_top       := "control_rule: off"
@@ -90,7 +89,7 @@ EQUIV_KEYS_top       := "control_rule: off"
 
 equiv:         equiv-carrier equiv-top
 equiv-carrier: carrier-route
-equiv-top:     top-global-route
+equiv-top:     top-route
 
 # The RTL ties scan_out low and the chains drive it only after stitching, so
 # scan_out is taken off both sides and scan_en is held at 0. The checker
