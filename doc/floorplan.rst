@@ -5,8 +5,8 @@ Inter-Carrier Interference Canceller: Partition Floorplan
 1. Design
 =========
 
-The hardened partition ``icic_carrier`` is a rectangle of 115.992 by
-186.300 um, placed four times in one row at the top. Its layout is a
+The hardened partition ``icic_carrier`` is a rectangle of 115.344 by
+183.600 um, placed four times in one row at the top. Its layout is a
 mirror image about the north-south axis. The west leakage FIR and its LMS
 are placed in the west half and the east ones in the east half, and the
 four sample-buffer macros stand in one column on the axis between them.
@@ -27,18 +27,18 @@ margin. The figures are listed in the following table.
 Figure                  Value                  Derivation
 ======================  =====================  ========================
 Site, row height        0.054 um, 0.270 um     ASAP7 ``asap7sc7p5t``
-Core                    113.832 x 184.140 um   2108 sites by 682 rows
+Core                    113.184 x 181.440 um   2096 sites by 672 rows
 Core margin             1.080 um               4 rows, on every side
-Die                     115.992 x 186.300 um   core plus margins
-Core area               20,961 um2
+Die                     115.344 x 183.600 um   core plus margins
+Core area               20,536 um2
 Macro area              936 um2                4 x 8.36 x 28 um
-Cell budget at 61%      11,850 um2             base revision
-Cell budget at 66%      12,898 um2             64QAM revision
+Cell budget at 66%      12,618 um2             64QAM revision
 ======================  =====================  ========================
 
-The cell budgets are the core area at the stated utilization less the
+The cell budget is the core area at the stated utilization less the
 macros. Utilization counts standard cells, taps and macros over the core
-area. The margin keeps the M5 and M6 supply straps, which end at the
+area. The outline is sized so that the routed 64QAM revision stays under
+66% (section 8). The margin keeps the M5 and M6 supply straps, which end at the
 core, clear of the signal pins on the die edge.
 
 3. Pins
@@ -69,8 +69,11 @@ East   M4     194   ``east_in_valid``, ``east_out_valid``, then
 
 South and north pins are spread evenly over the edge less 2 um at each
 corner (0.25 and 0.27 um apart). The exchange pins are spread over the
-middle two thirds of the west and east edges (0.64 um apart), where the
-FIR inputs of each half are placed. Each exchange output is at exactly
+band from 59.16 um to 124.44 um of the west and east edges (0.34 um
+apart). Below and above this band the top's deskew macros stand upright
+in the vertical channels, two on each side, each 28.08 um high, with their
+pins toward the partition, so the band starts 3 um above the second
+macro. Each exchange output is at exactly
 the height of the matching input on the opposite edge, so
 ``east_out_dec[b]`` of carrier N faces ``west_in_dec[b]`` of carrier N+1
 across the channel and the top's exchange register sits on a straight
@@ -86,10 +89,10 @@ Their placement is listed in the following table, from south to north.
 ====================  ===========  ======  ================  =========
 Instance              Lanes        Orient  Origin (um)       Pins face
 ====================  ===========  ======  ================  =========
-``u_sample_buffer0``  0 to 3       R0      53.838, 36.720    west
-``u_sample_buffer2``  8 to 11      MY      53.838, 64.800    east
-``u_sample_buffer1``  4 to 7       R0      53.838, 92.880    west
-``u_sample_buffer3``  12 to 15     MY      53.838, 120.960   east
+``u_sample_buffer0``  0 to 3       R0      53.514, 36.720    west
+``u_sample_buffer2``  8 to 11      MY      53.514, 64.800    east
+``u_sample_buffer1``  4 to 7       R0      53.514, 92.880    west
+``u_sample_buffer3``  12 to 15     MY      53.514, 120.960   east
 ====================  ===========  ======  ================  =========
 
 Lanes 0 to 7 enter on the west half of the south edge and leave on the
@@ -101,7 +104,8 @@ need the wide-metal spacing of 0.072 um between them, so the macros are
 stacked 28.080 um (585 pitches) apart. Every pin is then on an M4 track.
 The 0.080 um gaps hold no rows.
 
-The column is centred vertically with about 37 um of rows below and
+The column stands on the row nearest the vertical centre that puts the
+macros' pins on M4 tracks, with 35.6 um of rows below it and 33.6 um
 above it. The input register is placed below it and the subtractor, final
 slicer and result registers above it. Placement guides hold the registers
 behind ``sample_*`` in a 12 um band along the south edge and those behind
@@ -144,7 +148,14 @@ row piece that gets no tap from the stock insertion gets one at each end
 by script.
 
 Signal nets route on M2 to M6, with M1 for cell pins only. Nothing of the
-partition lies above M6, so the top can route M7 over it.
+partition lies above M6, so the top can route M7 over it. Within 30 um of
+the west and east edges the partition's signals keep off M6, which holds
+only the supply straps there, and the abstract blocks M6 only between
+these strips. The top routes the buses of its deskew macros over the
+strips, between the straps, out of the vertical channels (Top
+Floorplan, section 5). A routing blockage in the layout enforces the
+strips, and the flow's check fails on any partition wire on M6 inside
+them.
 
 7. Scan
 =======
@@ -167,9 +178,9 @@ There is no synchronizer in the partition, so no chain can end on one.
 8. Utilization
 ==============
 
-The first layout of the base revision (``TAPS`` = 3, 62,733 cells and
-12,212 flops from synthesis) is listed in the following table. Timing is
-the worst of the slow and fast corners in the flow's constraints, with
+The layout of the base revision (``TAPS`` = 3, 62,698 cells and 12,212
+flops from synthesis) is listed in the following table. Timing is the
+worst of the slow and fast corners in the flow's constraints, with
 placement wires estimated before routing and extracted after it. The
 macros have a typical view only, so every figure that involves them is an
 estimate.
@@ -177,17 +188,22 @@ estimate.
 ===================  ===========  ========  ========  =========  ===
 Stage                Utilization  WNS (ps)  TNS (ps)  Hold (ps)  DRC
 ===================  ===========  ========  ========  =========  ===
-Placed and repaired  51.7%        +10.0     0         n/a        n/a
-Clock tree and hold  54.6%        +14.1     0         +9.3       n/a
-Routed               55.2%        +6.8      0         +7.2       0
+Placed and repaired  52.7%        +10.9     0         n/a        n/a
+Clock tree and hold  55.6%        +16.1     0         +10.0      n/a
+Routed               56.2%        +12.0     0         +7.3       0
 ===================  ===========  ========  ========  =========  ===
 
-Hold repair adds about 7,400 buffers, more than half of them on the scan paths
-between neighbouring flops. Every port is buffered, so no port meets
-logic directly.
+Hold repair adds about 5,900 buffers, more than half of them on the scan
+paths between neighbouring flops. Every port is buffered, so no port
+meets logic directly.
 
-The base revision therefore lands near 55% after scan, tree and repair,
-below the 61% of the plan. The 64QAM revision adds about 8% of logic,
-which brings it near 60%, inside the 66% limit. The outline of section 2
-holds both revisions with room for further hold and timing repair, and is
-proposed for freezing as it stands.
+The outline was sized from the 64QAM revision's routed layout, as the
+Specification (section 10) requires. In the first outline (115.992 by
+186.300 um) the base revision routed at 55.2% and the 64QAM revision at
+63.4%, and in a trial outline of 2072 sites by 670 rows the 64QAM revision
+routed at 66.4%, over the limit. The outline of section 2 is 1.5% larger
+than that trial, which puts the 64QAM revision near 65.6% and the base
+revision at 56.2%. The plan's 61% for the base revision assumed that the
+64QAM revision adds 8% of area, and it adds 16.8% of synthesized area,
+so the two figures cannot both hold. The 66% limit of the final revision
+decides the outline.
