@@ -129,7 +129,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
       set late [expr {max($late, [get_property $sink arrival_max_rise])}]
     }
     if {$late > $mean + 40.0} { break }
-    set name [get_full_name $gate]_delay$step
+    # Brackets in a new instance name would read as bus bits downstream.
+    set name [string map {[ _ ] _ \\ {}} [get_full_name $gate]]_delay$step
     insert_buffer -buffer_cell $gate_buffer -load_pins $clock -buffer_name $name -net_name ${name}_net
     incr delayed
     estimate_parasitics -placement
