@@ -598,7 +598,7 @@ partition.
 12.1 Top
 --------
 
-The top is a die of 513.000 by 206.280 um (2.487 : 1) with the four
+The top is a die of 511.056 by 203.580 um (2.510 : 1) with the four
 partitions in one row, all in orientation R0, carriers 1 to 4 from west to
 east. Every gap between two partitions, and between a partition and the
 die edge, is a channel of at most 10 um, and the top's logic and its 16
@@ -610,28 +610,33 @@ outline is listed in the following table.
 ==============================  ===========================================
 Figure                          Value
 ==============================  ===========================================
-Die                             513.000 x 206.280 um, core equal to the die
-Partition origin                x = 9.936 + 125.712 (N-1) um, y = 9.990 um
+Die                             511.056 x 203.580 um, core equal to the die
+Partition origin                x = 9.936 + 125.280 (N-1) um, y = 9.990 um
 Channel, west and east edges    9.936 um
-Channel between partitions      9.720 um
+Channel between partitions      9.936 um
 Channel, south and north edges  9.990 um
-Rows in the channels            14,630 um2
 ==============================  ===========================================
 
-The four deskew macros of carrier N (``u_deskewN_bank0`` to ``bank3``)
-are placed turned in the north channel over partition N, banks 0 to 3 from
-west to east, with their backs to the partition and their pins toward
-the die edge. Banks 0 and 1 are turned R270 and banks 2 and 3 MYR90, which
-puts the data pins of each bank at the end nearest the lanes it holds. The
-vertical channels hold no macro, because the partition's exchange pins fill
-its west and east edges.
+The deskew macros stand upright in the vertical channels with their pins
+toward the partition of their carrier. Banks 0 and 1 of carrier N are in
+the channel west of partition N and banks 2 and 3 in the channel east of
+it, beside the half of the partition that takes their lanes. Banks 0 and 2
+stand beside the lower part of the partition's edge and banks 1 and 3
+beside its upper part, so each channel between two partitions holds two
+macros below and two above the band of exchange pins. Turned macros cannot
+be used, because their M4 pins then lie in one row along the layer, closer
+than a via with its minimum-area metal allows. The top routes the macros'
+buses over 30 um strips along the partitions' west and east edges, where
+the partition leaves M6 to it.
 
 The input register of each carrier is fixed along the south edge over its
 ``eqN`` pins, and the handover register under the partition's sample and
 configuration pins, bit by bit under the pin it feeds. The exchange
 registers stand in the vertical channels at the height of the exchange
-pins. The queues, the release copies and the rest of the top are placed by
-timing in the south channels and the lower vertical channels.
+pins, in a band that holds nothing else. The address and data entries of
+each packet queue, with their head multiplexer, stand in the north channel
+over their partition. The queues' tags and control, the release copies and
+the rest of the top are placed by timing in the south channel.
 
 Every top port is placed on M5 at the free track nearest the partition pin
 that it feeds or is fed by. The pin plan is listed in the following table.
@@ -655,8 +660,8 @@ Interference Canceller: Top Floorplan, sections 2 to 4 and 8.
 12.2 Partition
 --------------
 
-The partition is 115.992 by 186.300 um, with a core of 113.832 by
-184.140 um (20,961 um2) inside a margin of 1.080 um. Its layout is a
+The partition is 115.344 by 183.600 um, with a core of 113.184 by
+181.440 um (20,536 um2) inside a margin of 1.080 um. Its layout is a
 mirror image about the north-south axis. The west FIR and its LMS are
 placed in the west half and the east ones in the east half, so the
 exchange reaches each half from its own side. Samples enter on the south
@@ -672,7 +677,7 @@ South  M5     449   ``sample_data[127:0]``, configuration, ``scan_*[3:0]``,
 North  M5     417   lane by lane, soft then hard, ``result_valid`` between
                     lanes 7 and 8
 West   M4     194   valid bits, then ``west_out_dec[b]`` and ``west_in_dec[b]``
-                    interleaved, over the middle two thirds of the edge
+                    interleaved, from 59.16 to 124.44 um
 East   M4     194   as west, each output at the height of the matching input
                     on the west edge
 =====  =====  ====  ==========================================================
@@ -684,10 +689,10 @@ listed in the following table, from south to north.
 ====================  ==========  ======  ================  =========
 Instance              Lanes       Orient  Origin (um)       Pins face
 ====================  ==========  ======  ================  =========
-``u_sample_buffer0``  0 to 3      R0      53.838, 36.720    west
-``u_sample_buffer2``  8 to 11     MY      53.838, 64.800    east
-``u_sample_buffer1``  4 to 7      R0      53.838, 92.880    west
-``u_sample_buffer3``  12 to 15    MY      53.838, 120.960   east
+``u_sample_buffer0``  0 to 3      R0      53.514, 36.720    west
+``u_sample_buffer2``  8 to 11     MY      53.514, 64.800    east
+``u_sample_buffer1``  4 to 7      R0      53.514, 92.880    west
+``u_sample_buffer3``  12 to 15    MY      53.514, 120.960   east
 ====================  ==========  ======  ================  =========
 
 The registers behind ``sample_*`` and ``result_*`` are held by placement
@@ -699,22 +704,22 @@ Floorplan, sections 2 to 4.
 ---------------------------
 
 Utilization counts standard cells, taps and macros over the core area. The
-measured figures in the present outline are listed in the following table.
+outline is frozen at 115.344 by 183.600 um, sized from the routed 64QAM
+revision. The measured figures in it are listed in the following table.
 
 ================  ===========  =======================================  ===========
 Revision          Target       Measured                                 State
 ================  ===========  =======================================  ===========
-Base              near 61%     55.2%, routed and signed off             measured
-64QAM             at most 66%  63.4%, trial layout, not signed off      estimate
+Base              near 61%     56.2%, routed and signed off             measured
+64QAM             at most 66%  64.6%, routed with the final flow, not   measured
+                               signed off
 ================  ===========  =======================================  ===========
 
-The partition outline is not frozen yet. The 64QAM revision grows the
-cell area by about 15% against the 8% of the plan, so the two limits
-cannot both be met. An outline that puts the revision at 66% is about 4%
-smaller in area (about 113.7 by 182.6 um) and puts the base near 57%. The
-outline may shrink by this amount at RTL freeze, and the top's die and
-channels then follow the new partition abstract (Run Record: 64QAM
-Revision, Trial Synthesis and Benches, sections 3 and 5).
+The 64QAM revision grows the synthesized area by 16.8% against the 8% of
+the plan, so the two limits cannot both be met. The 66% limit of the final
+revision decides the outline, and the base revision lands at 56.2% (Run
+Record: 64QAM Revision, Trial Synthesis and Benches, section 5). The top's
+die, channels and pins follow from the frozen outline.
 
 12.4 Layers
 -----------
@@ -725,13 +730,14 @@ The layers of each level are listed in the following table.
 Level      Signals                     Power grid
 =========  ==========================  ======================================
 Partition  M2 to M6, M1 for cell pins  M1 and M2 rails, M5 and M6 straps
-Top        M2 to M7, clocks M4 to M7   M1 and M2 rails, M6 over the deskew
-                                       macros, M7, M8 and M9 straps
+Top        M2 to M7, clocks M4 to M7   M1 and M2 rails, M7, M8 and M9
+                                       straps, via stacks onto the macros
 =========  ==========================  ======================================
 
-Nothing of the partition lies above M6. M7 is the only layer of the top
-that crosses a partition, and it carries the buses between the north and
-south channels. M8 and M9 carry power alone.
+Nothing of the partition lies above M6, and within 30 um of its west and
+east edges its signals keep off M6. The top routes M6 over these strips
+and M7 over the whole partition, which carries the buses between the
+channels. M8 and M9 carry power alone.
 
 12.5 Power grid
 ---------------
@@ -748,10 +754,10 @@ Partition  M5       vertical    0.120       2.160       straps
 Partition  M5       vertical    0.120       1.080       over the macros, onto their M4 bars
 Partition  M6       horizontal  0.288       4.320       straps and supply pins
 Top        M1, M2   along rows  0.018       0.540       rails in the channels
-Top        M6       horizontal  0.288       8.000       one pair over each deskew macro
-Top        M7       vertical    0.544       20.952      cross the partitions' M6 pins
+Top        M7       vertical    0.544       20.880      cross the partitions' M6 pins and
+                                                        the deskew macros' M4 bars
 Top        M8       horizontal  1.600       20.520      straps
-Top        M9       vertical    1.600       41.904      supply pins, 12 a net, full height
+Top        M9       vertical    1.600       41.760      supply pins, 12 a net, full height
 =========  =======  ==========  ==========  ==========  ====================================
 
 The top's supply pins are its M9 straps over the full die height, which

@@ -31,12 +31,27 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 15    top           global route           -22.8     -112       +7.1      --       144       --   4,603 mov.  328c587, top_detail_route.rst
 16    top           detailed route, GDS    -40.1     -488       +3.9      --       --        12k  4,603 mov.  328c587, top_detail_route.rst
 17    top           layout sign-off, func  -28.0     -151       +4.2      --       --        16k  5,600       328c587, top_detail_route.rst
+18    carrier       detailed route, M5     -19.3     -179       +2.5      --       --        0    --          f00c5b2, top_upright_macros.rst
+19    carrier       detailed route, GDS    +12.0     0          +7.3      62,698   0         0    56.2% util  f00c5b2
+20    carrier64     detailed route         +13.1     0          +4.2      75,512   --        0    64.6% util  f00c5b2, qam64_trial.rst
+21    carrier       whole sign-off, PASS   +16.0     0          +7.3      62,729   0         0    56.2% util  f00c5b2, signoff_carrier.rst
+22    top           trial a, global route  -231.5    --         --        --       31,643    --   --          f00c5b2, top_upright_macros.rst
+23    top           trial b, global route  -391.6    -23,102    -48.9     --       82,299    --   --          f00c5b2, top_upright_macros.rst
+24    top           trial c, global route  -398.5    -54,828    -15.5     --       12,961    --   --          f00c5b2, top_upright_macros.rst
+25    top           trial d, global route  -451.7    -91,632    -4.8      --       18,024    --   --          f00c5b2, top_upright_macros.rst
+26    top           trial e, global route  -256.2    -7,436     -1.6      --       4         --   --          f00c5b2, top_upright_macros.rst
+27    top           trial g, global route  -67.3     -3,996     -4.7      --       31        --   --          f00c5b2, top_upright_macros.rst
+28    top           detailed route         --        --         --        --       --        1.5k --          ebde390, top_upright_macros.rst
+29    top           routed repair, GDS     +0.85     0          +10.5     --       1,615     0    --          019d705, top_upright_macros.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
 overflow of run 4 comes from a trial global route of the placed top, which
 is not yet a stage of the flow. "mov." marks the area of the movable cells
 alone. Run 12 stopped at the router's pin access and has no figures.
+Runs 18 and 22 to 28 were trials of variants of the named commit, which
+their record describes. Runs 22 to 27 were judged at the global route, and
+their figures come from the flow's reports on global routes.
 
 2. Records
 ==========
@@ -53,6 +68,7 @@ Record                         Subject
 ``top_congestion.rst``         the top's global-route overflow and the floorplan fixes
 ``top_route.rst``              the top's partition views, clock tree and routing
 ``top_detail_route.rst``       the top's pin access, clock balance on global routes and detailed route
+``top_upright_macros.rst``     the deskew macros upright in the vertical channels and the top's M6 over the partitions
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure

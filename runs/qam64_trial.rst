@@ -157,6 +157,22 @@ about 15% where the plan assumed 8%. The small hold miss is the kind
 that the routed hold margin of the flow is meant to absorb, and was not
 chased in this trial.
 
+The outline was then sized from this result. In a trial outline of 2072
+sites by 670 rows (20,240 um2 of core) the revision routed at 66.4%, over
+the limit, so the frozen outline is 2096 sites by 672 rows (20,536 um2,
+Partition Floorplan, section 2), with the partition's M6 strips for the
+top. The revision's layout in that outline, with the final flow, is
+listed in the following table against the base in the same outline.
+
+=================  ==========  ==========
+Figure             Base        64QAM
+=================  ==========  ==========
+Utilization        56.2%       64.6%
+Setup WNS, routed  +12.0 ps    +13.1 ps
+Hold WNS, routed   +7.3 ps     +4.2 ps
+Router DRC         0           0
+=================  ==========  ==========
+
 6. Not checked
 ==============
 
