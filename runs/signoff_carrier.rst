@@ -5,32 +5,33 @@ Run Record: First Whole Sign-off of the Partition
 1. Result
 =========
 
-The partition ``icic_carrier`` passed its first whole sign-off run
+The partition ``icic_carrier`` passed a whole sign-off run
 (``signoff run signoff/icic_carrier.toml -j 6 --record``) on the routed
-layout of the base revision, at commit 61a118f. The verdict line was
-``SIGNOFF PASS icic_carrier: 28 passed``. The check lines are kept in
-``reports/icic_carrier_signoff.txt``, and the recorded figures in
-``signoff.csv``. The main figures are listed in the following table.
+layout of the base revision, first at commit 61a118f and again in the
+frozen outline at commit f00c5b2 (115.344 by 183.600 um, with M6 left to
+the top along the west and east edges). Both verdict lines were
+``SIGNOFF PASS icic_carrier: 28 passed``. The check lines of the later run
+are kept in ``reports/icic_carrier_signoff.txt``, and its recorded figures
+in ``signoff.csv``. The main figures are listed in the following table.
 
-=========================  ==========  ===============================
-Figure                     Value       Limit or note
-=========================  ==========  ===============================
-Setup slack, SS, func      +9.6 ps     0.714 ns clock, 5% OCV
-Hold slack, FF             +6.8 ps     both modes
-Setup slack, SS, shift     +2,365 ps   5.0 ns scan clock
-Clock skew                 26.3 ps
-Port-register skew         13.2 ps     35.7 ps
-Clock-pin slew, typical    44.1 ps     60 ps
-Utilization                55.2%       base near 61%, final 66%
-Cells (synthesis)          62,729      136,000 planned ceiling
-Placed cells               74,439      with scan, tree and repair
-Power, workload            128.7 mW    SRAMs 46.9 mW of it
-Static IR drop             0.58%       1% partition share
-Router and DRC violations  0
-Lines, branches covered    100%, 100%  90%
-Mutants caught             96.7%       85% (control 100%, 70%)
-Latency                    12 cycles   13
-=========================  ==========  ===============================
+=========================  ==========  ============  ===============================
+Figure                     61a118f     f00c5b2       Limit or note
+=========================  ==========  ============  ===============================
+Setup slack, SS, func      +9.6 ps     +16.0 ps      0.714 ns clock, 5% OCV
+Hold slack, FF             +6.8 ps     +7.3 ps       both modes
+Setup slack, SS, shift     +2,365 ps   +2,344 ps     5.0 ns scan clock
+Clock skew                 26.3 ps     24.4 ps
+Port-register skew         13.2 ps     11.9 ps       35.7 ps
+Clock-pin slew, typical    44.1 ps     41.8 ps       60 ps
+Utilization                55.2%       56.2%         base near 61%, final 66%
+Cells (synthesis)          62,729      62,729        136,000 planned ceiling
+Power, workload            128.7 mW    128.6 mW      SRAMs 46.9 mW of it
+Static IR drop             0.58%       0.58%         1% partition share
+Router and DRC violations  0           0
+Lines, branches covered    100%, 100%  100%, 100%    90%
+Mutants caught             96.7%       96.7%         85% (control 100%, 70%)
+Latency                    12 cycles   12 cycles     13
+=========================  ==========  ============  ===============================
 
 2. What the first run found
 ===========================
