@@ -45,3 +45,12 @@ set_input_delay  {*}$test -max 500  [get_ports test_mode]
 set_input_delay  {*}$test -min 0    [get_ports test_mode]
 set_output_delay {*}$test -max 2000 [get_ports scan_out*]
 set_output_delay {*}$test -min 0    [get_ports scan_out*]
+
+# The func mode times the chain ends on clk with the budgets of the other
+# ports. Given only their shift budget here, the chain ends were left long,
+# and sign-off read -232.7 ps from a chain's last flop to scan_out[33] and
+# -72.3 ps from scan_in[35] to its first flop.
+set_input_delay  {*}$core -max 285 [get_ports scan_in*] -add_delay
+set_input_delay  {*}$core -min 0   [get_ports scan_in*] -add_delay
+set_output_delay {*}$core -max 357 [get_ports scan_out*] -add_delay
+set_output_delay {*}$core -min 0   [get_ports scan_out*] -add_delay

@@ -34,10 +34,10 @@ signoff_only() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design files, benches and mutants on RTL
+# Function: lock, design files, benches, coverage and mutants on RTL
 # ----------------------------------------------------------------------------
-step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,mutants build/ci/so-carrier-function
-step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,mutants build/ci/so-top-function
+step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,coverage,mutants build/ci/so-carrier-function
+step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,coverage,mutants build/ci/so-top-function
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout at full size

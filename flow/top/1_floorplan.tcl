@@ -63,8 +63,11 @@ set channel_x       [expr {floor($channel_x / $pitch_grid) * $pitch_grid}]
 set die_width  [expr {$partition_width + 3 * $partition_pitch + 2 * $channel_x}]
 set die_height [expr {$partition_height + 2 * $channel_y}]
 
+# The rows stop one row short of the south and north die edges. A rail on
+# the die edge got no via up to the grid, and sign-off read 185.6 mV of
+# drop on the cells of the top row.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-                     -core_area [list 0 0 $die_width $die_height] \
+                     -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] \
                      -site $site_name
 source $platform/openRoad/make_tracks.tcl
 

@@ -95,14 +95,18 @@ set m7_spacing 1.0
 set m7_pitch   [expr {$period / 6.0}]
 set m7_offset  [expr {$channel_x / 2.0 - $m7_width - $m7_spacing / 2.0}]
 
+# M8 and M9 carry no signal. The four partitions draw about 0.74 A through
+# this grid, and at a pitch of 20.52 um on M8 and 41.76 um on M9 sign-off
+# read up to 86.6 mV of drop, most of it east of the last M9 pair. Both
+# layers are therefore laid twice as dense.
 set m8_width   1.6
 set m8_spacing 2.0
-set m8_pitch   20.52
+set m8_pitch   10.26
 set m8_offset  4.0
 
 set m9_width   1.6
 set m9_spacing 2.0
-set m9_pitch   [expr {2 * $m7_pitch}]
+set m9_pitch   $m7_pitch
 set m9_offset  [expr {$m7_offset + $m7_pitch / 2.0}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Each carrier's input register and its sample and configuration handover
 # registers are placed here bit by bit under the partition pin that the bit
-# feeds, and fixed: the input register in the six rows along the die edge over
+# feeds, and fixed: the input register in the six lowest rows over
 # its eqN pins, the handover registers in the six rows under the partition.
 # Left to the placer, these registers spread into the vertical channels, away
 # from the pins that they serve.
@@ -86,7 +86,7 @@ foreach partition [$block getInsts] {
 
   # The row that touches the partition is taken out by the tap halo.
   set halo_row [expr {[[$partition getBBox] yMin] / $row_step - 1}]
-  place_bank $input_bank 0 $register_rows
+  place_bank $input_bank 1 $register_rows
   place_bank $handover_bank [expr {$halo_row - $register_rows}] $register_rows
   incr fixed [expr {[llength $input_bank] + [llength $handover_bank]}]
 }

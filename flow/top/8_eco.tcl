@@ -15,9 +15,12 @@ set rpt $reports/8_eco
 # The fillers make way for the repair's cells and are laid again after it.
 unset_dont_use [get_lib_cells */HB*]
 remove_fillers
+# Sign-off read one hold cell 1.5 ps over the slew limit of 320 ps after a
+# repair without margin, so slew and load keep a tenth in hand here.
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -hold_margin  $hold_margin \
+  -design_args  {-slew_margin 10 -cap_margin 10} \
   -route_args   {-droute_time_limit 1800}
 filler_placement $fill_cells
 global_connect

@@ -53,6 +53,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set group [lrange $flops $first $last]
 
+  # The chain ends on the flop nearest its scan_out pin, since the functional
+  # mode times that port with the output budget of the others. Ended where
+  # the walk left off, a chain's last flop stood up to 150 um from its pin
+  # and missed by 232.7 ps at sign-off.
+  lassign [port_location "scan_out\[$bit\]"] out_x out_y
+  set end_index 0
+  set end_distance -1
+  set index 0
+  foreach flop $group {
+    set distance [expr {abs([lindex $flop 0] - $out_x) + abs([lindex $flop 1] - $out_y)}]
+    if {$end_distance < 0 || $distance < $end_distance} {
+      set end_distance $distance
+      set end_index $index
+    }
+    incr index
+  }
+  set end_flop [lindex $group $end_index]
+  set group [lreplace $group $end_index $end_index]
+
   lassign [port_location "scan_in\[$bit\]"] here_x here_y
   set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
   set here_clock ""
@@ -78,6 +97,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst]
     lappend order [$inst getName]
   }
+  set inst [lindex $end_flop 2]
+  [$inst findITerm SI] connect $previous
+  set previous [output_net $inst]
+  lappend order [$inst getName]
 
   # The RTL ties scan_out low through a buffer; that driver is removed and
   # the port joins the last flop.
