@@ -89,8 +89,15 @@ every port but ``scan_clk``                     shift   2000 (40%)  0
 ``scan_clk`` in ``func`` and ``clk`` in ``shift`` are plain inputs that the
 clock multiplexer stops, and take the budget of the other inputs. In the
 ``flow`` file the functional ports and ``rst_n`` keep their ``func`` budget
-on ``clk``, and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
-their ``shift`` budget on ``scan_clk``.
+on ``clk``, and ``scan_en``, ``scan_in`` and ``scan_out`` their ``shift``
+budget on ``scan_clk``. ``test_mode`` gets 500 ps on ``scan_clk`` there,
+because it meets the clock multiplexer, whose check falls on the low half
+of ``scan_clk``, and 2000 ps after the mean arrival lay past that edge. The
+sign-off modes hold ``test_mode`` constant, so they have no such check.
+``scan_in`` and ``scan_out`` also keep their ``func`` budget on ``clk`` in
+the ``flow`` file, since the ``func`` mode times them. With the ``shift``
+budget alone the flow left a chain's last flop 150 um from its port, and
+sign-off read -232.7 ps to ``scan_out[33]``.
 
 4. Partition port budgets
 =========================

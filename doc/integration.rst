@@ -10,10 +10,9 @@ per-carrier equalizers and the FEC demapper. It contains four copies of the
 hardened partition ``icic_carrier`` in one row, carriers 1 to 4 from west
 to east, with the top's logic and 16 memory macros in the channels between
 them. Samples and packets enter on the south edge and results leave on the
-north edge, each group in carrier order. The die is 513.000 by 206.280 um
-(Inter-Carrier Interference Canceller: Top Floorplan, section 2). The
-outline is not frozen yet and may shrink by about 4% of its area at RTL
-freeze (Specification, section 12.3). The base revision (QPSK and 16QAM) and the 64QAM
+north edge, each group in carrier order. The die is 511.056 by 203.580 um
+(Inter-Carrier Interference Canceller: Top Floorplan, section 2), and its
+outline is frozen (Specification, section 12.3). The base revision (QPSK and 16QAM) and the 64QAM
 revision share the outline, the pins and the power grid, so either can be
 dropped into the same place in the chip.
 

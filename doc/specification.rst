@@ -756,8 +756,8 @@ Partition  M6       horizontal  0.288       4.320       straps and supply pins
 Top        M1, M2   along rows  0.018       0.540       rails in the channels
 Top        M7       vertical    0.544       20.880      cross the partitions' M6 pins and
                                                         the deskew macros' M4 bars
-Top        M8       horizontal  1.600       20.520      straps
-Top        M9       vertical    1.600       41.760      supply pins, 12 a net, full height
+Top        M8       horizontal  1.600       10.260      straps
+Top        M9       vertical    1.600       20.880      supply pins, 24 a net, full height
 =========  =======  ==========  ==========  ==========  ====================================
 
 The top's supply pins are its M9 straps over the full die height, which

@@ -43,6 +43,8 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 27    top           trial g, global route  -67.3     -3,996     -4.7      --       31        --   --          f00c5b2, top_upright_macros.rst
 28    top           detailed route         --        --         --        --       --        1.5k --          ebde390, top_upright_macros.rst
 29    top           routed repair, GDS     +0.85     0          +10.5     --       1,615     0    --          019d705, top_upright_macros.rst
+30    top           whole sign-off, FAIL   -232.7    --         --        --       --        0    --          4049143, top_signoff.rst
+31    top           routed repair, GDS     +1.40     0          +10.1     --       1,265     0    --          1804cb7, top_upright_macros.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The

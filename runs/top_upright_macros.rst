@@ -101,7 +101,13 @@ fifths of their partition.
 =========
 
 The layout of commit 019d705 routed with no violation, and the routed
-repair stage closed its timing. The figures against the first routed top
+repair stage closed its timing. Its first whole sign-off run then failed
+the top's IR drop (12.4% VDD, 26.5% VSS), the port skew at one chain's
+last register, one slew 1.5 ps over its limit, and the func timing of
+the scan ports, which the flow's constraints had timed on ``scan_clk``
+alone. The grid, the rows, the chain ends and the constraints were
+changed for them (commit 1804cb7), and that layout is the one of the
+table below; its sign-off is recorded in the Run Record: Top Sign-off. The figures against the first routed top
 (run 16) are listed in the following table, with the flow's constraints
 at SS for setup and FF for hold.
 
@@ -110,9 +116,9 @@ Figure                          Turned macros         Upright macros
 ==============================  ====================  ====================
 Die                             513.000 x 206.280 um  511.056 x 203.580 um
 Router violations               12,722                0
-Setup WNS, routed               -40.1 ps              -85.6 ps
-Setup WNS, after routed repair  not run               +0.85 ps
-Hold WNS, after routed repair   not run               +10.5 ps
+Setup WNS, routed               -40.1 ps              -41.1 ps
+Setup WNS, after routed repair  not run               +1.40 ps
+Hold WNS, after routed repair   not run               +10.1 ps
 Partition setup, routed         +6.8 ps               +12.0 ps
 ==============================  ====================  ====================
 
