@@ -116,7 +116,9 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Default via arrays put the V6 cuts of these stacks 34 nm apart, and the
+# deck asks for 45 nm (17,242 markers at sign-off).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default via arrays between M8 and M9 break the cut spacing rules.

@@ -113,10 +113,21 @@ report_partition_clocks $reports/6_cts_partitions.rpt
 # gate whose enable misses gets buffers ahead of its clock pin, one at a time,
 # until the check passes or the gate's registers would fall 40 ps behind the
 # mean arrival, which the handover's port budget to the partition allows.
+# The gates of the input registers are left alone, since those registers
+# must stay within 35.7 ps of the mean arrival; the routed repair stage
+# balances them.
 set gate_buffer BUFx4_ASAP7_75t_L
 set delayed 0
 set mean [mean_clock_arrival clk ss]
+array unset port_gate
+foreach endpoint [get_fanout -from [get_ports eq*] -endpoints_only] {
+  set clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
+  if {[llength $clock] != 1} { continue }
+  set gate [clock_gate_of $clock]
+  if {$gate ne ""} { set port_gate([get_full_name $gate]) 1 }
+}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {[info exists port_gate([get_full_name $gate])]} { continue }
   set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
   set clock  [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
   set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
@@ -137,6 +148,15 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 puts "cts: $delayed buffers ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The input registers are brought to the mean arrival before hold repair,
+# since hold cells sized for a late input register cost their setup later.
+balance_port_gates
 detailed_placement
 estimate_parasitics -placement
 

@@ -10,15 +10,42 @@ file mkdir $reports
 set rpt $reports/8_eco
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The input registers are balanced again on the extracted layout, since the
+# top's mean arrival moves with routing: sign-off read those of carrier 3
+# 43.8 ps early in one layout, and another had them 41.7 ps late. The nets
+# whose pins change are routed again.
+remove_fillers
+global_route -start_incremental
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "eco: the detailed route left faults, so the port registers are balanced on estimates: $message"
+  estimate_parasitics -placement
+}
+set touched [balance_port_gates]
+detailed_placement
+foreach name $touched {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {[llength $touched] > 0} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-# The fillers make way for the repair's cells and are laid again after it.
+# The fillers, taken out above, are laid again after the repair.
 unset_dont_use [get_lib_cells */HB*]
-remove_fillers
+
 # Sign-off read one hold cell 1.5 ps over the slew limit of 320 ps after a
 # repair without margin, so slew and load keep a tenth in hand here.
+# Sign-off's extraction read 0.1 ps less setup than the repair's on one
+# clock gate enable, so the repair aims 5 ps above zero.
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -setup_margin 5 \
   -hold_margin  $hold_margin \
   -design_args  {-slew_margin 10 -cap_margin 10} \
   -route_args   {-droute_time_limit 1800}

@@ -152,3 +152,65 @@ proc report_partition_clocks {file} {
   }
   close $out
 }
+
+# The clock gate that drives a register's clock pin through buffers, if any.
+proc clock_gate_of {pin} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 0} { return "" }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} { return $cell }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} { return "" }
+  }
+  return ""
+}
+
+# The input registers behind each clock gate must lie within 35.7 ps of the
+# mean arrival. A gate whose registers come more than 15 ps late is moved up
+# the tree, one buffer at a time, while that leaves them no more than 15 ps
+# early; one whose registers come more than 15 ps early gets buffers of about
+# 20 ps ahead of its clock pin. The nets whose pins change are returned.
+proc balance_port_gates {} {
+  set mean [mean_clock_arrival clk ss]
+  array set group {}
+  foreach endpoint [get_fanout -from [get_ports eq*] -endpoints_only] {
+    set clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
+    if {[llength $clock] != 1} { continue }
+    set gate [clock_gate_of $clock]
+    if {$gate ne ""} { lappend group([get_full_name $gate]) $clock }
+  }
+  set block   [ord::get_db_block]
+  set touched {}
+  foreach gate_name [lsort [array names group]] {
+    set sum 0.0
+    foreach pin $group($gate_name) { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    set late  [expr {$sum / [llength $group($gate_name)] - $mean}]
+    set clock [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
+    set moves 0
+    for {set level 0} {$level < 4 && $late > 15.0} {incr level} {
+      set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+      set cell   [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} { break }
+      set input  [get_pins -of_objects $cell -filter "direction == input"]
+      set gain   [expr {[get_property $clock arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      if {$late - $gain < -15.0} { break }
+      set iterm  [[$block findInst $gate_name] findITerm CLK]
+      set parent [$block findNet [get_full_name [get_nets -of_objects $input]]]
+      lappend touched [[$iterm getNet] getName] [$parent getName]
+      $iterm disconnect
+      $iterm connect $parent
+      set late [expr {$late - $gain}]
+      incr moves
+    }
+    set count [expr {$late < -15.0 ? int(ceil((-15.0 - $late) / 20.0)) : 0}]
+    for {set step 0} {$step < $count} {incr step} {
+      set name [string map {[ _ ] _ \\ {}} $gate_name]_port$step
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
+      lappend touched ${name}_net [get_full_name [get_nets -of_objects [get_pins ${name}/A]]]
+    }
+    puts [format "port registers of %s: %+.1f ps from the mean before, %d moves up the tree, %d buffers" \
+      $gate_name [expr {$sum / [llength $group($gate_name)] - $mean}] $moves $count]
+  }
+  return [lsort -unique $touched]
+}
