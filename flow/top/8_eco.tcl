@@ -23,6 +23,25 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   estimate_parasitics -placement
 }
 set touched [balance_port_gates]
+
+# Sign-off times the clock paths of the input registers about 45 ps earlier
+# against the mean than this session does: the layout of commit 2a2d46d,
+# balanced here to within 15 ps, read its input registers 63.2 ps (SS),
+# 48.1 ps (TT) and 39.9 ps (FF) ahead of the mean at sign-off. Each input
+# register's clock gate therefore gets two more buffers, about 40 ps at SS
+# and 20 ps at FF.
+foreach carrier {1 2 3 4} {
+  set gate_name u_input${carrier}.u_data_gate.u_icg
+  set clock [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
+  foreach step {0 1} {
+    set name u_input${carrier}_port_delay$step
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
+    set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
+    lappend touched [get_full_name [get_nets -of_objects $clock]] \
+      [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
+  }
+}
+set touched [lsort -unique $touched]
 detailed_placement
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]
@@ -39,15 +58,15 @@ if {[llength $touched] > 0} {
 # The fillers, taken out above, are laid again after the repair.
 unset_dont_use [get_lib_cells */HB*]
 
-# Sign-off read one hold cell 1.5 ps over the slew limit of 320 ps after a
-# repair without margin, so slew and load keep a tenth in hand here.
-# Sign-off's extraction read 0.1 ps less setup than the repair's on one
-# clock gate enable, so the repair aims 5 ps above zero.
+# Sign-off read hold cells up to 33 ps over the slew limit of 320 ps after
+# a repair with a tenth in hand, so slew and load keep a quarter here.
+# Sign-off read 9 ps less setup than the repair on a path across a
+# partition, so the repair aims 15 ps above zero.
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
-  -setup_margin 5 \
+  -setup_margin 15 \
   -hold_margin  $hold_margin \
-  -design_args  {-slew_margin 10 -cap_margin 10} \
+  -design_args  {-slew_margin 25 -cap_margin 25} \
   -route_args   {-droute_time_limit 1800}
 filler_placement $fill_cells
 global_connect

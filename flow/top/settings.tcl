@@ -207,7 +207,9 @@ proc balance_port_gates {} {
     for {set step 0} {$step < $count} {incr step} {
       set name [string map {[ _ ] _ \\ {}} $gate_name]_port$step
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
-      lappend touched ${name}_net [get_full_name [get_nets -of_objects [get_pins ${name}/A]]]
+      set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
+    lappend touched [get_full_name [get_nets -of_objects $clock]] \
+      [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
     }
     puts [format "port registers of %s: %+.1f ps from the mean before, %d moves up the tree, %d buffers" \
       $gate_name [expr {$sum / [llength $group($gate_name)] - $mean}] $moves $count]
