@@ -715,6 +715,16 @@ Base              near 61%     56.2%, routed and signed off             measured
                                signed off
 ================  ===========  =======================================  ===========
 
+The RTL of the base revision is frozen at commit ebde390, with line
+coverage of 100% at both levels and branch coverage of 100% (partition)
+and 99.1% (top). Its last two changes came from the
+top's layout reports: each packet queue entry's tag got a clock gate of its
+own, and the queue's head is selected by a one-hot copy of the read
+pointer, both with the same function (Run Record: Top, Upright Deskew
+Macros and Routing over the Partitions, section 3). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test,
+recorded with it.
+
 The 64QAM revision grows the synthesized area by 16.8% against the 8% of
 the plan, so the two limits cannot both be met. The 66% limit of the final
 revision decides the outline, and the base revision lands at 56.2% (Run
