@@ -58,9 +58,9 @@ sign-off pending list.
 |      |                                          |          |                                            | cycles. Its self-test fails on |                  |
 |      |                                          |          |                                            | a setting gate without reset.  |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R5   | A flow SDC that holds ``test_mode`` and  | medium   | Each level's flow SDC has both clocks live | Sign-off timing in ``shift``   | open, flat shift |
-|      | ``scan_en`` at 0 hides every scan path.  |          | through the clock multiplexer as exclusive | at both corners on the routed  | hold -4.5 ps at  |
-|      | Shift hold at the fast corner then       |          | groups and leaves the test controls free.  | layout of each level, and flat | FF               |
+| R5   | A flow SDC that holds ``test_mode`` and  | medium   | Each level's flow SDC has both clocks live | Sign-off timing in ``shift``   | covered          |
+|      | ``scan_en`` at 0 hides every scan path.  |          | through the clock multiplexer as exclusive | at both corners on the routed  |                  |
+|      | Shift hold at the fast corner then       |          | groups and leaves the test controls free.  | layout of each level, and flat |                  |
 |      | appears only at sign-off, after          |          | The ``func`` and ``shift`` SDCs with case  | timing in ``shift``.           |                  |
 |      | utilization was counted.                 |          | analysis serve sign-off only, and          |                                |                  |
 |      |                                          |          | utilization counts the shift hold buffers. |                                |                  |
@@ -71,34 +71,34 @@ sign-off pending list.
 |      | synchronizer, so a short low pulse       |          | outcome of a one-cycle pulse are stated    | ``random_start`` run.          |                  |
 |      | between edges is lost.                   |          | (Specification, section 8).                |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R7   | A partition sized from synthesized cell  | high     | The outline is sized from the routed       | Routed utilization near 61%    | open, base       |
-|      | area at 66% leaves out scan flops, clock |          | estimate, near 21,600 um2 (about 116 by    | for the base revision and at   | 55.2%, 64QAM     |
-|      | gates, the tree, repair buffers and      |          | 186 um), and confirmed on the trial layout | most 66% for the 64QAM         | 63.4%            |
+| R7   | A partition sized from synthesized cell  | high     | The outline is sized from the routed       | Routed utilization near 61%    | open, base 56.2% |
+|      | area at 66% leaves out scan flops, clock |          | estimate, near 21,600 um2 (about 116 by    | for the base revision and at   | (64QAM 64.6%)    |
+|      | gates, the tree, repair buffers and      |          | 186 um), and confirmed on the trial layout | most 66% for the 64QAM         |                  |
 |      | taps, about a fifth more. The 64QAM      |          | after scan, tree and repair before it is   | revision, counted from the     |                  |
 |      | revision then lands near 78% and cannot  |          | frozen.                                    | routed DEF.                    |                  |
 |      | close in the frozen outline.             |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R8   | A 30 um band of top logic along the      | medium   | Every gap is a channel of at most 10 um,   | Floorplan check in CI (channel | open, 1,358 pins |
-|      | south edge breaks the 10 um channel      |          | and the top's logic and 16 macros sit in   | widths, macro legality and     | without access   |
-|      | limit and the 2.5:1 die.                 |          | the channels of a die of 513.000 by        | orientation),                  |                  |
-|      |                                          |          | 206.280 um. Macro orientation is chosen on | ``target-channels``, and       |                  |
+| R8   | A 30 um band of top logic along the      | medium   | Every gap is a channel of at most 10 um,   | Floorplan check in CI (channel | covered          |
+|      | south edge breaks the 10 um channel      |          | and the top's logic and 16 macros sit in   | widths, macro legality and     |                  |
+|      | limit and the 2.5:1 die.                 |          | the channels of a die of 511.056 by        | orientation),                  |                  |
+|      |                                          |          | 203.580 um. Macro orientation is chosen on | ``target-channels``, and       |                  |
 |      |                                          |          | the trial floorplan.                       | router access to every macro   |                  |
 |      |                                          |          |                                            | and partition pin.             |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R9   | With the top grid fed at a few bump      | medium   | The top's supply pins are its M9 straps    | The ``ir`` check at both       | open, partition  |
-|      | points, the drop beside the south macros |          | over their full length, M7 straps cross    | levels and ``target-ir``, the  | 0.58%, top not   |
-|      | (4 mW each in 234 um2) was above 2%. M6  |          | the partitions' M6 pins, and the grid is   | sum of both drops against 3%.  | measured         |
+| R9   | With the top grid fed at a few bump      | medium   | The top's supply pins are its M9 straps    | The ``ir`` check at both       | open, top 5.3%   |
+|      | points, the drop beside the south macros |          | over their full length, M7 straps cross    | levels and ``target-ir``, the  | VDD, 4.9% VSS    |
+|      | (4 mW each in 234 um2) was above 2%. M6  |          | the partitions' M6 pins, and the grid is   | sum of both drops against 3%.  |                  |
 |      | and M8 both run horizontally, so the     |          | sized for the 64QAM revision's power.      |                                |                  |
 |      | top's straps never crossed the           |          |                                            |                                |                  |
 |      | partitions' supply pins.                 |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R10  | The partitions' clock insertion delay    | high     | The top's tree reaches each partition's    | ``target-flat``, flat timing   | open, flat setup |
-|      | adds to the top's, so ``result_*`` to    |          | ``clk`` pin early by the partition's       | across both levels with the    | -51.0 ps         |
-|      | ``fecN_*`` loses it from the 357 ps      |          | insertion delay, so the partition's port   | port skew across levels.       |                  |
+| R10  | The partitions' clock insertion delay    | high     | The top's tree reaches each partition's    | ``target-flat``, flat timing   | open, flat port  |
+|      | adds to the top's, so ``result_*`` to    |          | ``clk`` pin early by the partition's       | across both levels with the    | skew 40.0 ps at  |
+|      | ``fecN_*`` loses it from the 357 ps      |          | insertion delay, so the partition's port   | port skew across levels.       | SS               |
 |      | output budget and the exchange sees it   |          | registers lie within 30 ps of the top's    |                                |                  |
 |      | as skew.                                 |          | mean arrival.                              |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R11  | The port register skew bar was taken as  | low      | The tree is built to 30 ps and 35.7 ps is  | Port skew figure of each       | run pending      |
+| R11  | The port register skew bar was taken as  | low      | The tree is built to 30 ps and 35.7 ps is  | Port skew figure of each       | covered          |
 |      | 36 ps. It is 5% of the period, 35.7 ps.  |          | kept as the bar.                           | level's sign-off and of        |                  |
 |      |                                          |          |                                            | ``target-flat``.               |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
@@ -124,9 +124,9 @@ sign-off pending list.
 |      |                                          |          | the word before delayed it (Specification, |                                |                  |
 |      |                                          |          | sections 5.4, 6.1 and 6.2).                |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R15  | The release decision of the first top    | high     | Each carrier registers its status beside   | The top testbench's latency    | open, -51.0 ps   |
-|      | RTL combined the status of all four      |          | it, and four identical release copies      | assertion in every run, and    | on the release   |
-|      | carriers across the die in one cycle.    |          | register it again, so every status crosses | setup timing of the top's      | copies           |
+| R15  | The release decision of the first top    | high     | Each carrier registers its status beside   | The top testbench's latency    | covered          |
+|      | RTL combined the status of all four      |          | it, and four identical release copies      | assertion in every run, and    |                  |
+|      | carriers across the die in one cycle.    |          | register it again, so every status crosses | setup timing of the top's      |                  |
 |      | The top's placement missed setup by 324  |          | the die in a cycle of its own. The top's   | layout.                        |                  |
 |      | ps, and every failing path lay on that   |          | input latency becomes 5 cycles, and        |                                |                  |
 |      | decision.                                |          | release holds are replaced by one packet   |                                |                  |
@@ -173,8 +173,8 @@ sign-off pending list.
 |      | defined effect on the word count.        |          | carrier's lag counts in the skew limit     | on carrier 1 at full rate, and |                  |
 |      |                                          |          | (Specification, sections 4.2 and 5.3).     | ``workload`` run.              |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| S6   | The top's IR-drop check has no figure    | low      | No change. Sign-off counts each hardened   | The top's ``ir`` check once    | open, top not    |
-|      | for the partitions' current.             |          | block at the top with the power of the     | both levels are signed off,    | measured         |
+| S6   | The top's IR-drop check has no figure    | low      | No change. Sign-off counts each hardened   | The top's ``ir`` check once    | covered, drop    |
+|      | for the partitions' current.             |          | block at the top with the power of the     | both levels are signed off,    | open under R9    |
 |      |                                          |          | block's own sign-off run, SRAMs included,  | and ``target-ir``.             |                  |
 |      |                                          |          | so the partitions' current is drawn at     |                                |                  |
 |      |                                          |          | their supply pins. The locked limits need  |                                |                  |
@@ -207,46 +207,29 @@ runs made for this table. Their figures are listed in the following table.
 =================  ===================================================  ============================================
 Finding            Figure                                               Source
 =================  ===================================================  ============================================
-R5, R11            partition passed sign-off in both modes, hold +6.8   Run Record: First Whole Sign-off of the
-                   ps at FF, port-register skew 13.2 ps                 Partition, section 1
-R5, R10, R11, R15  flat setup -51.0 ps at func SS, flat hold -4.5 ps    Run Record: Flat Timing and the Targets
-                   at FF in ``func`` and ``shift``, port skew 26.8 ps   Outside Sign-off, section 3
-                   SS and 20.7 ps FF, all on the top's global routes
-R7                 base 55.2% routed, 64QAM revision 63.4% in a trial   Run Record: 64QAM Revision, Trial Synthesis
-                   layout of the same outline                           and Benches, sections 3 and 5
-R8                 channels 9.720 to 9.990 um, detailed routing stops   Run Record: Top Clock Tree and Routing,
-                   at 1,358 partition exchange pins on M4 (DRT-0073)    sections 1 and 4
-R9, S6             partition 0.53% VDD and 0.58% VSS of its 1%, top     Run Record: Flat Timing and the Targets
-                   not measured                                         Outside Sign-off, section 3
+R5, R11            partition and top signed off in both modes at all    Run Record: First Whole Sign-off of the
+                   corners for timing; port-register skew 11.9 ps       Partition, section 1, and Run Record: Top
+                   (partition) and 21.0 ps (top)                        Sign-off, section 2
+R7                 base 56.2% routed, 64QAM revision 64.6% in the       Run Record: 64QAM Revision, Trial Synthesis
+                   frozen outline                                       and Benches, section 5
+R8                 channels 9.936 to 9.990 um, 0 router and DRC         Run Record: Top Sign-off, section 2
+                   violations at the top
+R9, S6             partition 0.56% VDD and 0.58% VSS, top 5.32% and     Run Record: Top Sign-off, section 3
+                   4.92%, sum 5.88% and 5.50%
+R10, R15           flat setup +16.0 ps and hold +7.3 ps; port skew      Run Record: Flat Timing and the Targets
+                   across levels 40.0 ps at SS, 12.2 ps at FF           Outside Sign-off, section 5
 =================  ===================================================  ============================================
 
-R5 is covered at the partition, which passed a whole sign-off with
-``shift`` at both corners. It stays open because the top is laid out only
-through global routing, and flat hold there misses by 4.5 ps at FF in the
-packet queues of carriers 1 and 3, before the top's routed hold repair.
+R7 stays open because its two figures cannot both be met. The 64QAM
+revision grows the partition's synthesized area by 16.8%, where the plan
+assumed 8%, so the outline that keeps the revision under 66% puts the base
+at 56.2%, not near 61%.
 
-R7 is open because its two figures cannot both be met. The 64QAM revision
-grows the partition's synthesized area by 16.8% and its total area with
-macros by about 15%, where the plan assumed 8%. An outline that puts the
-revision at 66% therefore puts the base near 57%, not near 61%. The
-revision's trial layout lands at 63.4% in the present outline, so the
-outline may shrink by about 4% of its area at RTL freeze. That layout has
-no sign-off run and misses routed hold by 0.8 ps.
-
-R10 and R15 share their figure. Every flat miss lies inside the top, and
-no path into, out of or inside a partition misses. The worst setup path
-runs from a release copy of carrier 1 (``u_deskew_control1.u_release``) to
-the handover clock gate, so the release decision that R15 pipelined is
-again the top's worst path on global routes. It met at placement with the
-partition's timing views (+9.1 ps) and after the tree (+4.7 ps). The port
-skew across levels is within 30 ps on the global routes, so R11 waits for
-the top's routed layout and its sign-off.
-
-R8 is open because the router does not yet reach every pin. The channels,
-the macro placement and the orientations pass the floorplan check, but
-detailed routing of the top finds no access point for 1,358 exchange pins
-of the partitions on M4, so access to the macro pins has not been shown
-either.
+R9 is open: the top's grid, checked for the first time in a whole sign-off
+of the top, leaves 5.32% of drop at the deskew macros and in the south
+channel, against the top's 2%. R10 is open on the flat port skew at SS:
+the partitions' port registers lie 40 ps ahead of the top's mean on the
+sign-off parasitics, where the top's flow read them within 21 ps.
 
 R16 was found by ``make check-xprop-top``, which failed with 12 signals
 unknown after a reset of 2 cycles. A reset of 3 cycles passed, which

@@ -45,6 +45,10 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 29    top           routed repair, GDS     +0.85     0          +10.5     --       1,615     0    --          019d705, top_upright_macros.rst
 30    top           whole sign-off, FAIL   -232.7    --         --        --       --        0    --          4049143, top_signoff.rst
 31    top           routed repair, GDS     +1.40     0          +10.1     --       1,265     0    --          1804cb7, top_upright_macros.rst
+32    top           whole sign-off, FAIL   -0.055    -0.055     +8.3      20,423   --        0    --          1804cb7, top_signoff.rst
+33    top           sign-off, stopped      -2.6      -2.6       --        20,423   --        0    --          2a2d46d, top_signoff.rst
+34    top           routed repair, GDS     +23.6     0          +10.2     --       114       0    --          4928bab, top_signoff.rst
+35    top           whole sign-off, OPEN   +9.6      0          +8.3      20,423   --        0    734 mW      4928bab, top_signoff.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -71,6 +75,7 @@ Record                         Subject
 ``top_route.rst``              the top's partition views, clock tree and routing
 ``top_detail_route.rst``       the top's pin access, clock balance on global routes and detailed route
 ``top_upright_macros.rst``     the deskew macros upright in the vertical channels and the top's M6 over the partitions
+``top_signoff.rst``            the top's whole sign-off runs, their findings and the open IR drop
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure

@@ -152,7 +152,41 @@ arrival of up to 2 ns. The port skew is therefore read with the
 multiplexer's other inputs cut for the reading only, and the slack is
 timed with the constraints as written.
 
-5. Checks on bad inputs
+5. Sign-off outputs of both levels
+==================================
+
+The targets were run again on the sign-off outputs of the partition's run
+21 (commit f00c5b2, ``SIGNOFF PASS``) and the top's run 35 (commit
+4928bab, ``SIGNOFF OPEN``, IR drop only), with the scripts of the same
+commit. The flat netlist and parasitics are those that each run wrote.
+The results are listed in the following table.
+
+================================  =====================================  ======
+Check                             Result                                 State
+================================  =====================================  ======
+Flat setup, func, SS and FF       +16.0 ps, +197.1 ps                    PASS
+Flat hold, func, SS and FF        +14.9 ps, +7.3 ps                      PASS
+Flat setup, shift, SS and FF      +2,596 ps, +2,771 ps                   PASS
+Flat hold, shift, SS and FF       +14.9 ps, +7.3 ps                      PASS
+Port skew across levels, SS       40.0 ps in both modes (35.7 ps)        OPEN
+Port skew across levels, FF       12.2 ps in both modes                  PASS
+SLVT share                        13.5% partition, 11.3% top, 13.3% of   PASS
+                                  the whole design (337,914 cells)
+Partition utilization             56.2% (at most 66%)                    PASS
+Channels                          9.936 to 9.990 um (at most 10 um)      PASS
+IR drop, both levels summed       5.88% VDD, 5.50% VSS (3%)              OPEN
+================================  =====================================  ======
+
+The flat setup and hold misses of section 3, on the top's global routes,
+are gone on the routed and repaired top. The port skew across levels
+misses at SS: the partitions' port registers lie 40 ps ahead of the top's
+mean of 696.9 ps on the sign-off parasitics (worst
+``u_carrier1/u_result.result_soft[185]``), where the top's flow read the
+partitions' registers within 21 ps of its mean. Their ``clk`` pins need
+about 20 ps more delay at SS, and the top's grid is the cause of the IR
+sum (Run Record: Top Sign-off, section 3). Both stay in the pending list.
+
+6. Checks on bad inputs
 =======================
 
 ``make targets-selftest`` passes only when each check fails on a bad
@@ -176,7 +210,7 @@ IR drop               0.9% and 2.5% on VDD                        FAIL at 3.40%,
 IR drop               top report without an ir check              FAIL, cannot run
 ====================  ==========================================  =====================================
 
-6. Not measured
+7. Not measured
 ===============
 
 The top's share of the IR drop waits for the top's whole sign-off run, so

@@ -11,55 +11,60 @@ hardened partition `icic_carrier` hold the tentative slicer, the leakage
 FIRs from each neighbour, the final slicer and the sign-data delayed LMS.
 The design has 32 `fakeregfile_64x64` macros.
 
-<img src="doc/images/icic_carrier_placed.png" width="160" alt="placed partition">
+<img src="doc/images/icic_top_routed.png" width="600" alt="routed top">
 
-The picture shows one placed partition, with its four sample-buffer macros
-on the north-south axis.
+The picture shows the routed top, with the four partitions in one row and
+the 16 deskew macros upright in the vertical channels beside them. The
+buses of the macros run on M7 over the partitions' west and east strips.
 
 ## Status
 
-This is the base revision (QPSK and 16QAM). The specification, the
-reference models, the RTL of both levels, both testbenches, the
-constraints, synthesis, floorplans, scan and placement of both levels
-exist, and the 64QAM revision exists as patches in `eco/qam64/`.
+This is the base revision (QPSK and 16QAM), with its RTL frozen at commit
+ebde390 and the partition outline frozen at 115.344 by 183.600 um (die
+511.056 by 203.580 um). Both levels are laid out at full size to GDS, and
+the 64QAM revision exists as patches in `eco/qam64/` with a routed trial
+partition in the frozen outline. The figures below come from commits
+f00c5b2 (partition) and 4928bab (top).
 
 - **Closed:** the partition `icic_carrier` passed a whole sign-off run
   (SIGNOFF PASS, 28 checks), see [runs/signoff_carrier.rst](runs/signoff_carrier.rst).
-- **Open:** the top `icic_top` is laid out through detailed routing, which
-  leaves 12,722 router violations, 12,616 of them at the pins of the turned
-  deskew macros (see [runs/top_detail_route.rst](runs/top_detail_route.rst)), and has no
-  whole sign-off run, so the design is **not signed off**. The partition
-  outline is not yet frozen (the 64QAM revision lands at 63.4% of it, and
-  the final revision must reach 66%). RTL freeze has not been declared.
-  Every known miss is listed in `signoff/pending`.
+- **Open:** the top `icic_top` passed 28 of its sign-off checks, DRC, LVS,
+  timing, clocks and mutants among them, and fails only the static IR drop
+  (5.32% VDD, 4.92% VSS against its 2% share), so its verdict is SIGNOFF
+  OPEN and the design is **not signed off**
+  (see [runs/top_signoff.rst](runs/top_signoff.rst)). The sum of both levels'
+  drops fails the 3% per rail for the same reason, and flat timing across
+  both levels meets setup and hold but reads the partitions' port
+  registers 40.0 ps ahead of the top's mean at SS (limit 35.7 ps). Every
+  known miss is listed in `signoff/pending`. The top's grid and the
+  partitions' clock delay are the next work.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, listed in
-[runs/README.rst](runs/README.rst). The partition's figures are from its
-whole sign-off run at commit 61a118f (run 9, SIGNOFF PASS). The top is laid
-out through detailed routing but not yet clean or signed off, so its figures
-come from the flow's own reports and from the flat timing run of
-[runs/targets.rst](runs/targets.rst), which estimates the top's parasitics
-from global routes.
+[runs/README.rst](runs/README.rst): the partition's whole sign-off run 21
+at commit f00c5b2, the top's whole sign-off run 35 at commit 4928bab, and
+the flat timing and target scripts of [runs/targets.rst](runs/targets.rst)
+on the sign-off outputs of both runs.
 
-| Target | Limit | Partition (signed off) | Top (not signed off) | Run |
+| Target | Limit | Partition (signed off) | Top (sign-off open) | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +9.6 ps setup | -28.0 ps routed (sign-off slack check, not clean) | 9, 17 |
-| Hold at FF | met | +6.8 ps | +4.2 ps routed | 9, 17 |
-| Scan shift, both corners | 5.0 ns | +2,365 ps setup, hold met | +2,630.7 ps flat estimate | 9, targets |
-| Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | not yet signed off | 9 |
-| Port-register skew | 35.7 ps | 13.2 ps | 26.8 ps across levels, estimate | 9, targets |
-| Clock-pin slew, typical | 60 ps | 44.1 ps | 37.7 ps, partitions' port registers within 11.5 ps of the top's mean | 9, 17 |
-| SLVT share | at most 25% of cells | 12.9% | 12.2% of the whole design | targets |
-| Partition utilization | 66% final, base near 61% | 55.2% base, 63.4% 64QAM trial (outline not yet frozen) | -- | 9, 13 |
-| Top channels | at most 10 um | -- | 9.720 to 9.990 um | targets |
-| Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 9, 8 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.58% | not yet measured | 9 |
-| Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 9 |
-| Throughput | 8 symbols per cycle | -- | 8.000 | top bench |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7%, 100% | 96.7%, 100% | 9, CI |
-| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized, 74,439 placed | 331,864 placed with four partitions | 9, targets |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +16.0 ps setup | +9.6 ps setup; flat +16.0 ps | 21, 35, targets |
+| Hold at FF | met | +7.3 ps | +8.3 ps; flat +7.3 ps | 21, 35, targets |
+| Scan shift, both corners | 5.0 ns | +2,344 ps setup, hold met | +2,586 ps setup, hold met | 21, 35 |
+| Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | met in sign-off slack | 21, 35 |
+| Port-register skew | 35.7 ps | 11.9 ps | 21.0 ps; 40.0 ps across levels at SS, 12.2 ps at FF (open) | 21, 35, targets |
+| Clock-pin slew, typical | 60 ps | 41.8 ps | 37.4 ps | 21, 35 |
+| SLVT share | at most 25% of cells | 13.5% | 11.3%; 13.3% of the whole design | targets |
+| Partition utilization | 66% final, base near 61% | 56.2% base, 64.6% 64QAM (frozen outline) | -- | 21, 20 |
+| Top channels | at most 10 um | -- | 9.936 to 9.990 um | targets |
+| Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 21, 35 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.58% | 5.32% VDD, 4.92% VSS (open); sum 5.88% and 5.50% (open) | 21, 35, targets |
+| Router and DRC violations | none | 0, 0 | 0, 0 | 21, 35 |
+| Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 21, 35 |
+| Throughput | 8 symbols per cycle | -- | 8.000 | 35 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7%, 100% | 100% lines, 99.1% branches; 96.7%, 100% | 21, 35 |
+| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized | 20,423 synthesized, 271,209 placed over both levels | 21, 35 |
 
 ## Use
 
@@ -70,10 +75,10 @@ synthesis, layout, simulation and equivalence tools listed in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | function checks, synthesis, layout of both levels, early sign-off, floorplan and own checks |
+| `make ci` | function checks with coverage and mutants, synthesis, layout of both levels through routing, equivalence, early sign-off, floorplan and own checks |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make carrier` | partition from netlist to GDS in `build/carrier/` |
-| `make top` | top floorplan, scan and placement in `build/top/` |
+| `make top` | top from netlist to GDS and views in `build/top/` |
 | `make checks` | scan shift simulation and four-state reset check |
 | `signoff run signoff/icic_carrier.toml` | sign-off of the partition |
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
