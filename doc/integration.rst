@@ -61,11 +61,8 @@ flow left them and are not rebuilt, so ``make carrier carrier-views`` and
 ``make top`` must run first.
 
 Both levels are tried in one run, and the target fails while any view is
-missing, after naming every missing file. At present it writes the
-partition's full set. The top's detailed route is not yet clean, so
-``make handoff`` fails on the top. In the last run it stopped at the top's
-parasitics, which the extraction refused for 584 faults of the routed
-layout.
+missing, after naming every missing file. The last run, on the layouts
+of commits f00c5b2 and 4928bab, wrote the full set of both levels.
 
 2.3 The 64QAM revision
 ----------------------

@@ -782,9 +782,9 @@ the measured drops are listed in the following table.
 =========  ======  ================================================
 Level      Share   Measured
 =========  ======  ================================================
-Partition  1%      0.53% VDD, 0.58% VSS, at 128.7 mW (sign-off run)
-Top        2%      not yet measured, the top is not detail-routed
-Sum        3%      not yet formed
+Partition  1%      0.56% VDD, 0.58% VSS, at 128.6 mW (sign-off run)
+Top        2%      5.32% VDD, 4.92% VSS at 734.4 mW (sign-off run, open)
+Sum        3%      5.88% VDD, 5.50% VSS (open)
 =========  ======  ================================================
 
 The grid of each level is described in the Inter-Carrier Interference
@@ -844,21 +844,24 @@ measured figures are listed in the following table.
 ==================================  ========  ==============================================
 Figure                              Target    Measured
 ==================================  ========  ==============================================
-Partition port-register skew        35.7 ps   13.2 ps, partition sign-off
-Partition clock skew                          26.3 ps, partition sign-off
-Partition clock-pin slew            60 ps     44.1 ps typical, partition sign-off
-Partition registers off the top's   30 ps     -26.1 to +4.3 ps at SS after the top's tree,
-mean arrival                                  placement estimate
-Port-register skew across levels    30 ps     26.8 ps SS, 20.7 ps FF, flat, global routes
+Partition port-register skew        35.7 ps   11.9 ps, partition sign-off
+Partition clock skew                          24.4 ps, partition sign-off
+Partition clock-pin slew            60 ps     41.8 ps typical, partition sign-off
+Top port-register skew              35.7 ps   21.0 ps, top sign-off
+Top clock-pin slew                  60 ps     37.4 ps typical, top sign-off
+Partition registers off the top's   30 ps     -25.4 to -3.2 ps at SS, -5.0 to +3.5 ps at
+mean arrival                                  FF, the top's flow on its routed layout
+Port-register skew across levels    30 ps     40.0 ps SS, 12.2 ps FF, flat, sign-off
+                                              parasitics (open)
 ==================================  ========  ==============================================
 
-The top is not yet detail-routed, so the last two rows are estimates. The
-flow's own report on the global routes of its last committed run shows the
-partitions up to 74 ps ahead of the top's registers, and the tree is to be
-balanced again on the routed top. The tree settings, the measured arrivals
-and the global-route figures are given in the Inter-Carrier Interference
-Canceller: Top Floorplan, sections 10 and 11, and the flat figures in Run
-Record: Flat Timing and the Targets Outside Sign-off, section 3.
+The flat check reads the partitions' port registers 40 ps ahead of the
+top's mean at SS on the sign-off parasitics, where the top's own flow read
+them within 26 ps, so the partitions' ``clk`` pins need about 20 ps more
+delay. The tree settings and the measured arrivals are given in the
+Inter-Carrier Interference Canceller: Top Floorplan, sections 10 and 11,
+and the flat figures in Run Record: Flat Timing and the Targets Outside
+Sign-off, section 5.
 
 ``rst`` also drives the enables of partition clock gates, whose check
 falls at the gate's clock pin, up to 120 ps before the registers' mean
