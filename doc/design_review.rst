@@ -85,16 +85,16 @@ sign-off pending list.
 |      |                                          |          | the trial floorplan.                       | router access to every macro   |                  |
 |      |                                          |          |                                            | and partition pin.             |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R9   | With the top grid fed at a few bump      | medium   | The top's supply pins are its M9 straps    | The ``ir`` check at both       | open, top 5.3%   |
-|      | points, the drop beside the south macros |          | over their full length, M7 straps cross    | levels and ``target-ir``, the  | VDD, 4.9% VSS    |
-|      | (4 mW each in 234 um2) was above 2%. M6  |          | the partitions' M6 pins, and the grid is   | sum of both drops against 3%.  |                  |
+| R9   | With the top grid fed at a few bump      | medium   | The top's supply pins are its M9 straps    | The ``ir`` check at both       | covered, top     |
+|      | points, the drop beside the south macros |          | over their full length, M7 straps cross    | levels and ``target-ir``, the  | 1.48% VDD, 1.42% |
+|      | (4 mW each in 234 um2) was above 2%. M6  |          | the partitions' M6 pins, and the grid is   | sum of both drops against 3%.  | VSS              |
 |      | and M8 both run horizontally, so the     |          | sized for the 64QAM revision's power.      |                                |                  |
 |      | top's straps never crossed the           |          |                                            |                                |                  |
 |      | partitions' supply pins.                 |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R10  | The partitions' clock insertion delay    | high     | The top's tree reaches each partition's    | ``target-flat``, flat timing   | open, flat port  |
-|      | adds to the top's, so ``result_*`` to    |          | ``clk`` pin early by the partition's       | across both levels with the    | skew 40.0 ps at  |
-|      | ``fecN_*`` loses it from the 357 ps      |          | insertion delay, so the partition's port   | port skew across levels.       | SS               |
+| R10  | The partitions' clock insertion delay    | high     | The top's tree reaches each partition's    | ``target-flat``, flat timing   | covered, flat    |
+|      | adds to the top's, so ``result_*`` to    |          | ``clk`` pin early by the partition's       | across both levels with the    | port skew 13.0   |
+|      | ``fecN_*`` loses it from the 357 ps      |          | insertion delay, so the partition's port   | port skew across levels.       | ps at SS         |
 |      | output budget and the exchange sees it   |          | registers lie within 30 ps of the top's    |                                |                  |
 |      | as skew.                                 |          | mean arrival.                              |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
@@ -174,7 +174,7 @@ sign-off pending list.
 |      |                                          |          | (Specification, sections 4.2 and 5.3).     | ``workload`` run.              |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 | S6   | The top's IR-drop check has no figure    | low      | No change. Sign-off counts each hardened   | The top's ``ir`` check once    | covered, drop    |
-|      | for the partitions' current.             |          | block at the top with the power of the     | both levels are signed off,    | open under R9    |
+|      | for the partitions' current.             |          | block at the top with the power of the     | both levels are signed off,    | met, see R9      |
 |      |                                          |          | block's own sign-off run, SRAMs included,  | and ``target-ir``.             |                  |
 |      |                                          |          | so the partitions' current is drawn at     |                                |                  |
 |      |                                          |          | their supply pins. The locked limits need  |                                |                  |
@@ -214,10 +214,10 @@ R7                 base 56.2% routed, 64QAM revision 64.6% in the       Run Reco
                    frozen outline                                       and Benches, section 5
 R8                 channels 9.936 to 9.990 um, 0 router and DRC         Run Record: Top Sign-off, section 2
                    violations at the top
-R9, S6             partition 0.56% VDD and 0.58% VSS, top 5.32% and     Run Record: Top Sign-off, section 3
-                   4.92%, sum 5.88% and 5.50%
-R10, R15           flat setup +16.0 ps and hold +7.3 ps; port skew      Run Record: Flat Timing and the Targets
-                   across levels 40.0 ps at SS, 12.2 ps at FF           Outside Sign-off, section 5
+R9, S6             partition 0.56% VDD and 0.58% VSS, top 1.48% and     Run Record: Top Sign-off, section 3
+                   1.42%, sum 2.04% and 2.00%
+R10, R15           flat setup +2.9 ps and hold +6.0 ps; port skew       Run Record: Flat Timing and the Targets
+                   across levels 13.0 ps at SS, 12.5 ps at FF           Outside Sign-off, section 7
 =================  ===================================================  ============================================
 
 R7 stays open because its two figures cannot both be met. The 64QAM
@@ -225,11 +225,11 @@ revision grows the partition's synthesized area by 16.8%, where the plan
 assumed 8%, so the outline that keeps the revision under 66% puts the base
 at 56.2%, not near 61%.
 
-R9 is open: the top's grid, checked for the first time in a whole sign-off
-of the top, leaves 5.32% of drop at the deskew macros and in the south
-channel, against the top's 2%. R10 is open on the flat port skew at SS:
-the partitions' port registers lie 40 ps ahead of the top's mean on the
-sign-off parasitics, where the top's flow read them within 21 ps.
+R9 was open after the first whole sign-off of the top, whose grid left
+5.32% of drop at the deskew macros and in the south channel. The grid of
+commit 56c8ca9 meets it (Run Record: Top Sign-off, section 3). R10 was
+open on the flat port skew at SS (40.0 ps on the 4928bab layout), and the
+layout of commit 56c8ca9 reads 13.0 ps.
 
 R16 was found by ``make check-xprop-top``, which failed with 12 signals
 unknown after a reset of 2 cycles. A reset of 3 cycles passed, which

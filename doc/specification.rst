@@ -766,8 +766,11 @@ Partition  M6       horizontal  0.288       4.320       straps and supply pins
 Top        M1, M2   along rows  0.018       0.540       rails in the channels
 Top        M7       vertical    0.544       20.880      cross the partitions' M6 pins and
                                                         the deskew macros' M4 bars
-Top        M8       horizontal  1.600       10.260      straps
-Top        M9       vertical    1.600       20.880      supply pins, 24 a net, full height
+Top        M7       vertical    0.288       20.880      half-way, in two south channel bands
+Top        M7       vertical    0.288       4.180       over the deskew macros, onto their
+                                                        M4 bars
+Top        M8       horizontal  0.760       2.565       straps
+Top        M9       vertical    1.600       10.440      supply pins, full height
 =========  =======  ==========  ==========  ==========  ====================================
 
 The top's supply pins are its M9 straps over the full die height, which
@@ -783,8 +786,8 @@ the measured drops are listed in the following table.
 Level      Share   Measured
 =========  ======  ================================================
 Partition  1%      0.56% VDD, 0.58% VSS, at 128.6 mW (sign-off run)
-Top        2%      5.32% VDD, 4.92% VSS at 734.4 mW (sign-off run, open)
-Sum        3%      5.88% VDD, 5.50% VSS (open)
+Top        2%      1.48% VDD, 1.42% VSS at 734.9 mW (sign-off run)
+Sum        3%      2.04% VDD, 2.00% VSS
 =========  ======  ================================================
 
 The grid of each level is described in the Inter-Carrier Interference
@@ -847,21 +850,19 @@ Figure                              Target    Measured
 Partition port-register skew        35.7 ps   11.9 ps, partition sign-off
 Partition clock skew                          24.4 ps, partition sign-off
 Partition clock-pin slew            60 ps     41.8 ps typical, partition sign-off
-Top port-register skew              35.7 ps   21.0 ps, top sign-off
-Top clock-pin slew                  60 ps     37.4 ps typical, top sign-off
-Partition registers off the top's   30 ps     -25.4 to -3.2 ps at SS, -5.0 to +3.5 ps at
+Top port-register skew              35.7 ps   32.0 ps, top sign-off
+Top clock-pin slew                  60 ps     42.1 ps typical, top sign-off
+Partition registers off the top's   30 ps     +1.6 to +9.0 ps at SS, +7.4 to +11.1 ps at
 mean arrival                                  FF, the top's flow on its routed layout
-Port-register skew across levels    30 ps     40.0 ps SS, 12.2 ps FF, flat, sign-off
-                                              parasitics (open)
+Port-register skew across levels    30 ps     13.0 ps SS, 12.5 ps FF, flat, sign-off
+                                              parasitics
 ==================================  ========  ==============================================
 
-The flat check reads the partitions' port registers 40 ps ahead of the
-top's mean at SS on the sign-off parasitics, where the top's own flow read
-them within 26 ps, so the partitions' ``clk`` pins need about 20 ps more
-delay. The tree settings and the measured arrivals are given in the
+The figures are those of the layout of commit 56c8ca9 and its sign-off
+runs. The tree settings and the measured arrivals are given in the
 Inter-Carrier Interference Canceller: Top Floorplan, sections 10 and 11,
 and the flat figures in Run Record: Flat Timing and the Targets Outside
-Sign-off, section 5.
+Sign-off, section 7.
 
 ``rst`` also drives the enables of partition clock gates, whose check
 falls at the gate's clock pin, up to 120 ps before the registers' mean

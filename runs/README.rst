@@ -49,15 +49,40 @@ Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells 
 33    top           sign-off, stopped      -2.6      -2.6       --        20,423   --        0    --          2a2d46d, top_signoff.rst
 34    top           routed repair, GDS     +23.6     0          +10.2     --       114       0    --          4928bab, top_signoff.rst
 35    top           whole sign-off, OPEN   +9.6      0          +8.3      20,423   --        0    734 mW      4928bab, top_signoff.rst
+36    top           grid g, global route   -268      --         --        --       4,492     --   --          4928bab, top_signoff.rst
+37    top           grid h, global route   --        --         --        --       3,238     --   --          4928bab, top_signoff.rst
+38    top           grid i, global route   --        --         --        --       1,031     --   --          4928bab, top_signoff.rst
+39    top           grid j, global route   --        --         --        --       3,009     --   --          4928bab, top_signoff.rst
+40    top           grid k, global route   --        --         --        --       1,830     --   --          4928bab, top_signoff.rst
+41    top           grid m, global route   --        --         --        --       2,299     --   --          4928bab, top_signoff.rst
+42    top           grid p, detailed route --        --         --        --       2,335     208  --          4928bab, top_signoff.rst
+43    top           grid q, routed repair  -63.5     --         -10.5     --       1,610     17   --          4928bab, top_signoff.rst
+44    top           grid 0, routed repair  +23.6     0          +10.2     --       114       0    --          1e486b3, top_signoff.rst
+45    top           grid A, routed repair  +15.4     0          -5.7      --       800       0    --          1e486b3, top_signoff.rst
+46    top           grid B, global route   -206.0    -5,119     -3.9      --       694       --   --          1e486b3, top_signoff.rst
+47    top           grid C, global route   -134.0    -4,968     -6.0      --       245       --   --          1e486b3, top_signoff.rst
+48    top           grid D, global route   -87.2     -15,555    +1.1      --       882       --   --          1e486b3, top_signoff.rst
+49    top           grid G, global route   -229.0    -2,997     -36.2     --       1,359     --   --          1e486b3, top_signoff.rst
+50    top           grid A2, routed repair +5.2      0          +10.3     --       1,050     0    --          56c8ca9, top_signoff.rst
+51    top           power and drop, A2     --        --         --        --       --        --   --          56c8ca9, top_signoff.rst
+52    carrier       whole sign-off, PASS   +16.0     0          +7.3      62,729   0         0    56.2% util  56c8ca9, signoff_carrier.rst
+53    top           whole sign-off, PASS   +2.9      0          +6.0      20,423   --        0    735 mW      56c8ca9, top_signoff.rst
 ====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
 overflow of run 4 comes from a trial global route of the placed top, which
 is not yet a stage of the flow. "mov." marks the area of the movable cells
 alone. Run 12 stopped at the router's pin access and has no figures.
-Runs 18 and 22 to 28 were trials of variants of the named commit, which
-their record describes. Runs 22 to 27 were judged at the global route, and
-their figures come from the flow's reports on global routes.
+Runs 18, 22 to 28 and 36 to 49 were trials of variants of the named commit,
+which their record describes. Runs 22 to 27 and those marked "global route"
+were judged at the global route, and their figures come from the flow's
+reports on global routes. Runs 36 to 43 were judged in a session whose
+machine was later replaced; their build folders are gone, and the figures
+left out of their rows were not kept. Run 44 rebuilt the grid of commit
+4928bab on the replacement machine and gave the same routed figures as run
+34. Run 51 ran sign-off's ``power`` and ``ir`` checks alone on the detailed
+route of grid A2, and run 52 repeated the partition's whole sign-off on the
+replacement machine, whose layout is the same as that of run 21.
 
 2. Records
 ==========

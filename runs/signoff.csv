@@ -13,15 +13,15 @@ icic_carrier,synth_cells,62729
 icic_carrier,timed_endpoints,50614
 icic_carrier,wire_length_um,452062
 icic_top,bench_symbols_per_cycle,8
-icic_top,cell_area_um2,6167.25
+icic_top,cell_area_um2,6551.97
 icic_top,core_area_um2,103765
 icic_top,die_area_um2,104041
 icic_top,excepted_endpoints,0
 icic_top,exceptions,4
-icic_top,hold_slack_ns,0.00833
+icic_top,hold_slack_ns,0.00595
 icic_top,period_ns,0.714
-icic_top,power_mw,734.433
-icic_top,setup_slack_ns,0.009643
+icic_top,power_mw,734.916
+icic_top,setup_slack_ns,0.002926
 icic_top,synth_cells,20423
 icic_top,timed_endpoints,50698
-icic_top,wire_length_um,886742
+icic_top,wire_length_um,929955

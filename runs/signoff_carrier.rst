@@ -67,3 +67,13 @@ the cell pins without extracting devices. The ``rtl`` check proved all but
 26 of 37,823 points, which rest on 20,000 random cycles. One mutant
 survives (``icic_carrier_lms.sv`` line 78), and is believed to change no
 output.
+
+Run 52
+======
+
+The partition's whole run was repeated at commit 56c8ca9 on a replacement
+machine, whose rebuild from the committed files gave the same layout as
+run 21. It ended with ``SIGNOFF PASS icic_carrier: 29 passed`` (setup
++16.0 ps, hold +7.3 ps, drop 0.56% VDD and 0.58% VSS, 128.6 mW); its
+excerpt is ``runs/reports/icic_carrier_signoff.txt``. The top's ``levels``
+check reads this run.

@@ -219,3 +219,35 @@ parasitics estimated from its global routes. The hold figures moved by up
 to 0.4 ps between sessions at two and four threads, so the make target
 pins two. Paths through the deskew and sample-buffer macros rest on their
 typical-only view, as at sign-off.
+
+7. Sign-off outputs of commit 56c8ca9
+=====================================
+
+The targets were run again (``make -j4 targets``) on the sign-off outputs
+of the partition's run 52 and the top's run 53, both ``SIGNOFF PASS`` at
+commit 56c8ca9, with the top's new grid. The results are listed in the
+following table.
+
+================================  =====================================  ======
+Check                             Result                                 State
+================================  =====================================  ======
+Flat setup, func, SS and FF       +2.9 ps, +192.2 ps                     PASS
+Flat hold, func, SS and FF        +14.9 ps, +6.0 ps                      PASS
+Flat setup, shift, SS and FF      +2,588.6 ps, +2,765.9 ps               PASS
+Flat hold, shift, SS and FF       +14.9 ps, +6.0 ps                      PASS
+Port skew across levels, SS       13.0 ps in both modes (35.7 ps)        PASS
+Port skew across levels, FF       12.5 ps in both modes                  PASS
+SLVT share                        13.5% partition, 13.1% top, 13.5% of   PASS
+                                  the whole design (341,704 cells)
+Partition utilization             56.2% (at most 66%)                    PASS
+Channels                          9.936 to 9.990 um (at most 10 um)      PASS
+IR drop, both levels summed       2.04% VDD, 2.00% VSS (3%)              PASS
+================================  =====================================  ======
+
+The first pass failed only on the pending row of the port skew across
+levels, under which nothing failed any more; with the row removed, all 19
+items passed. The new layout's tree brings the partitions' ``clk`` pins
+within 9 ps of the top's mean at SS in the flow's own report, where the
+4928bab layout had carriers 1 and 2 25 ps early, and the worst port
+register across levels is now ``u_carrier3/u_window_east.exchange_dec[20]``,
+13.0 ps late at SS.

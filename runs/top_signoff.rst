@@ -54,8 +54,8 @@ bench, coverage, power, gate-level simulation, exceptions, constraints,
 SDC, mutants and levels. Runs 30 and 33 were stopped once their failing
 checks were known, before DRC and mutants had finished.
 
-2. Last run
-===========
+2. Run 35
+=========
 
 The run on the layout of commit 4928bab ended with ``SIGNOFF OPEN
 icic_top (not signed off): 28 passed; open: ir``. Every check passed but
@@ -91,11 +91,12 @@ show it. The macros have a typical view only, so every figure that
 involves them is an estimate, and the power and drop of the macros rest
 on their Liberty view and the 4 mW of the limits.
 
-3. Open: static IR drop
-=======================
+3. Static IR drop: the grid
+===========================
 
-The drop is listed in the pending list. Its figures over the runs are
-listed in the following table.
+The drop of the top's runs is listed in the following table. Run 51 is
+sign-off's ``power`` and ``ir`` checks alone (``--only power,ir``) on the
+detailed route of grid A2, and run 53 the whole run on its routed repair.
 
 =====================  ==========  ==========  ========================================
 Layout                 VDD         VSS         Worst place
@@ -104,14 +105,108 @@ Layout                 VDD         VSS         Worst place
                                                the east edge channel
 1804cb7, 4928bab       5.3%        4.9%        the deskew macros of the edge channels
                                                (37.2 mV), the south channel (23 mV)
+grid A, run 45         1.99%       2.45%       south channel rows below 1 um at x 124
+                                               (17.1 mV VSS)
+grid A2, run 51        1.48%       1.42%       a hold cell above a macro in the east
+                                               channel (10.4 mV), a clock buffer in the
+                                               east edge channel (9.9 mV)
 =====================  ==========  ==========  ========================================
 
 The four partitions draw 514 mW and the top and its macros 220 mW, about
-1.05 A at 0.7 V on a die of 0.104 mm2. The worst drop is at the deskew
-macros, whose M4 bars reach the grid only through the via stacks under
-the M7 pair of their channel, and in the south channel, whose rails run
-20.88 um between M7 straps. A trial with M5 and M6 straps over every
-macro and M7 straps at half the pitch left 1,814 router violations and was
-not signed off. The grid needs more metal to the macros and the south
-channel that the macros' buses can route around; that work is open.
+1.05 A at 0.7 V on a die of 0.104 mm2. A drop study of the 4928bab layout
+(``flow/top/grid_study.tcl``, OpenROAD's static analysis with each
+instance's power taken from sign-off's own run; it reads about 15% above
+sign-off and only ranks variants) found three causes:
 
+- The kit's generated rule for the V5 level gives one cut, 11.8 ohm, in
+  every via stack. Arrays of the fixed via (``-dont_use_vias``) took the
+  macros' drop in the study from 42.9 to 32.5 mV.
+- The M7 pair over a deskew macro fed each of its M4 bars at one stack,
+  and M8 at a pitch of 10.26 um and M9 half-way between M7 pairs took the
+  current far from the straps. Two narrow M7 pairs over each macro, M8 at
+  2.565 um and M9 over every M7 pair took the macros to 6.6 and 9.2 mV in
+  the study.
+- The south channel's drop was the resistance of its M1 and M2 rails
+  (18 nm wide) between stacks 20.88 um apart, worst in the rows of the
+  input registers beside the die edge and of the handover registers under
+  the partitions. A second M7 pair half-way, kept only in those bands,
+  halves the length.
+
+The grid trials were judged at the global route, and those that routed at
+the routed repair, with the following outcome.
+
+=====  =================================================  ======================================
+Grid   Change from the 4928bab grid                       Outcome
+=====  =================================================  ======================================
+g      M7 at half the pitch everywhere, wide pairs over   overflow 4,492, -268 ps; stopped
+       the macros
+h      second pairs in the south and north channels       overflow 3,238
+i      the macro and M8/M9 changes, no second pairs       overflow 1,031
+j      h with the kit's V5 rule in the core               overflow 3,009
+k      h with narrow second pairs                         overflow 1,830
+m      second pairs with stacks of three columns          overflow 2,299
+p      second pairs in two south bands up to the          overflow 2,335; 208 router violations
+       partitions' edge
+q      p with stacks of three columns                     17 shorts after repair, -63.5 ps,
+                                                          hold -10.5 ps
+0      none (rebuilt on the replacement machine)          as run 34: 0 violations, +23.6 ps
+A      bands 1.0-3.04 and 6.13-9.5 um, all core stacks    0 violations, +15.4 ps, hold -5.7 ps
+       of three columns                                   (hold cells at input ports did not
+                                                          route); VSS 2.45% at the die edge
+B      i on this machine                                  overflow 694, -206 ps
+C      B without the macros' pairs                        overflow 245, -134 ps
+D      A without the macros' pairs                        overflow 882, -87 ps
+G      no second pairs; M5 straps every 5.22 um and M6    overflow 1,359, -229 ps (horizontal,
+       pairs along the channels                           south channel)
+A2     bands 0.2-3.04 and 6.13-9.5 um, narrow second      0 violations, +5.2 ps, hold +10.3 ps;
+       pairs, main stacks of seven columns                1.48% and 1.42%
+=====  =================================================  ======================================
+
+Stacks of three columns on every M7 pair (grid A) put the worst VDD drop
+at 13.9 mV in the vertical channels; A2 keeps seven columns under the main
+pairs and three under the narrow second ones. Grid A2 is the flow's grid
+from commit 56c8ca9 on. The macros' buses and the channels' signals pay
+for it in setup: the routed repair ends at +5.2 ps, against +23.6 ps on
+the 4928bab grid.
+
+4. Run 53: SIGNOFF PASS
+=======================
+
+The whole run on the layout of grid A2 (commit 56c8ca9) ended with
+``SIGNOFF PASS icic_top: 29 passed``, after the partition's whole run 52
+had passed on the same commit. Its excerpts are in
+``runs/reports/icic_top_signoff.txt`` and ``runs/reports/icic_top_items.txt``.
+A first whole run on this layout was stopped after its ``ir`` check failed
+only because the pending list still held the row of the drop, which
+sign-off asks to remove once nothing fails under it. The figures are
+listed in the following table.
+
+=========================  ====================  ===============================
+Figure                     Value                 Limit or note
+=========================  ====================  ===============================
+Setup slack, func          +2.9 ps SS, +135.3    0.714 ns clock, 5% OCV
+                           ps TT, +197.9 ps FF
+Hold slack, func           +34.9 ps SS, +19.8    met
+                           ps TT, +6.0 ps FF
+Setup slack, shift, SS     +2,593 ps             5.0 ns scan clock
+Port-register skew         32.0 ps SS, 22.6 ps   35.7 ps
+                           TT, 18.4 ps FF
+Clock-pin slew, typical    42.1 ps               60 ps
+Router and DRC violations  0, 0                  19 stock rules not judged
+LVS                        pass                  metal traced to pins
+Static IR drop             1.48% VDD, 1.42% VSS  2% top share
+Power, workload            734.9 mW              the four partitions at their
+                                                 own runs' 128.6 mW each
+Lines, branches covered    100%, 99.1%           90%
+Mutants caught             96.7%, control 100%   85%, 70%
+=========================  ====================  ===============================
+
+The setup slack fell from +9.6 ps (run 35) to +2.9 ps, and the port skew
+rose from 21.0 to 32.0 ps at SS: the second M7 pairs and the macros' pairs
+take tracks that the south channel's and the macros' signals used. Both
+stay within their limits with little in hand, and the worst setup path,
+``u_deskew_control3.u_release.armed_copy[2]`` to ``u_queue3.head_select[0]``,
+is the release decision across the die. Sign-off read the worst setup
+2.3 ps below the flow's routed repair (+5.2 ps), and the worst hold at FF
+on the path from ``u_input3.input_data[128]`` to a deskew macro's write
+data 4.3 ps below it (+10.3 ps).

@@ -23,48 +23,48 @@ This is the base revision (QPSK and 16QAM), with its RTL frozen at commit
 ebde390 and the partition outline frozen at 115.344 by 183.600 um (die
 511.056 by 203.580 um). Both levels are laid out at full size to GDS, and
 the 64QAM revision exists as patches in `eco/qam64/` with a routed trial
-partition in the frozen outline. The figures below come from commits
-f00c5b2 (partition) and 4928bab (top).
+partition in the frozen outline. The figures below come from commit
+56c8ca9, which both levels' layouts and sign-off runs were built from.
 
-- **Closed:** the partition `icic_carrier` passed a whole sign-off run
-  (SIGNOFF PASS, 28 checks), see [runs/signoff_carrier.rst](runs/signoff_carrier.rst).
-- **Open:** the top `icic_top` passed 28 of its sign-off checks, DRC, LVS,
-  timing, clocks and mutants among them, and fails only the static IR drop
-  (5.32% VDD, 4.92% VSS against its 2% share), so its verdict is SIGNOFF
-  OPEN and the design is **not signed off**
-  (see [runs/top_signoff.rst](runs/top_signoff.rst)). The sum of both levels'
-  drops fails the 3% per rail for the same reason, and flat timing across
-  both levels meets setup and hold but reads the partitions' port
-  registers 40.0 ps ahead of the top's mean at SS (limit 35.7 ps). Every
-  known miss is listed in `signoff/pending`. The top's grid and the
-  partitions' clock delay are the next work.
+- **Closed:** the partition `icic_carrier` and the top `icic_top` each
+  passed a whole sign-off run (SIGNOFF PASS, 29 checks each), see
+  [runs/signoff_carrier.rst](runs/signoff_carrier.rst) and
+  [runs/top_signoff.rst](runs/top_signoff.rst). The top's static drop,
+  open at commit 4928bab (5.32%), is met with a new grid: 1.48% VDD and
+  1.42% VSS against its 2% share.
+- **Open:** Flat timing across both levels and the project's own targets pass
+  too, so `signoff/pending` lists no miss.
+  The utilization target of R7 cannot meet both of its figures (56.2%
+  base, 64.6% 64QAM in the frozen outline, see the design review).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, listed in
-[runs/README.rst](runs/README.rst): the partition's whole sign-off run 21
-at commit f00c5b2, the top's whole sign-off run 35 at commit 4928bab, and
-the flat timing and target scripts of [runs/targets.rst](runs/targets.rst)
-on the sign-off outputs of both runs.
+[runs/README.rst](runs/README.rst): the partition's whole sign-off run 52
+and the top's whole sign-off run 53, both at commit 56c8ca9, and the flat
+timing and target scripts of [runs/targets.rst](runs/targets.rst) on the
+sign-off outputs of both runs. The partition's layout is the same as that
+of its run 21 at commit f00c5b2.
 
-| Target | Limit | Partition (signed off) | Top (sign-off open) | Run |
+| Target | Limit | Partition (signed off) | Top (signed off) | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +16.0 ps setup | +9.6 ps setup; flat +16.0 ps | 21, 35, targets |
-| Hold at FF | met | +7.3 ps | +8.3 ps; flat +7.3 ps | 21, 35, targets |
-| Scan shift, both corners | 5.0 ns | +2,344 ps setup, hold met | +2,586 ps setup, hold met | 21, 35 |
-| Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | met in sign-off slack | 21, 35 |
-| Port-register skew | 35.7 ps | 11.9 ps | 21.0 ps; 40.0 ps across levels at SS, 12.2 ps at FF (open) | 21, 35, targets |
-| Clock-pin slew, typical | 60 ps | 41.8 ps | 37.4 ps | 21, 35 |
-| SLVT share | at most 25% of cells | 13.5% | 11.3%; 13.3% of the whole design | targets |
-| Partition utilization | 66% final, base near 61% | 56.2% base, 64.6% 64QAM (frozen outline) | -- | 21, 20 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +16.0 ps setup | +2.9 ps setup; flat +2.9 ps | 52, 53, targets |
+| Hold at FF | met | +7.3 ps | +6.0 ps; flat +6.0 ps | 52, 53, targets |
+| Scan shift, both corners | 5.0 ns | +2,344 ps setup, hold met | +2,593 ps setup, hold met | 52, 53 |
+| Port budgets eq* 285 ps, fec* 357 ps | met | result_* 457 ps budget met | met in sign-off slack | 52, 53 |
+| Port-register skew | 35.7 ps | 11.9 ps | 32.0 ps; 13.0 ps across levels at SS, 12.5 ps at FF | 52, 53, targets |
+| Clock-pin slew, typical | 60 ps | 41.8 ps | 42.1 ps | 52, 53 |
+| SLVT share | at most 25% of cells | 13.5% | 13.1%; 13.5% of the whole design | targets |
+| Partition utilization | 66% final, base near 61% | 56.2% base, 64.6% 64QAM (frozen outline) | -- | 52, 20 |
 | Top channels | at most 10 um | -- | 9.936 to 9.990 um | targets |
-| Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 21, 35 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.58% | 5.32% VDD, 4.92% VSS (open); sum 5.88% and 5.50% (open) | 21, 35, targets |
-| Router and DRC violations | none | 0, 0 | 0, 0 | 21, 35 |
-| Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 21, 35 |
-| Throughput | 8 symbols per cycle | -- | 8.000 | 35 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7%, 100% | 100% lines, 99.1% branches; 96.7%, 100% | 21, 35 |
-| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized | 20,423 synthesized, 271,209 placed over both levels | 21, 35 |
+| Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 52, 53 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.56% VDD, 0.58% VSS | 1.48% VDD, 1.42% VSS; sum 2.04% and 2.00% | 52, 53, targets |
+| Router and DRC violations | none | 0, 0 | 0, 0 | 52, 53 |
+| Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 52, 53 |
+| Throughput | 8 symbols per cycle | -- | 8.000 | 53 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7%, 100% | 100% lines, 99.1% branches; 96.7%, 100% | 52, 53 |
+| Power, workload at TT | estimate | 128.6 mW | 734.9 mW with the four partitions | 52, 53 |
+| Cells | about 300,000 with 32 SRAMs | 62,729 synthesized | 20,423 synthesized; 341,704 over both levels after layout | 52, 53, targets |
 
 ## Use
 
