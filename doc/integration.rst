@@ -62,7 +62,8 @@ flow left them and are not rebuilt, so ``make carrier carrier-views`` and
 
 Both levels are tried in one run, and the target fails while any view is
 missing, after naming every missing file. The last run, on the layouts
-of commits f00c5b2 and 4928bab, wrote the full set of both levels.
+of commit 56c8ca9 (the partition's unchanged since f00c5b2), wrote the
+full set of both levels.
 
 2.3 The 64QAM revision
 ----------------------
