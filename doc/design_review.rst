@@ -223,7 +223,9 @@ R10, R15           flat setup +2.9 ps and hold +6.0 ps; port skew       Run Reco
 R7 stays open because its two figures cannot both be met. The 64QAM
 revision grows the partition's synthesized area by 16.8%, where the plan
 assumed 8%, so the outline that keeps the revision under 66% puts the base
-at 56.2%, not near 61%.
+at 56.2%, not near 61%. The project's utilization check judges the base
+against 59 to 63% and fails on it, and the miss stands in the pending list
+(Run Record: Flat Timing and the Targets Outside Sign-off, section 8).
 
 R9 was open after the first whole sign-off of the top, whose grid left
 5.32% of drop at the deskew macros and in the south channel. The grid of

@@ -729,7 +729,9 @@ The 64QAM revision grows the synthesized area by 16.8% against the 8% of
 the plan, so the two limits cannot both be met. The 66% limit of the final
 revision decides the outline, and the base revision lands at 56.2% (Run
 Record: 64QAM Revision, Trial Synthesis and Benches, section 5). The top's
-die, channels and pins follow from the frozen outline.
+die, channels and pins follow from the frozen outline. The project's
+utilization check reads "near 61%" as 59 to 63%, fails the base revision
+on it, and the miss is listed as pending.
 
 12.4 Layers
 -----------

@@ -17,7 +17,7 @@ Make target               Limit                           Input
 ========================  ==============================  ==========================================
 ``target-flat``           slack 0, port skew 35.7 ps      both netlists and SPEF, top SDC per mode
 ``target-slvt``           SLVT at most 25% of cells       both netlists, the top with 4 partitions
-``target-utilization``    at most 66% (base near 61%)     the partition's routed DEF
+``target-utilization``    at most 66%, base 59 to 63%     the partition's routed DEF
 ``target-channels``       every channel at most 10 um     the top floorplan check on its placed DEF
 ``target-ir``             partition plus top, 3% a rail   both levels' sign-off reports
 ========================  ==============================  ==========================================
@@ -204,21 +204,13 @@ SLVT share            every LVT cell of the partition made SLVT   FAIL at 100%
 SLVT share            partition netlist missing                   FAIL, cannot run
 utilization           partition DEF with 341 of its 682 rows      FAIL at 110.2%
 utilization           DEF missing                                 FAIL, cannot run
+utilization           the routed base DEF (56.2%), base item      FAIL outside 59 to 63%; 600 of its
+                                                                  rows read 62.8% and pass
 channels              top die 40 um wider                         FAIL, east channel 49.936 um
 channels              floorplan check log missing                 FAIL, cannot run
 IR drop               0.9% and 2.5% on VDD                        FAIL at 3.40%, VSS passes at 1.80%
 IR drop               top report without an ir check              FAIL, cannot run
 ====================  ==========================================  =====================================
-
-7. Not measured
-===============
-
-The top's share of the IR drop waits for the top's whole sign-off run, so
-its check fails until then. The flat figures of the top rest on
-parasitics estimated from its global routes. The hold figures moved by up
-to 0.4 ps between sessions at two and four threads, so the make target
-pins two. Paths through the deskew and sample-buffer macros rest on their
-typical-only view, as at sign-off.
 
 7. Sign-off outputs of commit 56c8ca9
 =====================================
@@ -251,3 +243,39 @@ within 9 ps of the top's mean at SS in the flow's own report, where the
 4928bab layout had carriers 1 and 2 25 ps early, and the worst port
 register across levels is now ``u_carrier3/u_window_east.exchange_dec[20]``,
 13.0 ps late at SS.
+
+8. The base revision against near 61%
+=====================================
+
+The utilization check of sections 5 and 7 judged the base revision's
+routed partition only against the final revision's 66% and printed the
+base revision's planned 61% as a note, so the base's 56.2% passed. The
+specification asks the base revision to land near 61%, so the check now
+has a second item, ``utilization/icic_carrier/base``, which passes from
+59% to 63% (2 points either side). ``make target-utilization`` on the
+routed partition DEF of commit 56c8ca9 (the layout of run 52) reads:
+
+================================  =====================================  ======
+Check                             Result                                 State
+================================  =====================================  ======
+Partition utilization             56.2% (at most 66%)                    PASS
+Base revision near 61%            56.2% (59 to 63%)                      OPEN
+================================  =====================================  ======
+
+Without the pending list the base item fails, and ``make
+target-utilization-selftest`` shows it (section 6). The miss stays in
+``signoff/pending`` with its cause: the 64QAM revision adds 16.8% of
+synthesized area where the plan assumed 8%, and the frozen outline,
+sized so that the 64QAM revision stays at or below 66% (64.6% in its
+routed trial), puts the base at 56.2%. The two figures cannot both hold
+(Run Record: 64QAM Revision, Trial Synthesis and Benches, section 5).
+
+9. Not measured
+===============
+
+Paths through the deskew and sample-buffer macros rest on their
+typical-only view, as at sign-off, so their flat figures are estimates.
+The hold figures moved by up to 0.4 ps between sessions at two and four
+threads, so the make target pins two. The 64QAM revision's 64.6% comes
+from its routed trial (Run Record: 64QAM Revision, Trial Synthesis and
+Benches, section 5), not from ``make targets``.

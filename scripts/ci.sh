@@ -80,6 +80,10 @@ step top-early        make top-early
 step carrier-floorplan make carrier-check
 step top-floorplan    make top-check
 
+# Routed partition utilization against 66% and the base revision's near 61%,
+# and the check's own failures on bad inputs.
+step utilization      make target-utilization target-utilization-selftest
+
 # ----------------------------------------------------------------------------
 # Own checks: scan shift through every chain, four-state reset
 # ----------------------------------------------------------------------------

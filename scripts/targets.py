@@ -16,6 +16,7 @@ from pathlib import Path
 SLVT_SHARE_MAX_PCT = 25.0
 UTILIZATION_MAX_PCT = 66.0
 UTILIZATION_BASE_PCT = 61.0
+UTILIZATION_BASE_NEAR_PCT = 2.0
 IR_DROP_SUM_MAX_PCT = 3.0
 PORT_SKEW_TARGET_PS = 30.0
 PORT_SKEW_BAR_PS = 35.7
@@ -235,10 +236,15 @@ def check_utilization(judge, args):
     north = max(y / units + site_height[site] for site, _, y, _, _ in rows)
     core = (east - west) * (north - south)
     used = 100.0 * (cell_area + macro_area) / core
-    note = f"base revision planned near {UTILIZATION_BASE_PCT:g}%"
     judge.item("icic_carrier", used <= UTILIZATION_MAX_PCT,
-               f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%, {note}), {cell_area:.0f} um2 of cells and taps "
+               f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%), {cell_area:.0f} um2 of cells and taps "
                f"and {macro_area:.0f} um2 of macros in {core:.0f} um2 of core")
+    # The base revision lands near 61%: within 2 points either side.
+    if args.revision == "base":
+        judge.item("icic_carrier/base", abs(used - UTILIZATION_BASE_PCT) <= UTILIZATION_BASE_NEAR_PCT,
+                   f"{used:.1f}% (base revision near {UTILIZATION_BASE_PCT:g}%, "
+                   f"{UTILIZATION_BASE_PCT - UTILIZATION_BASE_NEAR_PCT:g} to "
+                   f"{UTILIZATION_BASE_PCT + UTILIZATION_BASE_NEAR_PCT:g}%)")
 
 
 # ----------------------------------------------------------------------------
@@ -316,6 +322,7 @@ def main():
     command = commands.add_parser("utilization")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--revision", choices=("base", "final"), default="base")
     command = commands.add_parser("channels")
     command.add_argument("--log", required=True)
     command = commands.add_parser("ir_drop")

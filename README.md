@@ -32,10 +32,13 @@ partition in the frozen outline. The figures below come from commit
   [runs/top_signoff.rst](runs/top_signoff.rst). The top's static drop,
   open at commit 4928bab (5.32%), is met with a new grid: 1.48% VDD and
   1.42% VSS against its 2% share.
-- **Open:** Flat timing across both levels and the project's own targets pass
-  too, so `signoff/pending` lists no miss.
-  The utilization target of R7 cannot meet both of its figures (56.2%
-  base, 64.6% 64QAM in the frozen outline, see the design review).
+- **Also passing:** flat timing across both levels and the project's own
+  targets other than the one below.
+- **Open:** the base revision's routed utilization is 56.2% against near
+  61% (59 to 63% in the project's own check), listed in `signoff/pending`.
+  The 64QAM revision adds 16.8% of synthesized area where the plan assumed
+  8%, so the outline that keeps it at or below 66% (64.6% in a routed
+  trial) cannot also put the base near 61% (R7 of the design review).
 
 ## Targets and results
 
@@ -55,7 +58,7 @@ of its run 21 at commit f00c5b2.
 | Port-register skew | 35.7 ps | 11.9 ps | 32.0 ps; 13.0 ps across levels at SS, 12.5 ps at FF | 52, 53, targets |
 | Clock-pin slew, typical | 60 ps | 41.8 ps | 42.1 ps | 52, 53 |
 | SLVT share | at most 25% of cells | 13.5% | 13.1%; 13.5% of the whole design | targets |
-| Partition utilization | 66% final, base near 61% | 56.2% base, 64.6% 64QAM (frozen outline) | -- | 52, 20 |
+| Partition utilization | 66% final, base near 61% | 56.2% base (open, pending), 64.6% 64QAM (frozen outline) | -- | 52, 20, targets |
 | Top channels | at most 10 um | -- | 9.936 to 9.990 um | targets |
 | Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 52, 53 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.56% VDD, 0.58% VSS | 1.48% VDD, 1.42% VSS; sum 2.04% and 2.00% | 52, 53, targets |
