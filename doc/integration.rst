@@ -61,7 +61,16 @@ flow left them and are not rebuilt, so ``make carrier carrier-views`` and
 ``make top`` must run first.
 
 Both levels are tried in one run, and the target fails while any view is
-missing, after naming every missing file. The last run, on the layouts
+missing, after naming every missing file.
+
+A timing view written with several corners loaded takes the slow corner's
+clock-to-output in the fast view too, which would hide hold misses at the
+level that reads it. ``make check-views`` therefore fails unless each
+output's clock-to-output, at the smallest slew and load, rises strictly
+from the fast view through the typical to the slow one. On the views of
+the 56c8ca9 layouts it passed on all 619 timed outputs of the partition
+(``result_valid`` 169.0, 210.3 and 282.6 ps) and all 1,704 of the top,
+and it fails when the slow view is copied as the fast one. The last run, on the layouts
 of commit 56c8ca9 (the partition's unchanged since f00c5b2), wrote the
 full set of both levels.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and four-state reset checks
+# checks.mk : scan shift, four-state reset and timing view checks
 # ============================================================================
 # SIM and PNR name the simulator and the layout tool and come from the tool
 # settings. Include this file after the layout rules of both levels.
@@ -16,9 +16,9 @@ XCHECK_BUILD    := $(CHECKS_BUILD)/xcheck
 
 .PHONY: checks check-scan check-scan-carrier check-scan-top check-xprop \
         check-xprop-carrier check-xprop-top checks-selftest check-scan-selftest \
-        check-xprop-selftest
+        check-xprop-selftest check-views check-views-carrier check-views-top check-views-selftest
 
-checks:     check-scan check-xprop
+checks:     check-scan check-xprop check-views
 check-scan: check-scan-carrier check-scan-top
 check-xprop: check-xprop-carrier check-xprop-top
 
@@ -57,6 +57,21 @@ check-xprop-top:
 	$(XCHECK_RUN) top --out $(XCHECK_BUILD)/top
 
 # ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# Each corner's view must carry that corner's clock-to-output: written with
+# several corners loaded, the fast view would take the slow delays.
+VIEWS_RUN = python3 scripts/check_views.py
+
+check-views: check-views-carrier check-views-top
+
+check-views-carrier: $(CARRIER_VIEWS)
+	$(VIEWS_RUN) --prefix $(CARRIER_BUILD)/views/icic_carrier
+
+check-views-top: $(filter %.lib,$(TOP_VIEWS))
+	$(VIEWS_RUN) --prefix $(TOP_BUILD)/views/icic_top
+
+# ----------------------------------------------------------------------------
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail here. The scan check gets the partition netlist with
@@ -66,7 +81,7 @@ check-xprop-top:
 SCAN_BAD   := $(SCAN_BUILD)/bad
 XCHECK_BAD := $(XCHECK_BUILD)/bad
 
-checks-selftest: check-scan-selftest check-xprop-selftest
+checks-selftest: check-scan-selftest check-xprop-selftest check-views-selftest
 
 check-scan-selftest: $(SCAN_BUILD)/icic_carrier.v
 	@mkdir -p $(SCAN_BAD)
@@ -88,3 +103,17 @@ check-xprop-selftest:
 	grep -E '^  UNKNOWN .*u_config\.step' $(XCHECK_BAD)/gate.log
 	grep -E '^FAIL  xcheck carrier' $(XCHECK_BAD)/gate.log
 	@echo "PASS  reset check fails on a setting gate without reset"
+
+# The partition's slow view copied as its fast view, and a missing view.
+VIEWS_BAD := $(CHECKS_BUILD)/views/bad
+
+check-views-selftest: $(CARRIER_VIEWS)
+	@mkdir -p $(VIEWS_BAD)
+	cp $(CARRIER_BUILD)/views/icic_carrier_slow.lib $(VIEWS_BAD)/copied_fast.lib
+	cp $(CARRIER_BUILD)/views/icic_carrier_typical.lib $(VIEWS_BAD)/copied_typical.lib
+	cp $(CARRIER_BUILD)/views/icic_carrier_slow.lib $(VIEWS_BAD)/copied_slow.lib
+	! $(VIEWS_RUN) --prefix $(VIEWS_BAD)/copied > $(VIEWS_BAD)/copied.log
+	grep -E '^FAIL  result_valid: clock-to-output .* not rising from fast to slow' $(VIEWS_BAD)/copied.log
+	! $(VIEWS_RUN) --prefix $(VIEWS_BAD)/missing > $(VIEWS_BAD)/missing.log
+	grep -E '^FAIL  views .*: no ' $(VIEWS_BAD)/missing.log
+	@echo "PASS  view check fails on a slow view copied as the fast one and on a missing view"

@@ -85,10 +85,11 @@ step top-floorplan    make top-check
 step utilization      make target-utilization target-utilization-selftest
 
 # ----------------------------------------------------------------------------
-# Own checks: scan shift through every chain, four-state reset
+# Own checks: scan shift through every chain, four-state reset, timing views
 # ----------------------------------------------------------------------------
 step scan-shift       make check-scan
 step reset-xprop      make check-xprop
+step carrier-views    make check-views-carrier
 step checks-selftest  make checks-selftest
 step lms-select-proof make -C tests/cases/lms_select prove selftest
 

@@ -82,7 +82,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make carrier` | partition from netlist to GDS in `build/carrier/` |
 | `make top` | top from netlist to GDS and views in `build/top/` |
-| `make checks` | scan shift simulation and four-state reset check |
+| `make checks` | scan shift simulation, four-state reset check, and the check that each corner's timing view carries that corner's delays |
 | `signoff run signoff/icic_carrier.toml` | sign-off of the partition |
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
 
