@@ -53,3 +53,48 @@ qam64-synth: qam64-src
 	ln -sfn $(CURDIR)/constraints $(QAM64_SYNTH)/constraints
 	ln -sfn $(CURDIR)/tools $(QAM64_SYNTH)/tools
 	$(MAKE) -C $(QAM64_SYNTH) -f $(CURDIR)/tools/tools.mk BUILD=build synth-carrier synth-top
+
+# ----------------------------------------------------------------------------
+# Trial layout and static drop at the revision's power
+# ----------------------------------------------------------------------------
+# The revision's partition is laid out in the frozen outline by the base's
+# flow. Sign-off's power and ir checks then run on it with the revision's
+# workload, and on the base top's layout with each partition counted at the
+# revision's power (design review R9). The base-power run is the control:
+# it must give the drop of the top's whole sign-off run.
+QAM64_CARRIER      := $(QAM64_BUILD)/carrier
+QAM64_POWER_OUT    := $(QAM64_BUILD)/signoff-carrier-power
+QAM64_TOP_IR       := $(QAM64_BUILD)/icic_top_ir_qam64.toml
+QAM64_TOP_IR_OUT   := $(QAM64_BUILD)/signoff-top-ir
+QAM64_TOP_BASE     := $(QAM64_BUILD)/icic_top_ir_base.toml
+QAM64_TOP_BASE_OUT := $(QAM64_BUILD)/signoff-top-ir-base
+
+.PHONY: qam64-carrier qam64-utilization qam64-carrier-power qam64-top-ir qam64-top-ir-base qam64-ir
+
+qam64-carrier:
+	$(MAKE) carrier CARRIER_BUILD=$(QAM64_CARRIER) \
+	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v
+
+# The revision is judged against the final revision's 66%, and its own
+# figures stand on no pending row.
+QAM64_TARGETS := python3 scripts/targets.py --pending /dev/null
+
+qam64-utilization:
+	$(QAM64_TARGETS) utilization --def $(QAM64_CARRIER)/final.def --lef $(TARGETS_LEFS) --revision final
+
+qam64-carrier-power:
+	signoff run signoff/icic_carrier_qam64.toml --only power,ir -j $(QAM64_JOBS) --out $(QAM64_POWER_OUT)
+
+qam64-top-ir:
+	python3 scripts/power_config.py --block icic_carrier --report $(QAM64_POWER_OUT)/report.json \
+	  --include signoff/icic_top.toml --name icic_top_ir_qam64 --out $(QAM64_TOP_IR)
+	signoff run $(QAM64_TOP_IR) --only power,ir -j $(QAM64_JOBS) --out $(QAM64_TOP_IR_OUT)
+
+qam64-top-ir-base:
+	python3 scripts/power_config.py --block icic_carrier --report $(CARRIER_OUT)/report.json \
+	  --include signoff/icic_top.toml --name icic_top_ir_base --out $(QAM64_TOP_BASE)
+	signoff run $(QAM64_TOP_BASE) --only power,ir -j $(QAM64_JOBS) --out $(QAM64_TOP_BASE_OUT)
+
+# Both levels' drops at the revision's power, summed against 3% a rail.
+qam64-ir:
+	$(QAM64_TARGETS) ir_drop --carrier $(QAM64_POWER_OUT)/report.json --top $(QAM64_TOP_IR_OUT)/report.json

@@ -92,6 +92,15 @@ index 1dc8d4a..387c76d 100644
          default:        push(0, with_word, 1, 4'(address), random_bits());
        endcase
      endfunction
+@@ -375,7 +383,7 @@ module icic_carrier_tb;
+     // ------------------------------------------------------------------------
+     function void run_workload();
+       reset_for(2);
+-      configure(CFG_MODULATION, MOD_16QAM);
++      configure(CFG_MODULATION, MOD_64QAM);
+       configure(CFG_STEP, 5);
+       traffic(3000);
+     endfunction
 @@ -616,7 +624,7 @@ module icic_carrier_tb;
      function void run_random();
        reset_for(2);
@@ -315,6 +324,15 @@ index 8f907fc..4f839bf 100644
    endfunction
  
    // All four send a word every cycle for well over the window after
+@@ -612,7 +618,7 @@ module icic_top_tb;
+     run(4);
+     preload_all(90);
+     append_all_packet(step_packet(7));
+-    modulation_all(1, 0);
++    modulation_all(MOD_64QAM, 0);
+     align_all();
+     set_skew(0, 2, 1, 3);
+     append_all_words(WINDOW_CYCLES + 200);
 @@ -715,8 +721,8 @@ module icic_top_tb;
      // the same event
      clear_streams();
