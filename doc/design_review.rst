@@ -216,6 +216,8 @@ R8                 channels 9.936 to 9.990 um, 0 router and DRC         Run Reco
                    violations at the top
 R9, S6             partition 0.56% VDD and 0.58% VSS, top 1.48% and     Run Record: Top Sign-off, section 3
                    1.42%, sum 2.04% and 2.00%
+R9, 64QAM power    at the revision's power: partition 0.53% and 0.58%,  Run Record: Static Drop at the 64QAM
+                   top 1.48% and 1.42%, sum 2.01% and 2.00%             Revision's Power, section 3
 R10, R15           flat setup +2.9 ps and hold +6.0 ps; port skew       Run Record: Flat Timing and the Targets
                    across levels 13.0 ps at SS, 12.5 ps at FF           Outside Sign-off, section 7
 =================  ===================================================  ============================================
@@ -229,7 +231,12 @@ against 59 to 63% and fails on it, and the miss stands in the pending list
 
 R9 was open after the first whole sign-off of the top, whose grid left
 5.32% of drop at the deskew macros and in the south channel. The grid of
-commit 56c8ca9 meets it (Run Record: Top Sign-off, section 3). R10 was
+commit 56c8ca9 meets it (Run Record: Top Sign-off, section 3), and with
+each partition at the 64QAM revision's power (139.2 mW against 128.6 mW)
+the top's drop does not change and both levels sum to 2.01% and 2.00%
+(Run Record: Static Drop at the 64QAM Revision's Power, section 3). These
+are estimates on the revision's trial layout, measured after the grid was
+frozen. R10 was
 open on the flat port skew at SS (40.0 ps on the 4928bab layout), and the
 layout of commit 56c8ca9 reads 13.0 ps.
 

@@ -784,13 +784,18 @@ shared between them. Every SRAM macro counts 4 mW, and the top counts each
 partition at the power of the partition's own sign-off run. The shares and
 the measured drops are listed in the following table.
 
-=========  ======  ================================================
-Level      Share   Measured
-=========  ======  ================================================
-Partition  1%      0.56% VDD, 0.58% VSS, at 128.6 mW (sign-off run)
-Top        2%      1.48% VDD, 1.42% VSS at 734.9 mW (sign-off run)
-Sum        3%      2.04% VDD, 2.00% VSS
-=========  ======  ================================================
+=========  ======  ================================================  ==================================
+Level      Share   Measured, base revision                           At the 64QAM revision's power
+=========  ======  ================================================  ==================================
+Partition  1%      0.56% VDD, 0.58% VSS, at 128.6 mW (sign-off run)  0.53%, 0.58% at 139.2 mW (run 54)
+Top        2%      1.48% VDD, 1.42% VSS at 734.9 mW (sign-off run)   1.48%, 1.42% at 777.0 mW (run 56)
+Sum        3%      2.04% VDD, 2.00% VSS                              2.01%, 2.00%
+=========  ======  ================================================  ==================================
+
+The 64QAM figures are estimates on the revision's trial layout in the
+frozen outline, with the base top's layout and each partition counted at
+the revision's power (Run Record: Static Drop at the 64QAM Revision's
+Power).
 
 The grid of each level is described in the Inter-Carrier Interference
 Canceller: Partition Floorplan, section 5, and Top Floorplan, section 5.

@@ -11,63 +11,66 @@ with the flow's constraints unless a note says otherwise. Overflow is the
 global router's total, and DRC the detailed router's violation count. A
 dash means the stage did not produce the figure.
 
-====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
-Run   Level         Stage reached          WNS ps    TNS ps     Hold ps   Cells    Overflow  DRC  Area um2    Commit, record
-====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
-1     carrier       synthesis, TAPS 7      --        --         --        124,526  --        --   16,774      d39343f, synthesis.rst
-2     carrier       synthesis, TAPS 3      +1 est.   --         --        64,058   --        --   9,547       40b8783, synthesis.rst
-3     top           synthesis              +6 est.   --         --        20,362   --        --   7,314       40b8783, synthesis.rst
-4     top           placement              -324      -11,507    --        --       128,656   --   --          06f5817, top_release.rst
-5     carrier       placement              +10.0     0          --        62,733   --        --   51.7% util  456d545
-6     carrier       clock tree             +14.1     0          +9.3      --       --        --   54.6% util  456d545
-7     carrier       detailed route, GDS    +6.8      0          +7.2      --       0         0    55.2% util  9d3cda7
-8     top           placement, new RTL     +52.0     0          --        --       51        --   5,011       aff0e04, top_congestion.rst
-9     carrier       whole sign-off, PASS   +9.6      0          +6.8      62,729   0         0    55.2% util  61a118f, signoff_carrier.rst
-10    top           clock tree             +4.7      0          +12.2     --       --        --   4,456 mov.  9ff7f96, top_route.rst
-11    top           global route           -55.9     -347       -138.4    --       228       --   4,573 mov.  9ff7f96, top_route.rst
-12    top           detailed route         --        --         --        --       --        --   --          9ff7f96, top_route.rst
-13    carrier64     detailed route         +9.5      0          -0.8      75,512   --        0    63.4% util  bcf16ee, qam64_trial.rst
-14    top           clock tree             -1.2      -1.7       +10.1     --       --        --   4,450 mov.  20ae69e, top_detail_route.rst
-15    top           global route           -22.8     -112       +7.1      --       144       --   4,603 mov.  328c587, top_detail_route.rst
-16    top           detailed route, GDS    -40.1     -488       +3.9      --       --        12k  4,603 mov.  328c587, top_detail_route.rst
-17    top           layout sign-off, func  -28.0     -151       +4.2      --       --        16k  5,600       328c587, top_detail_route.rst
-18    carrier       detailed route, M5     -19.3     -179       +2.5      --       --        0    --          f00c5b2, top_upright_macros.rst
-19    carrier       detailed route, GDS    +12.0     0          +7.3      62,698   0         0    56.2% util  f00c5b2
-20    carrier64     detailed route         +13.1     0          +4.2      75,512   --        0    64.6% util  f00c5b2, qam64_trial.rst
-21    carrier       whole sign-off, PASS   +16.0     0          +7.3      62,729   0         0    56.2% util  f00c5b2, signoff_carrier.rst
-22    top           trial a, global route  -231.5    --         --        --       31,643    --   --          f00c5b2, top_upright_macros.rst
-23    top           trial b, global route  -391.6    -23,102    -48.9     --       82,299    --   --          f00c5b2, top_upright_macros.rst
-24    top           trial c, global route  -398.5    -54,828    -15.5     --       12,961    --   --          f00c5b2, top_upright_macros.rst
-25    top           trial d, global route  -451.7    -91,632    -4.8      --       18,024    --   --          f00c5b2, top_upright_macros.rst
-26    top           trial e, global route  -256.2    -7,436     -1.6      --       4         --   --          f00c5b2, top_upright_macros.rst
-27    top           trial g, global route  -67.3     -3,996     -4.7      --       31        --   --          f00c5b2, top_upright_macros.rst
-28    top           detailed route         --        --         --        --       --        1.5k --          ebde390, top_upright_macros.rst
-29    top           routed repair, GDS     +0.85     0          +10.5     --       1,615     0    --          019d705, top_upright_macros.rst
-30    top           whole sign-off, FAIL   -232.7    --         --        --       --        0    --          4049143, top_signoff.rst
-31    top           routed repair, GDS     +1.40     0          +10.1     --       1,265     0    --          1804cb7, top_upright_macros.rst
-32    top           whole sign-off, FAIL   -0.055    -0.055     +8.3      20,423   --        0    --          1804cb7, top_signoff.rst
-33    top           sign-off, stopped      -2.6      -2.6       --        20,423   --        0    --          2a2d46d, top_signoff.rst
-34    top           routed repair, GDS     +23.6     0          +10.2     --       114       0    --          4928bab, top_signoff.rst
-35    top           whole sign-off, OPEN   +9.6      0          +8.3      20,423   --        0    734 mW      4928bab, top_signoff.rst
-36    top           grid g, global route   -268      --         --        --       4,492     --   --          4928bab, top_signoff.rst
-37    top           grid h, global route   --        --         --        --       3,238     --   --          4928bab, top_signoff.rst
-38    top           grid i, global route   --        --         --        --       1,031     --   --          4928bab, top_signoff.rst
-39    top           grid j, global route   --        --         --        --       3,009     --   --          4928bab, top_signoff.rst
-40    top           grid k, global route   --        --         --        --       1,830     --   --          4928bab, top_signoff.rst
-41    top           grid m, global route   --        --         --        --       2,299     --   --          4928bab, top_signoff.rst
-42    top           grid p, detailed route --        --         --        --       2,335     208  --          4928bab, top_signoff.rst
-43    top           grid q, routed repair  -63.5     --         -10.5     --       1,610     17   --          4928bab, top_signoff.rst
-44    top           grid 0, routed repair  +23.6     0          +10.2     --       114       0    --          1e486b3, top_signoff.rst
-45    top           grid A, routed repair  +15.4     0          -5.7      --       800       0    --          1e486b3, top_signoff.rst
-46    top           grid B, global route   -206.0    -5,119     -3.9      --       694       --   --          1e486b3, top_signoff.rst
-47    top           grid C, global route   -134.0    -4,968     -6.0      --       245       --   --          1e486b3, top_signoff.rst
-48    top           grid D, global route   -87.2     -15,555    +1.1      --       882       --   --          1e486b3, top_signoff.rst
-49    top           grid G, global route   -229.0    -2,997     -36.2     --       1,359     --   --          1e486b3, top_signoff.rst
-50    top           grid A2, routed repair +5.2      0          +10.3     --       1,050     0    --          56c8ca9, top_signoff.rst
-51    top           power and drop, A2     --        --         --        --       --        --   --          56c8ca9, top_signoff.rst
-52    carrier       whole sign-off, PASS   +16.0     0          +7.3      62,729   0         0    56.2% util  56c8ca9, signoff_carrier.rst
-53    top           whole sign-off, PASS   +2.9      0          +6.0      20,423   --        0    735 mW      56c8ca9, top_signoff.rst
-====  ============  =====================  ========  =========  ========  =======  ========  ===  ==========  ========================
+===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
+Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Overflow  DRC   Area um2    Commit, record
+===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
+1    carrier    synthesis, TAPS 7       --       --       --       124,526  --        --    16,774      d39343f, synthesis.rst
+2    carrier    synthesis, TAPS 3       +1 est.  --       --       64,058   --        --    9,547       40b8783, synthesis.rst
+3    top        synthesis               +6 est.  --       --       20,362   --        --    7,314       40b8783, synthesis.rst
+4    top        placement               -324     -11,507  --       --       128,656   --    --          06f5817, top_release.rst
+5    carrier    placement               +10.0    0        --       62,733   --        --    51.7% util  456d545
+6    carrier    clock tree              +14.1    0        +9.3     --       --        --    54.6% util  456d545
+7    carrier    detailed route, GDS     +6.8     0        +7.2     --       0         0     55.2% util  9d3cda7
+8    top        placement, new RTL      +52.0    0        --       --       51        --    5,011       aff0e04, top_congestion.rst
+9    carrier    whole sign-off, PASS    +9.6     0        +6.8     62,729   0         0     55.2% util  61a118f, signoff_carrier.rst
+10   top        clock tree              +4.7     0        +12.2    --       --        --    4,456 mov.  9ff7f96, top_route.rst
+11   top        global route            -55.9    -347     -138.4   --       228       --    4,573 mov.  9ff7f96, top_route.rst
+12   top        detailed route          --       --       --       --       --        --    --          9ff7f96, top_route.rst
+13   carrier64  detailed route          +9.5     0        -0.8     75,512   --        0     63.4% util  bcf16ee, qam64_trial.rst
+14   top        clock tree              -1.2     -1.7     +10.1    --       --        --    4,450 mov.  20ae69e, top_detail_route.rst
+15   top        global route            -22.8    -112     +7.1     --       144       --    4,603 mov.  328c587, top_detail_route.rst
+16   top        detailed route, GDS     -40.1    -488     +3.9     --       --        12k   4,603 mov.  328c587, top_detail_route.rst
+17   top        layout sign-off, func   -28.0    -151     +4.2     --       --        16k   5,600       328c587, top_detail_route.rst
+18   carrier    detailed route, M5      -19.3    -179     +2.5     --       --        0     --          f00c5b2, top_upright_macros.rst
+19   carrier    detailed route, GDS     +12.0    0        +7.3     62,698   0         0     56.2% util  f00c5b2
+20   carrier64  detailed route          +13.1    0        +4.2     75,512   --        0     64.6% util  f00c5b2, qam64_trial.rst
+21   carrier    whole sign-off, PASS    +16.0    0        +7.3     62,729   0         0     56.2% util  f00c5b2, signoff_carrier.rst
+22   top        trial a, global route   -231.5   --       --       --       31,643    --    --          f00c5b2, top_upright_macros.rst
+23   top        trial b, global route   -391.6   -23,102  -48.9    --       82,299    --    --          f00c5b2, top_upright_macros.rst
+24   top        trial c, global route   -398.5   -54,828  -15.5    --       12,961    --    --          f00c5b2, top_upright_macros.rst
+25   top        trial d, global route   -451.7   -91,632  -4.8     --       18,024    --    --          f00c5b2, top_upright_macros.rst
+26   top        trial e, global route   -256.2   -7,436   -1.6     --       4         --    --          f00c5b2, top_upright_macros.rst
+27   top        trial g, global route   -67.3    -3,996   -4.7     --       31        --    --          f00c5b2, top_upright_macros.rst
+28   top        detailed route          --       --       --       --       --        1.5k  --          ebde390, top_upright_macros.rst
+29   top        routed repair, GDS      +0.85    0        +10.5    --       1,615     0     --          019d705, top_upright_macros.rst
+30   top        whole sign-off, FAIL    -232.7   --       --       --       --        0     --          4049143, top_signoff.rst
+31   top        routed repair, GDS      +1.40    0        +10.1    --       1,265     0     --          1804cb7, top_upright_macros.rst
+32   top        whole sign-off, FAIL    -0.055   -0.055   +8.3     20,423   --        0     --          1804cb7, top_signoff.rst
+33   top        sign-off, stopped       -2.6     -2.6     --       20,423   --        0     --          2a2d46d, top_signoff.rst
+34   top        routed repair, GDS      +23.6    0        +10.2    --       114       0     --          4928bab, top_signoff.rst
+35   top        whole sign-off, OPEN    +9.6     0        +8.3     20,423   --        0     734 mW      4928bab, top_signoff.rst
+36   top        grid g, global route    -268     --       --       --       4,492     --    --          4928bab, top_signoff.rst
+37   top        grid h, global route    --       --       --       --       3,238     --    --          4928bab, top_signoff.rst
+38   top        grid i, global route    --       --       --       --       1,031     --    --          4928bab, top_signoff.rst
+39   top        grid j, global route    --       --       --       --       3,009     --    --          4928bab, top_signoff.rst
+40   top        grid k, global route    --       --       --       --       1,830     --    --          4928bab, top_signoff.rst
+41   top        grid m, global route    --       --       --       --       2,299     --    --          4928bab, top_signoff.rst
+42   top        grid p, detailed route  --       --       --       --       2,335     208   --          4928bab, top_signoff.rst
+43   top        grid q, routed repair   -63.5    --       -10.5    --       1,610     17    --          4928bab, top_signoff.rst
+44   top        grid 0, routed repair   +23.6    0        +10.2    --       114       0     --          1e486b3, top_signoff.rst
+45   top        grid A, routed repair   +15.4    0        -5.7     --       800       0     --          1e486b3, top_signoff.rst
+46   top        grid B, global route    -206.0   -5,119   -3.9     --       694       --    --          1e486b3, top_signoff.rst
+47   top        grid C, global route    -134.0   -4,968   -6.0     --       245       --    --          1e486b3, top_signoff.rst
+48   top        grid D, global route    -87.2    -15,555  +1.1     --       882       --    --          1e486b3, top_signoff.rst
+49   top        grid G, global route    -229.0   -2,997   -36.2    --       1,359     --    --          1e486b3, top_signoff.rst
+50   top        grid A2, routed repair  +5.2     0        +10.3    --       1,050     0     --          56c8ca9, top_signoff.rst
+51   top        power and drop, A2      --       --       --       --       --        --    --          56c8ca9, top_signoff.rst
+52   carrier    whole sign-off, PASS    +16.0    0        +7.3     62,729   0         0     56.2% util  56c8ca9, signoff_carrier.rst
+53   top        whole sign-off, PASS    +2.9     0        +6.0     20,423   --        0     735 mW      56c8ca9, top_signoff.rst
+54   carrier64  power and drop, 64QAM   +13.1    0        +4.2     75,512   --        0     139.2 mW    dbeafd6, qam64_drop.rst
+55   top        power and drop, base    --       --       --       --       --        --    734.9 mW    dbeafd6, qam64_drop.rst
+56   top        power and drop, 64QAM   --       --       --       --       --        --    777.0 mW    dbeafd6, qam64_drop.rst
+===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
 overflow of run 4 comes from a trial global route of the placed top, which
@@ -82,7 +85,11 @@ left out of their rows were not kept. Run 44 rebuilt the grid of commit
 4928bab on the replacement machine and gave the same routed figures as run
 34. Run 51 ran sign-off's ``power`` and ``ir`` checks alone on the detailed
 route of grid A2, and run 52 repeated the partition's whole sign-off on the
-replacement machine, whose layout is the same as that of run 21.
+replacement machine, whose layout is the same as that of run 21. Runs 54
+to 56 ran sign-off's ``power`` and ``ir`` checks alone: on the 64QAM
+revision's partition, laid out again in the frozen outline with the figures
+of run 20, and on the top's layout of 56c8ca9 with each partition counted
+at the base's and at the revision's power.
 
 2. Records
 ==========
@@ -103,5 +110,6 @@ Record                         Subject
 ``top_signoff.rst``            the top's whole sign-off runs, their findings and the open IR drop
 ``signoff_carrier.rst``        the partition's first whole sign-off, and what its first run found
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
+``qam64_drop.rst``             the static drop of both levels at the 64QAM revision's power
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure
 =============================  ============================================================

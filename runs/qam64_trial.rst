@@ -176,6 +176,8 @@ Router DRC         0           0
 6. Not checked
 ==============
 
-No sign-off check ran on the revision's layout, and no equivalence,
-coverage or gate-level run was made on it. The configurations hold only
-what the three checks need.
+Of sign-off's checks, only ``power`` and ``ir`` ran on the revision's
+layout (run 54, Run Record: Static Drop at the 64QAM Revision's Power), and
+no equivalence, coverage or gate-level run was made on it. The partition's
+configuration now also names the layout, its modes and port budgets; the
+top's holds only what the benches need.

@@ -95,6 +95,9 @@ qam64-top-ir-base:
 	  --include signoff/icic_top.toml --name icic_top_ir_base --out $(QAM64_TOP_BASE)
 	signoff run $(QAM64_TOP_BASE) --only power,ir -j $(QAM64_JOBS) --out $(QAM64_TOP_BASE_OUT)
 
-# Both levels' drops at the revision's power, summed against 3% a rail.
+# Both levels' drops at the revision's power, summed against 3% a rail, and
+# the top's drop at the partitions' supply pins in the control and at the
+# revision's power.
 qam64-ir:
 	$(QAM64_TARGETS) ir_drop --carrier $(QAM64_POWER_OUT)/report.json --top $(QAM64_TOP_IR_OUT)/report.json
+	python3 scripts/pin_drop.py --pattern 'u_carrier*' $(QAM64_TOP_BASE_OUT) $(QAM64_TOP_IR_OUT)

@@ -33,7 +33,11 @@ partition in the frozen outline. The figures below come from commit
   open at commit 4928bab (5.32%), is met with a new grid: 1.48% VDD and
   1.42% VSS against its 2% share.
 - **Also passing:** flat timing across both levels and the project's own
-  targets other than the one below.
+  targets other than the one below. The frozen grids hold the 64QAM
+  revision's power: with each partition at the revision's 139.2 mW, the top
+  stays at 1.48% VDD and 1.42% VSS, and both levels sum to 2.01% and 2.00%
+  (runs 54 to 56 at commit dbeafd6, estimates on the revision's trial
+  layout, [runs/qam64_drop.rst](runs/qam64_drop.rst)).
 - **Open:** the base revision's routed utilization is 56.2% against near
   61% (59 to 63% in the project's own check), listed in `signoff/pending`.
   The 64QAM revision adds 16.8% of synthesized area where the plan assumed
@@ -61,7 +65,7 @@ of its run 21 at commit f00c5b2.
 | Partition utilization | 66% final, base near 61% | 56.2% base (open, pending), 64.6% 64QAM (frozen outline) | -- | 52, 20, targets |
 | Top channels | at most 10 um | -- | 9.936 to 9.990 um | targets |
 | Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 52, 53 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.56% VDD, 0.58% VSS | 1.48% VDD, 1.42% VSS; sum 2.04% and 2.00% | 52, 53, targets |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.56% VDD, 0.58% VSS; 64QAM 0.53%, 0.58% (estimate) | 1.48% VDD, 1.42% VSS; sum 2.04% and 2.00%; at 64QAM power 1.48%, 1.42%, sum 2.01%, 2.00% (estimate) | 52, 53, targets, 54, 56 |
 | Router and DRC violations | none | 0, 0 | 0, 0 | 52, 53 |
 | Cancellation latency | at most 13 cycles | 12 cycles | 17 cycles port to port | 52, 53 |
 | Throughput | 8 symbols per cycle | -- | 8.000 | 53 |
@@ -85,6 +89,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make checks` | scan shift simulation, four-state reset check, and the check that each corner's timing view carries that corner's delays |
 | `signoff run signoff/icic_carrier.toml` | sign-off of the partition |
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
+| `make qam64-carrier qam64-carrier-power qam64-top-ir qam64-ir` | 64QAM revision's partition laid out in the frozen outline, and both levels' static drop at its power |
 
 `build/` holds everything that is generated, and is not committed.
 
