@@ -98,3 +98,6 @@ the top's 2% share left, and the sum of both levels stays at 2.01% and
 * The sum adds each level's worst drop wherever it lies. The top's worst
   drop is not at a partition's pins, so the sum at any one place is lower:
   1.28% at the pins plus the partition's 0.53% for VDD.
+* With the new workload only the revision's ``bench`` check ran again; its
+  ``design`` and ``mutants`` figures of Run Record: 64QAM Revision, Trial
+  Synthesis and Benches, section 4, come from the earlier workload.
