@@ -24,7 +24,11 @@ ebde390 and the partition outline frozen at 115.344 by 183.600 um (die
 511.056 by 203.580 um). Both levels are laid out at full size to GDS, and
 the 64QAM revision exists as patches in `eco/qam64/` with a routed trial
 partition in the frozen outline. The figures below come from commit
-56c8ca9, which both levels' layouts and sign-off runs were built from.
+56c8ca9, which both levels' layouts and sign-off runs were built from,
+except those of the 64QAM revision's drop (commit dbeafd6). Not yet done:
+the 64QAM revision's ECO and its sign-off, a gate-level four-state run,
+and memory macro timing beyond the kit's typical-only view (figures that
+rest on it are estimates).
 
 - **Closed:** the partition `icic_carrier` and the top `icic_top` each
   passed a whole sign-off run (SIGNOFF PASS, 29 checks each), see
