@@ -86,12 +86,12 @@ Cells                      20,423 synthesized,   271,209 over both levels
 =========================  ====================  ===============================
 
 The one surviving mutant (number 13 of run 53; run 35 also had one, in
-the same window) holds the clock
-input of the gate of stage 11 of carrier 1's west window at 1, so that
-stage's signs and valid bits are never clocked. Carrier 1's west exchange
-inputs are tied low, so the west window's FIR selects stay zero, and the
-west taps that the stale signs may then update reach no port. It is
-argued, not proved, to change no output. The macros have a typical view only, so every figure that
+the same window) holds the clock input of the gate of stage 11 of
+carrier 1's west window at 1, so that stage's signs and valid bits are
+never clocked. Carrier 1's west exchange inputs are tied low, so the
+west window's FIR selects stay zero, and the west taps that the stale
+signs may then update reach no port. It is argued, not proved, to change
+no output. The macros have a typical view only, so every figure that
 involves them is an estimate, and the power and drop of the macros rest
 on their Liberty view and the 4 mW of the limits.
 
