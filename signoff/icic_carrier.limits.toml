@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13.0
+
+# frozen partition outline, 115.344 x 183.600 um; a smaller outline may replace it
+[[goal]]
+figure = "die_area_um2"
+max = 21178.0

@@ -56,3 +56,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 8.0
+
+# frozen die, 511.056 x 203.580 um; a smaller die may replace it
+[[goal]]
+figure = "die_area_um2"
+max = 104042.0
