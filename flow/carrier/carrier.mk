@@ -85,13 +85,23 @@ carrier-early: $(CARRIER_PLACED).odb
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The layout tool draws no picture, so OpenROAD renders the placed DEF at
-# 0.2 um a pixel and ImageMagick shrinks it to keep the file small.
-carrier-picture: $(CARRIER_PLACED).odb
-	@mkdir -p $(dir $(CARRIER_PICTURE)) $(CARRIER_BUILD)/logs
-	PICTURE_DEF=$(CARRIER_PLACED).def PICTURE_PNG=$(CARRIER_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
-	  taskset -c $(CARRIER_CPUS) openroad -exit $(CARRIER_FLOW)/picture.tcl > $(CARRIER_BUILD)/logs/picture.log 2>&1
-	convert $(CARRIER_BUILD)/placed_full.png -resize 80% -colors 16 $(CARRIER_PICTURE)
+# The layout tool draws no picture, so OpenROAD's offscreen viewer renders the
+# placed and the routed DEF and ImageMagick cuts the palette. A failed save is
+# only a warning in the viewer, so the renders are removed first and convert
+# stops the rule when one is missing.
+CARRIER_ROUTED_PICTURE := doc/images/icic_carrier_routed.png
+
+carrier-picture: $(CARRIER_PLACED).odb $(CARRIER_BUILD)/final.def
+	@mkdir -p $(dir $(CARRIER_PICTURE)) $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/pictures
+	rm -f $(CARRIER_BUILD)/pictures/placed.png $(CARRIER_BUILD)/pictures/routed.png
+	PICTURE_DEF=$(CARRIER_PLACED).def PICTURE_PNG=$(CARRIER_BUILD)/pictures/placed.png QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(CARRIER_CPUS) openroad -gui -exit $(CARRIER_FLOW)/picture.tcl \
+	  > $(CARRIER_BUILD)/logs/picture.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/picture.log; exit 1; }
+	PICTURE_DEF=$(CARRIER_BUILD)/final.def PICTURE_PNG=$(CARRIER_BUILD)/pictures/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(CARRIER_CPUS) openroad -gui -exit $(CARRIER_FLOW)/picture.tcl \
+	  > $(CARRIER_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/picture_routed.log; exit 1; }
+	convert $(CARRIER_BUILD)/pictures/placed.png -colors 64 $(CARRIER_PICTURE)
+	convert $(CARRIER_BUILD)/pictures/routed.png -colors 64 $(CARRIER_ROUTED_PICTURE)
 
 carrier-clean:
 	rm -rf $(CARRIER_BUILD)/*.odb $(CARRIER_BUILD)/*.def $(CARRIER_BUILD)/scan_chains.txt $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports

@@ -102,17 +102,23 @@ top-early: $(TOP_PLACED).odb
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The layout tool draws no picture, so OpenROAD renders the placed and the
-# routed DEF.
+# The layout tool draws no picture, so OpenROAD's offscreen viewer renders the
+# placed and the routed DEF and ImageMagick shrinks them to 1200 pixels wide.
+# A failed save is only a warning in the viewer, so the renders are removed
+# first and convert stops the rule when one is missing.
 top-picture: $(TOP_PLACED).odb $(TOP_BUILD)/final.def
-	@mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD)/logs
-	PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=$(TOP_PICTURE) CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
-	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
-	  > $(TOP_BUILD)/logs/picture.log 2>&1
-	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_ROUTED_PICTURE) PICTURE_WIRES=1 \
-	  CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
-	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -exit $(TOP_FLOW)/picture.tcl \
-	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+	@mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD)/logs $(TOP_BUILD)/pictures
+	rm -f $(TOP_BUILD)/pictures/placed.png $(TOP_BUILD)/pictures/routed.png
+	PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=$(TOP_BUILD)/pictures/placed.png \
+	  CARRIER_LEF=$(abspath $(CARRIER_LEF)) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -gui -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/pictures/routed.png PICTURE_WIRES=1 \
+	  CARRIER_LEF=$(abspath $(CARRIER_LEF)) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -gui -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+	convert $(TOP_BUILD)/pictures/placed.png -resize 1200x -colors 64 $(TOP_PICTURE)
+	convert $(TOP_BUILD)/pictures/routed.png -resize 1200x -colors 64 $(TOP_ROUTED_PICTURE)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/views \
