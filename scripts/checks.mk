@@ -15,12 +15,13 @@ SCAN_BUILD      := $(CHECKS_BUILD)/scan
 XCHECK_BUILD    := $(CHECKS_BUILD)/xcheck
 
 .PHONY: checks check-scan check-scan-carrier check-scan-top check-xprop \
-        check-xprop-carrier check-xprop-top checks-selftest check-scan-selftest \
-        check-xprop-selftest check-views check-views-carrier check-views-top check-views-selftest
+        check-xprop-carrier check-xprop-top check-xprop-gates-carrier check-xprop-gates-top \
+        checks-selftest check-scan-selftest check-xprop-selftest check-xprop-gates-selftest \
+        check-views check-views-carrier check-views-top check-views-selftest
 
 checks:     check-scan check-xprop check-views
 check-scan: check-scan-carrier check-scan-top
-check-xprop: check-xprop-carrier check-xprop-top
+check-xprop: check-xprop-carrier check-xprop-top check-xprop-gates-carrier check-xprop-gates-top
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -56,6 +57,29 @@ check-xprop-carrier:
 check-xprop-top:
 	$(XCHECK_RUN) top --out $(XCHECK_BUILD)/top
 
+# The gate run takes each level's last routed database. The top's partitions
+# are boxes there, so every instance gets the partition's routed netlist.
+XCHECK_GATES_BUILD       := $(CHECKS_BUILD)/xcheck-gates
+XCHECK_CARRIER_DB        ?= $(or $(CARRIER_BUILD),build/carrier)/8_route.odb
+XCHECK_TOP_DB            ?= $(or $(TOP_BUILD),build/top)/8_eco.odb
+XCHECK_CARRIER_REGISTERS := $(SYNTH_BUILD)/icic_carrier/registers.tsv
+XCHECK_TOP_REGISTERS     := $(SYNTH_BUILD)/icic_top/registers.tsv
+
+$(XCHECK_GATES_BUILD)/icic_carrier.v: $(XCHECK_CARRIER_DB) flow/netlist.tcl
+$(XCHECK_GATES_BUILD)/icic_top.v:     $(XCHECK_TOP_DB) flow/netlist.tcl
+
+$(XCHECK_GATES_BUILD)/%.v:
+	@mkdir -p $(@D)
+	NETLIST_DB=$(firstword $^) NETLIST_FILE=$@ taskset -c $(CHECKS_CPUS) $(PNR) -exit flow/netlist.tcl \
+	  > $(XCHECK_GATES_BUILD)/$*_netlist.log 2>&1 || { tail -20 $(XCHECK_GATES_BUILD)/$*_netlist.log; rm -f $@; exit 1; }
+
+check-xprop-gates-carrier: $(XCHECK_GATES_BUILD)/icic_carrier.v
+	$(XCHECK_RUN) carrier --netlist $< --registers $(XCHECK_CARRIER_REGISTERS) --out $(XCHECK_GATES_BUILD)/carrier
+
+check-xprop-gates-top: $(XCHECK_GATES_BUILD)/icic_top.v $(XCHECK_GATES_BUILD)/icic_carrier.v
+	$(XCHECK_RUN) top --netlist $< --registers $(XCHECK_TOP_REGISTERS) \
+	  --carrier-netlist $(word 2,$^) --carrier-registers $(XCHECK_CARRIER_REGISTERS) --out $(XCHECK_GATES_BUILD)/top
+
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
@@ -81,7 +105,7 @@ check-views-top: $(filter %.lib,$(TOP_VIEWS))
 SCAN_BAD   := $(SCAN_BUILD)/bad
 XCHECK_BAD := $(XCHECK_BUILD)/bad
 
-checks-selftest: check-scan-selftest check-xprop-selftest check-views-selftest
+checks-selftest: check-scan-selftest check-xprop-selftest check-xprop-gates-selftest check-views-selftest
 
 check-scan-selftest: $(SCAN_BUILD)/icic_carrier.v
 	@mkdir -p $(SCAN_BAD)
@@ -103,6 +127,23 @@ check-xprop-selftest:
 	grep -E '^  UNKNOWN .*u_config\.step' $(XCHECK_BAD)/gate.log
 	grep -E '^FAIL  xcheck carrier' $(XCHECK_BAD)/gate.log
 	@echo "PASS  reset check fails on a setting gate without reset"
+
+# The gate run gets the partition netlist with the setting registers' clock
+# gate held closed, and a missing netlist.
+XCHECK_GATES_BAD := $(XCHECK_GATES_BUILD)/bad
+
+check-xprop-gates-selftest: $(XCHECK_GATES_BUILD)/icic_carrier.v
+	@mkdir -p $(XCHECK_GATES_BAD)
+	sed "/\\\\u_config\.u_setting_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b0)/" $< > $(XCHECK_GATES_BAD)/icic_carrier.v
+	! cmp -s $< $(XCHECK_GATES_BAD)/icic_carrier.v
+	! $(XCHECK_RUN) carrier --netlist $(XCHECK_GATES_BAD)/icic_carrier.v --registers $(XCHECK_CARRIER_REGISTERS) \
+	  --out $(XCHECK_GATES_BAD)/run > $(XCHECK_GATES_BAD)/closed.log
+	grep -E '^  UNKNOWN .*required u_config\.step' $(XCHECK_GATES_BAD)/closed.log
+	grep -E '^FAIL  xcheck gates carrier' $(XCHECK_GATES_BAD)/closed.log
+	! $(XCHECK_RUN) carrier --netlist $(XCHECK_GATES_BAD)/missing.v --registers $(XCHECK_CARRIER_REGISTERS) \
+	  --out $(XCHECK_GATES_BAD)/missing > $(XCHECK_GATES_BAD)/missing.log
+	grep -E '^FAIL  no netlist' $(XCHECK_GATES_BAD)/missing.log
+	@echo "PASS  gate reset check fails on a setting gate held closed and on a missing netlist"
 
 # The partition's slow view copied as its fast view, and a missing view.
 VIEWS_BAD := $(CHECKS_BUILD)/views/bad
