@@ -92,6 +92,7 @@ step reset-xprop      make check-xprop
 step carrier-views    make check-views-carrier
 step checks-selftest  make checks-selftest
 step lms-select-proof make -C tests/cases/lms_select prove selftest
+step west-stage11-proof make -C tests/cases/west_stage11 prove selftest
 
 # ----------------------------------------------------------------------------
 # Summary
