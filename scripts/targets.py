@@ -17,6 +17,7 @@ SLVT_SHARE_MAX_PCT = 25.0
 UTILIZATION_MAX_PCT = 66.0
 UTILIZATION_BASE_PCT = 61.0
 UTILIZATION_BASE_NEAR_PCT = 2.0
+UTILIZATION_FINAL_PCT = (65.5, 66.5)
 IR_DROP_SUM_MAX_PCT = 3.0
 PORT_SKEW_TARGET_PS = 30.0
 PORT_SKEW_BAR_PS = 35.7
@@ -236,15 +237,21 @@ def check_utilization(judge, args):
     north = max(y / units + site_height[site] for site, _, y, _, _ in rows)
     core = (east - west) * (north - south)
     used = 100.0 * (cell_area + macro_area) / core
+    areas = (f"{cell_area:.0f} um2 of cells and taps and {macro_area:.0f} um2 of macros "
+             f"in {core:.0f} um2 of core")
+    # The final revision sizes the outline and must land in a one-point band
+    # around 66%. The base must stay under 66% and land near 61%.
+    if args.revision == "final":
+        low, high = UTILIZATION_FINAL_PCT
+        judge.item("icic_carrier/final", low <= used <= high,
+                   f"{used:.1f}% (final revision {low:g} to {high:g}%), {areas}")
+        return
     judge.item("icic_carrier", used <= UTILIZATION_MAX_PCT,
-               f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%), {cell_area:.0f} um2 of cells and taps "
-               f"and {macro_area:.0f} um2 of macros in {core:.0f} um2 of core")
-    # The base revision lands near 61%: within 2 points either side.
-    if args.revision == "base":
-        judge.item("icic_carrier/base", abs(used - UTILIZATION_BASE_PCT) <= UTILIZATION_BASE_NEAR_PCT,
-                   f"{used:.1f}% (base revision near {UTILIZATION_BASE_PCT:g}%, "
-                   f"{UTILIZATION_BASE_PCT - UTILIZATION_BASE_NEAR_PCT:g} to "
-                   f"{UTILIZATION_BASE_PCT + UTILIZATION_BASE_NEAR_PCT:g}%)")
+               f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%), {areas}")
+    judge.item("icic_carrier/base", abs(used - UTILIZATION_BASE_PCT) <= UTILIZATION_BASE_NEAR_PCT,
+               f"{used:.1f}% (base revision near {UTILIZATION_BASE_PCT:g}%, "
+               f"{UTILIZATION_BASE_PCT - UTILIZATION_BASE_NEAR_PCT:g} to "
+               f"{UTILIZATION_BASE_PCT + UTILIZATION_BASE_NEAR_PCT:g}%)")
 
 
 # ----------------------------------------------------------------------------
