@@ -12,7 +12,8 @@ could be shown with a failing case. Findings R1 to R14 come from the first
 review, of which R14 was found while the limits were written, and S1 to S6
 from a second review of the revised plan. Two findings came from the
 implementation: R15 from the first placement of the top and R16 from the
-four-state reset check of the top.
+four-state reset check of the top. R17 to R19 come from a review of the
+signed-off base revision.
 
 2. Findings
 ===========
@@ -141,6 +142,25 @@ sign-off pending list.
 |      | before the reset, and the neighbour took |          |                                            |                                |                  |
 |      | stale decisions into its history.        |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| R17  | The top's mutant check leaves one        | low      | No change to the design. Carrier 1's west  | The proof in                   | covered          |
+|      | survivor: the clock input of the gate of |          | exchange inputs are tied low, so its west  | ``tests/cases/west_stage11``   |                  |
+|      | stage 11 of carrier 1's west window held |          | window's FIR selects stay clear and the    | (``prove`` and ``selftest``),  |                  |
+|      | at 1, so that stage is never clocked. No |          | west FIR's sums are zero whatever the west | run in CI. From a zero start   |                  |
+|      | testbench port shows it.                 |          | taps hold. The window and the west LMS and | only.                          |                  |
+|      |                                          |          | taps reach the ports only through that     |                                |                  |
+|      |                                          |          | FIR.                                       |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| R18  | The four-state reset check ran on RTL    | medium   | The check also runs on the routed netlists | ``make check-xprop`` (gate     | covered          |
+|      | only, so a reset fault brought in by     |          | of both levels, with scan flops and clock  | targets) and ``check-xprop-gat |                  |
+|      | synthesis, scan or the clock gates of    |          | gates in, and lists by class what stays    | es-selftest``, which fails on  |                  |
+|      | the layout would pass it.                |          | unknown.                                   | a setting gate held closed.    |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| R19  | The routed top's picture showed mostly   | low      | Both levels are drawn from the routed DEF  | ``make top-picture`` and       | covered          |
+|      | the M7 to M9 grid, so the partitions,    |          | with the grid and supplies hidden and the  | ``make carrier-picture``,      |                  |
+|      | the deskew macros and the channels could |          | blocks and macros filled.                  | which write the README         |                  |
+|      | not be told apart, and the partition had |          |                                            | pictures.                      |                  |
+|      | no routed picture.                       |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 | S1   | After a gap, an LMS that takes the       | high     | The whole FIR decision window of each      | Partition testbench ``gaps``   | covered          |
 |      | decisions for a word's error from a      |          | word, with its valid bits, travels with    | run and ``random`` run with    |                  |
 |      | delayed copy of the history, advancing   |          | the word to the LMS (Specification,        | dropped neighbour words,       |                  |
@@ -245,8 +265,14 @@ unknown after a reset of 2 cycles. A reset of 3 cycles passed, which
 confirmed the cause. The top testbench had passed, because its model
 reset the exchange registers in the same way, and its ``reset`` run now
 fails on the old RTL with 175 mismatches (Run Record: Exchange Registers
-Released Early From Reset, sections 1 and 2). The four-state check runs on
-RTL, and a gate-level version has not been run.
+Released Early From Reset, sections 1 and 2). The four-state check also
+runs on the routed netlists of both levels and passes (Run Record:
+Four-State Reset Check on the Routed Netlists, section 2).
+
+R17 is proved from a start of zeros in four parts, each checked by a tool
+and each seen to fail on a bad input. From an arbitrary power-up state the
+taps can first differ only after a word has cleared the west selects,
+which is argued and not proved.
 
 R13 rests on the cell counts of the synthesis run record and the
 partition's 62,729 cells at sign-off.

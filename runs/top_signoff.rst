@@ -88,12 +88,21 @@ Cells                      20,423 synthesized,   271,209 over both levels
 The one surviving mutant (number 13 of run 53; run 35 also had one, in
 the same window) holds the clock input of the gate of stage 11 of
 carrier 1's west window at 1, so that stage's signs and valid bits are
-never clocked. Carrier 1's west exchange inputs are tied low, so the
-west window's FIR selects stay zero, and the west taps that the stale
-signs may then update reach no port. It is argued, not proved, to change
-no output. The macros have a typical view only, so every figure that
-involves them is an estimate, and the power and drop of the macros rest
-on their Liberty view and the 4 mW of the limits.
+never clocked. It is proved to change no output from a start of zeros, in
+four parts that ``make -C tests/cases/west_stage11 prove`` runs in about
+15 seconds. The top ties carrier 1's west exchange inputs to zero. With
+those inputs at zero, the FIR selects of the west window stay clear for
+all time in the original and the mutant window alike (k-induction). With
+clear selects the west FIR's sums are zero whatever the taps hold
+(k-induction). The window and the west LMS and tap groups reach the
+partition's ports only through that FIR (a structural check of the
+carrier's own netlist). The window and FIR proofs leave ``scan_en`` free.
+Each part fails on a bad input in ``make selftest``, and the signs differ
+within 11 steps once the west inputs are driven. From a random power-up
+state the taps can first differ only after a word has cleared the selects,
+which is argued and not proved. The macros have a typical view only, so
+every figure that involves them is an estimate, and the power and drop of
+the macros rest on their Liberty view and the 4 mW of the limits.
 
 3. Static IR drop: the grid
 ===========================
