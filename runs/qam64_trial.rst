@@ -30,6 +30,10 @@ Final slicer, LMS error   code 2 gives ``m = min(3, |z| >> 6)`` and the
 Parser                    modulation code 2 is queued, code 3 is discarded
 ========================  ===================================================
 
+The window, tap multiples and FIR lane were later reworked for area, and
+the figures below are of this first draft (Run Record: 64QAM Revision,
+Area of the Tap Products).
+
 The benches add one run each (``+test=qam64``) and draw all three codes
 in their random runs. The partition run changes between every pair of
 codes in mid-traffic and in gaps, writes two codes on one word and code 3,

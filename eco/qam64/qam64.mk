@@ -54,6 +54,8 @@ qam64-synth: qam64-src
 	ln -sfn $(CURDIR)/tools $(QAM64_SYNTH)/tools
 	$(MAKE) -C $(QAM64_SYNTH) -f $(CURDIR)/tools/tools.mk BUILD=build synth-carrier synth-top
 
+include $(QAM64_DIR)/area.mk
+
 # ----------------------------------------------------------------------------
 # Trial layout and static drop at the revision's power
 # ----------------------------------------------------------------------------

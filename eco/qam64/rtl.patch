@@ -2,7 +2,7 @@
 # rtl.patch : 64QAM revision of the RTL, for patch -p1
 # ============================================================================
 diff --git a/rtl/icic_carrier.sv b/rtl/icic_carrier.sv
-index 860348d..d50404c 100644
+index 860348d..5bcd471 100644
 --- a/rtl/icic_carrier.sv
 +++ b/rtl/icic_carrier.sv
 @@ -169,10 +169,10 @@ module icic_carrier
@@ -10,11 +10,11 @@ index 860348d..d50404c 100644
    // Decision windows
    // ==========================================================================
 -  logic [LANES-1:0][TAPS-1:0][7:0] west_fir_select;
-+  logic [LANES-1:0][TAPS-1:0][9:0] west_fir_select;
++  logic [1:0][WINDOW-1:0][6:0]     west_fir_select;
    logic [1:0][WINDOW-1:0][1:0]     west_lms_sign;
    logic [WINDOW-1:0]               west_lms_valid;
 -  logic [LANES-1:0][TAPS-1:0][7:0] east_fir_select;
-+  logic [LANES-1:0][TAPS-1:0][9:0] east_fir_select;
++  logic [1:0][WINDOW-1:0][6:0]     east_fir_select;
    logic [1:0][WINDOW-1:0][1:0]     east_lms_sign;
    logic [WINDOW-1:0]               east_lms_valid;
  
@@ -141,7 +141,7 @@ index 860348d..d50404c 100644
  
    // ==========================================================================
 diff --git a/rtl/icic_carrier_fir.sv b/rtl/icic_carrier_fir.sv
-index dfd470a..5a8ff04 100644
+index dfd470a..ebc703a 100644
 --- a/rtl/icic_carrier_fir.sv
 +++ b/rtl/icic_carrier_fir.sv
 @@ -7,13 +7,17 @@ module icic_carrier_fir
@@ -149,7 +149,7 @@ index dfd470a..5a8ff04 100644
    input  logic                                     scan_en,
    input  logic [7:6]                               valid,
 -  input  logic [LANES-1:0][TAPS-1:0][7:0]          select,
-+  input  logic [LANES-1:0][TAPS-1:0][9:0]          select,
++  input  logic [1:0][POL_LANES+2*SPAN-1:0][6:0]    select,
    input  logic [1:0][TAPS-1:0][TAP_BITS-1:0]       real_single,
    input  logic [1:0][TAPS-1:0][TAP_BITS+1:0]       real_triple,
 +  input  logic [1:0][TAPS-1:0][TAP_BITS+2:0]       real_quintuple,
@@ -180,7 +180,7 @@ index dfd470a..5a8ff04 100644
 -      .sum_imag    (sum_imag[l])
 +      .stage7_clk     (stage7_clk),
 +      .stage8_clk     (stage8_clk),
-+      .select         (select[l]),
++      .select         (select[P][l%POL_LANES +: TAPS]),
 +      .real_single    (real_single[P]),
 +      .real_triple    (real_triple[P]),
 +      .real_quintuple (real_quintuple[P]),
@@ -195,15 +195,15 @@ index dfd470a..5a8ff04 100644
    end
  
 diff --git a/rtl/icic_carrier_fir_lane.sv b/rtl/icic_carrier_fir_lane.sv
-index 3a69739..c7015ef 100644
+index 3a69739..8af04cd 100644
 --- a/rtl/icic_carrier_fir_lane.sv
 +++ b/rtl/icic_carrier_fir_lane.sv
-@@ -6,39 +6,45 @@ module icic_carrier_fir_lane
+@@ -6,39 +6,54 @@ module icic_carrier_fir_lane
  (
    input  logic                             stage7_clk,
    input  logic                             stage8_clk,
 -  input  logic [TAPS-1:0][7:0]             select,
-+  input  logic [TAPS-1:0][9:0]             select,
++  input  logic [TAPS-1:0][6:0]             select,
    input  logic [TAPS-1:0][TAP_BITS-1:0]    real_single,
    input  logic [TAPS-1:0][TAP_BITS+1:0]    real_triple,
 +  input  logic [TAPS-1:0][TAP_BITS+2:0]    real_quintuple,
@@ -231,15 +231,18 @@ index 3a69739..c7015ef 100644
 -  // A select is one-hot {-3, -1, +3, +1} or clear. A negative term is taken
 -  // as the ones' complement of the multiple, and the missing one is added as
 -  // a carry in the product sum.
-+  // A select is {negative, 7, 5, 3, 1} with one magnitude bit set, or clear.
-+  // A negative term is taken as the ones' complement of the multiple, and the
-+  // missing one is added as a carry in the product sum. A clear select that is
-+  // negated gives all ones and a carry, which still add to zero.
-   function automatic logic [TERM_BITS-1:0] term(
+-  function automatic logic [TERM_BITS-1:0] term(
 -    input logic [3:0]           level,
 -    input logic [TAP_BITS-1:0]  single,
 -    input logic [TERM_BITS-1:0] triple
-+    input logic [4:0]            level,
++  // A select is {valid, sign and m of I, sign and m of Q}.
++  function automatic logic [3:0] level_select(input logic enable, input logic [1:0] outer);
++    return {enable & (outer == 2'd3), enable & (outer == 2'd2), enable & (outer == 2'd1), enable & (outer == 2'd0)};
++  endfunction
++
++  // {7, 5, 3, 1} times the tap, or zero
++  function automatic logic [TERM_BITS-1:0] magnitude(
++    input logic [3:0]            level,
 +    input logic [TAP_BITS-1:0]   single,
 +    input logic [TAP_BITS+1:0]   triple,
 +    input logic [TERM_BITS-1:0]  quintuple,
@@ -248,54 +251,68 @@ index 3a69739..c7015ef 100644
 -    logic [TERM_BITS-1:0] single_wide;
 -    single_wide = {{2{single[TAP_BITS-1]}}, single};
 -    return (level[0] ? single_wide : '0) | (level[1] ? triple : '0) | (level[2] ? ~single_wide : '0) | (level[3] ? ~triple : '0);
-+    logic [TERM_BITS-1:0] magnitude;
-+    magnitude = (level[0] ? TERM_BITS'(signed'(single)) : '0) | (level[1] ? TERM_BITS'(signed'(triple)) : '0) | (level[2] ? quintuple : '0) | (level[3] ? septuple : '0);
-+    return magnitude ^ {TERM_BITS{level[4]}};
++    return (level[0] ? TERM_BITS'(signed'(single)) : '0) | (level[1] ? TERM_BITS'(signed'(triple)) : '0)
++         | (level[2] ? quintuple : '0) | (level[3] ? septuple : '0);
    endfunction
  
 -  // negating a level swaps its sign bits
 -  function automatic logic [3:0] negated(input logic [3:0] level);
 -    return {level[1:0], level[3:2]};
-+  function automatic logic [4:0] negated(input logic [4:0] level);
-+    return {~level[4], level[3:0]};
++  // A negative term keeps bit 0 and takes the ones' complement above it. That
++  // is the two's complement where bit 0 is set, as it is for every odd
++  // multiple of an odd tap, and otherwise two is still owed, which the product
++  // sum adds at bit 1. A zero magnitude that is negated adds to zero too.
++  function automatic logic [PRODUCT_BITS-1:0] term(input logic negative, input logic [TERM_BITS-1:0] value);
++    return PRODUCT_BITS'(signed'({value[TERM_BITS-1:1] ^ {(TERM_BITS-1){negative}}, value[0]}));
++  endfunction
++
++  function automatic logic [PRODUCT_BITS-1:0] carry(input logic negative, input logic [TERM_BITS-1:0] value);
++    return PRODUCT_BITS'({negative & ~value[0], 1'b0});
    endfunction
  
    // ==========================================================================
-@@ -49,23 +55,25 @@ module icic_carrier_fir_lane
+@@ -49,23 +64,32 @@ module icic_carrier_fir_lane
  
    always_ff @(posedge stage7_clk) begin
      for (int i = 0; i < TAPS; i++) begin
 -      logic [3:0] level_i;
 -      logic [3:0] level_q;
-+      logic [4:0] level_i;
-+      logic [4:0] level_q;
-+      logic [4:0] minus_q;
++      logic                 sign_i;
++      logic                 sign_q;
++      logic [3:0]           level_i;
++      logic [3:0]           level_q;
++      logic [TERM_BITS-1:0] real_by_i;
++      logic [TERM_BITS-1:0] real_by_q;
++      logic [TERM_BITS-1:0] imag_by_i;
++      logic [TERM_BITS-1:0] imag_by_q;
++
++      sign_i  = select[i][5];
++      sign_q  = select[i][2];
++      level_i = level_select(select[i][6], select[i][4:3]);
++      level_q = level_select(select[i][6], select[i][1:0]);
  
 -      level_i = select[i][7:4];
 -      level_q = select[i][3:0];
-+      level_i = select[i][9:5];
-+      level_q = select[i][4:0];
-+      minus_q = negated(level_q);
++      real_by_i = magnitude(level_i, real_single[i], real_triple[i], real_quintuple[i], real_septuple[i]);
++      real_by_q = magnitude(level_q, real_single[i], real_triple[i], real_quintuple[i], real_septuple[i]);
++      imag_by_i = magnitude(level_i, imag_single[i], imag_triple[i], imag_quintuple[i], imag_septuple[i]);
++      imag_by_q = magnitude(level_q, imag_single[i], imag_triple[i], imag_quintuple[i], imag_septuple[i]);
  
        // Tr*Dr - Ti*Di
 -      product_real[i] <= PRODUCT_BITS'(signed'(term(level_i, real_single[i], real_triple[i])))
 -                       + PRODUCT_BITS'(signed'(term(negated(level_q), imag_single[i], imag_triple[i])))
 -                       + PRODUCT_BITS'(|level_i[3:2])
 -                       + PRODUCT_BITS'(|level_q[1:0]);
-+      product_real[i] <= PRODUCT_BITS'(signed'(term(level_i, real_single[i], real_triple[i], real_quintuple[i], real_septuple[i])))
-+                       + PRODUCT_BITS'(signed'(term(minus_q, imag_single[i], imag_triple[i], imag_quintuple[i], imag_septuple[i])))
-+                       + PRODUCT_BITS'(level_i[4])
-+                       + PRODUCT_BITS'(minus_q[4]);
++      product_real[i] <= term(sign_i, real_by_i) + term(~sign_q, imag_by_q)
++                       + carry(sign_i, real_by_i) + carry(~sign_q, imag_by_q);
  
        // Tr*Di + Ti*Dr
 -      product_imag[i] <= PRODUCT_BITS'(signed'(term(level_q, real_single[i], real_triple[i])))
 -                       + PRODUCT_BITS'(signed'(term(level_i, imag_single[i], imag_triple[i])))
 -                       + PRODUCT_BITS'(|level_q[3:2])
 -                       + PRODUCT_BITS'(|level_i[3:2]);
-+      product_imag[i] <= PRODUCT_BITS'(signed'(term(level_q, real_single[i], real_triple[i], real_quintuple[i], real_septuple[i])))
-+                       + PRODUCT_BITS'(signed'(term(level_i, imag_single[i], imag_triple[i], imag_quintuple[i], imag_septuple[i])))
-+                       + PRODUCT_BITS'(level_q[4])
-+                       + PRODUCT_BITS'(level_i[4]);
++      product_imag[i] <= term(sign_q, real_by_q) + term(sign_i, imag_by_i)
++                       + carry(sign_q, real_by_q) + carry(sign_i, imag_by_i);
      end
    end
  
@@ -449,7 +466,7 @@ index 298f0f0..99d9c18 100644
  
    // ==========================================================================
 diff --git a/rtl/icic_carrier_taps.sv b/rtl/icic_carrier_taps.sv
-index f1b488b..9b021c5 100644
+index f1b488b..f8a0955 100644
 --- a/rtl/icic_carrier_taps.sv
 +++ b/rtl/icic_carrier_taps.sv
 @@ -17,8 +17,12 @@ module icic_carrier_taps
@@ -466,27 +483,63 @@ index f1b488b..9b021c5 100644
  );
  
    localparam int DELTA_BITS = 14;
-@@ -90,10 +94,14 @@ module icic_carrier_taps
+@@ -88,12 +92,50 @@ module icic_carrier_taps
+     .gated_clk   (multiple_clk)
+   );
  
++  // Odd multiples share their low bits: 3T and 7T end in T[0], 5T in T[1:0],
++  // and 7T[1] equals 3T[1]. Only the upper bits get registers of their own.
++  logic [TAPS-1:0][TAP_BITS+1:1] real_triple_upper;
++  logic [TAPS-1:0][TAP_BITS+2:2] real_quintuple_upper;
++  logic [TAPS-1:0][TAP_BITS+2:2] real_septuple_upper;
++  logic [TAPS-1:0][TAP_BITS+1:1] imag_triple_upper;
++  logic [TAPS-1:0][TAP_BITS+2:2] imag_quintuple_upper;
++  logic [TAPS-1:0][TAP_BITS+2:2] imag_septuple_upper;
++
    always_ff @(posedge multiple_clk) begin
      for (int i = 0; i < TAPS; i++) begin
 -      real_single[i] <= tap_real[i];
 -      real_triple[i] <= (TAP_BITS+2)'(signed'(tap_real[i])) + {tap_real[i][TAP_BITS-1], tap_real[i], 1'b0};
 -      imag_single[i] <= tap_imag[i];
 -      imag_triple[i] <= (TAP_BITS+2)'(signed'(tap_imag[i])) + {tap_imag[i][TAP_BITS-1], tap_imag[i], 1'b0};
-+      real_single[i]    <= tap_real[i];
-+      real_triple[i]    <= (TAP_BITS+2)'(signed'(tap_real[i])) + {tap_real[i][TAP_BITS-1], tap_real[i], 1'b0};
-+      real_quintuple[i] <= (TAP_BITS+3)'(signed'(tap_real[i])) + {tap_real[i][TAP_BITS-1], tap_real[i], 2'b00};
-+      real_septuple[i]  <= {tap_real[i], 3'b000} - (TAP_BITS+3)'(signed'(tap_real[i]));
-+      imag_single[i]    <= tap_imag[i];
-+      imag_triple[i]    <= (TAP_BITS+2)'(signed'(tap_imag[i])) + {tap_imag[i][TAP_BITS-1], tap_imag[i], 1'b0};
-+      imag_quintuple[i] <= (TAP_BITS+3)'(signed'(tap_imag[i])) + {tap_imag[i][TAP_BITS-1], tap_imag[i], 2'b00};
-+      imag_septuple[i]  <= {tap_imag[i], 3'b000} - (TAP_BITS+3)'(signed'(tap_imag[i]));
++      logic [TAP_BITS+1:0] triple_real;
++      logic [TAP_BITS+2:0] quintuple_real;
++      logic [TAP_BITS+2:0] septuple_real;
++      logic [TAP_BITS+1:0] triple_imag;
++      logic [TAP_BITS+2:0] quintuple_imag;
++      logic [TAP_BITS+2:0] septuple_imag;
++
++      triple_real    = (TAP_BITS+2)'(signed'(tap_real[i])) + {tap_real[i][TAP_BITS-1], tap_real[i], 1'b0};
++      quintuple_real = (TAP_BITS+3)'(signed'(tap_real[i])) + {tap_real[i][TAP_BITS-1], tap_real[i], 2'b00};
++      septuple_real  = {tap_real[i], 3'b000} - (TAP_BITS+3)'(signed'(tap_real[i]));
++      triple_imag    = (TAP_BITS+2)'(signed'(tap_imag[i])) + {tap_imag[i][TAP_BITS-1], tap_imag[i], 1'b0};
++      quintuple_imag = (TAP_BITS+3)'(signed'(tap_imag[i])) + {tap_imag[i][TAP_BITS-1], tap_imag[i], 2'b00};
++      septuple_imag  = {tap_imag[i], 3'b000} - (TAP_BITS+3)'(signed'(tap_imag[i]));
++
++      real_single[i]          <= tap_real[i];
++      real_triple_upper[i]    <= triple_real[TAP_BITS+1:1];
++      real_quintuple_upper[i] <= quintuple_real[TAP_BITS+2:2];
++      real_septuple_upper[i]  <= septuple_real[TAP_BITS+2:2];
++      imag_single[i]          <= tap_imag[i];
++      imag_triple_upper[i]    <= triple_imag[TAP_BITS+1:1];
++      imag_quintuple_upper[i] <= quintuple_imag[TAP_BITS+2:2];
++      imag_septuple_upper[i]  <= septuple_imag[TAP_BITS+2:2];
++    end
++  end
++
++  always_comb begin
++    for (int i = 0; i < TAPS; i++) begin
++      real_triple[i]    = {real_triple_upper[i], real_single[i][0]};
++      real_quintuple[i] = {real_quintuple_upper[i], real_single[i][1:0]};
++      real_septuple[i]  = {real_septuple_upper[i], real_triple_upper[i][1], real_single[i][0]};
++      imag_triple[i]    = {imag_triple_upper[i], imag_single[i][0]};
++      imag_quintuple[i] = {imag_quintuple_upper[i], imag_single[i][1:0]};
++      imag_septuple[i]  = {imag_septuple_upper[i], imag_triple_upper[i][1], imag_single[i][0]};
      end
    end
  
 diff --git a/rtl/icic_carrier_window.sv b/rtl/icic_carrier_window.sv
-index 882f0b0..7708bfd 100644
+index 882f0b0..6a71cdb 100644
 --- a/rtl/icic_carrier_window.sv
 +++ b/rtl/icic_carrier_window.sv
 @@ -10,7 +10,7 @@ module icic_carrier_window
@@ -494,46 +547,67 @@ index 882f0b0..7708bfd 100644
    input  logic                                       in_valid,
    input  logic [DEC_WORD-1:0]                        in_dec,
 -  output logic [LANES-1:0][TAPS-1:0][7:0]           fir_select,
-+  output logic [LANES-1:0][TAPS-1:0][9:0]           fir_select,
++  output logic [1:0][POL_LANES+2*SPAN-1:0][6:0]      fir_select,
    output logic [1:0][POL_LANES+2*SPAN-1:0][1:0]      lms_sign,
    output logic [POL_LANES+2*SPAN-1:0]                lms_valid
  );
-@@ -109,9 +109,9 @@ module icic_carrier_window
+@@ -109,11 +109,6 @@ module icic_carrier_window
    logic [WINDOW-1:0]           position_valid;
    logic                        stage6_clk;
  
 -  // {-3, -1, +3, +1} one-hot from a rail's sign and m
 -  function automatic logic [3:0] level_select(input logic negative, input logic outer);
 -    return {negative & outer, negative & ~outer, ~negative & outer, ~negative & ~outer};
-+  // {negative, 7, 5, 3, 1} from a rail's {sign, m}
-+  function automatic logic [4:0] level_select(input logic [2:0] rail);
-+    return {rail[2], rail[1:0] == 2'd3, rail[1:0] == 2'd2, rail[1:0] == 2'd1, rail[1:0] == 2'd0};
-   endfunction
- 
+-  endfunction
+-
    assign next_valid = exchange_valid | (in_valid & ~rst);
-@@ -146,8 +146,9 @@ module icic_carrier_window
+ 
+   always_comb begin
+@@ -145,19 +140,14 @@ module icic_carrier_window
+     .gated_clk   (stage6_clk)
    );
  
-   // Every lane gets its own decoded copy of the symbols it multiplies, which
+-  // Every lane gets its own decoded copy of the symbols it multiplies, which
 -  // keeps the fanout of these registers within one lane. Per rail the four
 -  // bits select +T, +3T, -T or -3T, and all are clear for an invalid symbol.
-+  // keeps the fanout of these registers within one lane. Per rail one of four
-+  // bits selects T, 3T, 5T or 7T and a fifth negates it. All are clear for an
-+  // invalid symbol.
++  // The magnitudes of each window position are registered once, beside the
++  // signs and valid bits that start the LMS delay, and the lanes decode them.
++  logic [1:0][WINDOW-1:0][1:0][1:0] window_magnitude;
++
    always_ff @(posedge stage6_clk) begin
-     for (int l = 0; l < LANES; l++) begin
-       for (int i = 0; i < TAPS; i++) begin
-@@ -156,8 +157,8 @@ module icic_carrier_window
- 
-         symbol = window_dec[l/POL_LANES][l%POL_LANES+i];
-         enable = position_valid[l%POL_LANES+i];
+-    for (int l = 0; l < LANES; l++) begin
+-      for (int i = 0; i < TAPS; i++) begin
+-        logic [5:0] symbol;
+-        logic       enable;
+-
+-        symbol = window_dec[l/POL_LANES][l%POL_LANES+i];
+-        enable = position_valid[l%POL_LANES+i];
 -        fir_select[l][i][7:4] <= enable ? level_select(symbol[5], symbol[3]) : 4'b0000;
 -        fir_select[l][i][3:0] <= enable ? level_select(symbol[2], symbol[0]) : 4'b0000;
-+        fir_select[l][i][9:5] <= enable ? level_select(symbol[5:3]) : 5'b00000;
-+        fir_select[l][i][4:0] <= enable ? level_select(symbol[2:0]) : 5'b00000;
++    for (int p = 0; p < 2; p++) begin
++      for (int q = 0; q < WINDOW; q++) begin
++        window_magnitude[p][q] <= {window_dec[p][q][4:3], window_dec[p][q][1:0]};
        end
      end
    end
+@@ -202,6 +192,17 @@ module icic_carrier_window
+     end
+   end
+ 
++  // FIR selects
++  always_comb begin
++    for (int p = 0; p < 2; p++) begin
++      for (int q = 0; q < WINDOW; q++) begin
++        fir_select[p][q] = {g_delay[6].sign_valid[q],
++                            g_delay[6].sign[p][q][1], window_magnitude[p][q][1],
++                            g_delay[6].sign[p][q][0], window_magnitude[p][q][0]};
++      end
++    end
++  end
++
+   assign lms_sign  = g_delay[11].sign;
+   assign lms_valid = g_delay[11].sign_valid;
+ 
 diff --git a/rtl/icic_pkg.sv b/rtl/icic_pkg.sv
 index fc84c9c..bd8abaf 100644
 --- a/rtl/icic_pkg.sv
