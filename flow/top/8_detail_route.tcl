@@ -26,6 +26,44 @@ detailed_route \
   -output_drc           $rpt.drc \
   -droute_time_limit    3000 \
   -spread_off_track
+
+# A few violations can stay where the channel corners are crowded, as in
+# trials of smaller outlines that stalled near 50. The signal nets that the
+# report names lose their wires and are routed again, for up to three rounds.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets {}
+  foreach name [violation_nets $rpt.drc] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} { break }
+  puts "detail route: round $round routes [llength $nets] nets with violations again"
+  global_route -start_incremental
+  foreach net $nets { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -output_drc           $rpt.drc \
+    -droute_time_limit    1800
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
