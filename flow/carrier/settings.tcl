@@ -31,8 +31,8 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 112.860 x 180.090 um: 2050 sites by 659 rows inside a 1.08 um margin.
-set core_sites      2050
+# Die 112.752 x 180.090 um: 2048 sites by 659 rows inside a 1.08 um margin.
+set core_sites      2048
 set core_rows       659
 set core_margin     1.08
 set macro_master    fakeregfile_64x64
