@@ -230,8 +230,9 @@ Finding            Figure                                               Source
 R5, R11            partition and top signed off in both modes at all    Run Record: First Whole Sign-off of the
                    corners for timing; port-register skew 11.9 ps       Partition, section 1, and Run Record: Top
                    (partition) and 21.0 ps (top)                        Sign-off, section 2
-R7                 base 56.2% routed, 64QAM revision 64.6% in the       Run Record: 64QAM Revision, Trial Synthesis
-                   frozen outline                                       and Benches, section 5
+R7                 base 56.2% routed, 64QAM revision 63.3% in the       Run Record: Partition Outline From the 64QAM
+                   frozen outline; 58.7% and 66.4% in an outline of     Revision, sections 1 to 4
+                   2048 by 659 whose top was not closed
 R8                 channels 9.936 to 9.990 um, 0 router and DRC         Run Record: Top Sign-off, section 2
                    violations at the top
 R9, S6             partition 0.56% VDD and 0.58% VSS, top 1.48% and     Run Record: Top Sign-off, section 3
@@ -243,9 +244,11 @@ R10, R15           flat setup +2.9 ps and hold +6.0 ps; port skew       Run Reco
 =================  ===================================================  ============================================
 
 R7 stays open because its two figures cannot both be met. The 64QAM
-revision grows the partition's synthesized area by 16.8%, where the plan
-assumed 8%, so the outline that keeps the revision under 66% puts the base
-at 56.2%, not near 61%. The project's utilization check judges the base
+revision grows the partition's synthesized area by 13.4% after its tap
+products were redesigned (16.8% before), where the plan assumed 8%, so an
+outline that puts the revision in its band of 65.5% to 66.5% puts the base
+at 58.7%, not near 61%. That outline was not closed at the top, so the
+frozen outline keeps the base at 56.2% and the revision at 63.3%. The project's utilization check judges the base
 against 59 to 63% and fails on it, and the miss stands in the pending list
 (Run Record: Flat Timing and the Targets Outside Sign-off, section 8).
 

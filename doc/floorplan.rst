@@ -207,3 +207,11 @@ revision at 56.2%. The plan's 61% for the base revision assumed that the
 64QAM revision adds 8% of area, and it adds 16.8% of synthesized area,
 so the two figures cannot both hold. The 66% limit of the final revision
 decides the outline.
+
+The revision's tap products were later redesigned, and it now adds 13.4%
+of synthesized area (Run Record: 64QAM Revision, Area of the Tap
+Products). It routes at 63.3% in this outline, below the final revision's
+band of 65.5% to 66.5%. An outline of 2048 sites by 659 rows puts it at
+66.4% and the base at 58.7%, but the top was not closed in that outline,
+so this outline stays frozen (Run Record: Partition Outline From the
+64QAM Revision).

@@ -711,8 +711,8 @@ revision. The measured figures in it are listed in the following table.
 Revision          Target       Measured                                 State
 ================  ===========  =======================================  ===========
 Base              near 61%     56.2%, routed and signed off             measured
-64QAM             at most 66%  64.6%, routed with the final flow, not   measured
-                               signed off
+64QAM             65.5 to      63.3%, routed trial of the redesigned    measured
+                  66.5%        tap products, not signed off
 ================  ===========  =======================================  ===========
 
 The RTL of the base revision is frozen at commit ebde390, with line
@@ -725,10 +725,15 @@ Macros and Routing over the Partitions, section 3). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test,
 recorded with it.
 
-The 64QAM revision grows the synthesized area by 16.8% against the 8% of
-the plan, so the two limits cannot both be met. The 66% limit of the final
-revision decides the outline, and the base revision lands at 56.2% (Run
-Record: 64QAM Revision, Trial Synthesis and Benches, section 5). The top's
+The 64QAM revision grew the synthesized area by 16.8% against the 8% of
+the plan, so the two limits could not both be met. The 66% limit of the
+final revision decided the outline, and the base revision lands at 56.2%
+(Run Record: 64QAM Revision, Trial Synthesis and Benches, section 5). The
+redesigned tap products grow it by 13.4%, which routes at 63.3% here,
+below the final revision's band of 65.5% to 66.5%. A smaller outline that
+puts both nearer their figures was not closed at the top (Run Record:
+Partition Outline From the 64QAM Revision), so the outline stays frozen
+and both misses are listed as pending. The top's
 die, channels and pins follow from the frozen outline. The project's
 utilization check reads "near 61%" as 59 to 63%, fails the base revision
 on it, and the miss is listed as pending.

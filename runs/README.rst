@@ -70,6 +70,19 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 54   carrier64  power and drop, 64QAM   +13.1    0        +4.2     75,512   --        0     139.2 mW    dbeafd6, qam64_drop.rst
 55   top        power and drop, base    --       --       --       --       --        --    734.9 mW    dbeafd6, qam64_drop.rst
 56   top        power and drop, 64QAM   --       --       --       --       --        --    777.0 mW    dbeafd6, qam64_drop.rst
+57   carrier64  detailed route, frozen   +14.0    0        +3.3     74,238   --        0     63.3% util  139477f, outline.rst
+58   carrier64  trial 2061 x 662         +17.1    0        +6.3     74,238   --        0     65.3% util  139477f, outline.rst
+59   carrier64  trial 2047 x 656         +10.6    0        +6.1     74,238   --        0     67.4% util  139477f, outline.rst
+60   carrier64  trial 2050 x 659         +9.8     0        +3.1     74,238   --        0     65.9% util  139477f, outline.rst
+61   top        detailed route, 2050     --       --       --       --       2,004     800   --          3322f30, outline.rst
+62   carrier64  trial 2048 x 659         +7.9     0        +3.2     74,238   --        0     66.4% util  16f18fe, outline.rst
+63   carrier    whole sign-off, PASS     +13.4    0        +6.8     62,729   0         0     58.7% util  16f18fe, outline.rst
+64   top        detailed route, 2048 a   --       --       --       --       4,121     613   --          16f18fe, outline.rst
+65   top        detailed route, 2048 b   --       --       --       --       1,032     50    --          16f18fe, outline.rst
+66   carrier    detailed route, strips   +10.4    0        +6.2     62,729   0         0     58.6% util  981698e, outline.rst
+67   carrier    whole sign-off, PASS     +15.2    0        +5.6     62,729   0         0     58.6% util  981698e, outline.rst
+68   top        routed repair, 2048 c    --       --       --       --       688       18    --          981698e, outline.rst
+69   top        global route, 2048 d     --       --       --       --       23,862    256k  --          981698e, outline.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -89,7 +102,13 @@ replacement machine, whose layout is the same as that of run 21. Runs 54
 to 56 ran sign-off's ``power`` and ``ir`` checks alone: on the 64QAM
 revision's partition, laid out again in the frozen outline with the figures
 of run 20, and on the top's layout of 56c8ca9 with each partition counted
-at the base's and at the revision's power.
+at the base's and at the revision's power. Runs 57 to 69 sized and tried the
+outline of the 64QAM revision of the tap products: the trials of the
+revision ran the base flow in copies of the layout scripts with the
+outline changed, and runs 61 to 69 are the top and partition layouts in
+the smaller outlines, none of which closed at the top. Run 68's DRC is the
+fewest that the routed repair reached, and run 69 is a variant of run
+68's commit.
 
 2. Records
 ==========
@@ -112,4 +131,7 @@ Record                         Subject
 ``qam64_trial.rst``            the 64QAM revision's patches, benches, synthesis and trial layout
 ``qam64_drop.rst``             the static drop of both levels at the 64QAM revision's power
 ``targets.rst``                flat timing across both levels and the targets sign-off does not measure
+``qam64_area.rst``             the 64QAM revision's tap products redesigned for area, three attempts
+``outline.rst``                the partition outline sized from the revision, and the top in it
+``xcheck_gates.rst``           the four-state reset check on the routed netlists of both levels
 =============================  ============================================================

@@ -240,7 +240,10 @@ def check_utilization(judge, args):
     areas = (f"{cell_area:.0f} um2 of cells and taps and {macro_area:.0f} um2 of macros "
              f"in {core:.0f} um2 of core")
     # The final revision sizes the outline and must land in a one-point band
-    # around 66%. The base must stay under 66% and land near 61%.
+    # around 66%. The base must stay under 66% and land near 61%. Each run
+    # answers only for the pending rows of its own revision.
+    other = "/base" if args.revision == "final" else "/final"
+    judge.rows = [key for key in judge.rows if not key.endswith(other)]
     if args.revision == "final":
         low, high = UTILIZATION_FINAL_PCT
         judge.item("icic_carrier/final", low <= used <= high,

@@ -77,12 +77,12 @@ qam64-carrier:
 	$(MAKE) carrier CARRIER_BUILD=$(QAM64_CARRIER) \
 	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v
 
-# The revision is judged against the final revision's 66%, and its own
-# figures stand on no pending row.
 QAM64_TARGETS := python3 scripts/targets.py --pending /dev/null
 
+# The revision is judged against the final revision's band of 65.5 to 66.5%,
+# with the rows of the pending list that name it.
 qam64-utilization:
-	$(QAM64_TARGETS) utilization --def $(QAM64_CARRIER)/final.def --lef $(TARGETS_LEFS) --revision final
+	$(TARGETS_RUN) utilization --def $(QAM64_CARRIER)/final.def --lef $(TARGETS_LEFS) --revision final
 
 qam64-carrier-power:
 	signoff run signoff/icic_carrier_qam64.toml --only power,ir -j $(QAM64_JOBS) --out $(QAM64_POWER_OUT)

@@ -31,9 +31,9 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 112.752 x 180.090 um: 2048 sites by 659 rows inside a 1.08 um margin.
-set core_sites      2048
-set core_rows       659
+# Die 115.344 x 183.600 um: 2096 sites by 672 rows inside a 1.08 um margin.
+set core_sites      2096
+set core_rows       672
 set core_margin     1.08
 set macro_master    fakeregfile_64x64
 set macro_halo_x    3.0

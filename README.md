@@ -13,40 +13,49 @@ The design has 32 `fakeregfile_64x64` macros.
 
 <img src="doc/images/icic_top_routed.png" width="600" alt="routed top">
 
-The picture shows the routed top, with the four partitions in one row and
-the 16 deskew macros upright in the vertical channels beside them. The
-buses of the macros run on M7 over the partitions' west and east strips.
+The picture shows the routed top, with the four partitions in blue, the 16
+deskew macros in yellow upright in the vertical channels, and the top's
+signal wiring in the channels and over the partitions' west and east
+strips. It is drawn by `make top-picture` from the layout that the flow of
+56c8ca9 builds, and `make carrier-picture` draws the partition's routed
+layout in [doc/images/icic_carrier_routed.png](doc/images/icic_carrier_routed.png),
+with its column of four sample-buffer macros on the axis.
 
 ## Status
 
 This is the base revision (QPSK and 16QAM), with its RTL frozen at commit
 ebde390 and the partition outline frozen at 115.344 by 183.600 um (die
 511.056 by 203.580 um). Both levels are laid out at full size to GDS, and
-the 64QAM revision exists as patches in `eco/qam64/` with a routed trial
-partition in the frozen outline. The figures below come from commit
-56c8ca9, which both levels' layouts and sign-off runs were built from,
-except those of the 64QAM revision's drop (commit dbeafd6). Not yet done:
-the 64QAM revision's ECO and its sign-off, a gate-level four-state run,
-and memory macro timing beyond the kit's typical-only view (figures that
-rest on it are estimates).
+the 64QAM revision exists as patches in `eco/qam64/`. The layout and
+sign-off figures below come from commit 56c8ca9, which both levels' layouts
+and sign-off runs were built from. The layout flow of both levels is
+unchanged since, and later commits added checks, proofs, records and the
+64QAM revision's patches.
 
 - **Closed:** the partition `icic_carrier` and the top `icic_top` each
   passed a whole sign-off run (SIGNOFF PASS, 29 checks each), see
   [runs/signoff_carrier.rst](runs/signoff_carrier.rst) and
-  [runs/top_signoff.rst](runs/top_signoff.rst). The top's static drop,
-  open at commit 4928bab (5.32%), is met with a new grid: 1.48% VDD and
-  1.42% VSS against its 2% share.
+  [runs/top_signoff.rst](runs/top_signoff.rst). The top's static drop is
+  1.48% VDD and 1.42% VSS against its 2% share.
 - **Also passing:** flat timing across both levels and the project's own
-  targets other than the one below. The frozen grids hold the 64QAM
-  revision's power: with each partition at the revision's 139.2 mW, the top
-  stays at 1.48% VDD and 1.42% VSS, and both levels sum to 2.01% and 2.00%
-  (runs 54 to 56 at commit dbeafd6, estimates on the revision's trial
-  layout, [runs/qam64_drop.rst](runs/qam64_drop.rst)).
-- **Open:** the base revision's routed utilization is 56.2% against near
-  61% (59 to 63% in the project's own check), listed in `signoff/pending`.
-  The 64QAM revision adds 16.8% of synthesized area where the plan assumed
-  8%, so the outline that keeps it at or below 66% (64.6% in a routed
-  trial) cannot also put the base near 61% (R7 of the design review).
+  targets other than the two below; the four-state reset check on RTL and
+  on the routed netlists of both levels
+  ([runs/xcheck_gates.rst](runs/xcheck_gates.rst)); the proofs of the
+  surviving mutants of both levels (`tests/cases/`).
+- **Open:** partition utilization. The 64QAM revision's tap products were
+  redesigned and it now adds 13.4% of synthesized area (was 16.8%, plan
+  8%, [runs/qam64_area.rst](runs/qam64_area.rst)). In the frozen outline it
+  routes at 63.3%, below its band of 65.5 to 66.5%, and the base at 56.2%,
+  below 59 to 63%. An outline of 2048 by 659 sites and rows puts the
+  revision at 66.4% and the base at 58.7%, and its partition passed whole
+  sign-off, but its top did not reach a clean detailed route (18 router
+  violations left at best), so that outline is not frozen
+  ([runs/outline.rst](runs/outline.rst), trial flow on the branch
+  `outline-2048`). Both misses are listed in `signoff/pending`.
+- **Not done:** the 64QAM revision's ECO and its sign-off, and memory
+  macro timing beyond the kit's typical-only view (figures that rest on it
+  are estimates). The 64QAM drop figures (runs 54 to 56, commit dbeafd6)
+  were measured on the revision's first RTL.
 
 ## Targets and results
 
@@ -66,7 +75,7 @@ of its run 21 at commit f00c5b2.
 | Port-register skew | 35.7 ps | 11.9 ps | 32.0 ps; 13.0 ps across levels at SS, 12.5 ps at FF | 52, 53, targets |
 | Clock-pin slew, typical | 60 ps | 41.8 ps | 42.1 ps | 52, 53 |
 | SLVT share | at most 25% of cells | 13.5% | 13.1%; 13.5% of the whole design | targets |
-| Partition utilization | 66% final, base near 61% | 56.2% base (open, pending), 64.6% 64QAM (frozen outline) | -- | 52, 20, targets |
+| Partition utilization | 65.5 to 66.5% final, base near 61% | 56.2% base, 63.3% 64QAM in the frozen outline (both open, pending) | -- | 52, 57, targets |
 | Top channels | at most 10 um | -- | 9.936 to 9.990 um | targets |
 | Layers | partition M1-M6, top M7, M8-M9 power | signals M2-M6, supply pins M6 | signals M2-M7, supply pins M9 | 52, 53 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.56% VDD, 0.58% VSS; 64QAM 0.53%, 0.58% (estimate) | 1.48% VDD, 1.42% VSS; sum 2.04% and 2.00%; at 64QAM power 1.48%, 1.42%, sum 2.01%, 2.00% (estimate) | 52, 53, targets, 54, 56 |
