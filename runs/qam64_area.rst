@@ -144,7 +144,10 @@ The top is unchanged by the rework. It synthesizes to 20,465 cells and
 With the trial record's factor of 1.122 from synthesized to routed cell
 area and 936 um2 of macros, the revision needs about 12,992 um2, so an
 outline that puts it at 66% has about 19,685 um2 of core and puts the base
-near 58.8%. The draft gave about 57% in the same way.
+near 58.8%. The draft gave about 57% in the same way. Laid out later, attempt
+3 routed at 63.3% in the frozen outline and at 66.4% in an outline of
+19,678 um2 with the base at 58.7% (Run Record: Partition Outline From the
+64QAM Revision).
 
 4. Runs
 =======
@@ -180,10 +183,10 @@ revision's folder holds no partition sources.
 ==============
 
 Attempts 1 and 2 and steps 3a to 3c were judged by synthesis alone, with
-no bench. No layout, equivalence, coverage or gate-level run was made on
-attempt 3, so its routed utilization and the figures of Run Record: Static
-Drop at the 64QAM Revision's Power stand for the draft. The utilization
-figures of section 3 are estimates.
+no bench. No equivalence, coverage or gate-level run was made on attempt
+3, and the figures of Run Record: Static Drop at the 64QAM Revision's
+Power stand for the draft. Its routed trials are recorded in Run Record:
+Partition Outline From the 64QAM Revision.
 
 The 8% of the requirements was not reached. The partition still holds
 about 6,000 more XOR and XNOR cells than the base (10,318 against 4,316),
