@@ -93,6 +93,7 @@ step carrier-views    make check-views-carrier
 step checks-selftest  make checks-selftest
 step lms-select-proof make -C tests/cases/lms_select prove selftest
 step west-stage11-proof make -C tests/cases/west_stage11 prove selftest
+step frozen-selftest  make check-frozen-selftest
 
 # ----------------------------------------------------------------------------
 # Summary
