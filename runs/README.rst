@@ -134,4 +134,5 @@ Record                         Subject
 ``qam64_area.rst``             the 64QAM revision's tap products redesigned for area, three attempts
 ``outline.rst``                the partition outline sized from the revision, and the top in it
 ``xcheck_gates.rst``           the four-state reset check on the routed netlists of both levels
+``frozen_check.rst``           the check that a revision keeps the base's macro placement and grid
 =============================  ============================================================
