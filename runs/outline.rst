@@ -70,14 +70,18 @@ Attempt    Change                                 Overflow   Router DRC       Wh
 2048 c     partition M6 strips of 36 um, further  688        23 after three   north channel over the first
            router calls from the wires left                  calls, 18 to     18 um of ``u_carrier1``, among
                                                              130 in repair    queue 1's registers
-2048 d     queue 1 and 4 kept off that corner     23,862     256,000          abandoned, cause not found
+2048 d     queue 1 and 4 kept off that corner     23,862     256,000          over u_carrier4 and u_carrier1
 =========  =====================================  =========  ===============  ==============================
 
 Overflow is the global router's congestion total after repair (the
 layout of 56c8ca9 had 1,050). Ripping up the nets that the report named
 and routing them again, tried on attempt 2048 a and on a trial outline of
 2061 sites, raised the count each time (from 613 to over 1,000) and was
-dropped. The top's routing in the south and north channels has no room
+dropped. Attempt 2048 d gave the same overflow when rebuilt from the
+netlist, so it comes from the smaller queue regions themselves. The
+router read up to 353% of the tracks over the partitions near their
+north edges, where queue 4's wires cross to the handover registers. Why
+18 um less region moved that much traffic was not found. The top's routing in the south and north channels has no room
 to spare at this size: the base layout of 56c8ca9 also overflowed before
 its detailed route closed, and 2.5% less width moved the crowded places
 from attempt to attempt rather than removing them.
