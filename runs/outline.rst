@@ -79,9 +79,9 @@ and routing them again, tried on attempt 2048 a and on a trial outline of
 2061 sites, raised the count each time (from 613 to over 1,000) and was
 dropped. Attempt 2048 d gave the same overflow when rebuilt from the
 netlist, so it comes from the smaller queue regions themselves. The
-router read up to 353% of the tracks over the partitions near their
-north edges, where queue 4's wires cross to the handover registers. Why
-18 um less region moved that much traffic was not found. The top's routing in the south and north channels has no room
+router read up to 353% of the tracks over ``u_carrier4`` near its north
+edge (452.6, 180.1 um). Why 18 um less region moved that much traffic
+there was not found. The top's routing in the south and north channels has no room
 to spare at this size: the base layout of 56c8ca9 also overflowed before
 its detailed route closed, and 2.5% less width moved the crowded places
 from attempt to attempt rather than removing them.
