@@ -41,7 +41,9 @@ unchanged since, and later commits added checks, proofs, records and the
   targets other than the two below; the four-state reset check on RTL and
   on the routed netlists of both levels
   ([runs/xcheck_gates.rst](runs/xcheck_gates.rst)); the proofs of the
-  surviving mutants of both levels (`tests/cases/`).
+  surviving mutants of both levels (`tests/cases/`); the check that a
+  revision keeps the base's macro placement and grid, on the 64QAM
+  revision's trial partition ([runs/frozen_check.rst](runs/frozen_check.rst)).
 - **Open:** partition utilization. The 64QAM revision's tap products were
   redesigned and it now adds 13.4% of synthesized area (was 16.8%, plan
   8%, [runs/qam64_area.rst](runs/qam64_area.rst)). In the frozen outline it
