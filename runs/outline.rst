@@ -29,15 +29,15 @@ The revision's routed area is not a smooth function of the outline. Its
 area after placement and repair stays near 12,200 um2, and the timing
 repair after the clock tree adds 580 to 840 um2 depending on how the
 stage 7 products land, so two outlines 0.6% apart gave 65.3% and 67.4%.
-The base moves little, from 58.2% to 59.0% over the same range. Both
-figures of the plan cannot hold: with the revision inside its band the
+The base moves little, from 58.2% to 59.0% over the same range. The two
+figures of the plan cannot both hold: with the revision inside its band the
 base lands at 58.2% to 59.0%, below its band of 59% to 63%, because the
 revision adds 13.4% of synthesized area where the plan assumed 8%.
 
 2. Channel width
 ================
 
-The outline was first frozen at 2050 by 659. The top's partition pitch
+The outline was first chosen at 2050 by 659. The top's partition pitch
 is a whole number of 0.432 um steps (the common grid of sites and M5
 tracks), and 112.860 um plus a 9.936 um channel is 284.25 steps, so the
 pitch became 122.688 um and the channels between partitions 9.828 um. The
@@ -56,7 +56,9 @@ channel at 9.936 or 9.990 um, the partition pitch 122.688 um and the grid
 of 56c8ca9 scaled to it (M7 pitch 20.448 um). The top did not reach a
 clean detailed route in this session, so the outline was not frozen. The
 attempts are listed in the following table, each with the cause found in
-the router's reports and the change made for the next.
+the router's reports and the change made for the next. Trial tops on the
+partitions of 2011, 2044 and 2061 sites, laid out before, had stalled in
+the same way with 28 to 61 violations.
 
 =========  =====================================  =========  ===============  ==============================
 Attempt    Change                                 Overflow   Router DRC       Where the violations stayed
