@@ -20,6 +20,7 @@ include scripts/targets.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include eco/qam64/qam64.mk
+include eco/qam64/proofs.mk
 include scripts/frozen.mk
 
 # ----------------------------------------------------------------------------

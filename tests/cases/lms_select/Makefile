@@ -1,13 +1,14 @@
 # ============================================================================
 # Makefile : proof that the LMS select mutant changes no output
 # ============================================================================
-# make -C tests/cases/lms_select [prove | selftest]
+# make -C tests/cases/lms_select [prove | selftest] [RTL_DIR=DIR PROOF_OUT=DIR]
 ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 PROOF_OUT  ?= $(ROOT)/build/proofs/lms_select
 PROOF_JOBS ?= 3
-RTL_LMS    := $(ROOT)/rtl/icic_carrier_lms.sv
+RTL_DIR    ?= $(ROOT)/rtl
+RTL_LMS    := $(RTL_DIR)/icic_carrier_lms.sv
 
-export ROOT
+export ROOT RTL_DIR
 
 .PHONY: prove selftest clean
 

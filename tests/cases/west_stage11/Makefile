@@ -2,13 +2,38 @@
 # Makefile : proof that carrier 1's west stage 11 mutant changes no output
 # ============================================================================
 # make -C tests/cases/west_stage11 [prove | selftest]
+#   [REVISION=qam64 RTL_DIR=DIR MODELS_DIR=DIR PROOF_OUT=DIR]
 ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+CASE_DIR   := $(ROOT)/tests/cases/west_stage11
 PROOF_OUT  ?= $(ROOT)/build/proofs/west_stage11
 PROOF_JOBS ?= 2
-RTL_WINDOW := $(ROOT)/rtl/icic_carrier_window.sv
+RTL_DIR    ?= $(ROOT)/rtl
+MODELS_DIR ?= $(ROOT)/models
+RTL_WINDOW := $(RTL_DIR)/icic_carrier_window.sv
 SBY        := sby -f -j $(PROOF_JOBS) --prefix $(PROOF_OUT)/west_stage11 west_stage11.sby
 
-export ROOT PROOF_OUT
+# ----------------------------------------------------------------------------
+# Harness of each revision
+# ----------------------------------------------------------------------------
+# The 64QAM revision sends the FIR 7 select bits a window position and
+# polarization (2 x 10 x 7) in place of 8 a lane and tap (16 x 3 x 8), so its
+# miter and FIR harness are files of their own.
+REVISION ?= base
+
+ifeq ($(REVISION),base)
+HARNESS         :=
+FIR_SELECT_BITS := 384
+else ifeq ($(REVISION),qam64)
+HARNESS         := _qam64
+FIR_SELECT_BITS := 140
+else
+$(error REVISION must be base or qam64, not $(REVISION))
+endif
+
+WINDOW_MITER := $(CASE_DIR)/window_miter$(HARNESS).sv
+FIR_ZERO     := $(CASE_DIR)/fir_zero$(HARNESS).sv
+
+export ROOT PROOF_OUT RTL_DIR MODELS_DIR WINDOW_MITER FIR_ZERO FIR_SELECT_BITS
 
 .PHONY: prove selftest clean
 

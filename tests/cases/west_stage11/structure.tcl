@@ -3,7 +3,6 @@
 # ============================================================================
 # The self-test sets CARRIER and CONE_EXIT to an instance and a FIR that
 # must fail.
-set root      $::env(ROOT)
 set carrier   [expr {[info exists ::env(CARRIER)] ? $::env(CARRIER) : "u_carrier1"}]
 set cone_exit [expr {[info exists ::env(CONE_EXIT)] ? $::env(CONE_EXIT) : "u_fir_west"}]
 set out       $::env(PROOF_OUT)
@@ -11,8 +10,9 @@ set out       $::env(PROOF_OUT)
 # ----------------------------------------------------------------------------
 # Top, with its hierarchy kept
 # ----------------------------------------------------------------------------
-set rtl $root/rtl
-set files [list $root/models/asap7_icg.sv $root/models/fakeregfile_64x64.sv \
+set rtl    $::env(RTL_DIR)
+set models $::env(MODELS_DIR)
+set files [list $models/asap7_icg.sv $models/fakeregfile_64x64.sv \
   $rtl/icic_pkg.sv $rtl/icic_sram_64x64.sv $rtl/icic_clock_gate.sv \
   $rtl/icic_clock_mux.sv $rtl/icic_reset_sync.sv \
   {*}[lsort [glob $rtl/icic_carrier*.sv]] {*}[lsort [glob $rtl/icic_top*.sv]]]
@@ -60,5 +60,5 @@ yosys log "PASS  the west window reaches the ports only through $cone_exit"
 # The west FIR's selects come from the west window alone.
 yosys select -assert-none w:west_fir_select* %ci1 u_window_west %d t:* %i
 yosys select -assert-none w:west_fir_select* %co1 u_fir_west %d t:* %i
-yosys select -assert-count 384 u_fir_west %ci1:+\[select\] w:west_fir_select* %i
+yosys select -assert-count $::env(FIR_SELECT_BITS) u_fir_west %ci1:+\[select\] w:west_fir_select* %i
 yosys log "PASS  u_fir_west reads its selects from u_window_west alone"
