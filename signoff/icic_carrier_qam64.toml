@@ -5,12 +5,21 @@ include  = "signoff/icic_carrier.limits.toml"
 design   = "build/qam64/src/designs/icic_carrier.json"
 patience = 3
 
-# The layout is the revision's partition laid out in the frozen outline by
-# the base's flow (make qam64-carrier).
+# The layout is the revision's partition, laid out by the ECO flow inside the
+# base's frozen floorplan (make qam64-carrier).
 [files]
 synth = "build/qam64/synth/build/synth/icic_carrier/synth.v"
 def   = "build/qam64/carrier/final.def"
 gds   = "build/qam64/carrier/final.gds"
+
+# The outline and every pin (shape, edge and order) are those of the base's
+# routed partition. No layer of the partition carries the grid alone (M1 to
+# M6 carry signals too), so the macros and the grid are compared by the
+# project's frozen-layout check (make check-frozen-carrier).
+[frozen]
+start  = "build/carrier/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the 64QAM revision is an ECO inside the base's frozen outline, pins, macros and grid"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -73,9 +73,32 @@ QAM64_TOP_BASE_OUT := $(QAM64_BUILD)/signoff-top-ir-base
 
 .PHONY: qam64-carrier qam64-utilization qam64-carrier-power qam64-top-ir qam64-top-ir-base qam64-ir
 
+# The ECO starts from the base's floorplan database (outline, rows, tracks,
+# pins and macros); the base's own stages then place, build the tree, route
+# and repair inside it, and write the revision's views for its top.
+QAM64_BASE_CARRIER := build/carrier
+
 qam64-carrier:
-	$(MAKE) carrier CARRIER_BUILD=$(QAM64_CARRIER) \
-	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v
+	$(MAKE) carrier-floorplan CARRIER_BUILD=$(QAM64_BASE_CARRIER)
+	$(MAKE) carrier carrier-views CARRIER_BUILD=$(QAM64_CARRIER) \
+	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v \
+	  CARRIER_FROZEN_DEF=$(QAM64_BASE_CARRIER)/1_floorplan.def
+
+# The revision's top starts from the base top's floorplan database (die,
+# rows, tracks, pins, partitions and deskew macros) and reads the revision
+# partition's abstract, timing views and insertion delay.
+QAM64_TOP      := $(QAM64_BUILD)/top
+QAM64_BASE_TOP := build/top
+
+.PHONY: qam64-top qam64-layout
+
+qam64-top:
+	$(MAKE) top-floorplan TOP_BUILD=$(QAM64_BASE_TOP)
+	$(MAKE) top TOP_BUILD=$(QAM64_TOP) TOP_NETLIST=$(QAM64_SYNTH)/build/synth/icic_top/synth.v \
+	  CARRIER_BUILD=$(QAM64_CARRIER) TOP_FROZEN_DEF=$(QAM64_BASE_TOP)/1_floorplan.def
+
+qam64-layout: qam64-carrier
+	$(MAKE) qam64-top
 
 QAM64_TARGETS := python3 scripts/targets.py --pending /dev/null
 

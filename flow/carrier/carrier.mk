@@ -51,6 +51,17 @@ $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	$(CARRIER_ENV) taskset -c $(CARRIER_CPUS) $(PNR) -exit $< \
 	  > $(CARRIER_BUILD)/logs/$*.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/$*.log; exit 1; }
 
+# A revision starts from the base's frozen floorplan database: with
+# CARRIER_FROZEN_DEF set, the floorplan stage reads the outline, rows,
+# tracks, pins and macro placement from it and not from the settings.
+ifneq ($(CARRIER_FROZEN_DEF),)
+$(CARRIER_BUILD)/1_floorplan.odb: $(CARRIER_FLOW)/1_floorplan_eco.tcl flow/frozen_floorplan.tcl \
+                                  $(CARRIER_FROZEN_DEF) $(CARRIER_FLOW)/settings.tcl
+	@mkdir -p $(CARRIER_BUILD)/logs
+	$(CARRIER_ENV) CARRIER_FROZEN_DEF=$(abspath $(CARRIER_FROZEN_DEF)) taskset -c $(CARRIER_CPUS) \
+	  $(PNR) -exit $< > $(CARRIER_BUILD)/logs/1_floorplan.log 2>&1 || { tail -20 $(CARRIER_BUILD)/logs/1_floorplan.log; exit 1; }
+endif
+
 $(CARRIER_LEF): $(CARRIER_BUILD)/3_power.odb
 
 $(CARRIER_BUILD)/final.def: $(CARRIER_BUILD)/8_route.odb

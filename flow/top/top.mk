@@ -59,6 +59,17 @@ $(TOP_BUILD)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_FLOW)/settings.tcl
 	$(TOP_ENV) taskset -c $(TOP_CPUS) $(PNR) -exit $< \
 	  > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$*.log; exit 1; }
 
+# A revision starts from the base's frozen floorplan database: with
+# TOP_FROZEN_DEF set, the floorplan stage reads the die, rows, tracks, pins,
+# partition places and macros from it and not from the settings.
+ifneq ($(TOP_FROZEN_DEF),)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan_eco.tcl flow/frozen_floorplan.tcl \
+                              $(TOP_FROZEN_DEF) $(TOP_FLOW)/settings.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) TOP_FROZEN_DEF=$(abspath $(TOP_FROZEN_DEF)) taskset -c $(TOP_CPUS) \
+	  $(PNR) -exit $< > $(TOP_BUILD)/logs/1_floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/1_floorplan.log; exit 1; }
+endif
+
 $(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
 	cp $(TOP_ROUTED).def $@
 
