@@ -1,16 +1,15 @@
 # ============================================================================
-# handoff.tcl : netlist, parasitics and constraints of one level
+# handoff.tcl : constraints of one mode on the signed-off netlist
 # ============================================================================
 set design   $::env(HANDOFF_DESIGN)
-set def_file $::env(HANDOFF_DEF)
 set out_dir  $::env(HANDOFF_DIR)
-set step     $::env(HANDOFF_STEP)
+set mode     $::env(HANDOFF_MODE)
 set block_views [expr {[info exists ::env(HANDOFF_BLOCK_VIEWS)] ? $::env(HANDOFF_BLOCK_VIEWS) : ""}]
 set corners  {slow typical fast}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
-set_thread_count 8
+set_thread_count $::env(HANDOFF_THREADS)
 
 # ----------------------------------------------------------------------------
 # Physical views
@@ -45,31 +44,23 @@ foreach corner $corners {
   }
 }
 
-read_def $def_file
-source $platform/setRC.tcl
-
 # ----------------------------------------------------------------------------
 # Netlist and parasitics
 # ----------------------------------------------------------------------------
-# Fill, decap and tap cells have no function and no timing view. The kit has
-# one set of extraction rules, so every corner gets the same parasitics.
-if {$step eq "netlist"} {
-  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/$design.v
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  foreach corner $corners {
-    write_spef $out_dir/${design}_$corner.spef
-  }
-  exit
+# Both are the hand-off copies of what sign-off wrote, so the written file
+# holds the reference registers of the netlist that is handed off.
+read_verilog $out_dir/$design.v
+link_design $design
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/${design}_$corner.spef
 }
 
 # ----------------------------------------------------------------------------
-# Constraints of one mode
+# Constraints
 # ----------------------------------------------------------------------------
-# The mode SDC sources the margins and the port budget helper. It is read on
-# the routed layout with its tree, so the written file holds each budget's
+# The mode SDC sources the margins and the port budget helper. It is read
+# with the tree marked as built, so the written file holds each budget's
 # reference register and needs neither.
-set mode $step
-read_spef $out_dir/${design}_slow.spef
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints ${design}_$mode.sdc]
 write_sdc $out_dir/${design}_$mode.sdc
