@@ -13,6 +13,7 @@ all: place
 # Tool rules and per-level layout stages
 # ----------------------------------------------------------------------------
 include tools/tools.mk
+include tools/qam64.mk
 include flow/carrier/carrier.mk
 include flow/top/top.mk
 include scripts/checks.mk
@@ -21,6 +22,7 @@ include flow/handoff.mk
 include flow/signoff.mk
 include eco/qam64/qam64.mk
 include eco/qam64/proofs.mk
+include eco/qam64/targets.mk
 include scripts/frozen.mk
 
 # ----------------------------------------------------------------------------
