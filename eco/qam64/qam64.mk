@@ -15,8 +15,11 @@ QAM64_JOBS    ?= 4
 # Patched copy
 # ----------------------------------------------------------------------------
 # Sign-off reads every path from the project's root, so the copy's design
-# files are pointed at the copy's own sources after patching.
-qam64-src:
+# files are pointed at the copy's own sources after patching. The copy is
+# made again when a patch or a source changes, and qam64-src forces it.
+QAM64_COPY := $(QAM64_SRC)/design.json
+
+define qam64_copy
 	rm -rf $(QAM64_SRC)
 	mkdir -p $(QAM64_SRC)
 	cp -r rtl tb models designs design.json $(QAM64_SRC)/
@@ -24,12 +27,19 @@ qam64-src:
 	  patch -d $(QAM64_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	sed -i 's#"\(rtl\|tb\|models\)/#"$(QAM64_SRC)/\1/#g' $(QAM64_SRC)/design.json $(QAM64_SRC)/designs/icic_carrier.json
+endef
+
+$(QAM64_COPY): $(QAM64_PATCHES) $(wildcard rtl/* tb/* models/* designs/*) design.json
+	$(qam64_copy)
+
+qam64-src:
+	$(qam64_copy)
 
 # ----------------------------------------------------------------------------
 # Benches and mutants
 # ----------------------------------------------------------------------------
 # Both levels run even when the first fails, so one pass shows both.
-qam64-bench: qam64-src
+qam64-bench: $(QAM64_COPY)
 	signoff validate signoff/icic_carrier_qam64.toml
 	signoff validate signoff/icic_top_qam64.toml
 	status=0; \
@@ -47,7 +57,7 @@ qam64-bench: qam64-src
 # links beside the copy, so that a new copy leaves the netlists in place.
 QAM64_SYNTH := $(QAM64_BUILD)/synth
 
-qam64-synth: qam64-src
+qam64-synth: $(QAM64_COPY)
 	mkdir -p $(QAM64_SYNTH)
 	ln -sfn $(abspath $(QAM64_SRC))/rtl $(QAM64_SYNTH)/rtl
 	ln -sfn $(CURDIR)/constraints $(QAM64_SYNTH)/constraints
@@ -85,17 +95,19 @@ qam64-carrier:
 	  CARRIER_FROZEN_DEF=$(QAM64_BASE_CARRIER)/1_floorplan.def
 
 # The revision's top starts from the base top's floorplan database (die,
-# rows, tracks, pins, partitions and deskew macros) and reads the revision
-# partition's abstract, timing views and insertion delay.
+# rows, tracks, pins, partitions and deskew macros), holds every register at
+# its place in the base's placed database, and reads the revision partition's
+# abstract, timing views and insertion delay.
 QAM64_TOP      := $(QAM64_BUILD)/top
 QAM64_BASE_TOP := build/top
 
 .PHONY: qam64-top qam64-layout
 
 qam64-top:
-	$(MAKE) top-floorplan TOP_BUILD=$(QAM64_BASE_TOP)
+	$(MAKE) top-place TOP_BUILD=$(QAM64_BASE_TOP)
 	$(MAKE) top TOP_BUILD=$(QAM64_TOP) TOP_NETLIST=$(QAM64_SYNTH)/build/synth/icic_top/synth.v \
-	  CARRIER_BUILD=$(QAM64_CARRIER) TOP_FROZEN_DEF=$(QAM64_BASE_TOP)/1_floorplan.def
+	  CARRIER_BUILD=$(QAM64_CARRIER) TOP_FROZEN_DEF=$(QAM64_BASE_TOP)/1_floorplan.def \
+	  TOP_SEED_DEF=$(QAM64_BASE_TOP)/5_place.def
 
 qam64-layout: qam64-carrier
 	$(MAKE) qam64-top

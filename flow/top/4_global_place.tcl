@@ -250,6 +250,42 @@ foreach entry $partition_boxes {
 }
 
 # ----------------------------------------------------------------------------
+# Registers of the base
+# ----------------------------------------------------------------------------
+# A revision laid out in the base's floorplan keeps the base's register
+# placement: with TOP_SEED_DEF set to the base's placed DEF, every register
+# and clock gate found there by name is put at its place and held, and the
+# passes below place only the logic between them. Left to itself, the placer
+# moved the crowded places of a revision whose netlist differs in a few gates
+# from one channel mouth to another. The base leaves it unset.
+if {[info exists ::env(TOP_SEED_DEF)]} {
+  set seed_file [open $::env(TOP_SEED_DEF)]
+  set in_components 0
+  array unset seed
+  while {[gets $seed_file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} { break }
+    if {$in_components && [regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIRM|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+      set seed([string map {\\ {}} $name]) [list $x $y $orient]
+    }
+  }
+  close $seed_file
+  set seeded 0
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {![sequential $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    if {![info exists seed($name)]} { incr missing; continue }
+    lassign $seed($name) x y orient
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr seeded
+  }
+  puts "global_place: $seeded registers held at the base's places, $missing not found there"
+}
+
+# ----------------------------------------------------------------------------
 # First pass for the chain order
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
@@ -259,6 +295,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 # Timing-driven pass
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# With the registers held, the timing-driven pass stopped the placer with an
+# internal error, so a seeded placement keeps the first pass.
+if {![info exists ::env(TOP_SEED_DEF)]} {
+  global_placement -timing_driven -density $place_density
+}
 
 save_stage 4_global_place

@@ -26,6 +26,27 @@ detailed_route \
   -output_drc           $rpt.drc \
   -droute_time_limit    3000 \
   -spread_off_track
+
+# The router stops when its count no longer falls, and a further call goes
+# on from the wires that it left. The 64QAM revision's top, laid out in the
+# base's floorplan, stopped its first call at 43 violations at the south
+# mouth of channel 1, where the input and handover banks of carriers 1 and
+# 2 meet the lower deskew macros' buses. The base closes in the first call.
+proc violation_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+for {set call 2} {$call <= 3 && [violation_count $rpt.drc] > 0} {incr call} {
+  puts "detail route: call $call goes on from [violation_count $rpt.drc] violations"
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -output_drc           $rpt.drc \
+    -droute_time_limit    1800
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

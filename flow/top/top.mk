@@ -26,7 +26,8 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_SDC=$(abspath $(TOP_SDC)) \
           TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
-          CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views)
+          CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
+          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
         top-check top-congestion top-early top-picture top-clean
@@ -47,7 +48,7 @@ top-views:        $(TOP_VIEWS)
 $(TOP_BUILD)/1_floorplan.odb:    $(TOP_NETLIST) $(TOP_SDC) $(CARRIER_LEF) $(CARRIER_VIEWS)
 $(TOP_BUILD)/2_scan_swap.odb:    $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_power.odb:        $(TOP_BUILD)/2_scan_swap.odb
-$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS)
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS) $(TOP_SEED_DEF)
 $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
