@@ -6,17 +6,26 @@
 # Settings
 # ----------------------------------------------------------------------------
 SIGNOFF_LOGS           ?= $(BUILD)/signoff/steps
-SIGNOFF_JOBS           ?= 4
+SIGNOFF_JOBS           ?= 6
 SIGNOFF_CONFIG_carrier := signoff/icic_carrier.toml
 SIGNOFF_CONFIG_top     := signoff/icic_top.toml
+SIGNOFF_CONFIG_carrier_qam64 := signoff/icic_carrier_qam64.toml
+SIGNOFF_CONFIG_top_qam64     := signoff/icic_top_qam64.toml
+
+# SIGNOFF_RELEASE=1 runs the four whole sign-offs against the release bars.
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS    = $(if $(SIGNOFF_RELEASE),--release)
 
 # Each step runs even when an earlier one failed, so that one pass lists all
 # the work that is left. A later step that needs a failed one fails as well.
-SIGNOFF_STEPS := signoff-clean signoff-build-carrier signoff-build-top equiv \
-                 signoff-run-carrier signoff-run-top checks signoff-targets
+# The base is built first, since the revision's ECO starts from its
+# floorplan databases and is compared with its routed layouts.
+SIGNOFF_STEPS := signoff-clean signoff-build-carrier signoff-build-top signoff-build-qam64 \
+                 equiv qam64-equiv signoff-run-carriers signoff-run-tops \
+                 checks signoff-targets qam64-targets qam64-proofs check-frozen handoff
 
-.PHONY: signoff signoff-clean signoff-build-carrier signoff-build-top \
-        signoff-run-carrier signoff-run-top signoff-targets
+.PHONY: signoff signoff-clean signoff-build-carrier signoff-build-top signoff-build-qam64 \
+        signoff-run-carriers signoff-run-tops signoff-targets
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -45,6 +54,7 @@ signoff-clean:
 	  $(CARRIER_BUILD)/scan_chains.txt $(CARRIER_BUILD)/views $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/final.gds \
 	  $(TOP_BUILD)/scan_chains.rpt $(TOP_BUILD)/views $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -rf $(QAM64_SRC) $(QAM64_SYNTH) $(QAM64_CARRIER) $(QAM64_TOP)
 
 # Both levels must end at the DEF and GDS that their sign-off reads.
 signoff-build-carrier: carrier carrier-views
@@ -57,17 +67,31 @@ signoff-build-top: top
 	  [ -f $$file ] || { echo "signoff: the top flow stops before $$file"; exit 1; }; \
 	done
 
+# The revision: patched copy, synthesis and the ECO at both levels.
+signoff-build-qam64: qam64-synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) qam64-layout
+	@for file in $(QAM64_CARRIER)/final.def $(QAM64_CARRIER)/final.gds $(QAM64_TOP)/final.def $(QAM64_TOP)/final.gds; do \
+	  [ -f $$file ] || { echo "signoff: the revision's ECO flow did not write $$file"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-# One whole run at a time, the partition first, since the top's levels check
-# reads the partition's run from its default folder. SIGNOFF OPEN leaves the
+# The partitions first, since each top's levels check reads its partition's
+# run. The two revisions of a level run side by side. SIGNOFF OPEN leaves the
 # level unsigned, so only SIGNOFF PASS counts.
-signoff-run-carrier signoff-run-top: signoff-run-%:
-	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/run-$*.log 2>&1; \
+signoff-run-carrier signoff-run-top signoff-run-carrier_qam64 signoff-run-top_qam64: signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/run-$*.log 2>&1; \
 	  status=$$?; verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/run-$*.log); \
-	  echo "$$verdict"; \
+	  echo "$(SIGNOFF_CONFIG_$*): $$verdict"; \
 	  [ $$status -eq 0 ] && [ "$${verdict#SIGNOFF PASS}" != "$$verdict" ]
+
+signoff-run-carriers signoff-run-tops: signoff-run-%s:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run-$* & base=$$!; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run-$*_qam64 & revision=$$!; \
+	wait $$base || status=1; wait $$revision || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Project targets

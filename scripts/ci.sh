@@ -33,9 +33,65 @@ signoff_only() {
   signoff run "$config" --only "$only" --out "$out"
 }
 
+# A step that runs beside the others, on CPUs of its own, and is counted
+# when it is waited for.
+declare -A background
+background_step() {
+  local name="$1"
+  shift
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+  background[$name]="$!:$SECONDS"
+  echo "START $name  (beside the others)"
+}
+
+wait_step() {
+  local name="$1"
+  local pid="${background[$name]%%:*}" started="${background[$name]#*:}"
+  wait "$pid"
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# 64QAM revision
+# ----------------------------------------------------------------------------
+# Its benches and mutants run on CPUs 11 to 14 from the start. Its ECO layout
+# starts from the base's floorplan databases, so it runs on CPUs 8 to 10 once
+# the base's layouts stand.
+QAM64_CPUS=11-14
+QAM64_LAYOUT_CPUS=8-10
+
+qam64_function() {
+  local status=0
+  taskset -c $QAM64_CPUS signoff run signoff/icic_carrier_qam64.toml --only design,bench,mutants -j 4 \
+    --out build/ci/so-carrier64-function || status=1
+  taskset -c $QAM64_CPUS signoff run signoff/icic_top_qam64.toml --only design,bench,mutants -j 4 \
+    --out build/ci/so-top64-function || status=1
+  return $status
+}
+
+qam64_layout() {
+  make qam64-synth SYNTH_CPUS=$QAM64_LAYOUT_CPUS &&
+  make qam64-layout CARRIER_CPUS=$QAM64_LAYOUT_CPUS TOP_CPUS=$QAM64_LAYOUT_CPUS &&
+  python3 scripts/check_flow.py --level carrier64 \
+    --slack build/qam64/carrier/reports/8_route.slack --drc build/qam64/carrier/reports/8_route.drc \
+    --def build/qam64/carrier/8_route.def &&
+  python3 scripts/check_flow.py --level top64 \
+    --slack build/qam64/top/reports/8_eco.slack --drc build/qam64/top/reports/8_eco.drc
+}
+
 # ----------------------------------------------------------------------------
 # Function: lock, design files, benches, coverage and mutants on RTL
 # ----------------------------------------------------------------------------
+step qam64-copy       make qam64-src
+background_step qam64-function qam64_function
 step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,coverage,mutants build/ci/so-carrier-function
 step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,coverage,mutants build/ci/so-top-function
 
@@ -45,6 +101,7 @@ step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,c
 step synthesis        make synth
 step carrier-layout   make carrier-route
 step top-layout       make top-route
+background_step qam64-layout qam64_layout
 
 # ----------------------------------------------------------------------------
 # Flow slack and router violations against the pending list
@@ -94,6 +151,13 @@ step checks-selftest  make checks-selftest
 step lms-select-proof make -C tests/cases/lms_select prove selftest
 step west-stage11-proof make -C tests/cases/west_stage11 prove selftest
 step frozen-selftest  make check-frozen-selftest
+step qam64-proofs     make qam64-proofs
+
+# The revision's layouts against the base's macros and grid, once laid out.
+wait_step qam64-function
+wait_step qam64-layout
+step qam64-frozen     make check-frozen FROZEN_CARRIER_BASE=build/carrier/8_route.def \
+                        FROZEN_TOP_BASE=build/top/8_eco.def
 
 # ----------------------------------------------------------------------------
 # Summary
