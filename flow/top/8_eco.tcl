@@ -30,10 +30,23 @@ set touched [balance_port_gates]
 # 48.1 ps (TT) and 39.9 ps (FF) ahead of the mean at sign-off. Each input
 # register's clock gate therefore gets two more buffers, about 40 ps at SS
 # and 20 ps at FF.
+#
+# TOP_PORT_DELAYS (carrier:count, space separated) gives the named carriers'
+# gates more buffers, where a whole sign-off run of the layout read their
+# registers further ahead of the mean than this session does. The base
+# leaves it unset.
+array set extra_delay {}
+if {[info exists ::env(TOP_PORT_DELAYS)]} {
+  foreach entry $::env(TOP_PORT_DELAYS) {
+    lassign [split $entry :] carrier count
+    set extra_delay($carrier) $count
+  }
+}
 foreach carrier {1 2 3 4} {
   set gate_name u_input${carrier}.u_data_gate.u_icg
   set clock [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
-  foreach step {0 1} {
+  set steps [expr {2 + ([info exists extra_delay($carrier)] ? $extra_delay($carrier) : 0)}]
+  for {set step 0} {$step < $steps} {incr step} {
     set name u_input${carrier}_port_delay$step
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
     set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]

@@ -27,7 +27,8 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
-          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
+          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF))) \
+          $(if $(TOP_PORT_DELAYS),TOP_PORT_DELAYS='$(TOP_PORT_DELAYS)')
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
         top-check top-congestion top-early top-picture top-clean
