@@ -239,17 +239,18 @@ partition, base     ``clk``       180 to 220     136 to 164     108 to 136
 partition, 64QAM    ``clk``       185 to 226     141 to 174     113 to 145
 top, base           ``clk``       560 to 810     415 to 594     328 to 472
 top, base           ``scan_clk``  539 to 779     399 to 571     315 to 454
-top, 64QAM          ``clk``       584 to 828     435 to 622     349 to 503
-top, 64QAM          ``scan_clk``  580 to 823     432 to 619     346 to 500
+top, 64QAM          ``clk``       543 to 718     403 to 533     322 to 428
+top, 64QAM          ``scan_clk``  525 to 692     390 to 514     311 to 413
 ==================  ============  =============  =============  =============
 
 The partition's insertion delay also sets where the top's tree reaches
 each partition's ``clk`` pin (Inter-Carrier Interference Canceller:
 Timing Constraints, section 4.1). The revision's partition is 5 to 10 ps
-later than the base's, and its top, which was built on the revision's own
-partition views, is 18 to 32 ps later on ``clk`` and 31 to 47 ps later on
-``scan_clk``. The chip's tree must therefore be balanced with the views of
-the revision that is placed.
+later than the base's. Its top, which was built on the revision's own
+partition views with the base's register placement but a tree of its own,
+has an insertion delay 6 to 17 ps shorter at its least and 44 to 92 ps
+shorter at its greatest on ``clk``. The chip's tree must therefore be
+balanced with the views of the revision that is placed.
 
 4.3 Port budgets
 ----------------
@@ -408,23 +409,17 @@ Level       Share  Base revision               64QAM revision
 ==========  =====  ==========================  ==========================
 partition   1%     0.56% VDD, 0.58% VSS        0.53% VDD, 0.58% VSS
                    at 128.6 mW                 at 136.7 mW
-top         2%     1.48% VDD, 1.42% VSS        1.48% VDD, 1.42% VSS
-                   at 734.9 mW                 at 777.0 mW, estimate
-sum         3%     2.04% VDD, 2.00% VSS        2.01% VDD, 2.00% VSS
+top         2%     1.48% VDD, 1.42% VSS        1.36% VDD, 1.53% VSS
+                   at 734.9 mW                 at 765.3 mW
+sum         3%     2.04% VDD, 2.00% VSS        1.89% VDD, 2.11% VSS
 ==========  =====  ==========================  ==========================
 
-The partition figures of both revisions come from the whole sign-off runs
-of the present routed layouts (``icic_carrier`` and
-``icic_carrier_qam64``). The base top's figures come from its whole
-sign-off run on the layout of commit 56c8ca9, whose abstract and timing
-views the present layout reproduces byte for byte. The revision's top
-figures are estimates from sign-off's power and drop checks on that base
-top layout, with each partition counted at the 139.2 mW of the revision's
-earlier trial partition (Run Record: Static Drop at the 64QAM Revision's
-Power, section 3). The whole sign-off run of each top records its own
-power and drop as the figures ``power_mw`` and ``ir_drop_pct`` in its
-report (``build/signoff/NAME/report.json``), the run that each hand-off
-manifest names.
+The figures come from the whole sign-off runs of the present routed
+layouts of both revisions and levels (runs 71 to 73 and 82 of the run
+table). Each top counts its partitions at the power of its own partition's
+run. Each run records its power and drop as the figures ``power_mw`` and
+``ir_drop_pct`` in its report (``build/signoff/NAME/report.json``), the run
+that each hand-off manifest names.
 
 10. Latency
 ===========

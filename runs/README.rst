@@ -83,6 +83,19 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 67   carrier    whole sign-off, PASS     +15.2    0        +5.6     62,729   0         0     58.6% util  981698e, outline.rst
 68   top        routed repair, 2048 c    --       --       --       --       688       18    --          981698e, outline.rst
 69   top        global route, 2048 d     --       --       --       --       23,862    256k  --          981698e, outline.rst
+70   carrier64  ECO, detailed route      +14.0    0        +3.3     74,234   --        0     63.3% util  cddc9a3, qam64_eco.rst
+71   carrier    whole sign-off, PASS     +16.0    0        +7.3     62,729   0         0     56.2% util  cddc9a3, signoff_carrier.rst
+72   carrier64  whole sign-off, PASS     +17.6    0        +2.1     74,234   0         0     63.3% util  cddc9a3, qam64_eco.rst
+73   top        whole sign-off, PASS     +2.9     0        +6.0     20,423   --        0     734.9 mW    cddc9a3, top_signoff.rst
+74   top64      ECO, routed repair       -17.9    -54.3    +3.0     --       1,945     21    --          cddc9a3, qam64_eco.rst
+75   top64      detailed route, calls    --       --       --       --       1,945     24    --          cddc9a3, qam64_eco.rst
+76   top64      global route, mouths     -81.0    -4,074   -9.9     --       3,122     --    --          cddc9a3, qam64_eco.rst
+77   top64      detailed route, rip-up   --       --       --       --       --        50    --          cddc9a3, qam64_eco.rst
+78   top64      routed repair, stopped   -141.2   -1,012   +10.3    --       1,952     36    --          cddc9a3, qam64_eco.rst
+79   top64      routed repair, seeded    +15.9    0        +10.0    --       83        0     --          cddc9a3, qam64_eco.rst
+80   top64      routed repair, GDS       +15.9    0        +10.0    --       83        0     --          e004444, qam64_eco.rst
+81   top64      whole sign-off, FAIL     +3.7     0        +6.6     20,445   --        0     765.2 mW    e004444, qam64_eco.rst
+82   top64      whole sign-off, PASS     +9.1     0        +12.7    20,445   --        0     765.3 mW    c316107, qam64_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -108,7 +121,13 @@ revision ran the base flow in copies of the layout scripts with the
 outline changed, and runs 61 to 69 are the top and partition layouts in
 the smaller outlines, none of which closed at the top. Run 68's DRC is the
 fewest that the routed repair reached, and run 69 is a variant of run
-68's commit.
+68's commit. "top64" is the top of the 64QAM revision. Runs 70 to 82
+are the revision's ECO in the frozen floorplan: runs 71 and 73 repeated
+the base's whole sign-off runs on the layouts of 56c8ca9, rebuilt in this
+session with the same figures as runs 52 and 53, runs 74 to 79 were trial
+tops of the revision, judged as their record describes, run 80 rebuilt
+run 79 from the committed flow, bit for bit, and run 82 signed off its
+routed repair with one buffer more ahead of carrier 3's input registers.
 
 2. Records
 ==========
@@ -135,4 +154,7 @@ Record                         Subject
 ``outline.rst``                the partition outline sized from the revision, and the top in it
 ``xcheck_gates.rst``           the four-state reset check on the routed netlists of both levels
 ``frozen_check.rst``           the check that a revision keeps the base's macro placement and grid
+``qam64_survivors.rst``        proofs of the 64QAM revision's surviving mutants
+``qam64_targets.rst``          the project's own targets and equivalence on the 64QAM revision
+``qam64_eco.rst``              the 64QAM revision as an ECO in the frozen floorplan, and its sign-off
 =============================  ============================================================
