@@ -48,72 +48,51 @@ layout or synthesis rule writes is taken as up to date, so no check can
 start a layout run. The netlists that the scan and reset checks write from
 the databases are removed and written again on every pass.
 
-2. Builds
+2. Inputs
 =========
 
-The runs were made on the working tree after b604603, on CPUs 9 and 10 at
-two threads. The inputs are listed in the following table.
-
-=============================  ===========  ==================================================
-Input                          Written      State
-=============================  ===========  ==================================================
-Partition, routed              01:25        ``build/qam64/carrier``, with its views
-Partition, whole sign-off      02:33        verdict PASS, 29 checks passed, 5 not applicable
-Top, placed                    01:26        ``build/qam64/top/5_place``
-Top, repaired routed           01:58        ``8_eco``, with ``final.def`` and views of 01:59
-Top, whole sign-off            none         not written by 03:14
-=============================  ===========  ==================================================
-
-A later detailed route of the top (``8_detail_route`` of 02:13) lies in
-the same folder. Its repair stage was stopped, so the top's checks read
-the routed database of 01:58, which ``final.def`` and the views were
-written from.
+The last pass ran at commit 3d4b7f4 (05:05 to 05:33), on CPUs 9 and 10 at
+two threads, on the revision's signed-off layouts: the partition of run 72
+and the top of run 82, whose whole sign-off runs wrote
+``build/signoff/icic_carrier_qam64`` and ``build/signoff/icic_top_qam64``.
+An earlier pass on the working tree after b604603 ran before the top's
+sign-off existed and failed on the steps that need it, as section 5 lists.
+``make qam64-equiv`` ran on the layout of run 80, whose ``8_eco`` database
+differs from run 82's only in the routed repair's buffers ahead of carrier
+3's input registers. It passed again in the clean rebuild of ``make
+signoff`` at commit 49047e2, on run 82's layout.
 
 3. Results
 ==========
 
-The results of the last pass (03:15) are listed in the following table.
+The results of the last pass are listed in the following table.
 
 ==================================  ==========================================  ======================  =======
 Target                              Figure                                      Limit                   Verdict
 ==================================  ==========================================  ======================  =======
-Flat timing, func and shift         not run, no top sign-off outputs            slack 0                 FAIL
-Port skew across levels             not run, no top sign-off outputs            35.7 ps                 FAIL
-SLVT share                          not run, no top sign-off netlist            25%                     FAIL
+Flat setup, func SS / FF            +16.9 ps / +194.5 ps, TNS 0                 slack 0                 PASS
+Flat hold, func SS / FF             +9.8 ps / +2.1 ps, TNS 0                    slack 0                 PASS
+Flat setup, shift SS                +2,597.3 ps                                 slack 0                 PASS
+Port skew across levels, SS / FF    33.7 ps / 18.5 ps                           35.7 ps                 PASS
+SLVT share                          14.4% partition, 8.1% top, 13.7% overall    25%                     PASS
 Partition utilization               63.3%                                       65.5 to 66.5%           OPEN
 Top channels                        9.936 to 9.990 um                           10 um                   PASS
-IR drop, both levels summed         not run, no top sign-off report             3% a rail               FAIL
-Scan shift, partition               8 of 8 chains, 1,567 and 1,568 flops        pattern returned        PASS
-Scan shift, top chains              4 of 4 chains, 2,570 and 2,571 flops        pattern returned        PASS
-Scan shift, all chains              36 of 36 chains                             pattern returned        PASS
-Reset, partition RTL                895 checks, none unknown                    none unknown            PASS
-Reset, top RTL                      9,133 checks, none unknown                  none unknown            PASS
-Reset, routed partition             9,007 checks, none unknown                  none unknown            PASS
-Reset, routed top                   74,699 checks, none unknown                 none unknown            PASS
-Timing views, partition             619 outputs                                 rising fast to slow     PASS
-Timing views, top                   1,704 outputs                               rising fast to slow     PASS
+IR drop, both levels summed         1.90% VDD, 2.10% VSS                        3% a rail               PASS
+Scan shift, partition               8 of 8 chains                               pattern returned        PASS
+Scan shift, top and all chains      4 of 4, and 36 of 36                        pattern returned        PASS
+Reset, RTL                          895 and 9,133 checks, none unknown          none unknown            PASS
+Reset, routed netlists              9,007 and 74,699 checks, none unknown       none unknown            PASS
+Timing views                        619 and 1,704 outputs                       rising fast to slow     PASS
 Equivalence, routed partition       EQUIVALENT, exit 0, 43 s, 1.4 GB            exit 0                  PASS
 Equivalence, repaired routed top    EQUIVALENT, exit 0, 6 s, 0.6 GB             exit 0                  PASS
 ==================================  ==========================================  ======================  =======
 
-``make qam64-targets`` failed on ``target-flat``, ``target-slvt`` and
-``target-ir``, and ``make qam64-equiv`` passed. The three failures were
-reported as missing inputs::
-
-  FAIL  no build/signoff/icic_top_qam64/layout/final.v, which a whole sign-off run of icic_top writes
-  FAIL  ir_drop        cannot run: no sign-off report at build/signoff/icic_top_qam64/report.json
-
-The equivalence netlists hold 87,511 cells at the partition and 46,124
-at the top, without fill, decap and tap cells. Both runs were proved in
-mode ``replace`` with ``scan_en`` held at 0. The partition's run compared
-1,355 points (12,980 registers in the reference, 12,596 in the netlist),
-and the top's run compared 6,770 points with 20 boxes compared at their
-pins.
-
-The revision partition's own sign-off run gives +17.6 ps setup at SS,
-+2.1 ps hold at FF, a port skew of 11.6 ps and a drop of 0.53% on VDD
-and 0.58% on VSS. These are the partition's terms of the IR sum, which
-cannot be formed without the top's run.
+The flat hold of +2.1 ps at FF lies inside the partition (``u_fir_west``
+to ``u_result`` on a scan input), as in the partition's own run. The
+equivalence netlists hold 87,511 cells at the partition and 46,124 at the
+top, without fill, decap and tap cells. Both were proved with ``scan_en``
+held at 0. The partition's run compared 1,355 points, and the top's 6,770
+points with 20 boxes compared at their pins.
 
 4. Partition utilization
 ========================
@@ -149,11 +128,7 @@ Targets Outside Sign-off, section 6), which were not run again here.
 6. Not run
 ==========
 
-The top's whole sign-off run had not written
-``build/signoff/icic_top_qam64`` after 100 minutes of waiting, so flat
-timing, the port-register skew across levels, the SLVT share and the IR
-sum were not measured, and they stand as failures. They run with the same
-``make qam64-targets`` once that folder holds ``layout/final.v``,
-``parasitics/SS.spef``, ``parasitics/FF.spef`` and ``report.json``. The
-channel and scan checks of the top read its placed database, as the
+The base's own checks on bad inputs (Run Record: Flat Timing and the
+Targets Outside Sign-off, section 6) were not run again on the revision.
+The channel and scan checks of the top read its placed database, as the
 base's rules do.
