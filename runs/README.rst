@@ -96,6 +96,10 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 80   top64      routed repair, GDS       +15.9    0        +10.0    --       83        0     --          e004444, qam64_eco.rst
 81   top64      whole sign-off, FAIL     +3.7     0        +6.6     20,445   --        0     765.2 mW    e004444, qam64_eco.rst
 82   top64      whole sign-off, PASS     +9.1     0        +12.7    20,445   --        0     765.3 mW    c316107, qam64_eco.rst
+83   carrier    release sign-off, PASS   +16.0    0        +7.3     62,729   0         0     56.2% util  49047e2, qam64_eco.rst
+84   carrier64  release sign-off, PASS   +17.6    0        +2.1     74,234   0         0     63.3% util  49047e2, qam64_eco.rst
+85   top        release sign-off, PASS   +2.9     0        +6.0     20,423   --        0     734.9 mW    49047e2, qam64_eco.rst
+86   top64      release sign-off, PASS   +9.1     0        +12.7    20,445   --        0     765.3 mW    49047e2, qam64_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -128,6 +132,8 @@ session with the same figures as runs 52 and 53, runs 74 to 79 were trial
 tops of the revision, judged as their record describes, run 80 rebuilt
 run 79 from the committed flow, bit for bit, and run 82 signed off its
 routed repair with one buffer more ahead of carrier 3's input registers.
+Runs 83 to 86 are the release runs (``--release``) of ``make signoff`` on
+a clean clone of commit 49047e2, which rebuilt every layout.
 
 2. Records
 ==========

@@ -161,7 +161,17 @@ the top added 21,199, removed 16,655, resized 12,699 and moved 21,591.
 orientations and the grid the same (138,065 and 49,445 shapes) at both
 levels.
 
-6. Not checked
+6. Release
+==========
+
+``make signoff SIGNOFF_RELEASE=1`` ran on a clean clone of commit 49047e2.
+It rebuilt both revisions at both levels from RTL to GDS and ran the four
+whole sign-offs with ``--release`` (runs 83 to 86). All four gave SIGNOFF
+PASS with the figures of runs 71, 72, 73 and 82, so every layout rebuilt
+to the same figures from the committed files. The check lines and
+verdicts are in ``runs/reports/release_signoff.txt``.
+
+7. Not checked
 ==============
 
 The attempts of runs 75 to 78 were judged at global route or at the
