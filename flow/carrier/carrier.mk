@@ -11,6 +11,8 @@ CARRIER_FLOW    := flow/carrier
 CARRIER_NETLIST ?= build/synth/icic_carrier/synth.v
 CARRIER_SDC     ?= constraints/icic_carrier_flow.sdc
 CARRIER_CPUS    ?= 0-7
+OUTLINE         ?= 2096x672
+CARRIER_OUTLINE := flow/outlines/$(OUTLINE).tcl
 CARRIER_PLACED  := $(CARRIER_BUILD)/6_repair
 CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
 CARRIER_PICTURE := doc/images/icic_carrier_placed.png
@@ -19,7 +21,8 @@ CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/ic
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
-              CARRIER_SDC=$(abspath $(CARRIER_SDC))
+              CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
+              CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE))
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
@@ -37,7 +40,7 @@ carrier-views:     $(CARRIER_VIEWS)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own, with a
 # DEF beside it. Threads are pinned to CARRIER_CPUS.
-$(CARRIER_BUILD)/1_floorplan.odb: $(CARRIER_NETLIST) $(CARRIER_SDC)
+$(CARRIER_BUILD)/1_floorplan.odb: $(CARRIER_NETLIST) $(CARRIER_SDC) $(CARRIER_OUTLINE)
 $(CARRIER_BUILD)/2_taps.odb:      $(CARRIER_BUILD)/1_floorplan.odb
 $(CARRIER_BUILD)/3_power.odb:     $(CARRIER_BUILD)/2_taps.odb
 $(CARRIER_BUILD)/4_scan.odb:      $(CARRIER_BUILD)/3_power.odb
@@ -86,7 +89,7 @@ $(CARRIER_BUILD)/views/icic_carrier_%.lib: $(CARRIER_BUILD)/8_route.odb $(CARRIE
 # ----------------------------------------------------------------------------
 carrier-check: $(CARRIER_PLACED).odb
 	@mkdir -p $(CARRIER_BUILD)/logs
-	CHECK_DEF=$(CARRIER_PLACED).def taskset -c $(CARRIER_CPUS) $(PNR) -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$(CARRIER_PLACED).def CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) taskset -c $(CARRIER_CPUS) $(PNR) -exit scripts/check_floorplan.tcl \
 	  > $(CARRIER_BUILD)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $(CARRIER_BUILD)/logs/check.log; exit $$status
 

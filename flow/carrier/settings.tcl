@@ -31,9 +31,10 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 115.344 x 183.600 um: 2096 sites by 672 rows inside a 1.08 um margin.
-set core_sites      2096
-set core_rows       672
+# The outline's sites and rows come from one file of flow/outlines, chosen
+# by the make variable OUTLINE.
+set outline_file    [expr {[info exists ::env(CARRIER_OUTLINE)] ? $::env(CARRIER_OUTLINE) : "$root_dir/flow/outlines/2096x672.tcl"}]
+source $outline_file
 set core_margin     1.08
 set macro_master    fakeregfile_64x64
 set macro_halo_x    3.0

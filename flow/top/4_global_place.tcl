@@ -250,39 +250,121 @@ foreach entry $partition_boxes {
 }
 
 # ----------------------------------------------------------------------------
-# Registers of the base
+# Registers of a placed seed
 # ----------------------------------------------------------------------------
-# A revision laid out in the base's floorplan keeps the base's register
-# placement: with TOP_SEED_DEF set to the base's placed DEF, every register
-# and clock gate found there by name is put at its place and held, and the
-# passes below place only the logic between them. Left to itself, the placer
-# moved the crowded places of a revision whose netlist differs in a few gates
-# from one channel mouth to another. The base leaves it unset.
+# With TOP_SEED_DEF set to a placed top, every register and clock gate found
+# there by name is put at its place and held, and the passes below place
+# only the logic between them. A revision laid out in the base's floorplan
+# seeds from the base's placed top: left to itself, the placer moved the
+# crowded places of a revision whose netlist differs in a few gates from one
+# channel mouth to another. A seed from another outline is mapped into this
+# one. Across the die, a place over a partition in the seed keeps its share
+# of the partition's width and a place in a channel its distance from the
+# partition to its west. Up the die, the south channel and the lower macro
+# stacks keep their height, and the upper stacks and the north channel keep
+# their distance from the partitions' north edge. Registers in the seed's
+# exchange bands are left to the placer inside their fences. The base of
+# release 1.1 seeds from the placed top of release 1.0.
 if {[info exists ::env(TOP_SEED_DEF)]} {
   set seed_file [open $::env(TOP_SEED_DEF)]
   set in_components 0
   array unset seed
+  set seed_partitions {}
   while {[gets $seed_file line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> sx0 sy0 seed_width seed_height]} { continue }
     if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
     if {[string match "END COMPONENTS*" $line]} { break }
     if {$in_components && [regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIRM|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+      if {$master eq "icic_carrier"} { lappend seed_partitions [list $x $y] }
       set seed([string map {\\ {}} $name]) [list $x $y $orient]
     }
   }
   close $seed_file
+
+  # seed geometry: partitions in a row at equal pitch, channels at both ends
+  set seed_partitions [lsort -integer -index 0 $seed_partitions]
+  lassign [lindex $seed_partitions 0] seed_channel_x seed_low
+  set seed_pitch  [expr {[lindex $seed_partitions 1 0] - $seed_channel_x}]
+  set seed_part_w [expr {$seed_width - 3 * $seed_pitch - 2 * $seed_channel_x}]
+  set seed_high   [expr {$seed_height - $seed_low}]
+  set low    [[lindex $partition_boxes 0 1] yMin]
+  set high   [[lindex $partition_boxes 0 1] yMax]
+  set same   [expr {$seed_width == [$die dx] && $seed_height == [$die dy]}]
+  set stack  0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [[$inst getBBox] yMax] < $die_middle} {
+      set stack [expr {max($stack, [[$inst getBBox] yMax] - $low)}]
+    }
+  }
+
+  proc map_x {x} {
+    global seed_channel_x seed_pitch seed_part_w partition_boxes
+    set index [expr {max(0, min(3, int(floor(double($x - $seed_channel_x) / $seed_pitch))))}]
+    set seed_left [expr {$seed_channel_x + $index * $seed_pitch}]
+    set box [lindex $partition_boxes $index 1]
+    if {$x < $seed_left} { return [expr {$x - $seed_left + [$box xMin]}] }
+    if {$x <= $seed_left + $seed_part_w} {
+      return [expr {[$box xMin] + round(double($x - $seed_left) * [$box dx] / $seed_part_w)}]
+    }
+    return [expr {$x - $seed_left - $seed_part_w + [$box xMax]}]
+  }
+
+  proc map_y {y} {
+    global seed_low seed_high low high stack same
+    if {$same || $y < $seed_low + $stack} { return $y }
+    if {$y > $seed_high - $stack} { return [expr {$y - $seed_high + $high}] }
+    return ""
+  }
+
+  # Mapped registers are legalized row by row west to east, around the taps
+  # and the banks already held.
+  set core [$block getCoreArea]
+  array unset taken
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] getType] ne "CORE"} { continue }
+    lassign [$inst getLocation] x y
+    lappend taken($y) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+  set requests {}
   set seeded 0
   set missing 0
+  set banded 0
   foreach inst [$block getInsts] {
     if {![sequential $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} { continue }
     set name [string map {\\ {}} [$inst getName]]
     if {![info exists seed($name)]} { incr missing; continue }
     lassign $seed($name) x y orient
-    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    set y [map_y $y]
+    if {$y eq ""} { incr banded; continue }
+    set x [map_x $x]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_step)}]
+    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_step) * $row_step}]
+    set x [expr {max($x, [$core xMin]) / $site_step * $site_step}]
+    lappend requests [list $y $x $inst [dict get {N R0 S R180 FN MY FS MX} $orient]]
+  }
+  set moved 0
+  foreach request [lsort -integer -index 1 $requests] {
+    lassign $request y x inst seed_orient
+    set width [[$inst getMaster] getWidth]
+    set start $x
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      if {[info exists taken($y)]} {
+        foreach span $taken($y) {
+          lassign $span a b
+          if {$x < $b && $a < $x + $width} { set x $b; set clear 0 }
+        }
+      }
+    }
+    if {$x != $start} { incr moved }
+    $inst setOrient [expr {$same ? $seed_orient : $row_orient($y)}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    lappend taken($y) [list $x [expr {$x + $width}]]
     incr seeded
   }
-  puts "global_place: $seeded registers held at the base's places, $missing not found there"
+  puts "global_place: $seeded registers held at the seed's places ($moved moved along their row), $banded in the seed's exchange bands and $missing not found there left to the placer"
 }
 
 # ----------------------------------------------------------------------------

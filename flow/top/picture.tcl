@@ -63,7 +63,12 @@ if {[info exists ::env(PICTURE_WIRES)]} {
 # ----------------------------------------------------------------------------
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+set resolution 0.25
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [split $::env(PICTURE_AREA) ,]
+  set resolution 0.05
+}
 # At 1200 pixels across the viewer leaves out the channel cells, so the image
 # is rendered at 0.25 um a pixel and the make rule shrinks it.
 gui::fit
-save_image -area $area -resolution 0.25 $::env(PICTURE_PNG)
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)

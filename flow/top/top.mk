@@ -31,7 +31,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           $(if $(TOP_PORT_DELAYS),TOP_PORT_DELAYS='$(TOP_PORT_DELAYS)')
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
-        top-check top-congestion top-early top-picture top-clean
+        top-check top-congestion top-demand top-early top-picture top-clean
 
 top:              $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 top-floorplan:    $(TOP_BUILD)/1_floorplan.odb
@@ -108,6 +108,26 @@ top-congestion: $(TOP_PLACED).odb $(TOP_FLOW)/congestion.tcl
 	  > $(TOP_BUILD)/logs/congestion.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/congestion.log; exit 1; }
 	@grep -A11 'Final congestion report' $(TOP_BUILD)/logs/congestion.log
 	@cat $(TOP_BUILD)/reports/congestion_timing.rpt
+
+# Route demand at the channel cuts and the router's overflow map, by net
+# group, on the global-routed layout.
+TOP_DEMAND := $(TOP_BUILD)/demand
+
+top-demand: $(TOP_BUILD)/7_global_route.odb scripts/route_demand.tcl scripts/congestion_map.py
+	@mkdir -p $(TOP_DEMAND) $(TOP_BUILD)/logs
+	DEMAND_DB=$(abspath $<) DEMAND_OUT=$(abspath $(TOP_DEMAND))/cuts.txt \
+	  DEMAND_GROUPS=$(abspath $(TOP_DEMAND))/groups.txt CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
+	  taskset -c $(TOP_CPUS) $(PNR) -exit scripts/route_demand.tcl \
+	  > $(TOP_BUILD)/logs/demand.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/demand.log; exit 1; }
+	python3 scripts/congestion_map.py --def $(TOP_BUILD)/7_global_route.def --carrier-lef $(CARRIER_LEF) \
+	  --congestion $(TOP_BUILD)/reports/7_global_route.congestion --groups $(TOP_DEMAND)/groups.txt \
+	  --png $(TOP_DEMAND)/overflow.png --png $(TOP_DEMAND)/overflow_south.png:0,0,260,30:8 \
+	  | tee $(TOP_DEMAND)/regions.txt
+	PICTURE_DEF=$(TOP_BUILD)/7_global_route.def PICTURE_PNG=$(TOP_DEMAND)/south.png PICTURE_AREA=0,0,260,30 \
+	  CARRIER_LEF=$(abspath $(CARRIER_LEF)) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(TOP_CPUS) openroad -gui -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/demand_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/demand_picture.log; exit 1; }
+	test -s $(TOP_DEMAND)/south.png
 
 top-early: $(TOP_PLACED).odb
 	signoff run signoff/icic_top.toml --early $(TOP_PLACED).def --out $(TOP_BUILD)/early
