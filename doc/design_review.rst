@@ -13,7 +13,11 @@ review, of which R14 was found while the limits were written, and S1 to S6
 from a second review of the revised plan. Two findings came from the
 implementation: R15 from the first placement of the top and R16 from the
 four-state reset check of the top. R17 to R19 come from a review of the
-signed-off base revision.
+signed-off base revision. Findings F1 to F5 come from a review of the lowered
+partition outline of release 1.1, made from the requirements and the
+proposed floorplan before its first layout. Findings G1 and G2 come from
+a review of attempt B, a partition of 2072 sites by 654 rows, made from
+the requirements and the proposed floorplan.
 
 2. Findings
 ===========
@@ -199,6 +203,99 @@ sign-off pending list.
 |      |                                          |          | so the partitions' current is drawn at     |                                |                  |
 |      |                                          |          | their supply pins. The locked limits need  |                                |                  |
 |      |                                          |          | no extra entry.                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| F1   | The die keeps its width of 511.056 um    | high     | No row count at 2096 sites meets both the  | ``make top-check``             | run pending      |
+|      | and drops to 196.020 um at 644 rows,     |          | aspect and the 64QAM band, so the width    | (``die_aspect``) on the placed |                  |
+|      | which is 2.607:1. The top's floorplan    |          | must shrink with the height. A partition   | DEF of every candidate         |                  |
+|      | check allows 2.5:1 within 0.05 and fails |          | of 2048 sites by about 655 rows gives a    | outline.                       |                  |
+|      | it, as it fails 640 and 648 rows (2.622  |          | die of 500.688 by 198.990 um (2.516:1),    |                                |                  |
+|      | and 2.593). At this width the die must   |          | which brings back the channel mouths of    |                                |                  |
+|      | be at least 200.41 um high, that is 661  |          | the narrower trial. Until one such top     |                                |                  |
+|      | rows, whose core of 20,200 um2 exceeds   |          | routes, the outline of release 1.0 stays.  |                                |                  |
+|      | that of the 2061 by 662 trial, which     |          |                                            |                                |                  |
+|      | routed the 64QAM revision at 65.3%,      |          |                                            |                                |                  |
+|      | below its band.                          |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| F2   | The utilization figures scale the routed | medium   | The row count is taken from routed trials  | The project's utilization      | run pending      |
+|      | area of release 1.0 by the core. The     |          | of both revisions, not from scaling. No    | script on the routed DEF of    |                  |
+|      | core of 644 rows (19,680 um2) equals     |          | candidate puts both revisions in their     | both revisions at each         |                  |
+|      | that of the 2048 by 659 trial (19,678    |          | bands, so the base's miss stays in the     | candidate outline.             |                  |
+|      | um2), which routed the 64QAM revision at |          | pending list at any of them, and the       |                                |                  |
+|      | 66.4% and the base at 58.7%, below the   |          | change rests on the 64QAM band alone.      |                                |                  |
+|      | base's floor of 59%. At 640 rows (19,558 |          |                                            |                                |                  |
+|      | um2) the core is smaller than that of    |          |                                            |                                |                  |
+|      | the 2047 by 656 trial (19,578 um2),      |          |                                            |                                |                  |
+|      | which routed the revision at 67.4%. At   |          |                                            |                                |                  |
+|      | 648 rows (19,803 um2) it lies between    |          |                                            |                                |                  |
+|      | trials at 65.5% and 65.3%, with the base |          |                                            |                                |                  |
+|      | at 58.2% to 58.7%.                       |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| F3   | The partition pitch of release 1.0 is    | low      | The pitch stays 125.280 um, which the      | ``make top-check``             | run pending      |
+|      | given as 122.688 um (284 steps of 0.432  |          | floorplan derives from the partition width | (``channels``,                 |                  |
+|      | um), which is the pitch of the 2048-site |          | and the channel limit, and the floorplan   | ``macro_legality``) and the    |                  |
+|      | trial. Release 1.0 has 125.280 um (290   |          | documents give that figure.                | die line of the top's          |                  |
+|      | steps). At 122.688 um the channels       |          |                                            | floorplan log.                 |                  |
+|      | between partitions of 115.344 um are     |          |                                            |                                |                  |
+|      | 7.344 um, narrower than a deskew macro   |          |                                            |                                |                  |
+|      | (8.360 um), the die is 503.280 um wide   |          |                                            |                                |                  |
+|      | and the M7 pitch of one sixth of the     |          |                                            |                                |                  |
+|      | partition pitch becomes 20.448 um.       |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| F4   | The grid of the proposed floorplan calls | low      | The partition's grid is kept as in release | The whole sign-off of          | run pending      |
+|      | the partition's M5 and M6 straps         |          | 1.0, with M6 horizontal. At 644 rows each  | ``icic_top`` (its ``ir``       |                  |
+|      | vertical. The M6 straps are horizontal   |          | net has 40 M6 straps (42 in release 1.0),  | check) and ``target-ir``, the  |                  |
+|      | (0.288 um wide, 4.32 um pitch) and are   |          | and every M7 pair over the partition       | sum of both drops against 3%.  |                  |
+|      | the partition's supply pins. Vertical M6 |          | crosses all of them.                       |                                |                  |
+|      | straps would run beside the top's        |          |                                            |                                |                  |
+|      | vertical M7 straps and never cross them, |          |                                            |                                |                  |
+|      | so no via would join the two levels, the |          |                                            |                                |                  |
+|      | fault of R9.                             |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| F5   | The seed step holds every register and   | low      | The seed is written again from the closed  | ``make top-check`` and the     | run pending      |
+|      | clock gate at the coordinates that it    |          | top with the registers over the partitions | placer's legality check on the |                  |
+|      | finds in the seed DEF. Given the closed  |          | moved 7.56 um (28 rows) lower, and the     | seeded placement of the base's |                  |
+|      | top of release 1.0, it holds 5,108 of    |          | exchange registers are left out of it, so  | top.                           |                  |
+|      | the 6,221 registers of the north channel |          | that the placer puts them in their fences  |                                |                  |
+|      | in rows above the new core (row tops     |          | at the new pin heights.                    |                                |                  |
+|      | over 195.75 um), and 233 of the 588      |          |                                            |                                |                  |
+|      | exchange registers beside the lowered    |          |                                            |                                |                  |
+|      | upper macros, where no row is left.      |          |                                            |                                |                  |
+|      | Every other exchange register stays at a |          |                                            |                                |                  |
+|      | pin height of release 1.0.               |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| G1   | The base top is seeded from the placed   | medium   | A make rule builds the seed in a folder of | ``make signoff`` on a clean    | run pending      |
+|      | top of release 1.0, and the seed DEF is  |          | its own from the outline of release 1.0,   | clone and the CI flow run of   |                  |
+|      | a prerequisite of global placement that  |          | unseeded, and ``make signoff`` and CI run  | the top through detailed       |                  |
+|      | no rule makes, so a clean checkout stops |          | it ahead of the base top's placement. If   | routing.                       |                  |
+|      | there. Making it needs the partition of  |          | that cost is not taken, the base top is    |                                |                  |
+|      | 2096 by 672 laid out through routing and |          | placed without a seed and the outline is   |                                |                  |
+|      | its three timing views, which the top's  |          | judged on that layout.                     |                                |                  |
+|      | floorplan reads, and that top placed     |          |                                            |                                |                  |
+|      | through its fifth stage, a second        |          |                                            |                                |                  |
+|      | partition flow in every build.           |          |                                            |                                |                  |
+|      | Committing the DEF, or the places of the |          |                                            |                                |                  |
+|      | 7,047 registers and clock gates that it  |          |                                            |                                |                  |
+|      | holds, would put a layout database or a  |          |                                            |                                |                  |
+|      | placement that is not found by query     |          |                                            |                                |                  |
+|      | into the repository.                     |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| G2   | The proposal rests on channels of 9.936  | high     | The outline is taken only when the seeded  | Routed trial of both tops at   | run pending      |
+|      | and 9.990 um, and the trial of 2048      |          | base top and the revision's top seeded     | 2072 by 654 (``make top``,     |                  |
+|      | sites by 659 rows had the same channels  |          | from it both reach a detailed route        | ``make top-demand``), 0 router |                  |
+|      | and mouths. Across mouth 0 both offer    |          | without violations, with the overflow and  | violations.                    |                  |
+|      | 132 free M7 tracks, and across the south |          | the demand at every cut compared with      |                                |                  |
+|      | channel under it 222, 208 and 156 on M2, |          | release 1.0. Until then the outline of     |                                |                  |
+|      | M4 and M6. That top overflowed by 4,121  |          | release 1.0 stays, as for F1.              |                                |                  |
+|      | at global route against 1,050 in release |          |                                            |                                |                  |
+|      | 1.0. Its nets on M2 under mouth 0 rose   |          |                                            |                                |                  |
+|      | from 138 to 199, and the router led nets |          |                                            |                                |                  |
+|      | east to west over the middle of          |          |                                            |                                |                  |
+|      | ``u_carrier3``, where the top has no     |          |                                            |                                |                  |
+|      | horizontal layer and 400 gcells had a    |          |                                            |                                |                  |
+|      | capacity of 0. The channel geometry      |          |                                            |                                |                  |
+|      | alone does not show that the outline     |          |                                            |                                |                  |
+|      | routes, and its partition lies half-way  |          |                                            |                                |                  |
+|      | between the two in width.                |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 
 3. Evidence
