@@ -13,7 +13,8 @@ review, of which R14 was found while the limits were written, and S1 to S6
 from a second review of the revised plan. Two findings came from the
 implementation: R15 from the first placement of the top and R16 from the
 four-state reset check of the top. R17 to R19 come from a review of the
-signed-off base revision. Findings F1 to F5 come from a review of the lowered
+signed-off base revision, and R20 from the port-register skew that the
+flow and sign-off read differently. Findings F1 to F5 come from a review of the lowered
 partition outline of release 1.1, made from the requirements and the
 proposed floorplan before its first layout. Findings G1 and G2 come from
 a review of attempt B, a partition of 2072 sites by 654 rows, made from
@@ -296,6 +297,17 @@ sign-off pending list.
 |      | alone does not show that the outline     |          |                                            |                                |                  |
 |      | routes, and its partition lies half-way  |          |                                            |                                |                  |
 |      | between the two in width.                |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| R20  | The routed repair balanced each input    | medium   | The balance reads the midpoint of each     | ``make top-port-arrival`` on   | run pending      |
+|      | gate to within 15 ps of the mean, and    |          | register's rising clk arrival, as the mean | both tops against sign-off's   |                  |
+|      | sign-off read carrier 3's input          |          | counts it, on an extraction that reaches   | parasitics (Run Record: Port   |                  |
+|      | registers 63.2 ps (run 33) and 38.0 ps   |          | the timer, and reads the group again after | Registers as the Flow and      |                  |
+|      | (run 81) ahead of it. The balance read   |          | each edit. The fixed buffers ahead of      | Sign-off Read Them) and the    |                  |
+|      | each register's late arrival, on a clock |          | every input gate are gone. The constraints | whole sign-off of both rebuilt |                  |
+|      | tree without wires, against a mean of    |          | are read again on the extracted layout     | tops.                          |                  |
+|      | midpoints, which at SS is 54 to 57 ps    |          | before the repair. The layout tool's       |                                |                  |
+|      | later than the midpoint.                 |          | extraction still reads a group up to 3.7   |                                |                  |
+|      |                                          |          | ps off sign-off's.                         |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 
 3. Evidence

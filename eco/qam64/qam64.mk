@@ -97,9 +97,7 @@ qam64-carrier:
 # The revision's top starts from the base top's floorplan database (die,
 # rows, tracks, pins, partitions and deskew macros), holds every register at
 # its place in the base's placed database, and reads the revision partition's
-# abstract, timing views and insertion delay. Its whole sign-off read carrier
-# 3's input registers 38.0 ps ahead of the mean (limit 35.7 ps), so their
-# clock gate gets one buffer more in the routed repair.
+# abstract, timing views and insertion delay.
 QAM64_TOP      := $(QAM64_BUILD)/top
 QAM64_BASE_TOP := build/top
 
@@ -109,7 +107,7 @@ qam64-top:
 	$(MAKE) top-place TOP_BUILD=$(QAM64_BASE_TOP)
 	$(MAKE) top TOP_BUILD=$(QAM64_TOP) TOP_NETLIST=$(QAM64_SYNTH)/build/synth/icic_top/synth.v \
 	  CARRIER_BUILD=$(QAM64_CARRIER) TOP_FROZEN_DEF=$(QAM64_BASE_TOP)/1_floorplan.def \
-	  TOP_SEED_DEF=$(QAM64_BASE_TOP)/5_place.def TOP_PORT_DELAYS=3:1
+	  TOP_SEED_DEF=$(QAM64_BASE_TOP)/5_place.def
 
 qam64-layout: qam64-carrier
 	$(MAKE) qam64-top

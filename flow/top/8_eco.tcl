@@ -13,48 +13,16 @@ set rpt $reports/8_eco
 # Port registers
 # ----------------------------------------------------------------------------
 # The input registers are balanced again on the extracted layout, since the
-# top's mean arrival moves with routing: sign-off read those of carrier 3
-# 43.8 ps early in one layout, and another had them 41.7 ps late. The nets
-# whose pins change are routed again.
+# top's mean arrival moves with routing. The layout tool hands an extraction
+# to the timer only with -for_timing; without it the balance read a clock
+# tree without wires. The nets whose pins change are routed again.
 remove_fillers
 global_route -start_incremental
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: the detailed route left faults, so the port registers are balanced on estimates: $message"
   estimate_parasitics -placement
 }
 set touched [balance_port_gates]
-
-# Sign-off times the clock paths of the input registers about 45 ps earlier
-# against the mean than this session does: the layout of commit 2a2d46d,
-# balanced here to within 15 ps, read its input registers 63.2 ps (SS),
-# 48.1 ps (TT) and 39.9 ps (FF) ahead of the mean at sign-off. Each input
-# register's clock gate therefore gets two more buffers, about 40 ps at SS
-# and 20 ps at FF.
-#
-# TOP_PORT_DELAYS (carrier:count, space separated) gives the named carriers'
-# gates more buffers, where a whole sign-off run of the layout read their
-# registers further ahead of the mean than this session does. The base
-# leaves it unset.
-array set extra_delay {}
-if {[info exists ::env(TOP_PORT_DELAYS)]} {
-  foreach entry $::env(TOP_PORT_DELAYS) {
-    lassign [split $entry :] carrier count
-    set extra_delay($carrier) $count
-  }
-}
-foreach carrier {1 2 3 4} {
-  set gate_name u_input${carrier}.u_data_gate.u_icg
-  set clock [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
-  set steps [expr {2 + ([info exists extra_delay($carrier)] ? $extra_delay($carrier) : 0)}]
-  for {set step 0} {$step < $steps} {incr step} {
-    set name u_input${carrier}_port_delay$step
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
-    set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
-    lappend touched [get_full_name [get_nets -of_objects $clock]] \
-      [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
-  }
-}
-set touched [lsort -unique $touched]
 detailed_placement
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]
@@ -66,6 +34,17 @@ if {[llength $touched] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints on the extracted layout
+# ----------------------------------------------------------------------------
+# Port delays count from the register nearest the mean arrival, which is
+# chosen when the constraints are read. Read on the detailed route before any
+# extraction, they counted from registers that lie 18 to 19 ps ahead of the
+# mean at SS on sign-off's parasitics, so they are read again here.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 # The fillers, taken out above, are laid again after the repair.
@@ -73,8 +52,9 @@ unset_dont_use [get_lib_cells */HB*]
 
 # Sign-off read hold cells up to 33 ps over the slew limit of 320 ps after
 # a repair with a tenth in hand, so slew and load keep a quarter here.
-# Sign-off read 9 ps less setup than the repair on a path across a
-# partition, so the repair aims 15 ps above zero.
+# This extraction reads setup up to 9 ps and hold up to 10 ps better than
+# sign-off's extraction of the same layout, so the repair aims 15 ps above
+# zero.
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -setup_margin 15 \

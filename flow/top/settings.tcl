@@ -103,6 +103,22 @@ proc save_stage {name} {
   write_def $::build/$name.def
 }
 
+# The arrival that the mean counts at a clock pin: the rising edge of clk,
+# midway between its early and late arrival, derates included. The late
+# arrival alone reads about 55 ps later at SS, the late derate and the
+# slower of the clock multiplexer's two clk legs.
+proc clock_arrival {corner pin} {
+  if {[llength $::corners] > 1} {
+    with_output_to_variable text {report_arrival -scene $corner $pin}
+  } else {
+    with_output_to_variable text {report_arrival $pin}
+  }
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # The partition's registers lie behind its clk pin by the insertion delay of
 # its view, interpolated at the pin's slew. Each line gives that arrival
 # against the mean arrival at the top's own registers, at one corner.
@@ -128,15 +144,20 @@ proc view_insertion {corner slew} {
 }
 
 proc partition_arrival {corner pin} {
-  with_output_to_variable text {report_arrival -scene $corner $pin}
-  regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
-  set arrival [expr {($early + $late) / 2.0}]
-  set slew    [get_property [get_pins $pin] slew_max_rise]
-  return [list $arrival $slew [view_insertion $corner $slew]]
+  set pin [get_pins $pin]
+  set slew [get_property $pin slew_max_rise]
+  return [list [clock_arrival $corner $pin] $slew [view_insertion $corner $slew]]
 }
 
 proc partition_clock_pins {} {
   return [lsort [lmap item [get_pins u_carrier*/clk] {get_full_name $item}]]
+}
+
+# The mean offset of a group of register clock pins from the mean arrival.
+proc port_offset {corner pins mean} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $corner $pin]}] }
+  return [expr {$sum / [llength $pins] - $mean}]
 }
 
 proc report_partition_clocks {file} {
@@ -148,6 +169,12 @@ proc report_partition_clocks {file} {
       lassign [partition_arrival $corner $pin] arrival slew inside
       puts $out [format "  %-14s pin %6.1f  slew %5.1f  inside %6.1f  registers %6.1f  off the mean %+6.1f ps" \
         $pin $arrival $slew $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
+    }
+    set groups [port_gate_groups]
+    foreach gate [lsort [dict keys $groups]] {
+      set pins [dict get $groups $gate]
+      puts $out [format "  %-30s %3d input registers  off the mean %+6.1f ps" \
+        $gate [llength $pins] [port_offset $corner $pins $mean]]
     }
   }
   close $out
@@ -166,53 +193,67 @@ proc clock_gate_of {pin} {
   return ""
 }
 
-# The input registers behind each clock gate must lie within 35.7 ps of the
-# mean arrival. A gate whose registers come more than 15 ps late is moved up
-# the tree, one buffer at a time, while that leaves them no more than 15 ps
-# early; one whose registers come more than 15 ps early gets buffers of about
-# 20 ps ahead of its clock pin. The nets whose pins change are returned.
-proc balance_port_gates {} {
-  set mean [mean_clock_arrival clk ss]
-  array set group {}
+# The input registers fed by the eq ports, by the clock gate that drives
+# their clock pins through buffers.
+proc port_gate_groups {} {
+  set groups {}
   foreach endpoint [get_fanout -from [get_ports eq*] -endpoints_only] {
     set clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name == CLK"]
     if {[llength $clock] != 1} { continue }
     set gate [clock_gate_of $clock]
-    if {$gate ne ""} { lappend group([get_full_name $gate]) $clock }
+    if {$gate ne ""} { dict lappend groups [get_full_name $gate] $clock }
   }
+  return $groups
+}
+
+# The input registers behind each clock gate must lie within 35.7 ps of the
+# mean arrival, and are balanced at the stage's first corner by the arrival
+# that the mean counts. A gate whose registers come more than 15 ps late is
+# moved up the tree, one buffer at a time, while that leaves them no more
+# than 15 ps early; one whose registers come more than 15 ps early gets
+# buffers ahead of its clock pin until they do not. The nets whose pins
+# change are returned.
+proc balance_port_gates {} {
+  set corner  [string tolower [lindex $::corners 0]]
   set block   [ord::get_db_block]
   set touched {}
-  foreach gate_name [lsort [array names group]] {
-    set sum 0.0
-    foreach pin $group($gate_name) { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    set late  [expr {$sum / [llength $group($gate_name)] - $mean}]
-    set clock [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
+  set groups  [port_gate_groups]
+  foreach gate_name [lsort [dict keys $groups]] {
+    set pins   [dict get $groups $gate_name]
+    set mean   [mean_clock_arrival clk $corner]
+    set before [port_offset $corner $pins $mean]
+    set offset $before
+    set clock  [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
     set moves 0
-    for {set level 0} {$level < 4 && $late > 15.0} {incr level} {
+    while {$moves < 4 && $offset > 15.0} {
       set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
       set cell   [get_cells -of_objects $driver]
       if {![string match BUF* [get_property $cell ref_name]]} { break }
       set input  [get_pins -of_objects $cell -filter "direction == input"]
-      set gain   [expr {[get_property $clock arrival_max_rise] - [get_property $input arrival_max_rise]}]
-      if {$late - $gain < -15.0} { break }
+      set gain   [expr {[clock_arrival $corner $clock] - [clock_arrival $corner $input]}]
+      if {$offset - $gain < -15.0} { break }
       set iterm  [[$block findInst $gate_name] findITerm CLK]
       set parent [$block findNet [get_full_name [get_nets -of_objects $input]]]
       lappend touched [[$iterm getNet] getName] [$parent getName]
       $iterm disconnect
       $iterm connect $parent
-      set late [expr {$late - $gain}]
+      set mean   [mean_clock_arrival clk $corner]
+      set offset [port_offset $corner $pins $mean]
       incr moves
     }
-    set count [expr {$late < -15.0 ? int(ceil((-15.0 - $late) / 20.0)) : 0}]
-    for {set step 0} {$step < $count} {incr step} {
-      set name [string map {[ _ ] _ \\ {}} $gate_name]_port$step
+    set count 0
+    while {$count < 4 && $offset < -15.0} {
+      set name [string map {[ _ ] _ \\ {}} $gate_name]_port$count
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
       set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
-    lappend touched [get_full_name [get_nets -of_objects $clock]] \
-      [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
+      lappend touched [get_full_name [get_nets -of_objects $clock]] \
+        [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
+      set mean   [mean_clock_arrival clk $corner]
+      set offset [port_offset $corner $pins $mean]
+      incr count
     }
-    puts [format "port registers of %s: %+.1f ps from the mean before, %d moves up the tree, %d buffers" \
-      $gate_name [expr {$sum / [llength $group($gate_name)] - $mean}] $moves $count]
+    puts [format "port registers of %s at %s: %+.1f ps from the mean before, %d moves up the tree, %d buffers, %+.1f ps after" \
+      $gate_name $corner $before $moves $count $offset]
   }
   return [lsort -unique $touched]
 }

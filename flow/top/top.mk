@@ -27,11 +27,10 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
-          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF))) \
-          $(if $(TOP_PORT_DELAYS),TOP_PORT_DELAYS='$(TOP_PORT_DELAYS)')
+          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
-        top-check top-congestion top-demand top-early top-picture top-clean
+        top-check top-congestion top-demand top-port-arrival top-early top-picture top-clean
 
 top:              $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 top-floorplan:    $(TOP_BUILD)/1_floorplan.odb
@@ -128,6 +127,21 @@ top-demand: $(TOP_BUILD)/7_global_route.odb scripts/route_demand.tcl scripts/con
 	  taskset -c $(TOP_CPUS) openroad -gui -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/demand_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/demand_picture.log; exit 1; }
 	test -s $(TOP_DEMAND)/south.png
+
+# Input register clock arrivals of the routed top at each corner, on
+# sign-off's parasitics where a whole run has left them.
+TOP_OUT ?= build/signoff/icic_top
+
+top-port-arrival:
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@for corner in SS TT FF; do \
+	  $(TOP_ENV) PORT_DB=$(abspath $(TOP_ROUTED).odb) PORT_CORNER=$$corner \
+	    PORT_SPEF=$$(ls $(abspath $(TOP_OUT))/parasitics/$$corner.spef 2>/dev/null) \
+	    PORT_REPORT=$(abspath $(TOP_BUILD))/reports/port_arrival_$$corner.rpt \
+	    taskset -c $(TOP_CPUS) $(PNR) -exit scripts/port_arrival.tcl \
+	    > $(TOP_BUILD)/logs/port_arrival_$$corner.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/port_arrival_$$corner.log; exit 1; }; \
+	  cat $(TOP_BUILD)/reports/port_arrival_$$corner.rpt; \
+	done
 
 top-early: $(TOP_PLACED).odb
 	signoff run signoff/icic_top.toml --early $(TOP_PLACED).def --out $(TOP_BUILD)/early
