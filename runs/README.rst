@@ -79,10 +79,10 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 63   carrier    whole sign-off, PASS     +13.4    0        +6.8     62,729   0         0     58.7% util  16f18fe, outline.rst
 64   top        detailed route, 2048 a   --       --       --       --       4,121     613   --          16f18fe, outline.rst
 65   top        detailed route, 2048 b   --       --       --       --       1,032     50    --          16f18fe, outline.rst
-66   carrier    detailed route, strips   +10.4    0        +6.2     62,729   0         0     58.6% util  981698e, outline.rst
-67   carrier    whole sign-off, PASS     +15.2    0        +5.6     62,729   0         0     58.6% util  981698e, outline.rst
-68   top        routed repair, 2048 c    --       --       --       --       688       18    --          981698e, outline.rst
-69   top        global route, 2048 d     --       --       --       --       23,862    256k  --          981698e, outline.rst
+66   carrier    detailed route, strips   +10.4    0        +6.2     62,729   0         0     58.6% util  side branch, outline.rst
+67   carrier    whole sign-off, PASS     +15.2    0        +5.6     62,729   0         0     58.6% util  side branch, outline.rst
+68   top        routed repair, 2048 c    --       --       --       --       688       18    --          side branch, outline.rst
+69   top        global route, 2048 d     --       --       --       --       23,862    256k  --          side branch, outline.rst
 70   carrier64  ECO, detailed route      +14.0    0        +3.3     74,234   --        0     63.3% util  cddc9a3, qam64_eco.rst
 71   carrier    whole sign-off, PASS     +16.0    0        +7.3     62,729   0         0     56.2% util  cddc9a3, signoff_carrier.rst
 72   carrier64  whole sign-off, PASS     +17.6    0        +2.1     74,234   0         0     63.3% util  cddc9a3, qam64_eco.rst

@@ -100,12 +100,17 @@ top was not closed.
 4. Result
 =========
 
-The outline of 56c8ca9 (2096 by 672) stays frozen, with its signed-off
-layouts (runs 52 and 53). In it the revision of the tap products routes
-at 63.3%, below its band of 65.5% to 66.5%, and the base at 56.2%, below
-59%. Both misses stand in the pending list. The trial flow of the outline
-of 2048 sites is kept on the branch ``outline-2048`` of the repository
-(commit 981698e), so that the attempts rebuild from committed files.
+The outline of 56c8ca9 (2096 by 672) stayed frozen for release 1.0, with
+its signed-off layouts (runs 52 and 53). In it the revision of the tap
+products routes at 63.3%, below its band of 65.5% to 66.5%, and the base at
+56.2%, below 59%. The trial flow of the outline of 2048 sites was kept on a
+side branch that is not part of the repository, so runs 66 to 69 do not
+rebuild. The outline itself is kept on main as ``flow/outlines/2048x659.tcl``
+(``make ... OUTLINE=2048x659``), which rebuilds attempt a with the current
+flow. The changes of attempts b to d (handover and input banks in seven
+rows, partition M6 strips of 36 um, queue regions kept off the north-west
+corner) were not brought over, since none of them closed the top. Release
+1.1 takes another outline (Run Record: Outline of Release 1.1).
 
 5. Not done
 ===========

@@ -154,9 +154,18 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# The input registers are brought to the mean arrival before hold repair,
-# since hold cells sized for a late input register cost their setup later.
-balance_port_gates
+# The input registers are balanced before hold repair, since hold cells
+# sized for a late input register cost their setup later. They launch the
+# paths to the packet queues in the north channel, which cross the
+# partition, and release 1.0's rule holds them early until the routed repair
+# brings them into the port-skew limit: their late arrival within 15 ps of
+# the mean puts their midpoint 40 to 70 ps ahead of it. In the outline of
+# release 1.1 the base top read -22.4 ps at global route with 756 of
+# overflow and routed clean this way. With the midpoint brought to the mean
+# it read -122.9 ps with 1,728 and stopped at 51 router violations, and held
+# 40 and 55 ps early, -65.0 ps with 1,191 and -48.4 ps with 1,119 (23 router
+# violations left).
+balance_port_gates 0.0 15.0 late
 detailed_placement
 estimate_parasitics -placement
 

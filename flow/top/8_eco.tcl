@@ -22,7 +22,11 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_pattern
   puts "eco: the detailed route left faults, so the port registers are balanced on estimates: $message"
   estimate_parasitics -placement
 }
-set touched [balance_port_gates]
+# The input registers stay on the early side of the mean, where their paths
+# to the packet queues keep the time they had at the tree, and within 30 ps
+# of it, which leaves 5.7 ps of the limit to the extraction that sign-off
+# reads (up to 3.7 ps apart on a group).
+set touched [balance_port_gates -15.0]
 detailed_placement
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]

@@ -153,11 +153,17 @@ proc partition_clock_pins {} {
   return [lsort [lmap item [get_pins u_carrier*/clk] {get_full_name $item}]]
 }
 
-# The mean offset of a group of register clock pins from the mean arrival.
-proc port_offset {corner pins mean} {
+# The mean offset of a group of register clock pins from the mean arrival,
+# read at the midpoint as the mean counts it, or at the late arrival.
+proc port_offset {corner pins mean {reading midpoint}} {
   set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [clock_arrival $corner $pin]}] }
+  foreach pin $pins { set sum [expr {$sum + [pin_arrival $corner $pin $reading]}] }
   return [expr {$sum / [llength $pins] - $mean}]
+}
+
+proc pin_arrival {corner pin reading} {
+  if {$reading eq "late"} { return [get_property $pin arrival_max_rise] }
+  return [clock_arrival $corner $pin]
 }
 
 proc report_partition_clocks {file} {
@@ -208,49 +214,61 @@ proc port_gate_groups {} {
 
 # The input registers behind each clock gate must lie within 35.7 ps of the
 # mean arrival, and are balanced at the stage's first corner by the arrival
-# that the mean counts. A gate whose registers come more than 15 ps late is
-# moved up the tree, one buffer at a time, while that leaves them no more
-# than 15 ps early; one whose registers come more than 15 ps early gets
-# buffers ahead of its clock pin until they do not. The nets whose pins
+# that the mean counts, into a band of the given half width around the
+# target offset. A gate whose registers come later than the band is moved up
+# the tree, one buffer at a time, while that leaves them inside or above it;
+# one whose registers come earlier gets buffers ahead of its clock pin until
+# they do not. The late reading is release 1.0's rule for the tree stage:
+# each register's late arrival against a mean read once, a move counted at
+# the delay of the buffer passed and a buffer at 20 ps. The nets whose pins
 # change are returned.
-proc balance_port_gates {} {
+proc balance_port_gates {{target 0.0} {band 15.0} {reading midpoint}} {
   set corner  [string tolower [lindex $::corners 0]]
   set block   [ord::get_db_block]
   set touched {}
   set groups  [port_gate_groups]
+  set mean    [mean_clock_arrival clk $corner]
   foreach gate_name [lsort [dict keys $groups]] {
     set pins   [dict get $groups $gate_name]
-    set mean   [mean_clock_arrival clk $corner]
-    set before [port_offset $corner $pins $mean]
+    if {$reading ne "late"} { set mean [mean_clock_arrival clk $corner] }
+    set before [port_offset $corner $pins $mean $reading]
     set offset $before
     set clock  [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
     set moves 0
-    while {$moves < 4 && $offset > 15.0} {
+    while {$moves < 4 && $offset > $target + $band} {
       set driver [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
       set cell   [get_cells -of_objects $driver]
       if {![string match BUF* [get_property $cell ref_name]]} { break }
       set input  [get_pins -of_objects $cell -filter "direction == input"]
-      set gain   [expr {[clock_arrival $corner $clock] - [clock_arrival $corner $input]}]
-      if {$offset - $gain < -15.0} { break }
+      set gain   [expr {[pin_arrival $corner $clock $reading] - [pin_arrival $corner $input $reading]}]
+      if {$offset - $gain < $target - $band} { break }
       set iterm  [[$block findInst $gate_name] findITerm CLK]
       set parent [$block findNet [get_full_name [get_nets -of_objects $input]]]
       lappend touched [[$iterm getNet] getName] [$parent getName]
       $iterm disconnect
       $iterm connect $parent
-      set mean   [mean_clock_arrival clk $corner]
-      set offset [port_offset $corner $pins $mean]
       incr moves
+      if {$reading eq "late"} {
+        set offset [expr {$offset - $gain}]
+        continue
+      }
+      set mean   [mean_clock_arrival clk $corner]
+      set offset [port_offset $corner $pins $mean $reading]
     }
     set count 0
-    while {$count < 4 && $offset < -15.0} {
+    while {$count < 4 && $offset < $target - $band} {
       set name [string map {[ _ ] _ \\ {}} $gate_name]_port$count
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
       set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
       lappend touched [get_full_name [get_nets -of_objects $clock]] \
         [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
-      set mean   [mean_clock_arrival clk $corner]
-      set offset [port_offset $corner $pins $mean]
       incr count
+      if {$reading eq "late"} {
+        set offset [expr {$offset + 20.0}]
+        continue
+      }
+      set mean   [mean_clock_arrival clk $corner]
+      set offset [port_offset $corner $pins $mean $reading]
     }
     puts [format "port registers of %s at %s: %+.1f ps from the mean before, %d moves up the tree, %d buffers, %+.1f ps after" \
       $gate_name $corner $before $moves $count $offset]
