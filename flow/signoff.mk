@@ -54,7 +54,7 @@ signoff-clean:
 	  $(CARRIER_BUILD)/scan_chains.txt $(CARRIER_BUILD)/views $(CARRIER_BUILD)/logs $(CARRIER_BUILD)/reports
 	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/final.gds \
 	  $(TOP_BUILD)/scan_chains.rpt $(TOP_BUILD)/views $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	rm -rf $(QAM64_SRC) $(QAM64_SYNTH) $(QAM64_CARRIER) $(QAM64_TOP)
+	rm -rf $(QAM64_SRC) $(QAM64_SYNTH) $(QAM64_CARRIER) $(QAM64_TOP) $(SEED_BUILD)
 
 # Both levels must end at the DEF and GDS that their sign-off reads.
 signoff-build-carrier: carrier carrier-views

@@ -16,6 +16,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
+# Timing repair may split the scan_en port's net among several rebuffers
+# (six in the outline of release 1.1), so the port gets its one buffer back.
+set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+if {[llength [$enable_net getITerms]] > 1} {
+  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_port_net
+}
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------

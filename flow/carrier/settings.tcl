@@ -32,8 +32,9 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx1_*}
 # Floorplan
 # ----------------------------------------------------------------------------
 # The outline's sites and rows come from one file of flow/outlines, chosen
-# by the make variable OUTLINE.
-set outline_file    [expr {[info exists ::env(CARRIER_OUTLINE)] ? $::env(CARRIER_OUTLINE) : "$root_dir/flow/outlines/2096x672.tcl"}]
+# by the make variable OUTLINE. Release 1.1 froze 2072x654; release 1.0 was
+# 2096x672.
+set outline_file    [expr {[info exists ::env(CARRIER_OUTLINE)] ? $::env(CARRIER_OUTLINE) : "$root_dir/flow/outlines/2072x654.tcl"}]
 source $outline_file
 set core_margin     1.08
 set macro_master    fakeregfile_64x64

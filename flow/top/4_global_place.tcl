@@ -265,7 +265,7 @@ foreach entry $partition_boxes {
 # their distance from the partitions' north edge. Registers in the seed's
 # exchange bands are left to the placer inside their fences. The base of
 # release 1.1 seeds from the placed top of release 1.0.
-if {[info exists ::env(TOP_SEED_DEF)]} {
+if {[info exists ::env(TOP_SEED_DEF)] && $::env(TOP_SEED_DEF) ne ""} {
   set seed_file [open $::env(TOP_SEED_DEF)]
   set in_components 0
   array unset seed
@@ -321,7 +321,7 @@ if {[info exists ::env(TOP_SEED_DEF)]} {
   set core [$block getCoreArea]
   array unset taken
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] getType] ne "CORE"} { continue }
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || ![string match CORE* [[$inst getMaster] getType]]} { continue }
     lassign [$inst getLocation] x y
     lappend taken($y) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
   }
@@ -379,7 +379,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 # With the registers held, the timing-driven pass stopped the placer with an
 # internal error, so a seeded placement keeps the first pass.
-if {![info exists ::env(TOP_SEED_DEF)]} {
+if {![info exists ::env(TOP_SEED_DEF)] || $::env(TOP_SEED_DEF) eq ""} {
   global_placement -timing_driven -density $place_density
 }
 

@@ -21,6 +21,17 @@ TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
 TOP_PICTURE := doc/images/icic_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
 
+# The base top holds its registers at their places in release 1.0's placed
+# top, mapped into this outline: laid out unseeded, the same netlist moved
+# its crowded places with every small change of the partition's views
+# (from 756 to 2,479 of overflow), and seeded it routed with 78. The seed is
+# built here by this flow in release 1.0's outline, unseeded, and a
+# revision's top names its own seed.
+SEED_OUTLINE  ?= 2096x672
+SEED_BUILD    ?= $(BUILD)/seed
+BASE_SEED_DEF := $(SEED_BUILD)/top/5_place.def
+TOP_SEED_DEF  ?= $(BASE_SEED_DEF)
+
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
           TOP_SDC=$(abspath $(TOP_SDC)) \
@@ -70,6 +81,14 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan_eco.tcl flow/frozen_floorp
 	$(TOP_ENV) TOP_FROZEN_DEF=$(abspath $(TOP_FROZEN_DEF)) taskset -c $(TOP_CPUS) \
 	  $(PNR) -exit $< > $(TOP_BUILD)/logs/1_floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/1_floorplan.log; exit 1; }
 endif
+
+# The seed's own rules decide what to rebuild, so they are always asked.
+.PHONY: top-seed-force
+$(BASE_SEED_DEF): top-seed-force
+	$(MAKE) --no-print-directory carrier-views OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
+	  TOP_SEED_DEF=
+	$(MAKE) --no-print-directory top-place OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
+	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF=
 
 $(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
 	cp $(TOP_ROUTED).def $@
