@@ -5,8 +5,8 @@ Inter-Carrier Interference Canceller: Partition Floorplan
 1. Design
 =========
 
-The hardened partition ``icic_carrier`` is a rectangle of 115.344 by
-183.600 um, placed four times in one row at the top. Its layout is a
+The hardened partition ``icic_carrier`` is a rectangle of 114.048 by
+178.740 um, placed four times in one row at the top. Its layout is a
 mirror image about the north-south axis. The west leakage FIR and its LMS
 are placed in the west half and the east ones in the east half, and the
 four sample-buffer macros stand in one column on the axis between them.
@@ -23,23 +23,27 @@ south to north and the exchange reaches each half from its own side.
 The outline is a whole number of placement sites and rows inside a
 margin. The figures are listed in the following table.
 
-======================  =====================  ========================
+======================  =====================  ==============================
 Figure                  Value                  Derivation
-======================  =====================  ========================
+======================  =====================  ==============================
 Site, row height        0.054 um, 0.270 um     ASAP7 ``asap7sc7p5t``
-Core                    113.184 x 181.440 um   2096 sites by 672 rows
+Core                    111.888 x 176.580 um   2072 x 0.054 by 654 x 0.270 um
 Core margin             1.080 um               4 rows, on every side
-Die                     115.344 x 183.600 um   core plus margins
-Core area               20,536 um2
+Die                     114.048 x 178.740 um   core plus 2 x 1.080 um
+Core area               19,757 um2
 Macro area              936 um2                4 x 8.36 x 28 um
-Cell budget at 66%      12,618 um2             64QAM revision
-======================  =====================  ========================
+Cell budget at 66%      12,104 um2             64QAM revision
+======================  =====================  ==============================
 
 The cell budget is the core area at the stated utilization less the
 macros. Utilization counts standard cells, taps and macros over the core
-area. The outline is sized so that the routed 64QAM revision stays under
-66% (section 8). The margin keeps the M5 and M6 supply straps, which end at the
-core, clear of the signal pins on the die edge.
+area. The row count is chosen so that the routed 64QAM revision lands in
+its band of 65.5% to 66.5% (section 8). The width of 114.048 um is exactly
+264 steps of 0.432 um, where sites and the top's M5 tracks meet, so the
+top keeps channels of 9.936 um at a partition pitch of 287 steps and a die
+of 2.546 : 1 (Top Floorplan, section 2). The margin keeps the M5 and M6
+supply straps, which end at the core, clear of the signal pins on the die
+edge.
 
 3. Pins
 =======
@@ -68,12 +72,14 @@ East   M4     194   ``east_in_valid``, ``east_out_valid``, then
 =====  =====  ====  ==================================================
 
 South and north pins are spread evenly over the edge less 2 um at each
-corner (0.25 and 0.27 um apart). The exchange pins are spread over the
-band from 59.16 um to 124.44 um of the west and east edges (0.34 um
-apart). Below and above this band the top's deskew macros stand upright
-in the vertical channels, two on each side, each 28.08 um high, with their
-pins toward the partition, so the band starts 3 um above the second
-macro. Each exchange output is at exactly
+corner (0.25 and 0.26 um apart). Below and above the exchange pins the
+top's deskew macros stand upright in the vertical channels, two on each
+side, 28.080 um apart, with their pins toward the partition, and the
+exchange pins keep 3.0 um from the second macro. Their band therefore runs
+from 59.16 um to 119.58 um of the west and east edges, the partition
+height less 2 x (2 x 28.080 + 3.0) um, which leaves 60.42 um for 194
+pins. The pins stand six or seven M4 tracks apart (0.288 or 0.336 um),
+0.31 um on average. Each exchange output is at exactly
 the height of the matching input on the opposite edge, so
 ``east_out_dec[b]`` of carrier N faces ``west_in_dec[b]`` of carrier N+1
 across the channel and the top's exchange register sits on a straight
@@ -89,10 +95,10 @@ Their placement is listed in the following table, from south to north.
 ====================  ===========  ======  ================  =========
 Instance              Lanes        Orient  Origin (um)       Pins face
 ====================  ===========  ======  ================  =========
-``u_sample_buffer0``  0 to 3       R0      53.514, 36.720    west
-``u_sample_buffer2``  8 to 11      MY      53.514, 64.800    east
-``u_sample_buffer1``  4 to 7       R0      53.514, 92.880    west
-``u_sample_buffer3``  12 to 15     MY      53.514, 120.960   east
+``u_sample_buffer0``  0 to 3       R0      52.866, 32.400    west
+``u_sample_buffer2``  8 to 11      MY      52.866, 60.480    east
+``u_sample_buffer1``  4 to 7       R0      52.866, 88.560    west
+``u_sample_buffer3``  12 to 15     MY      52.866, 116.640   east
 ====================  ===========  ======  ================  =========
 
 Lanes 0 to 7 enter on the west half of the south edge and leave on the
@@ -105,7 +111,7 @@ stacked 28.080 um (585 pitches) apart. Every pin is then on an M4 track.
 The 0.080 um gaps hold no rows.
 
 The column stands on the row nearest the vertical centre that puts the
-macros' pins on M4 tracks, with 35.6 um of rows below it and 33.6 um
+macros' pins on M4 tracks, with 31.3 um of rows below it and 33.0 um
 above it. The input register is placed below it and the subtractor, final
 slicer and result registers above it. Placement guides hold the registers
 behind ``sample_*`` in a 12 um band along the south edge and those behind
@@ -113,7 +119,7 @@ behind ``sample_*`` in a 12 um band along the south edge and those behind
 them about 60 um inside, near the macros and the FIR. Rows are cut
 3.0 um from each macro side (pin access on M4) and 1.08 um from the top
 and bottom of the column. Every row piece beside the column is about
-50 um long, so none is too short for a tap.
+49 um long, so none is too short for a tap.
 
 5. Power grid
 =============
@@ -188,30 +194,26 @@ estimate.
 ===================  ===========  ========  ========  =========  ===
 Stage                Utilization  WNS (ps)  TNS (ps)  Hold (ps)  DRC
 ===================  ===========  ========  ========  =========  ===
-Placed and repaired  52.7%        +10.9     0         n/a        n/a
-Clock tree and hold  55.6%        +16.1     0         +10.0      n/a
-Routed               56.2%        +12.0     0         +7.3       0
+Placed and repaired  54.8%        +12.3     0         n/a        n/a
+Clock tree and hold  57.6%        +7.1      0         +9.4       n/a
+Routed               58.1%        +12.6     0         +6.3       0
 ===================  ===========  ========  ========  =========  ===
 
-Hold repair adds about 5,900 buffers, more than half of them on the scan
+Hold repair adds about 5,500 buffers, more than half of them on the scan
 paths between neighbouring flops. Every port is buffered, so no port
 meets logic directly.
 
-The outline was sized from the 64QAM revision's routed layout, as the
-Specification (section 10) requires. In the first outline (115.992 by
-186.300 um) the base revision routed at 55.2% and the 64QAM revision at
-63.4%, and in a trial outline of 2072 sites by 670 rows the 64QAM revision
-routed at 66.4%, over the limit. The outline of section 2 is 1.5% larger
-than that trial, which puts the 64QAM revision near 65.6% and the base
-revision at 56.2%. The plan's 61% for the base revision assumed that the
-64QAM revision adds 8% of area, and it adds 16.8% of synthesized area,
-so the two figures cannot both hold. The 66% limit of the final revision
-decides the outline.
+The outline is sized from the 64QAM revision's routed layout, which must
+land in the band of 65.5% to 66.5% (Specification, section 12.3). After
+its tap products were redesigned the revision adds 13.4% of synthesized
+area to the base (Run Record: 64QAM Revision, Area of the Tap Products),
+where the plan assumed 8%, so an outline that puts the revision in its
+band puts the base below its 59% to 63%. The routed trials behind the
+choice are listed in the Run Record: Outline of Release 1.1, section 3.
+In the outline of section 2 the routed 64QAM revision reads 65.9% and the
+routed base 58.1% by the project's utilization script, and the base's
+miss is listed as pending.
 
-The revision's tap products were later redesigned, and it now adds 13.4%
-of synthesized area (Run Record: 64QAM Revision, Area of the Tap
-Products). It routes at 63.3% in this outline, below the final revision's
-band of 65.5% to 66.5%. An outline of 2048 sites by 659 rows puts it at
-66.4% and the base at 58.7%, but the top was not closed in that outline,
-so this outline stays frozen (Run Record: Partition Outline From the
-64QAM Revision).
+Release 1.0 used 2096 sites by 672 rows (die 115.344 x 183.600 um), where
+the base routed at 56.2% and the revision at 63.3%, and it is rebuilt from
+its release commit 49047e2 (Run Record: Outline of Release 1.1).

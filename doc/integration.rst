@@ -10,9 +10,12 @@ per-carrier equalizers and the FEC demapper. It contains four copies of the
 hardened partition ``icic_carrier`` in one row, carriers 1 to 4 from west
 to east, with the top's logic and 16 memory macros in the channels between
 them. Samples and packets enter on the south edge and results leave on the
-north edge, each group in carrier order. The die is 511.056 by 203.580 um
+north edge, each group in carrier order. The die is 505.872 by 198.720 um
 (Inter-Carrier Interference Canceller: Top Floorplan, section 2), and its
-outline is frozen (Specification, section 12.3).
+outline is frozen (Specification, section 12.3). Release 1.0 used a die
+of 511.056 by 203.580 um, with partitions of 2096 sites by 672 rows
+(115.344 x 183.600 um), and is rebuilt from its release commit 49047e2
+(Run Record: Outline of Release 1.1).
 
 The block comes in two revisions. The base revision handles QPSK and
 16QAM, and the 64QAM revision adds modulation code 2. The revision is an
@@ -388,8 +391,8 @@ supply pins are listed in the following table, from the abstracts.
 Level      Layer       Supply pins
 =========  ==========  =========================================================
 top        M9          49 straps of each net, 1.6 um wide, over the full die
-                       height of 203.58 um
-partition  M6          42 straps of each net, 0.288 um wide and 113.184 um long
+                       height of 198.72 um
+partition  M6          41 straps of each net, 0.288 um wide and 111.888 um long
 =========  ==========  =========================================================
 
 The top's M9 straps stand for a bump array, and the chip's bumps must

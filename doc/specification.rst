@@ -598,24 +598,33 @@ partition.
 12.1 Top
 --------
 
-The top is a die of 511.056 by 203.580 um (2.510 : 1) with the four
+The top is a die of 505.872 by 198.720 um (2.546 : 1) with the four
 partitions in one row, all in orientation R0, carriers 1 to 4 from west to
 east. Every gap between two partitions, and between a partition and the
 die edge, is a channel of at most 10 um, and the top's logic and its 16
 deskew macros are placed in these channels. Each channel is a whole number
 of sites or rows wide, and each partition stands a whole number of M5
-pitches from the die edge, so that its pins lie on the top's M5 tracks. The
-outline is listed in the following table.
+pitches from the die edge, so that its pins lie on the top's M5 tracks.
+Sites and M5 tracks meet every 0.432 um, and the partition pitch is
+287 such steps (123.984 um). The die is then
+114.048 + 3 x 123.984 + 2 x 9.936 = 505.872 um wide and
+178.740 + 2 x 9.990 = 198.720 um high. The outline is listed in the
+following table.
 
 ==============================  ===========================================
 Figure                          Value
 ==============================  ===========================================
-Die                             511.056 x 203.580 um, core equal to the die
-Partition origin                x = 9.936 + 125.280 (N-1) um, y = 9.990 um
+Die                             505.872 x 198.720 um, core the die less one
+                                row at south and north
+Partition origin                x = 9.936 + 123.984 (N-1) um, y = 9.990 um
 Channel, west and east edges    9.936 um
 Channel between partitions      9.936 um
 Channel, south and north edges  9.990 um
 ==============================  ===========================================
+
+Release 1.0 used a partition of 2096 sites by 672 rows (die 115.344 x
+183.600 um) in a die of 511.056 by 203.580 um, and is rebuilt from its
+release commit 49047e2 (Run Record: Outline of Release 1.1).
 
 The deskew macros stand upright in the vertical channels with their pins
 toward the partition of their carrier. Banks 0 and 1 of carrier N are in
@@ -660,9 +669,9 @@ Interference Canceller: Top Floorplan, sections 2 to 4 and 8.
 12.2 Partition
 --------------
 
-The partition is 115.344 by 183.600 um, with a core of 113.184 by
-181.440 um (20,536 um2) inside a margin of 1.080 um. Its layout is a
-mirror image about the north-south axis. The west FIR and its LMS are
+The partition is 114.048 by 178.740 um, with a core of 2072 sites by 654
+rows, 111.888 by 176.580 um (19,757 um2), inside a margin of 1.080 um.
+Its layout is a mirror image about the north-south axis. The west FIR and its LMS are
 placed in the west half and the east ones in the east half, so the
 exchange reaches each half from its own side. Samples enter on the south
 edge and results leave on the north edge. The pin plan is listed in the
@@ -677,7 +686,7 @@ South  M5     449   ``sample_data[127:0]``, configuration, ``scan_*[3:0]``,
 North  M5     417   lane by lane, soft then hard, ``result_valid`` between
                     lanes 7 and 8
 West   M4     194   valid bits, then ``west_out_dec[b]`` and ``west_in_dec[b]``
-                    interleaved, from 59.16 to 124.44 um
+                    interleaved, from 59.16 to 119.58 um
 East   M4     194   as west, each output at the height of the matching input
                     on the west edge
 =====  =====  ====  ==========================================================
@@ -689,10 +698,10 @@ listed in the following table, from south to north.
 ====================  ==========  ======  ================  =========
 Instance              Lanes       Orient  Origin (um)       Pins face
 ====================  ==========  ======  ================  =========
-``u_sample_buffer0``  0 to 3      R0      53.514, 36.720    west
-``u_sample_buffer2``  8 to 11     MY      53.514, 64.800    east
-``u_sample_buffer1``  4 to 7      R0      53.514, 92.880    west
-``u_sample_buffer3``  12 to 15    MY      53.514, 120.960   east
+``u_sample_buffer0``  0 to 3      R0      52.866, 32.400    west
+``u_sample_buffer2``  8 to 11     MY      52.866, 60.480    east
+``u_sample_buffer1``  4 to 7      R0      52.866, 88.560    west
+``u_sample_buffer3``  12 to 15    MY      52.866, 116.640   east
 ====================  ==========  ======  ================  =========
 
 The registers behind ``sample_*`` and ``result_*`` are held by placement
@@ -704,15 +713,16 @@ Floorplan, sections 2 to 4.
 ---------------------------
 
 Utilization counts standard cells, taps and macros over the core area. The
-outline is frozen at 115.344 by 183.600 um, sized from the routed 64QAM
-revision. The measured figures in it are listed in the following table.
+outline is frozen at 114.048 by 178.740 um, sized from the routed 64QAM
+revision. The figures that the project's utilization script measures on
+the routed layouts in it are listed in the following table.
 
 ================  ===========  =======================================  ===========
 Revision          Target       Measured                                 State
 ================  ===========  =======================================  ===========
-Base              near 61%     56.2%, routed and signed off             measured
-64QAM             65.5 to      63.3%, routed trial of the redesigned    measured
-                  66.5%        tap products, not signed off
+Base              near 61%     58.1%, routed                            measured
+64QAM             65.5 to      65.9%, routed in the base's floorplan    measured
+                  66.5%
 ================  ===========  =======================================  ===========
 
 The RTL of the base revision is frozen at commit ebde390, with line
@@ -726,17 +736,14 @@ RTL change needs a reason from a report, a review or a failing test,
 recorded with it.
 
 The 64QAM revision grew the synthesized area by 16.8% against the 8% of
-the plan, so the two limits could not both be met. The 66% limit of the
-final revision decided the outline, and the base revision lands at 56.2%
-(Run Record: 64QAM Revision, Trial Synthesis and Benches, section 5). The
-redesigned tap products grow it by 13.4%, which routes at 63.3% here,
-below the final revision's band of 65.5% to 66.5%. A smaller outline that
-puts both nearer their figures was not closed at the top (Run Record:
-Partition Outline From the 64QAM Revision), so the outline stays frozen
-and both misses are listed as pending. The top's
-die, channels and pins follow from the frozen outline. The project's
-utilization check reads "near 61%" as 59 to 63%, fails the base revision
-on it, and the miss is listed as pending.
+the plan (Run Record: 64QAM Revision, Trial Synthesis and Benches,
+section 5), and by 13.4% after its tap products were redesigned, so the
+two limits cannot both be met. The band of the final revision decides the
+outline. The partition of 2072 sites by 654 rows puts the revision at
+65.9% and the base at 58.1% (Run Record: Outline of Release 1.1,
+section 3). The top's die, channels and pins follow from the frozen
+outline. The project's utilization check reads "near 61%" as 59 to 63%,
+fails the base revision on it, and the miss is listed as pending.
 
 12.4 Layers
 -----------
@@ -771,18 +778,19 @@ Partition  M5       vertical    0.120       2.160       straps
 Partition  M5       vertical    0.120       1.080       over the macros, onto their M4 bars
 Partition  M6       horizontal  0.288       4.320       straps and supply pins
 Top        M1, M2   along rows  0.018       0.540       rails in the channels
-Top        M7       vertical    0.544       20.880      cross the partitions' M6 pins and
+Top        M7       vertical    0.544       20.664      cross the partitions' M6 pins and
                                                         the deskew macros' M4 bars
-Top        M7       vertical    0.288       20.880      half-way, in two south channel bands
+Top        M7       vertical    0.288       20.664      half-way, in two south channel bands
 Top        M7       vertical    0.288       4.180       over the deskew macros, onto their
                                                         M4 bars
 Top        M8       horizontal  0.760       2.565       straps
-Top        M9       vertical    1.600       10.440      supply pins, full height
+Top        M9       vertical    1.600       10.332      supply pins, full height
 =========  =======  ==========  ==========  ==========  ====================================
 
 The top's supply pins are its M9 straps over the full die height, which
-stand for a bump array. The M7 pitch is one sixth of the partition pitch,
-so every partition sees the same straps.
+stand for a bump array. The M7 pitch is one sixth of the partition pitch
+of 123.984 um and the M9 pitch half of it, so every partition sees the
+same straps.
 
 The static IR drop of the two levels adds, so the limit of 3% per rail is
 shared between them. Every SRAM macro counts 4 mW, and the top counts each
@@ -797,10 +805,10 @@ Top        2%      1.48% VDD, 1.42% VSS at 734.9 mW (sign-off run)   1.48%, 1.42
 Sum        3%      2.04% VDD, 2.00% VSS                              2.01%, 2.00%
 =========  ======  ================================================  ==================================
 
-The 64QAM figures are estimates on the revision's trial layout in the
-frozen outline, with the base top's layout and each partition counted at
-the revision's power (Run Record: Static Drop at the 64QAM Revision's
-Power).
+The drops were measured on the layouts of release 1.0. The 64QAM figures
+are estimates on the revision's trial layout in that outline, with the
+base top's layout and each partition counted at the revision's power (Run
+Record: Static Drop at the 64QAM Revision's Power).
 
 The grid of each level is described in the Inter-Carrier Interference
 Canceller: Partition Floorplan, section 5, and Top Floorplan, section 5.

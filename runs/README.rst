@@ -100,6 +100,19 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 84   carrier64  release sign-off, PASS   +17.6    0        +2.1     74,234   0         0     63.3% util  49047e2, qam64_eco.rst
 85   top        release sign-off, PASS   +2.9     0        +6.0     20,423   --        0     734.9 mW    49047e2, qam64_eco.rst
 86   top64      release sign-off, PASS   +9.1     0        +12.7    20,445   --        0     765.3 mW    49047e2, qam64_eco.rst
+87   top        global route, 2048 a     -106.2   -3,646   -7.4     --       4,121     --    --          c3b9e43, outline_1_1.rst
+88   carrier64  trials, five outlines    +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
+89   top        routed repair, A 2096    -71.3    -14,965  +10.2    --       356       0     --          c3b9e43, outline_1_1.rst
+90   top        routed repair, B 2072    +15.9    0        +10.2    --       756       0     --          c3b9e43, outline_1_1.rst
+91   carrier    whole sign-off, PASS     +17.4    0        +6.6     62,729   0         0     58.1% util  c3b9e43, outline_1_1.rst
+92   carrier64  ECO, detailed route      +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
+93   top        detailed route, midpoint -122.9   -2,191   -0.2     --       1,728     51    --          01c08b9, port_skew.rst
+94   top        global route, -40 ps     -65.0    -1,163   -9.1     --       1,191     --    --          01c08b9, port_skew.rst
+95   top        detailed route, -55 ps   -48.4    -1,351   -9.5     --       1,119     23    --          01c08b9, port_skew.rst
+96   top        routed repair, B         +7.0     0        +10.2    --       756       0     --          af7842c, outline_1_1.rst
+97   top64      ECO, routed repair       +10.6    0        +10.2    --       102       0     --          af7842c, outline_1_1.rst
+98   carrier64  whole sign-off, PASS     +21.2    0        +6.4     74,234   0         0     65.9% util  af7842c, outline_1_1.rst
+99   top        whole sign-off, PASS     +18.4    0        +9.2     20,423   --        0     731.5 mW    af7842c, outline_1_1.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -134,6 +147,20 @@ run 79 from the committed flow, bit for bit, and run 82 signed off its
 routed repair with one buffer more ahead of carrier 3's input registers.
 Runs 83 to 86 are the release runs (``--release``) of ``make signoff`` on
 a clean clone of commit 49047e2, which rebuilt every layout.
+
+Runs 87 to 100 moved the design to the outline of release 1.1 (2072 sites
+by 654 rows). Run 87 rebuilt the narrow trial top to its global route
+from main (a second build of its stages 4 to 7 gave 4,610), run 88 sized
+the outline from five routed trials of the revision's partition (the row
+gives the one taken), and runs 89 and 90 were the two top floorplans
+tried, both without a seed. Runs 91 and 98 signed off the partitions of
+both revisions in the new outline. Runs 93 to 95 were variants of the
+port-register balance at the tree stage, judged at the global route or
+the first detailed route; run 96 is the routed repair of the flow that
+was kept, whose layout equals run 90's up to the detailed route, and run
+99 signed it off. Runs 97 and 100 are the revision's top, seeded from
+run 96's placement, and its whole sign-off. Hold in runs 89 to 97 is the
+flow's figure at FF.
 
 2. Records
 ==========

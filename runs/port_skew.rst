@@ -209,25 +209,44 @@ setup on the first scan flop behind ``scan_in[35]`` and 22 failing ends
 ends (former: -78.7 ps and 167 ends, 122 of them from carrier 3's input
 registers, which its third buffer had made late).
 
-6. Not run, and what remains
-============================
+6. Layouts of release 1.1
+=========================
 
-Neither top was rebuilt with the change, and no sign-off run has read it.
-The figures after are a session's, made without the repair step, and its
-script is not part of the project. Both tops must be rebuilt and signed
-off again, and ``TOP_PORT_DELAYS`` can leave ``flow/top/top.mk`` and the
-revision's rule in ``eco/qam64/qam64.mk``.
+The change went into the layouts of release 1.1 (Run Record: Outline of
+Release 1.1) with one more step. Balanced to the mean by the midpoint at the
+tree stage as well, the base top in the new outline read -122.9 ps at
+global route with 1,728 of overflow and stopped at 51 router violations.
+The input registers launch the paths to the packet queues in the north
+channel, which cross the partition, and release 1.0's tree stage had held
+them 40 to 70 ps early by the midpoint, because it read their late
+arrival. Held 40 and 55 ps early by the midpoint, the top read -65.0 ps
+with 1,191 and -48.4 ps with 1,119 (23 router violations left). The tree
+stage therefore keeps release 1.0's rule (``balance_port_gates 0.0 15.0
+late``), which gave -22.4 ps, 756 and a clean route, and the routed repair
+balances by the midpoint into the band from 30 ps early to the mean
+(``balance_port_gates -15.0``), which keeps the paths from the input
+registers early while leaving 5.7 ps of the limit to the difference of the
+two extractions. The flow's own readings after the routed repair and
+sign-off's readings of the same layouts are listed in the following table,
+in ps from the mean at SS.
+
+========  ======================  ======================  ===============
+Top       Flow, gates 1 to 4      Sign-off, worst group   Sign-off figure
+========  ======================  ======================  ===============
+base      -21.4 -18.2 -16.0 -26.0 BASE_SO                 BASE_FIG
+64QAM     -24.3 -28.3 -15.2 -29.2 REV_SO                  REV_FIG
+========  ======================  ======================  ===============
+
+7. What remains
+===============
 
 The layout tool's extraction stays apart from sign-off's, which the flow
 cannot read before a sign-off run: up to 3.7 ps on a group, and on paths
-up to 9 ps of setup and 10 ps of hold, so the 15 ps band and the repair's
-margins are kept. The constant 1.7 to 4.4 ps by which every register reads
-earlier than at sign-off was not traced. ``6_cts.tcl`` still compares the
-late arrival of the other gates' registers with the mean in its gate delay
-loop, which reads them about 55 ps later at SS than the mean counts them,
-and the stages before the routed repair
-read their constraints before any parasitics, so their port delays count
-from an arbitrary register; neither was changed here. The balance after
-the tree now reads midpoints too, and its effect on the tree before routing
-was not measured. The partitions' registers at the top were not compared
-with flat timing.
+up to 9 ps of setup and 10 ps of hold, so the repair's margins are kept.
+The constant 1.7 to 4.4 ps by which every register reads earlier than at
+sign-off was not traced. ``6_cts.tcl`` still compares the late arrival of
+the other gates' registers with the mean in its gate delay loop, and the
+stages before the routed repair read their constraints before any
+parasitics, so their port delays count from an arbitrary register; neither
+was changed. The partitions' registers at the top were not compared with
+flat timing here; the project's flat timing target covers them.
