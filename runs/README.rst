@@ -70,49 +70,49 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 54   carrier64  power and drop, 64QAM   +13.1    0        +4.2     75,512   --        0     139.2 mW    dbeafd6, qam64_drop.rst
 55   top        power and drop, base    --       --       --       --       --        --    734.9 mW    dbeafd6, qam64_drop.rst
 56   top        power and drop, 64QAM   --       --       --       --       --        --    777.0 mW    dbeafd6, qam64_drop.rst
-57   carrier64  detailed route, frozen   +14.0    0        +3.3     74,238   --        0     63.3% util  139477f, outline.rst
-58   carrier64  trial 2061 x 662         +17.1    0        +6.3     74,238   --        0     65.3% util  139477f, outline.rst
-59   carrier64  trial 2047 x 656         +10.6    0        +6.1     74,238   --        0     67.4% util  139477f, outline.rst
-60   carrier64  trial 2050 x 659         +9.8     0        +3.1     74,238   --        0     65.9% util  139477f, outline.rst
-61   top        detailed route, 2050     --       --       --       --       2,004     800   --          3322f30, outline.rst
-62   carrier64  trial 2048 x 659         +7.9     0        +3.2     74,238   --        0     66.4% util  16f18fe, outline.rst
-63   carrier    whole sign-off, PASS     +13.4    0        +6.8     62,729   0         0     58.7% util  16f18fe, outline.rst
-64   top        detailed route, 2048 a   --       --       --       --       4,121     613   --          16f18fe, outline.rst
-65   top        detailed route, 2048 b   --       --       --       --       1,032     50    --          16f18fe, outline.rst
-66   carrier    detailed route, strips   +10.4    0        +6.2     62,729   0         0     58.6% util  side branch, outline.rst
-67   carrier    whole sign-off, PASS     +15.2    0        +5.6     62,729   0         0     58.6% util  side branch, outline.rst
-68   top        routed repair, 2048 c    --       --       --       --       688       18    --          side branch, outline.rst
-69   top        global route, 2048 d     --       --       --       --       23,862    256k  --          side branch, outline.rst
-70   carrier64  ECO, detailed route      +14.0    0        +3.3     74,234   --        0     63.3% util  cddc9a3, qam64_eco.rst
-71   carrier    whole sign-off, PASS     +16.0    0        +7.3     62,729   0         0     56.2% util  cddc9a3, signoff_carrier.rst
-72   carrier64  whole sign-off, PASS     +17.6    0        +2.1     74,234   0         0     63.3% util  cddc9a3, qam64_eco.rst
-73   top        whole sign-off, PASS     +2.9     0        +6.0     20,423   --        0     734.9 mW    cddc9a3, top_signoff.rst
-74   top64      ECO, routed repair       -17.9    -54.3    +3.0     --       1,945     21    --          cddc9a3, qam64_eco.rst
-75   top64      detailed route, calls    --       --       --       --       1,945     24    --          cddc9a3, qam64_eco.rst
-76   top64      global route, mouths     -81.0    -4,074   -9.9     --       3,122     --    --          cddc9a3, qam64_eco.rst
-77   top64      detailed route, rip-up   --       --       --       --       --        50    --          cddc9a3, qam64_eco.rst
-78   top64      routed repair, stopped   -141.2   -1,012   +10.3    --       1,952     36    --          cddc9a3, qam64_eco.rst
-79   top64      routed repair, seeded    +15.9    0        +10.0    --       83        0     --          cddc9a3, qam64_eco.rst
-80   top64      routed repair, GDS       +15.9    0        +10.0    --       83        0     --          e004444, qam64_eco.rst
-81   top64      whole sign-off, FAIL     +3.7     0        +6.6     20,445   --        0     765.2 mW    e004444, qam64_eco.rst
-82   top64      whole sign-off, PASS     +9.1     0        +12.7    20,445   --        0     765.3 mW    c316107, qam64_eco.rst
-83   carrier    release sign-off, PASS   +16.0    0        +7.3     62,729   0         0     56.2% util  49047e2, qam64_eco.rst
-84   carrier64  release sign-off, PASS   +17.6    0        +2.1     74,234   0         0     63.3% util  49047e2, qam64_eco.rst
-85   top        release sign-off, PASS   +2.9     0        +6.0     20,423   --        0     734.9 mW    49047e2, qam64_eco.rst
-86   top64      release sign-off, PASS   +9.1     0        +12.7    20,445   --        0     765.3 mW    49047e2, qam64_eco.rst
-87   top        global route, 2048 a     -106.2   -3,646   -7.4     --       4,121     --    --          c3b9e43, outline_1_1.rst
-88   carrier64  trials, five outlines    +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
-89   top        routed repair, A 2096    -71.3    -14,965  +10.2    --       356       0     --          c3b9e43, outline_1_1.rst
-90   top        routed repair, B 2072    +15.9    0        +10.2    --       756       0     --          c3b9e43, outline_1_1.rst
-91   carrier    whole sign-off, PASS     +17.4    0        +6.6     62,729   0         0     58.1% util  c3b9e43, outline_1_1.rst
-92   carrier64  ECO, detailed route      +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
-93   top        detailed route, midpoint -122.9   -2,191   -0.2     --       1,728     51    --          01c08b9, port_skew.rst
-94   top        global route, -40 ps     -65.0    -1,163   -9.1     --       1,191     --    --          01c08b9, port_skew.rst
-95   top        detailed route, -55 ps   -48.4    -1,351   -9.5     --       1,119     23    --          01c08b9, port_skew.rst
-96   top        routed repair, B         +7.0     0        +10.2    --       756       0     --          af7842c, outline_1_1.rst
-97   top64      ECO, routed repair       +10.6    0        +10.2    --       102       0     --          af7842c, outline_1_1.rst
-98   carrier64  whole sign-off, PASS     +21.2    0        +6.4     74,234   0         0     65.9% util  af7842c, outline_1_1.rst
-99   top        whole sign-off, PASS     +18.4    0        +9.2     20,423   --        0     731.5 mW    af7842c, outline_1_1.rst
+57   carrier64  detailed route, frozen  +14.0    0        +3.3     74,238   --        0     63.3% util  139477f, outline.rst
+58   carrier64  trial 2061 x 662        +17.1    0        +6.3     74,238   --        0     65.3% util  139477f, outline.rst
+59   carrier64  trial 2047 x 656        +10.6    0        +6.1     74,238   --        0     67.4% util  139477f, outline.rst
+60   carrier64  trial 2050 x 659        +9.8     0        +3.1     74,238   --        0     65.9% util  139477f, outline.rst
+61   top        detailed route, 2050    --       --       --       --       2,004     800   --          3322f30, outline.rst
+62   carrier64  trial 2048 x 659        +7.9     0        +3.2     74,238   --        0     66.4% util  16f18fe, outline.rst
+63   carrier    whole sign-off, PASS    +13.4    0        +6.8     62,729   0         0     58.7% util  16f18fe, outline.rst
+64   top        detailed route, 2048 a  --       --       --       --       4,121     613   --          16f18fe, outline.rst
+65   top        detailed route, 2048 b  --       --       --       --       1,032     50    --          16f18fe, outline.rst
+66   carrier    detailed route, strips  +10.4    0        +6.2     62,729   0         0     58.6% util  side branch, outline.rst
+67   carrier    whole sign-off, PASS    +15.2    0        +5.6     62,729   0         0     58.6% util  side branch, outline.rst
+68   top        routed repair, 2048 c   --       --       --       --       688       18    --          side branch, outline.rst
+69   top        global route, 2048 d    --       --       --       --       23,862    256k  --          side branch, outline.rst
+70   carrier64  ECO, detailed route     +14.0    0        +3.3     74,234   --        0     63.3% util  cddc9a3, qam64_eco.rst
+71   carrier    whole sign-off, PASS    +16.0    0        +7.3     62,729   0         0     56.2% util  cddc9a3, signoff_carrier.rst
+72   carrier64  whole sign-off, PASS    +17.6    0        +2.1     74,234   0         0     63.3% util  cddc9a3, qam64_eco.rst
+73   top        whole sign-off, PASS    +2.9     0        +6.0     20,423   --        0     734.9 mW    cddc9a3, top_signoff.rst
+74   top64      ECO, routed repair      -17.9    -54.3    +3.0     --       1,945     21    --          cddc9a3, qam64_eco.rst
+75   top64      detailed route, calls   --       --       --       --       1,945     24    --          cddc9a3, qam64_eco.rst
+76   top64      global route, mouths    -81.0    -4,074   -9.9     --       3,122     --    --          cddc9a3, qam64_eco.rst
+77   top64      detailed route, rip-up  --       --       --       --       --        50    --          cddc9a3, qam64_eco.rst
+78   top64      routed repair, stopped  -141.2   -1,012   +10.3    --       1,952     36    --          cddc9a3, qam64_eco.rst
+79   top64      routed repair, seeded   +15.9    0        +10.0    --       83        0     --          cddc9a3, qam64_eco.rst
+80   top64      routed repair, GDS      +15.9    0        +10.0    --       83        0     --          e004444, qam64_eco.rst
+81   top64      whole sign-off, FAIL    +3.7     0        +6.6     20,445   --        0     765.2 mW    e004444, qam64_eco.rst
+82   top64      whole sign-off, PASS    +9.1     0        +12.7    20,445   --        0     765.3 mW    c316107, qam64_eco.rst
+83   carrier    release sign-off, PASS  +16.0    0        +7.3     62,729   0         0     56.2% util  49047e2, qam64_eco.rst
+84   carrier64  release sign-off, PASS  +17.6    0        +2.1     74,234   0         0     63.3% util  49047e2, qam64_eco.rst
+85   top        release sign-off, PASS  +2.9     0        +6.0     20,423   --        0     734.9 mW    49047e2, qam64_eco.rst
+86   top64      release sign-off, PASS  +9.1     0        +12.7    20,445   --        0     765.3 mW    49047e2, qam64_eco.rst
+87   top        global route, 2048 a    -106.2   -3,646   -7.4     --       4,121     --    --          c3b9e43, outline_1_1.rst
+88   carrier64  trials, five outlines   +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
+89   top        routed repair, A 2096   -71.3    -14,965  +10.2    --       356       0     --          c3b9e43, outline_1_1.rst
+90   top        routed repair, B 2072   +15.9    0        +10.2    --       756       0     --          c3b9e43, outline_1_1.rst
+91   carrier    whole sign-off, PASS    +17.4    0        +6.6     62,729   0         0     58.1% util  c3b9e43, outline_1_1.rst
+92   carrier64  ECO, detailed route     +16.1    0        +6.8     74,234   --        0     65.9% util  c3b9e43, outline_1_1.rst
+93   top        detailed route, mid     -122.9   -2,191   -0.2     --       1,728     51    --          01c08b9, port_skew.rst
+94   top        global route, -40 ps    -65.0    -1,163   -9.1     --       1,191     --    --          01c08b9, port_skew.rst
+95   top        detailed route, -55 ps  -48.4    -1,351   -9.5     --       1,119     23    --          01c08b9, port_skew.rst
+96   top        routed repair, B        +7.0     0        +10.2    --       756       0     --          af7842c, outline_1_1.rst
+97   top64      ECO, routed repair      +10.6    0        +10.2    --       102       0     --          af7842c, outline_1_1.rst
+98   carrier64  whole sign-off, PASS    +21.2    0        +6.4     74,234   0         0     65.9% util  af7842c, outline_1_1.rst
+99   top        whole sign-off, PASS    +18.4    0        +9.2     20,423   --        0     731.5 mW    af7842c, outline_1_1.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -190,4 +190,6 @@ Record                         Subject
 ``qam64_survivors.rst``        proofs of the 64QAM revision's surviving mutants
 ``qam64_targets.rst``          the project's own targets and equivalence on the 64QAM revision
 ``qam64_eco.rst``              the 64QAM revision as an ECO in the frozen floorplan, and its sign-off
+``outline_1_1.rst``            the outline of release 1.1, the cause, attempts and sign-off
+``port_skew.rst``              the port registers as the flow and sign-off read them
 =============================  ============================================================

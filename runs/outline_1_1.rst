@@ -14,17 +14,17 @@ layer, grouped by what they connect, against the free tracks of the layer
 there, and sums the router's overflow report by region. The following
 table gives the overflow by region.
 
-=========================================  ==========  ============  ============
-Region                                     Release 1.0 2048 x 659    2072 x 654
-=========================================  ==========  ============  ============
-Mouth 0 (south channel and channel 0)      126         963           201
-Mouth 1                                    501         1,811         31
-Mouths 2, 3 and 4                          157         283           265
-Vertical channels 0 and 1, exchange band   20          478           14
-Over the partitions                        94          1,268         86
-North channel over u_carrier1 and 4        51          50            1
-Whole die                                  1,050       4,610         756
-=========================================  ==========  ============  ============
+==========================================  ===========  ===========  ===========
+Region                                      Release 1.0  2048 x 659   2072 x 654
+==========================================  ===========  ===========  ===========
+Mouth 0 (south channel and channel 0)       126          963          201
+Mouth 1                                     501          1,811        31
+Mouths 2, 3 and 4                           157          283          265
+Vertical channels 0 and 1, exchange band    20           478          14
+Over the partitions                         94           1,268        86
+North channel over u_carrier1 and 4         51           50           1
+Whole die                                   1,050        4,610        756
+==========================================  ===========  ===========  ===========
 
 Regions overlap (a mouth includes 10 um of the south channel on each side),
 so the rows do not add up to the total. The map of each layout follows
@@ -109,15 +109,15 @@ Each trial laid out the 64QAM revision's partition in a fresh floorplan by
 the unchanged flow, and the project's utilization script measured the
 routed DEF. The following table gives the trials in order.
 
-=========  =========  ==========  ==========  ========  ========  =====
-Run        Outline    Core um2    Revision    Setup ps  Hold ps   Base
-=========  =========  ==========  ==========  ========  ========  =====
-88         2096 x 644 19,680      66.3%       +7.4      +6.6
-88         2096 x 640 19,558      66.5%, out
-88         2096 x 648 19,803      65.7%       +16.5     +5.4
-88         2096 x 646 19,742      66.0%       +17.5     +7.7      58.8%
-88         2072 x 654 19,757      65.9%       +16.1     +6.8      58.1%
-=========  =========  ==========  ==========  ========  ========  =====
+====  ===========  ========  ===========  ========  =======  =====
+Run   Outline      Core um2  Revision     Setup ps  Hold ps  Base
+====  ===========  ========  ===========  ========  =======  =====
+88    2096 x 644   19,680    66.3%        +7.4      +6.6
+88    2096 x 640   19,558    66.5%, out
+88    2096 x 648   19,803    65.7%        +16.5     +5.4
+88    2096 x 646   19,742    66.0%        +17.5     +7.7     58.8%
+88    2072 x 654   19,757    65.9%        +16.1     +6.8     58.1%
+====  ===========  ========  ===========  ========  =======  =====
 
 Setup and hold are the flow's own figures at SS and FF after the detailed
 route. The revision lands within 0.1 point of the same figure in the ECO

@@ -230,12 +230,12 @@ two extractions. The flow's own readings after the routed repair and
 sign-off's readings of the same layouts are listed in the following table,
 in ps from the mean at SS.
 
-========  ======================  ======================  ===============
-Top       Flow, gates 1 to 4      Sign-off, worst group   Sign-off figure
-========  ======================  ======================  ===============
-base      -21.4 -18.2 -16.0 -26.0 BASE_SO                 BASE_FIG
-64QAM     -24.3 -28.3 -15.2 -29.2 REV_SO                  REV_FIG
-========  ======================  ======================  ===============
+========  ========================  ======================  ===============
+Top       Flow, gates 1 to 4        Sign-off, worst group   Sign-off figure
+========  ========================  ======================  ===============
+base      BASE_FLOW                 BASE_SO                 BASE_FIG
+64QAM     REV_FLOW                  REV_SO                  REV_FIG
+========  ========================  ======================  ===============
 
 7. What remains
 ===============

@@ -47,25 +47,25 @@ each with the cause found in the router's reports and the change made for
 the next. Overflow is the last total of the global-route stage, in tracks
 (the base's layout of 56c8ca9, rebuilt in this session: 1,310).
 
-=====  ======================================  =========  =========  ====================  ============================================
-Run    Change                                  Overflow   Slack GR   Routed (DRC, slack)   Where and why
-=====  ======================================  =========  =========  ====================  ============================================
-74     base stages in the frozen floorplan     1,945      -64.8 ps   21, -17.9 ps,         south mouth of channel 1 (x 124 to 137 um,
-                                                                     TNS -54.3, hold +3.0   y 9.7 to 10.7 um), where the macros' buses
-                                                                                            drop from M5 and M7; 43 violations after the
-                                                                                            router, repair rounds undone for them
-75     further router calls from the wires     1,945      -64.8 ps   24 after three calls  the same place; stopped before the repair
+=====  ======================================  =========  =========  ======================  ============================================
+Run    Change                                  Overflow   Slack GR   Routed (DRC, slack)     Where and why
+=====  ======================================  =========  =========  ======================  ============================================
+74     base stages in the frozen floorplan     1,945      -64.8 ps   21, -17.9 ps,           south mouth of channel 1 (x 124 to 137 um,
+                                                                     TNS -54.3, hold +3.0     y 9.7 to 10.7 um), where the macros' buses
+                                                                                              drop from M5 and M7; 43 violations after the
+                                                                                              router, repair rounds undone for them
+75     further router calls from the wires     1,945      -64.8 ps   24 after three calls    the same place; stopped before the repair
        left (up to three)
-76     four rows kept free of cells under      3,122      -81.0 ps   --                    dropped at the global route: the cells moved
-       and over each vertical channel                                                      out raised the overflow at every mouth
-77     wires of the 2,209 nets round the       --         --         50                    the router filled the cleared area again
-       violations removed and routed again                                                 and left more than before
+76     four rows kept free of cells under      3,122      -81.0 ps   --                      dropped at the global route: the cells moved
+       and over each vertical channel                                                        out raised the overflow at every mouth
+77     wires of the 2,209 nets round the       --         --         50                      the router filled the cleared area again
+       violations removed and routed again                                                   and left more than before
 78     deskew macro branches moved up the      1,952      -29.9 ps   31 after three calls, channel 1's mouth fell from 604 to 317
-       tree until no later than their                                repair at -141 ps,    tracks over, but the north channel over
-       writers at FF                                                 stopped               ``u_carrier4`` rose to 385
-79     registers held at the base's places     83         -24.3 ps   0, +15.9 ps,          closed
+       tree until no later than their                                repair at -141 ps,      tracks over, but the north channel over
+       writers at FF                                                 stopped                 ``u_carrier4`` rose to 385
+79     registers held at the base's places     83         -24.3 ps   0, +15.9 ps,            closed
                                                                      hold +10.0
-=====  ======================================  =========  =========  ====================  ============================================
+=====  ======================================  =========  =========  ======================  ============================================
 
 In run 74 the global router read 604 tracks over in the south mouth of
 channel 1 against 376 in the base. Cells of the two layouts were counted in
@@ -114,16 +114,16 @@ base leaves it unset, so its layout does not change. Only the routed repair
 was run again, and ``make qam64-top`` then wrote the same layout as the
 trial. The figures of the runs are listed in the following table.
 
-==============================  ===============  ===============  ===============
+==============================  ===============  =================  =================
 Figure                          Run 80 (flow)    Run 81 (sign-off)  Run 82 (sign-off)
-==============================  ===============  ===============  ===============
-Global-route overflow           83               --               --
-Router violations, DRC          0                0, 0             0, 0
-Setup, func SS                  +15.9 ps         +3.7 ps          +9.1 ps
-Hold, func FF                   +10.0 ps         +6.6 ps          +12.7 ps
-Port-register skew, SS          --               38.0 ps, FAIL    32.9 ps
-Verdict                         --               SIGNOFF FAIL     SIGNOFF PASS
-==============================  ===============  ===============  ===============
+==============================  ===============  =================  =================
+Global-route overflow           83               --                 --
+Router violations, DRC          0                0, 0               0, 0
+Setup, func SS                  +15.9 ps         +3.7 ps            +9.1 ps
+Hold, func FF                   +10.0 ps         +6.6 ps            +12.7 ps
+Port-register skew, SS          --               38.0 ps, FAIL      32.9 ps
+Verdict                         --               SIGNOFF FAIL       SIGNOFF PASS
+==============================  ===============  =================  =================
 
 5. Sign-off
 ===========

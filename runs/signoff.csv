@@ -39,15 +39,15 @@ icic_top,synth_cells,20423
 icic_top,timed_endpoints,50698
 icic_top,wire_length_um,877646
 icic_top_qam64,bench_symbols_per_cycle,8
-icic_top_qam64,cell_area_um2,6683.02
-icic_top_qam64,core_area_um2,103765
-icic_top_qam64,die_area_um2,104041
+icic_top_qam64,cell_area_um2,6734.94
+icic_top_qam64,core_area_um2,100254
+icic_top_qam64,die_area_um2,100527
 icic_top_qam64,excepted_endpoints,0
 icic_top_qam64,exceptions,4
-icic_top_qam64,hold_slack_ns,0.0127
+icic_top_qam64,hold_slack_ns,0.005328
 icic_top_qam64,period_ns,0.714
-icic_top_qam64,power_mw,765.297
-icic_top_qam64,setup_slack_ns,0.009128
+icic_top_qam64,power_mw,768.423
+icic_top_qam64,setup_slack_ns,0.013021
 icic_top_qam64,synth_cells,20445
 icic_top_qam64,timed_endpoints,51082
-icic_top_qam64,wire_length_um,856526
+icic_top_qam64,wire_length_um,837255

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run Record: Top, Upright Deskew Macros and Routing over the Partitions
-=====================================================================
+======================================================================
 
 1. Cause
 ========
