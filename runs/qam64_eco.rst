@@ -60,9 +60,9 @@ Run    Change                                  Overflow   Slack GR   Routed (DRC
        and over each vertical channel                                                        out raised the overflow at every mouth
 77     wires of the 2,209 nets round the       --         --         50                      the router filled the cleared area again
        violations removed and routed again                                                   and left more than before
-78     deskew macro branches moved up the      1,952      -29.9 ps   31 after three calls, channel 1's mouth fell from 604 to 317
-       tree until no later than their                                repair at -141 ps,      tracks over, but the north channel over
-       writers at FF                                                 stopped                 ``u_carrier4`` rose to 385
+78     deskew macro branches moved up the      1,952      -29.9 ps   31 after three          channel 1's mouth fell from 604 to 317
+       tree until no later than their                                calls, repair at        tracks over, but the north channel over
+       writers at FF                                                 -141 ps, stopped        ``u_carrier4`` rose to 385
 79     registers held at the base's places     83         -24.3 ps   0, +15.9 ps,            closed
                                                                      hold +10.0
 =====  ======================================  =========  =========  ======================  ============================================
