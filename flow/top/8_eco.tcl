@@ -22,11 +22,12 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_pattern
   puts "eco: the detailed route left faults, so the port registers are balanced on estimates: $message"
   estimate_parasitics -placement
 }
-# The input registers stay on the early side of the mean, where their paths
-# to the packet queues keep the time they had at the tree, and within 30 ps
-# of it, which leaves 5.7 ps of the limit to the extraction that sign-off
-# reads (up to 3.7 ps apart on a group).
-set touched [balance_port_gates -15.0]
+# Each group is brought within 15 ps of the mean. Sign-off holds every
+# register to the limit, not the group's mean: the registers of one group
+# spread about 8 ps around it, and the extraction that sign-off reads puts a
+# group up to 3.7 ps elsewhere. With the groups aimed 15 ps early the
+# revision's top read one register 37.6 ps ahead of the mean (run 100).
+set touched [balance_port_gates]
 detailed_placement
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]
