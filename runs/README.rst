@@ -113,6 +113,9 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 97   top64      ECO, routed repair      +10.6    0        +10.2    --       102       0     --          af7842c, outline_1_1.rst
 98   carrier64  whole sign-off, PASS    +21.2    0        +6.4     74,234   0         0     65.9% util  af7842c, outline_1_1.rst
 99   top        whole sign-off, PASS    +18.4    0        +9.2     20,423   --        0     731.5 mW    af7842c, outline_1_1.rst
+100  top64      whole sign-off, FAIL    +13.0    0        +5.3     20,445   --        0     768.4 mW    af7842c, outline_1_1.rst
+101  top        global route, unseeded  -46.2    -1,961   -16.7    --       2,479     --    --          46fa7fc, outline_1_1.rst
+102  top        routed repair, seeded   +5.2     0        +10.1    --       78        0     --          46fa7fc, outline_1_1.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -148,7 +151,7 @@ routed repair with one buffer more ahead of carrier 3's input registers.
 Runs 83 to 86 are the release runs (``--release``) of ``make signoff`` on
 a clean clone of commit 49047e2, which rebuilt every layout.
 
-Runs 87 to 100 moved the design to the outline of release 1.1 (2072 sites
+Runs 87 to 102 moved the design to the outline of release 1.1 (2072 sites
 by 654 rows). Run 87 rebuilt the narrow trial top to its global route
 from main (a second build of its stages 4 to 7 gave 4,610), run 88 sized
 the outline from five routed trials of the revision's partition (the row
@@ -159,7 +162,11 @@ port-register balance at the tree stage, judged at the global route or
 the first detailed route; run 96 is the routed repair of the flow that
 was kept, whose layout equals run 90's up to the detailed route, and run
 99 signed it off. Runs 97 and 100 are the revision's top, seeded from
-run 96's placement, and its whole sign-off. Hold in runs 89 to 97 is the
+run 96's placement, and its whole sign-off, which failed on port skew.
+Runs 101 and 102 are the base top on the partition whose repair gives the
+scan_en port one buffer, first unseeded and then seeded from release 1.0's
+placed top, run 102 at its routed repair before the repair's port balance
+was aimed at the mean again. Hold in runs 89 to 97, 101 and 102 is the
 flow's figure at FF.
 
 2. Records

@@ -156,8 +156,13 @@ routed repair (flow figures at SS and FF).
 ===============================================
 
 Attempt B's layouts were signed off at three configurations in this form
-(runs 91, 98 and 99, all SIGNOFF PASS) and the revision's top ran its
-whole sign-off as run 100. The partition's floorplan check then failed in
+(runs 91, 98 and 99, all SIGNOFF PASS). The revision's top failed its whole
+sign-off (run 100) on port skew alone: one of carrier 4's input registers
+lay 37.6 ps ahead of the mean at SS (limit 35.7 ps), because the routed
+repair then aimed each group of input registers 15 ps early and the
+registers of a group spread about 8 ps around its mean. The routed repair
+now aims the groups at the mean (Run Record: Port Registers as the Flow and
+Sign-off Read Them). The partition's floorplan check then failed in
 the new outline: timing repair had split the net of the ``scan_en`` port
 among six rebuffers, where the check allows four loads at the port. The
 partition's repair stage now gives the port its one buffer back. That small

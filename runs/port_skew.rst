@@ -223,12 +223,15 @@ arrival. Held 40 and 55 ps early by the midpoint, the top read -65.0 ps
 with 1,191 and -48.4 ps with 1,119 (23 router violations left). The tree
 stage therefore keeps release 1.0's rule (``balance_port_gates 0.0 15.0
 late``), which gave -22.4 ps, 756 and a clean route, and the routed repair
-balances by the midpoint into the band from 30 ps early to the mean
-(``balance_port_gates -15.0``), which keeps the paths from the input
-registers early while leaving 5.7 ps of the limit to the difference of the
-two extractions. The flow's own readings after the routed repair and
-sign-off's readings of the same layouts are listed in the following table,
-in ps from the mean at SS.
+balances by the midpoint. Aimed 15 ps early there (a band from 30 ps early
+to the mean), to keep the paths from the input registers early, the
+revision's top failed sign-off (run 100): its carrier 4 group read -29.2 ps
+in the flow, and one of its registers 37.6 ps ahead of the mean at
+sign-off, since sign-off holds each register to the limit and the registers
+of a group spread about 8 ps around its mean. The routed repair therefore
+aims each group within 15 ps of the mean, as first changed. The flow's own
+readings after the routed repair and sign-off's readings of the release
+layouts are listed in the following table, in ps from the mean at SS.
 
 ========  ========================  ======================  ===============
 Top       Flow, gates 1 to 4        Sign-off, worst group   Sign-off figure
