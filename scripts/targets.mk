@@ -202,13 +202,13 @@ target-utilization-selftest: $(TARGETS_DEF)
 	! $(TARGETS_STRICT) utilization --revision final --def $< --lef $(TARGETS_LEFS) \
 	  > $(TARGETS_BAD)/utilization/final.txt
 	grep -E '^FAIL  utilization/icic_carrier/final ' $(TARGETS_BAD)/utilization/final.txt
-	awk '/^ROW / && ++rows > 600 { next } { print }' $< > $(TARGETS_BAD)/utilization/near_61.def
+	awk '/^ROW / && ++rows > 627 { next } { print }' $< > $(TARGETS_BAD)/utilization/near_61.def
 	$(TARGETS_STRICT) utilization --def $(TARGETS_BAD)/utilization/near_61.def --lef $(TARGETS_LEFS) \
 	  > $(TARGETS_BAD)/utilization/near_61.txt
 	grep -E '^PASS  utilization/icic_carrier/base ' $(TARGETS_BAD)/utilization/near_61.txt
 	@echo "PASS  utilization fails on a partition with half its rows, on a missing layout, on"
 	@echo "      the routed base outside 59 to 63% and on the base judged as the final revision,"
-	@echo "      and passes the base with 600 of its rows"
+	@echo "      and passes the base with 627 of its 654 rows"
 
 target-channels-selftest: $(TARGETS_TOP_DB).odb
 	@mkdir -p $(TARGETS_BAD)/channels
