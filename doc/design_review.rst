@@ -77,8 +77,8 @@ sign-off pending list.
 |      | synchronizer, so a short low pulse       |          | outcome of a one-cycle pulse are stated    | ``random_start`` run.          |                  |
 |      | between edges is lost.                   |          | (Specification, section 8).                |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R7   | A partition sized from synthesized cell  | high     | The outline is sized from the routed       | Routed utilization near 61%    | open, base 56.2% |
-|      | area at 66% leaves out scan flops, clock |          | estimate, near 21,600 um2 (about 116 by    | for the base revision and at   | (64QAM 64.6%)    |
+| R7   | A partition sized from synthesized cell  | high     | The outline is sized from the routed       | Routed utilization near 61%    | open, base 58.4% |
+|      | area at 66% leaves out scan flops, clock |          | estimate, near 21,600 um2 (about 116 by    | for the base revision and at   | (64QAM 65.9%)    |
 |      | gates, the tree, repair buffers and      |          | 186 um), and confirmed on the trial layout | most 66% for the 64QAM         |                  |
 |      | taps, about a fifth more. The 64QAM      |          | after scan, tree and repair before it is   | revision, counted from the     |                  |
 |      | revision then lands near 78% and cannot  |          | frozen.                                    | routed DEF.                    |                  |
@@ -86,8 +86,8 @@ sign-off pending list.
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 | R8   | A 30 um band of top logic along the      | medium   | Every gap is a channel of at most 10 um,   | Floorplan check in CI (channel | covered          |
 |      | south edge breaks the 10 um channel      |          | and the top's logic and 16 macros sit in   | widths, macro legality and     |                  |
-|      | limit and the 2.5:1 die.                 |          | the channels of a die of 511.056 by        | orientation),                  |                  |
-|      |                                          |          | 203.580 um. Macro orientation is chosen on | ``target-channels``, and       |                  |
+|      | limit and the 2.5:1 die.                 |          | the channels of a die of 505.872 by        | orientation),                  |                  |
+|      |                                          |          | 198.720 um. Macro orientation is chosen on | ``target-channels``, and       |                  |
 |      |                                          |          | the trial floorplan.                       | router access to every macro   |                  |
 |      |                                          |          |                                            | and partition pin.             |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
@@ -205,7 +205,7 @@ sign-off pending list.
 |      |                                          |          | their supply pins. The locked limits need  |                                |                  |
 |      |                                          |          | no extra entry.                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| F1   | The die keeps its width of 511.056 um    | high     | No row count at 2096 sites meets both the  | ``make top-check``             | run pending      |
+| F1   | The die keeps its width of 511.056 um    | high     | No row count at 2096 sites meets both the  | ``make top-check``             | covered          |
 |      | and drops to 196.020 um at 644 rows,     |          | aspect and the 64QAM band, so the width    | (``die_aspect``) on the placed |                  |
 |      | which is 2.607:1. The top's floorplan    |          | must shrink with the height. A partition   | DEF of every candidate         |                  |
 |      | check allows 2.5:1 within 0.05 and fails |          | of 2048 sites by about 655 rows gives a    | outline.                       |                  |
@@ -217,7 +217,7 @@ sign-off pending list.
 |      | routed the 64QAM revision at 65.3%,      |          |                                            |                                |                  |
 |      | below its band.                          |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| F2   | The utilization figures scale the routed | medium   | The row count is taken from routed trials  | The project's utilization      | run pending      |
+| F2   | The utilization figures scale the routed | medium   | The row count is taken from routed trials  | The project's utilization      | covered          |
 |      | area of release 1.0 by the core. The     |          | of both revisions, not from scaling. No    | script on the routed DEF of    |                  |
 |      | core of 644 rows (19,680 um2) equals     |          | candidate puts both revisions in their     | both revisions at each         |                  |
 |      | that of the 2048 by 659 trial (19,678    |          | bands, so the base's miss stays in the     | candidate outline.             |                  |
@@ -231,18 +231,18 @@ sign-off pending list.
 |      | trials at 65.5% and 65.3%, with the base |          |                                            |                                |                  |
 |      | at 58.2% to 58.7%.                       |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| F3   | The partition pitch of release 1.0 is    | low      | The pitch stays 125.280 um, which the      | ``make top-check``             | run pending      |
-|      | given as 122.688 um (284 steps of 0.432  |          | floorplan derives from the partition width | (``channels``,                 |                  |
-|      | um), which is the pitch of the 2048-site |          | and the channel limit, and the floorplan   | ``macro_legality``) and the    |                  |
-|      | trial. Release 1.0 has 125.280 um (290   |          | documents give that figure.                | die line of the top's          |                  |
-|      | steps). At 122.688 um the channels       |          |                                            | floorplan log.                 |                  |
+| F3   | The partition pitch of release 1.0 is    | low      | The floorplan derives the pitch from the   | ``make top-check``             | covered          |
+|      | given as 122.688 um (284 steps of 0.432  |          | partition width and the channel limit,     | (``channels``,                 |                  |
+|      | um), which is the pitch of the 2048-site |          | 125.280 um in release 1.0 and 123.984 um   | ``macro_legality``) and the    |                  |
+|      | trial. Release 1.0 has 125.280 um (290   |          | (287 steps) in release 1.1, as the         | die line of the top's          |                  |
+|      | steps). At 122.688 um the channels       |          | floorplan documents give.                  | floorplan log.                 |                  |
 |      | between partitions of 115.344 um are     |          |                                            |                                |                  |
 |      | 7.344 um, narrower than a deskew macro   |          |                                            |                                |                  |
 |      | (8.360 um), the die is 503.280 um wide   |          |                                            |                                |                  |
 |      | and the M7 pitch of one sixth of the     |          |                                            |                                |                  |
 |      | partition pitch becomes 20.448 um.       |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| F4   | The grid of the proposed floorplan calls | low      | The partition's grid is kept as in release | The whole sign-off of          | run pending      |
+| F4   | The grid of the proposed floorplan calls | low      | The partition's grid is kept as in release | The whole sign-off of          | covered          |
 |      | the partition's M5 and M6 straps         |          | 1.0, with M6 horizontal. At 644 rows each  | ``icic_top`` (its ``ir``       |                  |
 |      | vertical. The M6 straps are horizontal   |          | net has 40 M6 straps (42 in release 1.0),  | check) and ``target-ir``, the  |                  |
 |      | (0.288 um wide, 4.32 um pitch) and are   |          | and every M7 pair over the partition       | sum of both drops against 3%.  |                  |
@@ -252,7 +252,7 @@ sign-off pending list.
 |      | so no via would join the two levels, the |          |                                            |                                |                  |
 |      | fault of R9.                             |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| F5   | The seed step holds every register and   | low      | The seed is written again from the closed  | ``make top-check`` and the     | run pending      |
+| F5   | The seed step holds every register and   | low      | The seed is written again from the closed  | ``make top-check`` and the     | covered          |
 |      | clock gate at the coordinates that it    |          | top with the registers over the partitions | placer's legality check on the |                  |
 |      | finds in the seed DEF. Given the closed  |          | moved 7.56 um (28 rows) lower, and the     | seeded placement of the base's |                  |
 |      | top of release 1.0, it holds 5,108 of    |          | exchange registers are left out of it, so  | top.                           |                  |
@@ -264,7 +264,7 @@ sign-off pending list.
 |      | Every other exchange register stays at a |          |                                            |                                |                  |
 |      | pin height of release 1.0.               |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| G1   | The base top is seeded from the placed   | medium   | A make rule builds the seed in a folder of | ``make signoff`` on a clean    | run pending      |
+| G1   | The base top is seeded from the placed   | medium   | A make rule builds the seed in a folder of | ``make signoff`` on a clean    | covered          |
 |      | top of release 1.0, and the seed DEF is  |          | its own from the outline of release 1.0,   | clone and the CI flow run of   |                  |
 |      | a prerequisite of global placement that  |          | unseeded, and ``make signoff`` and CI run  | the top through detailed       |                  |
 |      | no rule makes, so a clean checkout stops |          | it ahead of the base top's placement. If   | routing.                       |                  |
@@ -280,7 +280,7 @@ sign-off pending list.
 |      | placement that is not found by query     |          |                                            |                                |                  |
 |      | into the repository.                     |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| G2   | The proposal rests on channels of 9.936  | high     | The outline is taken only when the seeded  | Routed trial of both tops at   | run pending      |
+| G2   | The proposal rests on channels of 9.936  | high     | The outline is taken only when the seeded  | Routed trial of both tops at   | covered          |
 |      | and 9.990 um, and the trial of 2048      |          | base top and the revision's top seeded     | 2072 by 654 (``make top``,     |                  |
 |      | sites by 659 rows had the same channels  |          | from it both reach a detailed route        | ``make top-demand``), 0 router |                  |
 |      | and mouths. Across mouth 0 both offer    |          | without violations, with the overflow and  | violations.                    |                  |
