@@ -298,7 +298,7 @@ sign-off pending list.
 |      | routes, and its partition lies half-way  |          |                                            |                                |                  |
 |      | between the two in width.                |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| R20  | The routed repair balanced each input    | medium   | The balance reads the midpoint of each     | ``make top-port-arrival`` on   | run pending      |
+| R20  | The routed repair balanced each input    | medium   | The balance reads the midpoint of each     | ``make top-port-arrival`` on   | covered          |
 |      | gate to within 15 ps of the mean, and    |          | register's rising clk arrival, as the mean | both tops against sign-off's   |                  |
 |      | sign-off read carrier 3's input          |          | counts it, on an extraction that reaches   | parasitics (Run Record: Port   |                  |
 |      | registers 63.2 ps (run 33) and 38.0 ps   |          | the timer, and reads the group again after | Registers as the Flow and      |                  |
