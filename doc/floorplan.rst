@@ -184,23 +184,25 @@ There is no synchronizer in the partition, so no chain can end on one.
 8. Utilization
 ==============
 
-The layout of the base revision (``TAPS`` = 3, 62,698 cells and 12,212
-flops from synthesis) is listed in the following table. Timing is the
-worst of the slow and fast corners in the flow's constraints, with
-placement wires estimated before routing and extracted after it. The
-macros have a typical view only, so every figure that involves them is an
-estimate.
+The release 1.1 layout of the base revision (``TAPS`` = 3, 62,698 cells
+and 12,212 flops from synthesis) is listed in the following table, from
+the reports of its stages (``6_repair``, ``7_cts`` and ``8_route``).
+Timing is the worst of the slow and fast corners in the flow's
+constraints, with placement wires estimated before routing and extracted
+after it. The macros have a typical view only, so every figure that
+involves them is an estimate.
 
 ===================  ===========  ========  ========  =========  ===
 Stage                Utilization  WNS (ps)  TNS (ps)  Hold (ps)  DRC
 ===================  ===========  ========  ========  =========  ===
 Placed and repaired  54.8%        +12.3     0         n/a        n/a
-Clock tree and hold  57.6%        +7.1      0         +9.4       n/a
-Routed               58.1%        +12.6     0         +6.3       0
+Clock tree and hold  57.8%        +9.2      0         +10.0      n/a
+Routed               58.4%        +8.9      0         +5.2       0
 ===================  ===========  ========  ========  =========  ===
 
-Hold repair adds about 5,500 buffers, more than half of them on the scan
-paths between neighbouring flops. Every port is buffered, so no port
+Hold repair adds 5,823 buffers after the clock tree and 1,430 after
+routing. Of the 7,250 in the routed layout, about two thirds lie on the
+scan paths between neighbouring flops. Every port is buffered, so no port
 meets logic directly.
 
 The outline is sized from the 64QAM revision's routed layout, which must
@@ -210,8 +212,9 @@ area to the base (Run Record: 64QAM Revision, Area of the Tap Products),
 where the plan assumed 8%, so an outline that puts the revision in its
 band puts the base below its 59% to 63%. The routed trials behind the
 choice are listed in the Run Record: Outline of Release 1.1, section 3.
-In the outline of section 2 the routed 64QAM revision reads 65.9% and the
-routed base 58.1% by the project's utilization script, and the base's
+In the outline of section 2 the routed 64QAM revision of release 1.1
+reads 65.9% and the routed base 58.4% by the project's utilization script
+(``scripts/targets.py utilization`` on each ``final.def``), and the base's
 miss is listed as pending.
 
 Release 1.0 used 2096 sites by 672 rows (die 115.344 x 183.600 um), where

@@ -171,9 +171,9 @@ from the fast view through the typical to the slow one.
 --------------------------------------------
 
 The views of the two revisions differ as listed in the following table,
-for the routed views of the layout flows (``build/carrier/views``,
-``build/qam64/carrier/views``, ``build/top/views`` and
-``build/qam64/top/views``).
+for the routed views of the release 1.1 layout flows
+(``build/carrier/views``, ``build/qam64/carrier/views``,
+``build/top/views`` and ``build/qam64/top/views``).
 
 =========  ==============================================================================
 View       Difference
@@ -232,28 +232,28 @@ and a greatest delay (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The delays at a
 rising clock with an input transition of 20 ps are listed in the
 following table, in ps. They were read from the routed views that the
-layout flows wrote for the base partition and the base top, and for the
-ECO layouts of the revision's partition and top.
+release 1.1 layout flows wrote for the base partition and the base top,
+and for the ECO layouts of the revision's partition and top.
 
 ==================  ============  =============  =============  =============
 Level, revision     Clock         slow           typical        fast
 ==================  ============  =============  =============  =============
-partition, base     ``clk``       180 to 220     136 to 164     108 to 136
-partition, 64QAM    ``clk``       185 to 226     141 to 174     113 to 145
-top, base           ``clk``       560 to 810     415 to 594     328 to 472
-top, base           ``scan_clk``  539 to 779     399 to 571     315 to 454
-top, 64QAM          ``clk``       543 to 718     403 to 533     322 to 428
-top, 64QAM          ``scan_clk``  525 to 692     390 to 514     311 to 413
+partition, base     ``clk``       179 to 215     135 to 165     108 to 138
+partition, 64QAM    ``clk``       176 to 215     134 to 163     109 to 138
+top, base           ``clk``       580 to 789     427 to 594     338 to 481
+top, base           ``scan_clk``  579 to 789     427 to 593     337 to 481
+top, 64QAM          ``clk``       514 to 629     380 to 475     302 to 387
+top, 64QAM          ``scan_clk``  495 to 603     367 to 455     290 to 371
 ==================  ============  =============  =============  =============
 
 The partition's insertion delay also sets where the top's tree reaches
 each partition's ``clk`` pin (Inter-Carrier Interference Canceller:
-Timing Constraints, section 4.1). The revision's partition is 5 to 10 ps
-later than the base's. Its top, which was built on the revision's own
-partition views with the base's register placement but a tree of its own,
-has an insertion delay 6 to 17 ps shorter at its least and 44 to 92 ps
-shorter at its greatest on ``clk``. The chip's tree must therefore be
-balanced with the views of the revision that is placed.
+Timing Constraints, section 4.1). The revision's partition is within 3 ps
+of the base's. Its top, which was built on the revision's own partition
+views with the base's register placement but a tree of its own, has an
+insertion delay 36 to 66 ps shorter at its least and 95 to 160 ps shorter
+at its greatest on ``clk``. The chip's tree must therefore be balanced
+with the views of the revision that is placed.
 
 4.3 Port budgets
 ----------------
@@ -370,9 +370,10 @@ has only an inverted output. In ``func`` each ``scan_out`` bit carries
 the last flop of its chain, so its value is not specified.
 
 The chains are stitched after placement, so their lengths come with each
-routed netlist. The lengths in the chain reports of the present routed
-layouts of both revisions are listed in the following table. The top's chains are the longest in
-both revisions, so a pattern takes 2,571 shift cycles (12.9 us).
+routed netlist. The lengths in the chain reports of the release 1.1
+layouts of both revisions are listed in the following table. The top's
+chains are the longest in both revisions, so a pattern takes 2,571 shift
+cycles (12.9 us).
 
 =============  ====================  =====================
 Chains         Base revision         64QAM revision
@@ -410,19 +411,20 @@ the following table.
 ==========  =====  ==========================  ==========================
 Level       Share  Base revision               64QAM revision
 ==========  =====  ==========================  ==========================
-partition   1%     0.56% VDD, 0.58% VSS        0.53% VDD, 0.58% VSS
-                   at 128.6 mW                 at 136.7 mW
-top         2%     1.48% VDD, 1.42% VSS        1.36% VDD, 1.53% VSS
-                   at 734.9 mW                 at 765.3 mW
-sum         3%     2.04% VDD, 2.00% VSS        1.89% VDD, 2.11% VSS
+partition   1%     0.79% VDD, 0.58% VSS        0.53% VDD, 0.58% VSS
+                   at 128.5 mW                 at 137.3 mW
+top         2%     1.38% VDD, 1.41% VSS        1.50% VDD, 1.41% VSS
+                   at 731.1 mW                 at 766.4 mW
+sum         3%     2.17% VDD, 1.99% VSS        2.03% VDD, 1.99% VSS
 ==========  =====  ==========================  ==========================
 
-The figures come from the whole sign-off runs of the present routed
-layouts of both revisions and levels (runs 71 to 73 and 82 of the run
-table). Each top counts its partitions at the power of its own partition's
-run. Each run records its power and drop as the figures ``power_mw`` and
-``ir_drop_pct`` in its report (``build/signoff/NAME/report.json``), the run
-that each hand-off manifest names.
+The figures come from the whole sign-off runs of the release 1.1 layouts
+of both revisions and levels (runs 103 and 105 for the base, 104 and 106
+for the 64QAM revision, in the run table). Each top counts its partitions
+at the power of its own partition's run. Each run records its power and
+drop as the figures ``power_mw`` and ``ir_drop_pct`` in its report
+(``build/signoff/NAME/report.json``), the run that each hand-off manifest
+names.
 
 10. Latency
 ===========

@@ -720,7 +720,7 @@ the routed layouts in it are listed in the following table.
 ================  ===========  =======================================  ===========
 Revision          Target       Measured                                 State
 ================  ===========  =======================================  ===========
-Base              near 61%     58.1%, routed                            measured
+Base              near 61%     58.4%, routed                            measured
 64QAM             65.5 to      65.9%, routed in the base's floorplan    measured
                   66.5%
 ================  ===========  =======================================  ===========
@@ -740,7 +740,7 @@ the plan (Run Record: 64QAM Revision, Trial Synthesis and Benches,
 section 5), and by 13.4% after its tap products were redesigned, so the
 two limits cannot both be met. The band of the final revision decides the
 outline. The partition of 2072 sites by 654 rows puts the revision at
-65.9% and the base at 58.1% (Run Record: Outline of Release 1.1,
+65.9% and the base at 58.4% (Run Record: Outline of Release 1.1,
 section 3). The top's die, channels and pins follow from the frozen
 outline. The project's utilization check reads "near 61%" as 59 to 63%,
 fails the base revision on it, and the miss is listed as pending.
@@ -797,18 +797,19 @@ shared between them. Every SRAM macro counts 4 mW, and the top counts each
 partition at the power of the partition's own sign-off run. The shares and
 the measured drops are listed in the following table.
 
-=========  ======  ================================================  ==================================
-Level      Share   Measured, base revision                           At the 64QAM revision's power
-=========  ======  ================================================  ==================================
-Partition  1%      0.56% VDD, 0.58% VSS, at 128.6 mW (sign-off run)  0.53%, 0.58% at 139.2 mW (run 54)
-Top        2%      1.48% VDD, 1.42% VSS at 734.9 mW (sign-off run)   1.48%, 1.42% at 777.0 mW (run 56)
-Sum        3%      2.04% VDD, 2.00% VSS                              2.01%, 2.00%
-=========  ======  ================================================  ==================================
+=========  ======  ==================================  ==================================
+Level      Share   Base revision                       64QAM revision
+=========  ======  ==================================  ==================================
+Partition  1%      0.79% VDD, 0.58% VSS at 128.5 mW    0.53% VDD, 0.58% VSS at 137.3 mW
+                   (run 103)                           (run 104)
+Top        2%      1.38% VDD, 1.41% VSS at 731.1 mW    1.50% VDD, 1.41% VSS at 766.4 mW
+                   (run 105)                           (run 106)
+Sum        3%      2.17% VDD, 1.99% VSS                2.03% VDD, 1.99% VSS
+=========  ======  ==================================  ==================================
 
-The drops were measured on the layouts of release 1.0. The 64QAM figures
-are estimates on the revision's trial layout in that outline, with the
-base top's layout and each partition counted at the revision's power (Run
-Record: Static Drop at the 64QAM Revision's Power).
+The drops were measured by the release sign-off runs 103 to 106 on the
+layouts of release 1.1, each on its own revision's layout. Each top
+counts its partitions at the power of its own revision's partition run.
 
 The grid of each level is described in the Inter-Carrier Interference
 Canceller: Partition Floorplan, section 5, and Top Floorplan, section 5.
@@ -858,31 +859,36 @@ Top        exchange decisions                          exchange valid
 
 The top's tree reaches each partition's ``clk`` pin early by the
 partition's insertion delay, read from the partition's timing view (about
-220 ps at SS and 135 ps at FF). The partition's port registers then fall
+197 ps at SS and 123 ps at FF). The partition's port registers then fall
 within 30 ps of the mean clock arrival at the top's registers, and every
 partition port budget counts from that arrival. The sign-off bar for the
 skew at port registers is 35.7 ps, 5% of the period. The targets and the
 measured figures are listed in the following table.
 
-==================================  ========  ==============================================
-Figure                              Target    Measured
-==================================  ========  ==============================================
-Partition port-register skew        35.7 ps   11.9 ps, partition sign-off
-Partition clock skew                          24.4 ps, partition sign-off
-Partition clock-pin slew            60 ps     41.8 ps typical, partition sign-off
-Top port-register skew              35.7 ps   32.0 ps, top sign-off
-Top clock-pin slew                  60 ps     42.1 ps typical, top sign-off
-Partition registers off the top's   30 ps     +1.6 to +9.0 ps at SS, +7.4 to +11.1 ps at
-mean arrival                                  FF, the top's flow on its routed layout
-Port-register skew across levels    30 ps     13.0 ps SS, 12.5 ps FF, flat, sign-off
-                                              parasitics
-==================================  ========  ==============================================
+==================================  ========  ===========================  ===========================
+Figure                              Target    Base revision                64QAM revision
+==================================  ========  ===========================  ===========================
+Partition port-register skew        35.7 ps   11.8 ps (run 103)            12.7 ps (run 104)
+Partition clock skew                          24.3 ps (run 103)            21.2 ps (run 104)
+Partition clock-pin slew            60 ps     41.3 ps typical (run 103)    39.6 ps typical (run 104)
+Top port-register skew              35.7 ps   15.1 ps (run 105)            18.0 ps (run 106)
+Top clock-pin slew                  60 ps     41.0 ps typical (run 105)    39.3 ps typical (run 106)
+Partition registers off the top's   30 ps     -15.4 to +13.4 ps at SS,     -11.2 to +21.1 ps at SS,
+mean arrival                                  +2.9 to +20.2 ps at FF       +4.1 to +16.0 ps at FF
+Port-register skew across levels    30 ps     13.0 ps SS, 12.5 ps FF in    not measured
+                                              release 1.0, not measured
+                                              in release 1.1
+==================================  ========  ===========================  ===========================
 
-The figures are those of the layout of commit 56c8ca9 and its sign-off
-runs. The tree settings and the measured arrivals are given in the
-Inter-Carrier Interference Canceller: Top Floorplan, sections 10 and 11,
-and the flat figures in Run Record: Flat Timing and the Targets Outside
-Sign-off, section 7.
+The figures are those of the layouts of release 1.1 (commit 709c273). The
+skews and slews come from their release sign-off runs 103 to 106, and the
+arrivals of the partitions' registers from the top flow's report on its
+routed repair. The flat figure across levels was measured with sign-off
+parasitics on the layouts of release 1.0 (Run Record: Flat Timing and the
+Targets Outside Sign-off, section 7) and has not been repeated on those
+of release 1.1. The tree settings and the measured arrivals are given in
+the Inter-Carrier Interference Canceller: Top Floorplan, sections 10
+and 11.
 
 ``rst`` also drives the enables of partition clock gates, whose check
 falls at the gate's clock pin, up to 120 ps before the registers' mean
@@ -903,7 +909,7 @@ Partition  8, ``scan_in[7:0]`` to      eight vertical strips of equal count, wes
            ``scan_out[7:0]``           east, each up its west half and down its east
                                        half, lengths within one flop
 Top        4, ``scan_in[35:32]`` to    flops sorted west to east in four groups of
-           ``scan_out[35:32]``         2,562 or 2,563, stitched clock gate by clock gate
+           ``scan_out[35:32]``         2,570 or 2,571, stitched clock gate by clock gate
 =========  ==========================  ===================================================
 
 The kit's scan flop has only an inverted output, so each flop inverts the
