@@ -26,28 +26,28 @@ icic_carrier_qam64,synth_cells,74234
 icic_carrier_qam64,timed_endpoints,52118
 icic_carrier_qam64,wire_length_um,546430
 icic_top,bench_symbols_per_cycle,8
-icic_top,cell_area_um2,5998.58
+icic_top,cell_area_um2,5981.17
 icic_top,core_area_um2,100254
 icic_top,die_area_um2,100527
 icic_top,excepted_endpoints,0
 icic_top,exceptions,4
-icic_top,hold_slack_ns,0.009172
+icic_top,hold_slack_ns,0.001198
 icic_top,period_ns,0.714
-icic_top,power_mw,731.542
-icic_top,setup_slack_ns,0.018361
+icic_top,power_mw,731.091
+icic_top,setup_slack_ns,0.006756
 icic_top,synth_cells,20423
 icic_top,timed_endpoints,50698
-icic_top,wire_length_um,877646
+icic_top,wire_length_um,817604
 icic_top_qam64,bench_symbols_per_cycle,8
-icic_top_qam64,cell_area_um2,6734.94
+icic_top_qam64,cell_area_um2,5867.4
 icic_top_qam64,core_area_um2,100254
 icic_top_qam64,die_area_um2,100527
 icic_top_qam64,excepted_endpoints,0
 icic_top_qam64,exceptions,4
-icic_top_qam64,hold_slack_ns,0.005328
+icic_top_qam64,hold_slack_ns,0.005364
 icic_top_qam64,period_ns,0.714
-icic_top_qam64,power_mw,768.423
-icic_top_qam64,setup_slack_ns,0.013021
+icic_top_qam64,power_mw,766.447
+icic_top_qam64,setup_slack_ns,0.012313
 icic_top_qam64,synth_cells,20445
 icic_top_qam64,timed_endpoints,51082
-icic_top_qam64,wire_length_um,837255
+icic_top_qam64,wire_length_um,807350
