@@ -116,6 +116,12 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 100  top64      whole sign-off, FAIL    +13.0    0        +5.3     20,445   --        0     768.4 mW    af7842c, outline_1_1.rst
 101  top        global route, unseeded  -46.2    -1,961   -16.7    --       2,479     --    --          46fa7fc, outline_1_1.rst
 102  top        routed repair, seeded   +5.2     0        +10.1    --       78        0     --          46fa7fc, outline_1_1.rst
+103  carrier    release sign-off, PASS  +14.2    0        +4.1     62,729   0         0     58.4% util  709c273, outline_1_1.rst
+104  carrier64  release sign-off, PASS  +21.2    0        +6.4     74,234   0         0     65.9% util  709c273, outline_1_1.rst
+105  top        release sign-off, FAIL  +6.8     0        +1.2     20,423   --        0     731.1 mW    709c273, outline_1_1.rst
+106  top64      release sign-off, FAIL  +12.3    0        +5.4     20,445   --        0     766.4 mW    709c273, outline_1_1.rst
+107  top        sign-off, recorded      +6.8     0        +1.2     20,423   --        0     731.1 mW    709c273, outline_1_1.rst
+108  top64      sign-off, recorded      +12.3    0        +5.4     20,445   --        0     766.4 mW    709c273, outline_1_1.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -167,7 +173,15 @@ Runs 101 and 102 are the base top on the partition whose repair gives the
 scan_en port one buffer, first unseeded and then seeded from release 1.0's
 placed top, run 102 at its routed repair before the repair's port balance
 was aimed at the mean again. Hold in runs 89 to 97, 101 and 102 is the
-flow's figure at FF.
+flow's figure at FF. Runs 103 to 106 are the release runs (``--release``)
+of ``make signoff`` on a clean clone of commit 709c273, which rebuilt every
+layout. The two tops failed only the ``record`` check, because
+``runs/signoff.csv`` still held the figures of runs 99 and 100, and the
+seeded base top's wire length and the revision top's cell area had moved
+more than 2% from them. Runs 107 and 108 recorded the figures of those
+layouts (``--record``, each in a folder of its own), and runs 109 and 110
+repeated the two release runs on the same build after that record was
+committed.
 
 2. Records
 ==========

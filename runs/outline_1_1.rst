@@ -182,3 +182,44 @@ route, no violation after the detailed route, and +5.2 ps of setup and
 +10.1 ps of hold after the routed repair (run 102, flow figures at SS and
 FF). The layouts of release 1.1 are built this way, and its release run
 signed them off.
+
+6. Release 1.1
+==============
+
+``make signoff SIGNOFF_RELEASE=1`` ran on a clean clone of commit 709c273
+and rebuilt both revisions at both levels from RTL to GDS, the base top
+with its seed. Of its 14 steps 12 passed: builds, equivalence of both
+revisions, both partitions' release sign-offs (runs 103 and 104, SIGNOFF
+PASS), the own checks, the targets of both revisions, the survivor proofs
+and the frozen-layout check. Both tops passed every check but ``record``
+(runs 105 and 106), whose figures were those of the first layouts of the
+outline, and the hand-off refused the two tops for that reason. The tops'
+figures were recorded from the same layouts (runs 107 and 108) and
+committed, and the tops' release runs and the hand-off were repeated on
+the same build (runs 109 and 110). The layouts of the release are those
+of the routed repair in the following table, in the flow's figures at SS
+and FF.
+
+========  ========  ===========  ==========  ==========  ===========
+Level     Overflow  Router DRC   Setup, ps   Hold, ps    Sign-off
+========  ========  ===========  ==========  ==========  ===========
+base top  78        0            +5.3        +9.5        runs 105, 109
+64QAM     92        0            +13.4       +10.0       runs 106, 110
+========  ========  ===========  ==========  ==========  ===========
+
+Sign-off read the base top at +6.8 ps of setup (SS) and +1.2 ps of hold
+(FF), the revision's top at +12.3 ps and +5.4 ps, and flat timing across
+both levels gave the same worst figures (+6.8 and +1.2 ps for the base,
++12.3 and +5.4 ps for the revision). The base top's hold is thin: its
+routed repair read the same path 8 ps better on its own extraction, within
+the 10 ps that Run Record: Port Registers as the Flow and Sign-off Read Them
+measured between the two extractions. Port skew fell to 15.1 ps and
+18.0 ps at the tops, against 32.0 ps and 32.9 ps in release 1.0.
+
+7. Not done
+===========
+
+The smaller outline was not tried with the narrow partition width and the
+seed together, since attempt B closed. The cause of the first build of
+run 87 giving another overflow than its later builds was not found. The
+base revision stays below its utilization band (58.4%).
