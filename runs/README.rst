@@ -122,6 +122,8 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 106  top64      release sign-off, FAIL  +12.3    0        +5.4     20,445   --        0     766.4 mW    709c273, outline_1_1.rst
 107  top        sign-off, recorded      +6.8     0        +1.2     20,423   --        0     731.1 mW    709c273, outline_1_1.rst
 108  top64      sign-off, recorded      +12.3    0        +5.4     20,445   --        0     766.4 mW    709c273, outline_1_1.rst
+109  top        release sign-off, PASS  +6.8     0        +1.2     20,423   --        0     731.1 mW    6d27e94, outline_1_1.rst
+110  top64      release sign-off, PASS  +12.3    0        +5.4     20,445   --        0     766.4 mW    6d27e94, outline_1_1.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
