@@ -30,7 +30,7 @@ uncertainty_ns = [0.008, 0.020]
 figure = "bench_max_latency_cycles"
 max = 13.0
 
-# frozen partition outline, 115.344 x 183.600 um; a smaller outline may replace it
+# frozen partition outline, 114.048 x 178.740 um
 [[goal]]
 figure = "die_area_um2"
-max = 21178.0
+max = 20386.0

@@ -57,7 +57,7 @@ load_ff = 5.0
 figure = "bench_symbols_per_cycle"
 min = 8.0
 
-# frozen die, 511.056 x 203.580 um; a smaller die may replace it
+# frozen die, 505.872 x 198.720 um
 [[goal]]
 figure = "die_area_um2"
-max = 104042.0
+max = 100528.0
