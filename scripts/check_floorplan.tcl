@@ -225,15 +225,34 @@ result top_layer [expr {$high == 0}] "$high wires above $max_layer"
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# Spare flops stay out of the chains. A spare flop is named spare_* and has
+# its SE held low by a tie cell, so a functional flop left off a chain is
+# still counted here.
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set plain 0
+set spares 0
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} { incr plain }
-  if {[string match SDF* $master]} { dict set scan_flops [$inst getName] 0 }
+  if {![string match SDF* $master]} { continue }
+  if {[spare_flop $inst]} {
+    incr spares
+  } else {
+    dict set scan_flops [$inst getName] 0
+  }
 }
 result scan_swap [expr {$plain == 0 && [dict size $scan_flops] > 0}] \
-  "[dict size $scan_flops] scan flops, $plain plain flops"
+  "[dict size $scan_flops] scan flops, $plain plain flops, $spares spare flops off the chains"
 
 # Hold and repair buffers may stand between two flops of a chain, so the
 # trace follows single-input cells to the next SI pin.

@@ -23,6 +23,7 @@ PLAN = {
 PARTITION = "icic_carrier"
 MACRO     = "fakeregfile_64x64"
 WINDOW    = 200
+SPARE     = re.compile(r"spare_\d+_")
 
 
 class ScanError(Exception):
@@ -257,6 +258,7 @@ class Tracer:
         self.drivers = {}
         self.aliases = {}
         self.flops = {}
+        self.spares = {}
         self.chains = {}
 
     def partition_output(self, port):
@@ -270,7 +272,7 @@ class Tracer:
         if module.name in self.drivers:
             return
         drivers = {}
-        flops = set()
+        flops = {}
         for master, name, pins in module.instances:
             if master == PARTITION:
                 for pin, net in pins.items():
@@ -286,10 +288,19 @@ class Tracer:
                 if pin in outputs:
                     drivers[net] = (master, name, pin, pins)
             if master.startswith("SDFH"):
-                flops.add(name)
+                flops[name] = pins
+
+        # A spare flop is named spare_* and has its SE held low by a tie
+        # cell. It stays off the chains, and any other flop off a chain is a
+        # fault.
+        def tied_low(net):
+            driver = drivers.get(net)
+            return driver is not None and driver[0].startswith("TIELO")
+        spares = {name for name, pins in flops.items() if SPARE.match(name) and tied_low(pins.get("SE"))}
         self.drivers[module.name] = drivers
         self.aliases[module.name] = dict(module.assigns)
-        self.flops[module.name] = flops
+        self.flops[module.name] = set(flops) - spares
+        self.spares[module.name] = spares
 
     def trace(self, module, bit):
         key = (module.name, bit)
@@ -454,12 +465,17 @@ def main():
     stitched = [chain for chain in chains if chain.length > 0]
     if len(stitched) != PLAN[options.level]:
         problems.append(f"{len(stitched)} chains, the plan has {PLAN[options.level]}")
+    spares = {}
     for name in sorted({top_name, PARTITION} & set(modules)):
         left = tracer.unchained(modules[name])
         if left:
             problems.append(f"{name}: {len(left)} scan flops on no chain, first {left[0]}")
+        spares[name] = len(tracer.spares.get(name, ()))
 
     print(f"scan_shift {options.level}: {options.netlist}")
+    for name, count in sorted(spares.items()):
+        if count:
+            print(f"  {name}: {count} spare flops off the chains")
     for chain in chains:
         print(f"  chain {chain.bit:2d}  {chain.length:5d} flops  {chain.inversions:5d} inversions"
               f"  first {chain.first}  last {chain.last}")

@@ -24,6 +24,7 @@ PORT_SKEW_BAR_PS = 35.7
 PARTITION_COPIES = 4
 
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_CELL = re.compile(r"^spare_\d+_")
 CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|SL|R))\s+\S+\s*\(")
 THRESHOLD = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
@@ -44,12 +45,17 @@ class Judge:
     def item(self, name, ok, detail):
         self.items.append((f"{self.check}/{name}" if name else self.check, ok, detail))
 
+    def note(self, name, detail):
+        self.items.append((f"{self.check}/{name}", None, detail))
+
     def finish(self):
         failed = 0
         used = set()
         for name, ok, detail in self.items:
             row = next((key for key in self.rows if covers(key, name)), None)
-            if ok:
+            if ok is None:
+                status = "INFO"
+            elif ok:
                 status = "PASS"
             elif row:
                 status = "OPEN"
@@ -201,8 +207,8 @@ def check_utilization(judge, args):
         raise CannotRun(f"no layout at {path}")
     units = None
     rows = []
-    cell_area = macro_area = 0.0
-    cells = 0
+    cell_area = macro_area = spare_area = 0.0
+    cells = spares = 0
     section = None
     for line in path.open():
         words = line.split()
@@ -228,6 +234,9 @@ def check_utilization(judge, args):
             else:
                 cell_area += width * height
                 cells += 1
+            if SPARE_CELL.match(name):
+                spare_area += width * height
+                spares += 1
     if not units or not rows or cells == 0:
         raise CannotRun(f"{path} has no units, rows or cells")
     site_height = {name: size[1] for name, size in sites.items()}
@@ -248,13 +257,19 @@ def check_utilization(judge, args):
         low, high = UTILIZATION_FINAL_PCT
         judge.item("icic_carrier/final", low <= used <= high,
                    f"{used:.1f}% (final revision {low:g} to {high:g}%), {areas}")
-        return
-    judge.item("icic_carrier", used <= UTILIZATION_MAX_PCT,
-               f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%), {areas}")
-    judge.item("icic_carrier/base", abs(used - UTILIZATION_BASE_PCT) <= UTILIZATION_BASE_NEAR_PCT,
-               f"{used:.1f}% (base revision near {UTILIZATION_BASE_PCT:g}%, "
-               f"{UTILIZATION_BASE_PCT - UTILIZATION_BASE_NEAR_PCT:g} to "
-               f"{UTILIZATION_BASE_PCT + UTILIZATION_BASE_NEAR_PCT:g}%)")
+    else:
+        judge.item("icic_carrier", used <= UTILIZATION_MAX_PCT,
+                   f"{used:.1f}% (at most {UTILIZATION_MAX_PCT:g}%), {areas}")
+        judge.item("icic_carrier/base", abs(used - UTILIZATION_BASE_PCT) <= UTILIZATION_BASE_NEAR_PCT,
+                   f"{used:.1f}% (base revision near {UTILIZATION_BASE_PCT:g}%, "
+                   f"{UTILIZATION_BASE_PCT - UTILIZATION_BASE_NEAR_PCT:g} to "
+                   f"{UTILIZATION_BASE_PCT + UTILIZATION_BASE_NEAR_PCT:g}%)")
+
+    # The spares count as cells above, and their own line gives the figure
+    # without them.
+    judge.note("icic_carrier/spares",
+               f"{spares} spare cells, {spare_area:.1f} um2 ({100.0 * spare_area / core:.2f}% of the core), "
+               f"{100.0 * (cell_area + macro_area - spare_area) / core:.1f}% without them")
 
 
 # ----------------------------------------------------------------------------

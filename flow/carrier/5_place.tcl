@@ -150,4 +150,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 puts "scan chains: $scan_chains, flops $total"
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A grid of 4 columns by 7 rows over the core. The columns at 3/8 and 5/8 of
+# the width stay clear of the macro column on the axis. The chains are
+# stitched first, so the spare flops stay out of them.
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  source $flow_dir/../spares.tcl
+  set points {}
+  for {set row 0} {$row < 7} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+      lappend points [list \
+        [expr {[$core xMin] + round((2 * $column + 1) * [$core dx] / 8.0)}] \
+        [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / 7.0)}]]
+    }
+  }
+  spare_insert $block $points [[$block findBTerm clk] getNet]
+}
+
 save_stage 5_place

@@ -42,4 +42,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_design_area                                    > $rpt.area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv
 
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  source $flow_dir/../spares.tcl
+  spare_report [ord::get_db_block] $build_dir/reports/spares.rpt
+}
+
 save_stage 6_repair

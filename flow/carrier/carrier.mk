@@ -18,11 +18,13 @@ CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
 CARRIER_PICTURE := doc/images/icic_carrier_placed.png
 CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
+SPARES          ?= 0
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
-              CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE))
+              CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
+              SPARES=$(SPARES)
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
@@ -44,10 +46,18 @@ $(CARRIER_BUILD)/1_floorplan.odb: $(CARRIER_NETLIST) $(CARRIER_SDC) $(CARRIER_OU
 $(CARRIER_BUILD)/2_taps.odb:      $(CARRIER_BUILD)/1_floorplan.odb
 $(CARRIER_BUILD)/3_power.odb:     $(CARRIER_BUILD)/2_taps.odb
 $(CARRIER_BUILD)/4_scan.odb:      $(CARRIER_BUILD)/3_power.odb
-$(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb
+$(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb $(CARRIER_BUILD)/spares.setting \
+                                  $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
 $(CARRIER_BUILD)/7_cts.odb:       $(CARRIER_BUILD)/6_repair.odb
 $(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb
+
+# The spare stage is redone when SPARES changes, so its value is kept in a
+# file that is written only when it differs.
+.PHONY: spares-setting-force
+$(CARRIER_BUILD)/spares.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
 
 $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	@mkdir -p $(CARRIER_BUILD)/logs

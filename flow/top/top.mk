@@ -20,6 +20,7 @@ TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
                $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/icic_top_$(corner).lib)
 TOP_PICTURE := doc/images/icic_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
+SPARES      ?= 0
 
 # The base top holds its registers at their places in release 1.0's placed
 # top, mapped into this outline: laid out unseeded, the same netlist moved
@@ -38,6 +39,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
+          SPARES=$(SPARES) \
           $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
@@ -60,11 +62,16 @@ $(TOP_BUILD)/1_floorplan.odb:    $(TOP_NETLIST) $(TOP_SDC) $(CARRIER_LEF) $(CARR
 $(TOP_BUILD)/2_scan_swap.odb:    $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_power.odb:        $(TOP_BUILD)/2_scan_swap.odb
 $(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS) $(TOP_SEED_DEF)
-$(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb
+$(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/spares.setting \
+                                 $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
 $(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb
+
+$(TOP_BUILD)/spares.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
 
 $(TOP_BUILD)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP_BUILD)/logs
@@ -83,12 +90,13 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan_eco.tcl flow/frozen_floorp
 endif
 
 # The seed's own rules decide what to rebuild, so they are always asked.
+# The seed is built without spares, so that it stays release 1.0's layout.
 .PHONY: top-seed-force
 $(BASE_SEED_DEF): top-seed-force
 	$(MAKE) --no-print-directory carrier-views OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
-	  TOP_SEED_DEF=
+	  TOP_SEED_DEF= SPARES=0
 	$(MAKE) --no-print-directory top-place OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
-	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF=
+	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF= SPARES=0
 
 $(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
 	cp $(TOP_ROUTED).def $@
