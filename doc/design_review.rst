@@ -331,46 +331,60 @@ Command                              Level             Result
 ===================================  ================  ===========================================
 
 The layout statuses rest on the run records and the pending list, not on
-runs made for this table. Their figures are listed in the following table.
+runs made for this table. Their figures are those of release 1.1 (commit
+``6d27e94``), whose ``make signoff`` rebuilt both revisions from a clean
+clone and signed off the partitions (runs 103 and 104) and the tops (runs
+105 and 106, repeated on the same layouts as runs 109 and 110). Flat
+timing, drop and channel figures come from the target scripts of that
+``make signoff`` on the same sign-off outputs. The figures are listed in
+the following table.
 
 =================  ===================================================  ============================================
 Finding            Figure                                               Source
 =================  ===================================================  ============================================
-R5, R11            partition and top signed off in both modes at all    Run Record: First Whole Sign-off of the
-                   corners for timing; port-register skew 11.9 ps       Partition, section 1, and Run Record: Top
-                   (partition) and 21.0 ps (top)                        Sign-off, section 2
-R7                 base 56.2% routed, 64QAM revision 63.3% in the       Run Record: Partition Outline From the 64QAM
-                   frozen outline; 58.7% and 66.4% in an outline of     Revision, sections 1 to 4
-                   2048 by 659 whose top was not closed
-R8                 channels 9.936 to 9.990 um, 0 router and DRC         Run Record: Top Sign-off, section 2
-                   violations at the top
-R9, S6             partition 0.56% VDD and 0.58% VSS, top 1.48% and     Run Record: Top Sign-off, section 3
-                   1.42%, sum 2.04% and 2.00%
-R9, 64QAM power    at the revision's power: partition 0.53% and 0.58%,  Run Record: Static Drop at the 64QAM
-                   top 1.48% and 1.42%, sum 2.01% and 2.00%             Revision's Power, section 3
-R10, R15           flat setup +2.9 ps and hold +6.0 ps; port skew       Run Record: Flat Timing and the Targets
-                   across levels 13.0 ps at SS, 12.5 ps at FF           Outside Sign-off, section 7
+R5, R11            both levels of both revisions signed off in both     Runs 103, 104, 109 and 110
+                   modes at all corners for timing, with port-register
+                   skew of 11.8 ps (partition) and 15.1 ps (top) for
+                   the base and 12.7 ps and 18.0 ps for the 64QAM
+                   revision
+R7                 base 58.4% routed (run 103) and 64QAM revision       Run Record: Outline of Release 1.1,
+                   65.9% (run 104) in the frozen outline of 2072 by     sections 3 and 6
+                   654, with both tops signed off in it (runs 109
+                   and 110)
+R8                 channels 9.936 to 9.990 um, 0 router and DRC         Runs 109 and 110, and ``target-channels``
+                   violations at both tops
+R9, S6             partition 0.79% VDD and 0.58% VSS (run 103), top     ``target-ir`` on runs 103 and 105
+                   1.38% and 1.41% (run 105), sum 2.17% and 1.98%
+                   (base)
+R9, 64QAM          partition 0.53% and 0.58% (run 104), top 1.50% and   ``target-ir`` on runs 104 and 106
+                   1.41% (run 106), sum 2.03% and 1.98%
+R10, R15           flat setup +6.8 ps and hold +1.2 ps, port skew       ``target-flat`` on runs 103 and 105, and on
+                   across levels 23.5 ps at SS and 29.3 ps at FF        runs 104 and 106
+                   (base), and +12.3 ps, +5.4 ps, 25.8 ps and 15.6 ps
+                   (64QAM revision)
 =================  ===================================================  ============================================
 
 R7 stays open because its two figures cannot both be met. The 64QAM
 revision grows the partition's synthesized area by 13.4% after its tap
-products were redesigned (16.8% before), where the plan assumed 8%, so an
+products were redesigned (16.8% before), where the plan assumed 8%, so the
 outline that puts the revision in its band of 65.5% to 66.5% puts the base
-at 58.7%, not near 61%. That outline was not closed at the top, so the
-frozen outline keeps the base at 56.2% and the revision at 63.3%. The project's utilization check judges the base
-against 59 to 63% and fails on it, and the miss stands in the pending list
-(Run Record: Flat Timing and the Targets Outside Sign-off, section 8).
+below its own. Release 1.1 froze that outline at 2072 sites by 654 rows,
+with the revision at 65.9% (run 104) and the base at 58.4% (run 103), and
+both tops closed in it (runs 109 and 110). The project's utilization check
+judges the base against 59 to 63%, and the miss stands in the pending list
+(Run Record: Outline of Release 1.1, section 6).
 
 R9 was open after the first whole sign-off of the top, whose grid left
 5.32% of drop at the deskew macros and in the south channel. The grid of
-commit 56c8ca9 meets it (Run Record: Top Sign-off, section 3), and with
-each partition at the 64QAM revision's power (139.2 mW against 128.6 mW)
-the top's drop does not change and both levels sum to 2.01% and 2.00%
-(Run Record: Static Drop at the 64QAM Revision's Power, section 3). These
-are estimates on the revision's trial layout, measured after the grid was
-frozen. R10 was
-open on the flat port skew at SS (40.0 ps on the 4928bab layout), and the
-layout of commit 56c8ca9 reads 13.0 ps.
+commit 56c8ca9 met it (Run Record: Top Sign-off, section 3). On the
+release 1.1 layouts, each revision with its own partitions' power, the two
+levels sum to 2.17% and 1.98% for the base and 2.03% and 1.98% for the
+64QAM revision. R10 was open on the flat port skew at SS (40.0 ps on the
+4928bab layout). The release 1.1 layouts read 23.5 ps at SS and 29.3 ps at
+FF on the base and 25.8 ps and 15.6 ps on the revision, inside the bar of
+35.7 ps. The base's flat hold of +1.2 ps at FF is a path at the top, which
+the routed repair read 13.2 ps better on its own extraction (Run Record:
+Hold Path of Release 1.1).
 
 R16 was found by ``make check-xprop-top``, which failed with 12 signals
 unknown after a reset of 2 cycles. A reset of 3 cycles passed, which

@@ -55,11 +55,16 @@ set_propagated_clock [all_clocks]
 # The fillers, taken out above, are laid again after the repair.
 unset_dont_use [get_lib_cells */HB*]
 
+# Sign-off's extraction reads some long clock trunks up to 40% slower than
+# this one, and release 1.1's base top lost 13.2 ps of hold on one path to
+# its later capture clock. Late clock wires are derated 15% beyond the
+# constraints' 1.05 during the repair, which brings the worst gap between
+# the two readings from 21 to 9 ps of hold, and from 19 to 13 ps of setup,
+# inside the setup margin of 15 ps.
+set_timing_derate -late -clock -net_delay $clock_wire_derate
+
 # Sign-off read hold cells up to 33 ps over the slew limit of 320 ps after
 # a repair with a tenth in hand, so slew and load keep a quarter here.
-# This extraction reads setup up to 9 ps and hold up to 10 ps better than
-# sign-off's extraction of the same layout, so the repair aims 15 ps above
-# zero.
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -setup_margin 15 \
@@ -76,6 +81,11 @@ save_stage 8_eco
 # Reports
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The constraints are read again, which ends the repair's clock wire derate.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 report_worst_slack -max                                          > $rpt.slack
 report_worst_slack -min                                         >> $rpt.slack
 report_tns                                                      >> $rpt.slack
