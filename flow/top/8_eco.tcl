@@ -61,7 +61,9 @@ unset_dont_use [get_lib_cells */HB*]
 # constraints' 1.05 during the repair, which brings the worst gap between
 # the two readings from 21 to 9 ps of hold, and from 19 to 13 ps of setup,
 # inside the setup margin of 15 ps.
-set_timing_derate -late -clock -net_delay $clock_wire_derate
+if {$clock_wire_derate ne ""} {
+  set_timing_derate -late -clock -net_delay $clock_wire_derate
+}
 
 # Sign-off read hold cells up to 33 ps over the slew limit of 320 ps after
 # a repair with a tenth in hand, so slew and load keep a quarter here.

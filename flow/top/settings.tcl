@@ -73,7 +73,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 set clock_slew        60
 set clock_skew        30
 set hold_margin       10
-set clock_wire_derate 1.21
+
+# Late clock wires in the routed repair, from TOP_CLOCK_WIRE_DERATE: empty
+# keeps the constraints' own derate.
+set clock_wire_derate [expr {[info exists ::env(TOP_CLOCK_WIRE_DERATE)] ? $::env(TOP_CLOCK_WIRE_DERATE) : ""}]
 set fill_cells        [concat {*}[lmap flavour {L SL} {
   lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
 }]]

@@ -22,6 +22,10 @@ TOP_PICTURE := doc/images/icic_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
 SPARES      ?= 0
 
+# Release 1.2's routed repair derates late clock wires by 1.21 (Run Record:
+# Hold Path of Release 1.1). Empty keeps release 1.1's repair.
+TOP_CLOCK_WIRE_DERATE ?=
+
 # The base top holds its registers at their places in release 1.0's placed
 # top, mapped into this outline: laid out unseeded, the same netlist moved
 # its crowded places with every small change of the partition's views
@@ -40,6 +44,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
           SPARES=$(SPARES) \
+          TOP_CLOCK_WIRE_DERATE=$(TOP_CLOCK_WIRE_DERATE) \
           $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
