@@ -18,7 +18,14 @@ flow and sign-off read differently. Findings F1 to F5 come from a review of the 
 partition outline of release 1.1, made from the requirements and the
 proposed floorplan before its first layout. Findings G1 and G2 come from
 a review of attempt B, a partition of 2072 sites by 654 rows, made from
-the requirements and the proposed floorplan.
+the requirements and the proposed floorplan. Findings H1 to H3 come from a
+review of the first form of change C1 and of the spare plan, made before
+the first layout with spares. The release 1.1 layouts of the 64QAM revision
+stood in for the layouts with spares, with the cluster points of Spare
+Cells, section 4, and the change's gates were added to the routed netlist
+of each level and timed on sign-off's parasitics at SS and FF, with up to
+2.3 fF of wire on each new net. H1 led to the second form of C1, whose top
+part is in the handover and not in the queue.
 
 2. Findings
 ===========
@@ -308,6 +315,67 @@ sign-off pending list.
 |      | midpoints, which at SS is 54 to 57 ps    |          | before the repair. The layout tool's       |                                |                  |
 |      | later than the midpoint.                 |          | extraction still reads a group up to 3.7   |                                |                  |
 |      |                                          |          | ps off sign-off's.                         |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H1   | The top part of C1 misses setup at SS in | high     | No arrangement of spares mends it, because | Setup in ``func`` at SS of the | run pending      |
+|      | any netlist form. Accept already carries |          | pop alone arrives after the time that      | C1 top, and the same netlist   |                  |
+|      | the revision top's worst path, 12.3 ps   |          | accept needs and the change may not add or | timing of the rule that        |                  |
+|      | into                                     |          | resize cells. The top part of C1 is        | replaces it on the revision's  |                  |
+|      | ``u_queue2.gen_entry[5].u_entry_gate``   |          | replaced, before its patch and layout, by  | sign-off parasitics.           |                  |
+|      | (55.3, 21.7 and 24.2 ps in queues 1, 3   |          | a rule whose join point has setup slack at |                                |                  |
+|      | and 4), because it crosses the partition |          | SS for the spares, about 20 to 35 ps a     |                                |                  |
+|      | to the entry gates in the north channel. |          | gate plus the wire to a cluster 9 to 16 um |                                |                  |
+|      | The new term brings in pop, which        |          | away. Each candidate is timed in this way  |                                |                  |
+|      | settles 55 to 146 ps later than the      |          | before it is chosen. The queues' push,     |                                |                  |
+|      | accept gate's output must. With the      |          | accept and pop cones do not qualify.       |                                |                  |
+|      | spares' gates added to the routed        |          |                                            |                                |                  |
+|      | netlist and timed on sign-off's          |          |                                            |                                |                  |
+|      | parasitics, pop ORed into the not-full   |          |                                            |                                |                  |
+|      | input reads -123 to -155 ps with no wire |          |                                            |                                |                  |
+|      | and -141 to -172 ps with 2.3 fF (13 um,  |          |                                            |                                |                  |
+|      | the distance to the planned points) on   |          |                                            |                                |                  |
+|      | each new net, at 58 endpoints. The form  |          |                                            |                                |                  |
+|      | after the accept gate reads -108 to -162 |          |                                            |                                |                  |
+|      | ps and -153 to -196 ps. Hold at FF keeps |          |                                            |                                |                  |
+|      | more than 150 ps. The load added to pop  |          |                                            |                                |                  |
+|      | takes queue 4's handover gate from 32.3  |          |                                            |                                |                  |
+|      | to 16.8 ps.                              |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H2   | The change's netlist form names nets     | medium   | Each copy is mapped from its register      | Equivalence of both C1 levels  | run pending      |
+|      | that synthesis did not keep. No queue    |          | names and the cells that they drive, and   | to the patched RTL (sign-off's |                  |
+|      | has a push net, and each copy is built   |          | the record gives each copy's form. The     | ``equiv`` and ``rtl``, and the |                  |
+|      | differently. Accept is an OAI211 with    |          | planned form equals the RTL for all 16     | project's equivalence run).    |                  |
+|      | not-full on C in ``u_queue1``            |          | occupancy values, so it needs no           |                                |                  |
+|      | (``_26441_``), an AND4 with not-full on  |          | reachability argument. The partition takes |                                |                  |
+|      | B and 12 loads in ``u_queue2``           |          | 3 spares of one cluster: a NOR3x1 on the   |                                |                  |
+|      | (``_26084_``), an OAI211 with not-full   |          | QN of ``step[44]`` to ``step[46]``, a      |                                |                  |
+|      | split over A1 and A2 in ``u_queue3``     |          | NAND2x1 with the inverted ``step[47]``,    |                                |                  |
+|      | (``_26463_``) and an AND3 with 8 loads   |          | and a NAND2x1 with the QN of               |                                |                  |
+|      | in ``u_queue4`` (``_25951_``). The       |          | ``freeze[13]`` into ``freeze[14]/D``.      |                                |                  |
+|      | planned form, accept ORed with ``push &  |          |                                            |                                |                  |
+|      | pop & occupancy[3]``, then takes 4 or 5  |          |                                            |                                |                  |
+|      | gates a queue and moves up to 12 pins,   |          |                                            |                                |                  |
+|      | against 2 gates and one pin for pop ORed |          |                                            |                                |                  |
+|      | into not-full. In the partition          |          |                                            |                                |                  |
+|      | ``step[13]`` is ``u_control.step[44]``   |          |                                            |                                |                  |
+|      | to ``step[47]``, and every flop has QN   |          |                                            |                                |                  |
+|      | only.                                    |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H3   | A reconnection changes M1 and the layers | low      | Nets that only gain a load keep their      | ``frozen`` (``layers`` and     | run pending      |
+|      | of the touched nets. Every cell pin is   |          | wires, and the new connections and the     | ``base_layers``) in both C1    |                  |
+|      | on M1, and each net lands on it with a   |          | touched tie nets are routed on M2 to M4.   | sign-off configurations.       |                  |
+|      | VIA12 that the DEF records on M1 (``NEW  |          | The [frozen] layers are V4 to M6 in the    |                                |                  |
+|      | M1 ( 16335 122895 ) VIA12`` on           |          | partition and V4 to M9 at the top, and the |                                |                  |
+|      | ``_025063_``, the net into               |          | record lists M1 (via landings), V1 to V3   |                                |                  |
+|      | ``freeze[14]/D``). The nets that C1      |          | and M2 to M4 as changed.                   |                                |                  |
+|      | touches route on M2 to M4, except the QN |          |                                            |                                |                  |
+|      | net of ``step[44]`` and the inverted     |          |                                            |                                |                  |
+|      | ``step[47]``, which also use M5, so      |          |                                            |                                |                  |
+|      | rerouting them whole changes M5. A       |          |                                            |                                |                  |
+|      | cluster's tie net, which loses the pins  |          |                                            |                                |                  |
+|      | that a change takes, is rerouted as a    |          |                                            |                                |                  |
+|      | whole. The partition has no layer above  |          |                                            |                                |                  |
+|      | M6, so a held M8, V8 or M9 holds nothing |          |                                            |                                |                  |
+|      | there.                                   |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 
 3. Evidence
