@@ -20,7 +20,7 @@ foreach region [[ord::get_db_block] getRegions] {
 # Spare cells
 # ----------------------------------------------------------------------------
 # The clusters stand in the channels, placed from the partitions' boxes: four
-# under each partition in the south channel and two over it in the north
+# under each partition in the south channel and four over it in the north
 # channel, both at mid height, two in each inner vertical channel at a third
 # and two thirds of the exchange pins' band, and one in each edge channel at
 # the middle of that band. The chains were stitched in the stage before, so
@@ -64,8 +64,8 @@ if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
   foreach inst $partitions {
     set box [$inst getBBox]
     set y [expr {([$box yMax] + [$core yMax]) / 2}]
-    foreach quarter {1 3} {
-      lappend points [list [expr {[$box xMin] + $quarter * [$box dx] / 4}] $y]
+    foreach eighth {1 3 5 7} {
+      lappend points [list [expr {[$box xMin] + $eighth * [$box dx] / 8}] $y]
     }
   }
 
