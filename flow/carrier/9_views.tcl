@@ -10,7 +10,9 @@ set corner_lib [dict get {slow SS typical TT fast FF} $corner]
 
 # The driving cell of the constraints would be counted into every arc.
 set ::env(ICIC_TIMING_VIEW) 1
-open_stage 8_route $corner_lib 1
+# A metal-only change writes its views from its own stage.
+set stage [expr {[info exists ::env(CARRIER_VIEW_STAGE)] ? $::env(CARRIER_VIEW_STAGE) : "8_route"}]
+open_stage $stage $corner_lib 1
 file mkdir $build_dir/views
 
 # ----------------------------------------------------------------------------

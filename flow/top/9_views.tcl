@@ -10,7 +10,8 @@ set corners     [dict get {slow SS typical TT fast FF} $view_corner]
 set ::env(ICIC_TIMING_VIEW) 1
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 8_eco 1
+# A metal-only change writes its views from its own stage.
+load_stage [expr {[info exists ::env(TOP_VIEW_STAGE)] ? $::env(TOP_VIEW_STAGE) : "8_eco"}] 1
 file mkdir $build/views
 
 # ----------------------------------------------------------------------------
