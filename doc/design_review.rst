@@ -26,6 +26,24 @@ Cells, section 4, and the change's gates were added to the routed netlist
 of each level and timed on sign-off's parasitics at SS and FF, with up to
 2.3 fF of wire on each new net. H1 led to the second form of C1, whose top
 part is in the handover and not in the queue.
+Findings H4 to H8 come from a review of the second form of change C1, in
+which a step-size packet controls adaptation, made from the requirements,
+the specification, the interface, the spare plan and the change's mapping
+scripts before its layout. The release 1.1 layouts of the 64QAM revision
+again stood in for the layouts with spares, with the cluster points of
+Spare Cells, section 4. The change's gates were added to the routed
+netlist of each level and timed on sign-off's parasitics at SS and FF.
+Each new or lengthened net was taken as an RC line of its length in x plus
+y, at the resistance and capacitance per um that sign-off's extraction
+gives for nets on the same layers (32.5 ohm and 0.167 fF on M2 to M4 and
+16.5 ohm and 0.199 fF on M5 to M7 at the top, 53 ohm and 0.184 fF on M2 to
+M4 in the partition). Both mappings were evaluated against the RTL of the
+second form in all 256 input cases of each level, with the flops' QN
+polarity, and agree with it in every carrier. They use spare gates only,
+so no scan chain or clock changes, and they add, move or resize no cell
+and touch no pin. The base layers, pins, pin order and outline that
+[frozen] compares, and the register-by-register comparison of equivalence,
+therefore show no failing case beyond those of H3 and H4.
 
 2. Findings
 ===========
@@ -376,6 +394,117 @@ sign-off pending list.
 |      | whole. The partition has no layer above  |          |                                            |                                |                  |
 |      | M6, so a held M8, V8 or M9 holds nothing |          |                                            |                                |                  |
 |      | there.                                   |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H4   | The top part of C1 misses setup at SS in | high     | The decode reads the D nets of each        | Setup in ``func`` at SS and    | run pending      |
+|      | carrier 4 and breaks the slew and        |          | carrier's eight configuration registers,   | hold at FF of the C1 top, its  |                  |
+|      | capacitance limits. The mapping decodes  |          | which carry the stage registers' values in | electrical check (slew and     |                  |
+|      | each carrier beside the mean place of    |          | true polarity (one or three inverters from | capacitance), and ``frozen``   |                  |
+|      | its eight stage registers, and on        |          | QN in all 32) and stand within 2 um of     | (``layers``) in the C1 top's   |                  |
+|      | release 1.1 those registers are          |          | each other, 11 to 13 um from a south       | sign-off configuration.        |                  |
+|      | scattered. Carrier 4's                   |          | cluster. Step 15 is then NOR2 of NAND3     |                                |                  |
+|      | ``stage_address[0]`` and                 |          | (``data[3:1]``) and NAND2 (``data[0]``,    |                                |                  |
+|      | ``stage_data[3]`` stand in the           |          | ``address[2]``), and an AOI21 takes it     |                                |                  |
+|      | south-east corner, so its mean lies      |          | with NOR3 (``address[3]``, ``address[1]``, |                                |                  |
+|      | inside ``u_carrier4`` and the decode     |          | ``address[0]``) and with address 0's own D |                                |                  |
+|      | takes the north cluster at (467.4,       |          | net on B, followed by an INVx2 into the D  |                                |                  |
+|      | 193.6) um, 229 and 226 um from those two |          | pin. That is 6 gates of one cluster and no |                                |                  |
+|      | registers (91 um from three others).     |          | long net, routed on M2 to M4. Timed in the |                                |                  |
+|      | Their QN nets then carry 52.3 and 51.9   |          | same way it reads +120.4 to +203.2 ps at   |                                |                  |
+|      | fF (limit 46.08 fF) at 670 to 777 ps of  |          | SS and +128.5 to +149.7 ps of hold at FF   |                                |                  |
+|      | slew (limit 320 ps), and                 |          | in the four carriers, with no slew or      |                                |                  |
+|      | ``u_handover4.config_address[0]`` reads  |          | capacitance miss, and it equals the RTL    |                                |                  |
+|      | -216.4 ps at SS, against +355.5 ps       |          | for all 256 stage values, as the planned   |                                |                  |
+|      | before. At half the extracted wire per   |          | form does.                                 |                                |                  |
+|      | um it reads +86.5 ps, but the slews stay |          |                                            |                                |                  |
+|      | at 421 to 433 ps. Carriers 1 to 3 read   |          |                                            |                                |                  |
+|      | +152.1, +235.7 and +159.2 ps, with 29 to |          |                                            |                                |                  |
+|      | 38 um from the registers to the decode   |          |                                            |                                |                  |
+|      | (89 um for carrier 3's                   |          |                                            |                                |                  |
+|      | ``stage_address[3]``), and hold at FF    |          |                                            |                                |                  |
+|      | keeps at least 148.9 ps. The long net is |          |                                            |                                |                  |
+|      | 202.7 um (231.2 um in carrier 4), which  |          |                                            |                                |                  |
+|      | the BUFx4 drives at 41 to 47 fF and 144  |          |                                            |                                |                  |
+|      | to 161 ps of slew, and more than 80% of  |          |                                            |                                |                  |
+|      | the M7 tracks over each partition are    |          |                                            |                                |                  |
+|      | free at mid-height. That net also puts   |          |                                            |                                |                  |
+|      | V4 to V6 and M5 to M7 into the top's     |          |                                            |                                |                  |
+|      | change, so the held layers that H3 gives |          |                                            |                                |                  |
+|      | the top fail.                            |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H5   | The partition part of C1 misses setup at | high     | ``config_*`` get an input budget of their  | Setup in ``func`` at SS and    | run pending      |
+|      | SS against the partition's budget of 400 |          | own as inputs from a top register, which   | hold at FF of the C1 partition |                  |
+|      | ps on ``config_*``. Those paths keep     |          | the Constraints document derives as 190 ps | with the port budgets of its   |                  |
+|      | only +48.2 ps at ``u_config.freeze`` and |          | (section 4.3), for example 250 ps as       | sign-off configuration, and    |                  |
+|      | +62.3 ps at ``u_config.word_freeze``,    |          | ``rst`` has. The top reads +262 to +310 ps | ``target-flat`` on the C1      |                  |
+|      | and the mapping adds a NAND2 and an      |          | at the partitions' ``config_*`` pins at SS | levels.                        |                  |
+|      | INVx2 in series after the existing cone. |          | on release 1.1, so it can carry that. At   |                                |                  |
+|      | The decode needs both NAND2 of the       |          | 250 ps the planned form still misses by    |                                |                  |
+|      | cluster nearest the registers (20 um     |          | 4.1 ps, on the ``rst`` path, and the form  |                                |                  |
+|      | away), so the two NAND2 in front of the  |          | on the OAI22's A2 input reads +100.3 and   |                                |                  |
+|      | registers come from a second cluster 22  |          | +114.4 ps at SS and +27.6 and +12.7 ps of  |                                |                  |
+|      | um to the west and each register's D     |          | hold at FF. It takes 5 gates (NOR3, NAND3  |                                |                  |
+|      | runs about 22, 31 and 20 um through the  |          | and NOR2 beside the port buffers, NOR2 and |                                |                  |
+|      | two clusters. The decode's inputs run 58 |          | INVx2 beside the registers), moves one     |                                |                  |
+|      | to 67 um from the port buffers. The two  |          | existing pin, and equals the RTL in all    |                                |                  |
+|      | registers read -125.4 and -101.6 ps at   |          | 256 input cases.                           |                                |                  |
+|      | SS (+16.9 and +33.3 ps with no wire at   |          |                                            |                                |                  |
+|      | all), and hold at FF keeps +90.6 and     |          |                                            |                                |                  |
+|      | +72.7 ps. A form in one cluster reads    |          |                                            |                                |                  |
+|      | -83.6 and -67.6 ps. A form that ORs the  |          |                                            |                                |                  |
+|      | step write into the freeze register's    |          |                                            |                                |                  |
+|      | own QN at the A2 input of the OAI22 that |          |                                            |                                |                  |
+|      | selects its next value (``_126767_`` on  |          |                                            |                                |                  |
+|      | release 1.1), decoded beside the port    |          |                                            |                                |                  |
+|      | buffers, reads -49.7 and -35.6 ps.       |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H6   | Under the second form a step-size packet | medium   | The specification states the new rule as a | The change's testbench runs at | run pending      |
+|      | of 0 to 14 ends a freeze, which it never |          | change of the freeze packet (sections 4.1  | both levels, compared word by  |                  |
+|      | did. In the top testbench's ``packets``  |          | and 6.4 and the change's own section),     | word with the patched model,   |                  |
+|      | run carrier 2 gets freeze 1 and, 70      |          | with the freeze, preload and step sequence | and seen to fail on the 64QAM  |                  |
+|      | words later, a preload and then a step   |          | as a case in the Interface's table of      | revision.                      |                  |
+|      | of 4, with no freeze 0 after them. In    |          | change C1. The change's test runs that     |                                |                  |
+|      | the 64QAM revision carrier 2 stays       |          | sequence at both levels, and the top       |                                |                  |
+|      | frozen, with that preload, to the end of |          | testbench's expected outputs follow the    |                                |                  |
+|      | the run. Under C1 they adapt with        |          | patched model.                             |                                |                  |
+|      | exponent 4 from the word after the       |          |                                            |                                |                  |
+|      | preload. A host that freezes, loads taps |          |                                            |                                |                  |
+|      | and sets the exponent that it wants for  |          |                                            |                                |                  |
+|      | later loses the freeze at the step       |          |                                            |                                |                  |
+|      | packet in the same way.                  |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H7   | The rule that a step exponent of 15      | medium   | The specification says that exponent 15    | The change's test, seen to     | run pending      |
+|      | stops adaptation adds nothing that the   |          | already updates no tap, and states as the  | fail on the 64QAM revision and |                  |
+|      | ports show, because the 64QAM revision   |          | change what is seen at the ports: a step   | to pass on C1, at both levels. |                  |
+|      | already updates no tap at 15. The LMS    |          | 15 is taken as freeze 1, the exponent in   |                                |                  |
+|      | shifts the 14-bit correlation sum right  |          | force stays, and a later freeze 0 resumes  |                                |                  |
+|      | by the exponent, which at 14 and 15      |          | at that exponent. The change's test that   |                                |                  |
+|      | leaves 0 or -1, and the rounding carry   |          | must fail on the 64QAM revision uses this  |                                |                  |
+|      | is then the sum's sign, so every tap     |          | sequence or that of H6.                    |                                |                  |
+|      | keeps its value (Specification, section  |          |                                            |                                |                  |
+|      | 7.4). The second form therefore differs  |          |                                            |                                |                  |
+|      | from the revision only where step and    |          |                                            |                                |                  |
+|      | freeze packets mix. After reset          |          |                                            |                                |                  |
+|      | (exponent 8), a step of 15 and then a    |          |                                            |                                |                  |
+|      | freeze 0 leave the revision at exponent  |          |                                            |                                |                  |
+|      | 15 with every update 0, while under C1   |          |                                            |                                |                  |
+|      | the taps adapt at exponent 8 from the    |          |                                            |                                |                  |
+|      | freeze 0's word, an exponent that the    |          |                                            |                                |                  |
+|      | host did not send last.                  |          |                                            |                                |                  |
++------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
+| H8   | The top's clusters do not reach every    | low      | The plan states the reach that the top's   | ``reports/spares.rpt`` of the  | run pending      |
+|      | cell within about 20 um, as the spare    |          | points give, or the north channel takes    | top with spares, and the       |                  |
+|      | plan states (Spare Cells, section 3).    |          | four points over each partition like the   | timing of each change's        |                  |
+|      | From release 1.1's placement and the     |          | south channel. Each candidate change is    | candidates.                    |                  |
+|      | plan's cluster points, 11,201 of the     |          | timed with its real distances before it is |                                |                  |
+|      | top's 37,533 cells (30%) lie more than   |          | chosen, as for H1.                         |                                |                  |
+|      | 20 um from the nearest point (x plus y), |          |                                            |                                |                  |
+|      | up to 64.1 um. The north channel has two |          |                                            |                                |                  |
+|      | points over each partition, 57 um apart, |          |                                            |                                |                  |
+|      | and the stage registers of carriers 1    |          |                                            |                                |                  |
+|      | and 2 lie 29 to 38 um from theirs. In    |          |                                            |                                |                  |
+|      | the partition the farthest cell is 26.6  |          |                                            |                                |                  |
+|      | um from a point, and 11% lie beyond 20   |          |                                            |                                |                  |
+|      | um.                                      |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 
 3. Evidence
