@@ -4,19 +4,10 @@
 # Needs $core, the words that at_mean_arrival gave for clk.
 
 # ----------------------------------------------------------------------------
-# Samples
+# Samples and configuration
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core -max 400 [get_ports sample_*]
-set_input_delay {*}$core -min 0   [get_ports sample_*]
-
-# ----------------------------------------------------------------------------
-# Configuration
-# ----------------------------------------------------------------------------
-# config_* come from the handover's configuration register under the
-# partition, which needs 190 ps. The 250 ps of rst leave the write decode the
-# time that a change made on spare cells adds to it.
-set_input_delay {*}$core -max 250 [get_ports config_*]
-set_input_delay {*}$core -min 0   [get_ports config_*]
+set_input_delay {*}$core -max 400 [get_ports {sample_* config_*}]
+set_input_delay {*}$core -min 0   [get_ports {sample_* config_*}]
 
 # ----------------------------------------------------------------------------
 # Reset

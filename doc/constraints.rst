@@ -142,8 +142,7 @@ or to its register.
 =====================================  ======  ====  ====  ======  =============
 Ports                                  Dir     Max   Min   Inside  Far end
 =====================================  ======  ====  ====  ======  =============
-``sample_*``                           in      400   0     294     top register
-``config_*``                           in      250   0     444     top register
+``sample_*``, ``config_*``             in      400   0     294     top register
 ``rst``                                in      250   0     444     top register
 ``west_in_*``, ``east_in_*``           in      400   0     294     exchange
                                                                    register
@@ -165,13 +164,6 @@ enables of clock gates. Their check falls at the gate's clock pin, which the
 tree reaches up to 120 ps before the registers' mean, and their setup time
 is about 73 ps. At 400 ps the first routed partition missed that check by
 37 ps, so ``rst`` has 250 ps, which leaves 444 ps inside.
-
-``config_*`` also come from a top register, the handover's configuration
-register under the partition, and have had the 250 ps of ``rst`` since
-release 1.2. The write decode of change C1, made on spare cells, adds about
-150 ps to the paths from these ports to the freeze registers, which kept
-48 ps at 400 ps (Inter-Carrier Interference Canceller: Design Review,
-finding H5).
 
 The exchange outputs cross a vertical channel of at most 10 um to the
 exchange register. Their far end needs about 80 ps of wire and setup and the
