@@ -80,10 +80,20 @@ place. A cluster holds two such changes. A change that spans a unit
 (such as one rule in all four queues of the top) takes one cluster beside
 each copy.
 
-The clusters are spread so that any cell of the level's logic lies within
+The clusters are spread so that most cells of the level's logic lie within
 about 20 um of one. At the slow corner a spare gate of the cluster that
 drives 20 um of M2 to M4 and two loads adds about 25 to 35 ps to a path,
-which the changed paths must find in their slack.
+which the changed paths must find in their slack. The reach on the base
+layouts of release 1.2 (``scripts/spare_reach.py`` on each final DEF) is
+listed in the following table. The top's farthest cells stand in the
+vertical channels beside the deskew macros, away from the exchange band.
+
+==========  =======  ==========  ==========  ==========  ===============
+Level       Cells    Median      90%         Farthest    Beyond 20 um
+==========  =======  ==========  ==========  ==========  ===============
+Partition   73,619   12.9 um     20.5 um     26.7 um     11.6%
+Top         49,445   11.2 um     20.1 um     60.5 um     10.2%
+==========  =======  ==========  ==========  ==========  ===============
 
 4. Placement
 ============
@@ -96,11 +106,13 @@ Level       Clusters  Places
 Partition   28        a grid of 4 columns by 7 rows over the core, the
                       columns at 1/8, 3/8, 5/8 and 7/8 of the width, so
                       no cluster stands in the macro column on the axis
-Top         32        16 in the south channel (4 under each partition,
-                      beside the input registers, parsers and queues),
-                      8 in the north channel (2 over each partition),
-                      2 in the exchange band of each inner vertical
-                      channel and 1 in each edge channel
+Top         40        16 in the south channel (4 under each partition,
+                      beside the input registers, parsers, queues and
+                      handover registers), 16 in the north channel (4
+                      over each partition, beside the queue entries and
+                      the handover's stage), 2 in the exchange band of
+                      each inner vertical channel and 1 in each edge
+                      channel
 ==========  ========  =====================================================
 
 The top's points are taken from the partitions' boxes. The south and
@@ -108,8 +120,8 @@ north points lie at the middle of the channel's height, and the vertical
 channels' points at the middle of the channel's width, in the band of the
 partitions' exchange pins (59.33 to 119.45 um of their height). Clusters
 are numbered row by row from the south-west in the partition, and at the
-top from 00 to 15 in the south channel, 16 to 23 in the north channel and
-24 to 31 in the vertical channels, each group from west to east.
+top from 00 to 15 in the south channel, 16 to 31 in the north channel and
+32 to 39 in the vertical channels, each group from west to east.
 
 Each cluster is placed around its point after global placement, in three
 rows, and the detailed placer legalizes it with the rest. The spare cells
@@ -117,15 +129,16 @@ are then placed like any other cell and keep their places through the
 tree, routing and repair. The stage that legalizes them writes
 ``reports/spares.rpt`` in the level's build folder, with each cluster's
 point and the distance of its farthest cell. On release 1.1's databases
-the distances were those in the following table. The edge channels'
-bands also hold the tie cells of the outer partitions' unused exchange
-inputs, so their clusters spread over about 10 um of height.
+the distances were those in the following table, for the base and the
+64QAM revision of release 1.2. The edge channels' bands also hold the tie
+cells of the outer partitions' unused exchange inputs, so their clusters
+spread over up to 9 um of height.
 
 ==========  ================  ===================
 Level       Farthest cell     Mean of clusters
 ==========  ================  ===================
-Partition   2.4 um            2.1 um
-Top         10.5 um (edge)    2.6 um
+Partition   2.4 / 3.0 um      2.1 / 2.3 um
+Top         9.0 / 7.6 um      2.6 / 2.6 um
 ==========  ================  ===================
 
 Distances are taken in x plus y, from the point to each cell's centre.
@@ -135,14 +148,14 @@ The share of the spares is listed in the following table.
 ==========  =====  ==========  ===========  ===========================
 Level       Cells  Area (um2)  Cell share   Area share
 ==========  =====  ==========  ===========  ===========================
-Partition   476    66.1        0.64% of     0.33% of the core
-                               74,324       (19,757 um2)
-Top         544    75.6        1.40% of     0.55% of the row area
-                               38,732       (13,677 um2)
+Partition   476    66.1        0.65% of     0.33% of the core
+                               73,619       (19,757 um2)
+Top         680    94.5        1.38% of     0.69% of the row area
+                               49,445       (13,677 um2)
 ==========  =====  ==========  ===========  ===========================
 
-The cell shares are of the logic cells of release 1.1's routed base
-layouts, without taps and fill.
+The cell shares are of the logic cells of release 1.2's routed base
+layouts, without taps, fill and spares.
 
 5. Finding and counting the spares
 ==================================

@@ -15,6 +15,11 @@ set rpt $build_dir/reports/8_route
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -congestion_report_file $rpt.congestion
 estimate_parasitics -global_routing
+
+# A clock gate's enable that crosses the partition, to the window's gates
+# in both halves, kept 0.50 ns of slew against 0.32 after the spares came in.
+# Slew and load are repaired once more on the routes' estimate.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
