@@ -23,6 +23,10 @@ include flow/signoff.mk
 include eco/qam64/qam64.mk
 include eco/qam64/proofs.mk
 include eco/qam64/targets.mk
+include tools/c1.mk
+include eco/c1/c1.mk
+include eco/c1/layout.mk
+include eco/c1/targets.mk
 include scripts/frozen.mk
 
 # ----------------------------------------------------------------------------

@@ -669,3 +669,80 @@ its own modulation, so a carrier in QPSK or 16QAM next to a 64QAM carrier
 takes levels 5 and 7 from it. The 64QAM levels lie at half the spacing of
 the other codes, so the taps that cancel a given leakage halve after a
 change to or from 64QAM and adapt again unless they are preloaded.
+
+11. Change C1
+=============
+
+Change C1 is made on the 64QAM revision and keeps its ports, pins,
+latencies, packet format and addresses (Specification, section 14, Change
+C1). A step-size packet of 15 stops adaptation as a freeze packet of 1
+does and leaves the exponent in force, and a step-size packet of 0 to 14
+also resumes adaptation. The differences that are seen at the ports and
+registers are listed in the following table.
+
+==================================  ==========================  ==========================
+Item                                64QAM revision              Change C1
+==================================  ==========================  ==========================
+write on ``config_*`` for a step-   address 4,                  address 5,
+size packet of 15                   ``config_data`` = 15        ``config_data`` = 15
+write to address 4                  sets the step exponent      sets the step exponent
+                                                                and clears freeze
+write to address 4 with data 15     stored                      stored, and clears freeze
+made directly on a partition
+freeze register after freeze 1,     1                           0
+then step size ``k``
+step exponent after step size       15                          ``k``
+``k``, step size 15, freeze 0
+==================================  ==========================  ==========================
+
+11.1 Top
+--------
+
+A head handed over in cycle ``d`` is held in the handover's stage register
+in cycle ``d+1`` and is on ``config_*`` in cycle ``d+2``, as in the 64QAM
+revision. The configuration register takes address 5 in place of 4 when
+the stage holds address 4 with data bits 3:0 equal to 15. The steps of a
+step-size packet of 15 are listed in the following table.
+
+=========  =================================================================
+Cycle      Event
+=========  =================================================================
+``d``      head (step size 15, tag ``k``) handed over
+``d+1``    stage register holds address 4, data 15
+``d+2``    ``config_valid`` high, ``config_address`` = 5, ``config_data`` = 15
+=========  =================================================================
+
+An early packet takes the same steps while release is stopped, so a
+step-size packet of 15 queued before an arm is written as a freeze write
+before the first word after alignment. No other write is changed, and the
+tags, queue and release are those of the 64QAM revision.
+
+11.2 Partition
+--------------
+
+A write to address 4 in cycle ``t`` stores bits 3:0 in the step exponent
+register and clears the freeze register at the end of cycle ``t``. The word
+in cycle ``t`` takes freeze 0 and the new exponent at edge 1, as section 6
+gives for a write and a word in one cycle. A write to address 5 is
+unchanged, so a freeze write wins only by coming later.
+
+For a freeze write of 1 in cycle ``t1`` and a step-size write of 5 in
+cycle ``t2 > t1``, the outcomes are listed in the following table.
+
+==================================  ==============================================
+Cycle                               Event
+==================================  ==============================================
+``t1`` to ``t2-1``                  words frozen, their updates not written
+``t2``                              word adapts with exponent 5
+``t2+10``                           first word whose FIR uses that update, which
+                                    shows on ``result_*`` and ``fecN_*``
+``t2+14``                           the update written to the tap registers
+==================================  ==============================================
+
+After a freeze write of 1 that the top made from a step-size packet of 15,
+a freeze write of 0 resumes adaptation with the exponent stored before,
+because the step exponent register was not written. In the 64QAM revision
+that exponent is 15, whose updates are 0 (Specification, section 14.3),
+so the two differ in ``fecN_*`` from the word ten cycles after the freeze
+write of 0. Reset of the top or of the partition leaves exponent 8 and
+freeze 0, as before.

@@ -22,7 +22,8 @@ neighbour), the subtractor and final slicer, the sign-data delayed LMS,
 the sample buffer and the configuration registers.
 
 This document describes the base revision (QPSK and 16QAM). The 64QAM
-revision is described in section 11.
+revision is described in section 11, and change C1, which is made on that
+revision, in section 14.
 
 2. Data formats
 ===============
@@ -918,3 +919,126 @@ the chains. A chain of the top stays behind one clock gate while that gate
 has flops left in its group, because a link between the branches of two
 gates misses hold in shift at the fast corner (Inter-Carrier Interference
 Canceller: Top Floorplan, section 7).
+
+14. Change C1
+=============
+
+Under change C1 the step-size packet also controls adaptation. A step-size
+packet with exponent 15 stops adaptation on its carrier as a freeze packet
+of 1 does, and a step-size packet with exponent 0 to 14 sets the exponent
+and resumes adaptation as a freeze packet of 0 does. The change is made on
+the 64QAM revision in metal only, on the spare cells of that revision's
+base layers (Inter-Carrier Interference Canceller: Spare Cells), and its
+RTL is the 64QAM revision's with one further patch. Ports, pins,
+latencies, the packet format, the configuration addresses and every rule
+not named below are those of section 11.
+
+14.1 Rule
+---------
+
+The packets of one carrier act on adaptation as listed in the following
+table. Each applies from the word that it is tagged with (section 4.2),
+and a later packet wins.
+
+===================  ===================================  =================================
+Packet               Adaptation                           Step exponent in force
+===================  ===================================  =================================
+Step size, 0 to 14   resumed                              set to the packet's exponent
+Step size, 15        stopped                              unchanged
+Freeze, bit 8 = 1    stopped                              unchanged
+Freeze, bit 8 = 0    resumed                              unchanged
+===================  ===================================  =================================
+
+A packet never stores exponent 15, so after a step-size packet of 15 a
+freeze packet of 0 resumes adaptation with the exponent in force before
+the 15. This changes the meaning of the freeze field of section 4.1. A
+freeze packet of 1 now holds only until the next freeze packet of 0 or
+step-size packet of 0 to 14, whichever comes first. The text of sections
+4.1 and 6.4 is left as it is, and this section takes precedence over it.
+
+14.2 Each level's part
+----------------------
+
+The top turns a step-size write of 15 into a freeze write. The handover's
+stage register holds each write for one cycle before the configuration
+register takes it, and the configuration register takes address 5 instead
+of 4 when the stage holds address 4 with ``config_data[3:0]`` = 15. The
+data is passed unchanged, so the freeze write carries 15 in
+``config_data[3:0]``. Bit 0 is 1, and the partition reads no other bit at
+address 5.
+
+The partition lets a step-size write clear freeze. A write to address 4
+clears the freeze register and the freeze bit of the word in its cycle,
+and stores bits 3:0 in the step exponent register as before. A write of
+15 made directly on a partition's ``config_*`` is therefore still stored,
+and it ends a freeze. The word then adapts with ``mu`` = 15, whose updates
+are 0 (section 14.3). The top never sends such a write.
+
+Each part is placed where it fits in metal. The compare and the address
+select lie between the top's stage and configuration registers, so they
+have a full cycle and no path from the queue. A rule at the parser queue
+was rejected because the queue's pop settles too late at SS for spare
+logic in front of the entry clock gates. The resume needs no state but the
+partition's freeze register, because the exponent in force is never
+overwritten by a 15. The top holds no copy of the exponent, so the top
+alone could not restore it.
+
+14.3 Exponents 14 and 15 in the 64QAM revision
+----------------------------------------------
+
+The arithmetic of section 7.4 already rounds every update to 0 for
+exponents 14 and 15, because the correlation of one word stays below 2^13
+in magnitude. A step-size packet of 15 between words that adapt with
+another exponent therefore gives the same outputs with and without change
+C1. The change shows only where step-size and freeze packets mix. After a
+step-size packet of 15 and a freeze packet of 0, change C1 adapts with the
+exponent in force before the 15, while the 64QAM revision keeps exponent
+15 and writes updates of 0. After a freeze packet of 1 and a step-size
+packet of 5, change C1 adapts with exponent 5, while the 64QAM revision
+stays frozen. A test that must fail on the 64QAM revision uses such
+sequences.
+
+14.4 Ports
+----------
+
+No port or pin is added or changed. The ports of the top carry the same
+packets, and the change shows at ``fecN_*`` only through the taps. At the
+partition ``config_*`` carries a freeze write (address 5, ``config_data``
+= 15) where the 64QAM revision carries a step-size write of 15, and a
+step-size write now also clears freeze. The Inter-Carrier Interference
+Canceller: Interface, section 11, gives the change cycle by cycle.
+
+14.5 Requests that meet
+-----------------------
+
+The outcomes where packets meet under change C1 are listed in the
+following table. Two packets with no word between them apply from two
+consecutive words (section 4.2). Every case not listed is as in the 64QAM
+revision.
+
+=====================================  ================================================
+Case                                   Outcome
+=====================================  ================================================
+Freeze 1, then step size 5             Adapts with exponent 5 from the step-size
+                                       packet's word.
+Step size 15, then freeze 0            Adapts with the exponent in force before the
+                                       15 from the freeze packet's word.
+Step size 15, then step size 15        Stays stopped, with the exponent unchanged.
+Step size 15, then step size ``k``     Adapts with ``k`` (0 to 14) from the second
+                                       packet's word.
+Step size ``k`` and freeze 1 on        The first word adapts with ``k`` and the
+consecutive words                      second is frozen.
+Freeze 1 and step size ``k`` on        The first word is frozen and the second adapts
+consecutive words                      with ``k``.
+Step size 15 as an early packet        Written while release is stopped, so the first
+                                       word after alignment is frozen. The exponent of
+                                       an earlier early packet stays in force.
+Step size 15 and a tap preload         The preload is written as it is while frozen
+                                       (section 7.4), and the taps keep its values
+                                       until adaptation resumes.
+Freeze 1, a tap preload, then step     Adapts with exponent 4 from the step-size
+size 4                                 packet's word, starting from the preloaded
+                                       taps. The 64QAM revision stays frozen.
+Reset                                  Exponent 8 and freeze 0. A write held in the
+                                       handover is dropped with the queue (section 8).
+=====================================  ================================================

@@ -7,6 +7,7 @@
 # no other.
 
 set ::eco_touched {}
+set ::eco_lost    {}
 set ::eco_used    {}
 set ::eco_log     {}
 
@@ -113,6 +114,9 @@ proc eco_connect {inst pin net} {
   if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
   set old [$iterm getNet]
   eco_touch $old
+  if {$old ne "NULL" && [lsearch -exact $::eco_lost [$old getName]] < 0} {
+    lappend ::eco_lost [$old getName]
+  }
 
   # Spares and their tie nets are dont_touch, which the database enforces on
   # every edit, so the marks are lifted around it and set again.
@@ -133,24 +137,40 @@ proc eco_connect {inst pin net} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The wires of every touched net are taken off and the nets routed again
-# between the given layers. Cells, fill and every other wire stay.
+# A net that lost a pin loses its wires and is routed again. A net that only
+# gained a pin keeps its wires, and the router adds the branch to the new
+# pin. Cells, fill and every other wire stay.
 proc eco_route {bottom top} {
   set block [ord::get_db_block]
-  foreach name $::eco_touched {
+  foreach name $::eco_lost {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+
+  # The router moves neighbours to clear its own faults, so every other
+  # signal net is marked special for the detailed route: its wires then stand
+  # as fixed shapes. The marks are taken off afterwards.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $::eco_touched [$net getName]] >= 0} { continue }
+    if {[$net getWire] eq "NULL"} { continue }
+    $net setSpecial
+    lappend held $net
+  }
+  eco_note "[llength $held] nets held during the detailed route"
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit 1800
+  foreach net $held { $net clearSpecial }
 }
 
 proc eco_write_record {path} {
   set file [open $path w]
   puts $file "# spares used"
   foreach name $::eco_used { puts $file "spare $name" }
-  puts $file "# nets whose pins changed, routed again"
-  foreach name $::eco_touched { puts $file "net $name" }
+  puts $file "# nets whose pins changed; those that lost a pin lost their wires"
+  foreach name $::eco_touched {
+    puts $file "net $name[expr {[lsearch -exact $::eco_lost $name] >= 0 ? " lost" : ""}]"
+  }
   puts $file "# edits"
   foreach line $::eco_log { puts $file "log $line" }
   close $file

@@ -9,7 +9,7 @@
 HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
 HANDOFF_CONFIGS   ?= signoff
-HANDOFF_REVISIONS ?= base qam64
+HANDOFF_REVISIONS ?= base qam64 c1
 HANDOFF_VERDICTS  ?= PASS
 HANDOFF_CPUS      ?= 0-7
 HANDOFF_THREADS   ?= 8
@@ -31,11 +31,15 @@ HANDOFF_LAYOUT_base_carrier  ?= build/carrier
 HANDOFF_LAYOUT_base_top      ?= build/top
 HANDOFF_LAYOUT_qam64_carrier ?= build/qam64/carrier
 HANDOFF_LAYOUT_qam64_top     ?= build/qam64/top
+HANDOFF_LAYOUT_c1_carrier    ?= build/c1/carrier
+HANDOFF_LAYOUT_c1_top        ?= build/c1/top
 
 HANDOFF_CONFIG_base_carrier  := icic_carrier
 HANDOFF_CONFIG_base_top      := icic_top
 HANDOFF_CONFIG_qam64_carrier := icic_carrier_qam64
 HANDOFF_CONFIG_qam64_top     := icic_top_qam64
+HANDOFF_CONFIG_c1_carrier    := icic_carrier_c1
+HANDOFF_CONFIG_c1_top        := icic_top_c1
 
 HANDOFF_TARGETS := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),handoff-$(revision)-$(level)))
 

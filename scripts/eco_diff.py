@@ -48,14 +48,25 @@ def split_net(text):
     return connections, routing
 
 
-def layers(routing):
-    """Metal and via layers that a routing statement uses."""
+def pieces(routing):
+    """The wire and via pieces of a routing statement, each with its layer."""
     found = set()
-    for token in re.findall(r"\b(M\d+|V\d+|[A-Za-z0-9_]*VIA[A-Za-z0-9_]*|V\d+_\S*)\b", routing):
-        found.add(token)
-    metals = {t for t in found if re.fullmatch(r"M\d+", t)}
-    vias = {t for t in found if not re.fullmatch(r"M\d+", t)}
-    return metals, vias
+    for piece in re.split(r"\s+NEW\s+", re.sub(r"^\+ (ROUTED|FIXED|COVER)\s+", "", routing.strip().rstrip(";").strip())):
+        piece = " ".join(piece.split())
+        if piece:
+            found.add(piece)
+    return found
+
+
+def piece_layers(piece):
+    """The metal of a piece, and the cut of each via it names."""
+    words = piece.split()
+    result = {words[0]} if re.fullmatch(r"M\d+", words[0]) else set()
+    for word in words[1:]:
+        match = re.match(r"(?:VIA|V)(\d)(\d)", word, re.IGNORECASE)
+        if match:
+            result.add(f"V{min(int(match.group(1)), int(match.group(2)))}")
+    return result
 
 
 def main():
@@ -81,9 +92,9 @@ def main():
             rewired.append(name)
         if before[1] != after[1]:
             rerouted.append(name)
-            for routing in (before[1], after[1]):
-                for metal in layers(routing)[0]:
-                    metals_changed[metal] += 1
+            for piece in pieces(before[1]) ^ pieces(after[1]):
+                for layer in piece_layers(piece):
+                    metals_changed[layer] += 1
 
     allowed = set()
     if args.allowed:
@@ -95,13 +106,13 @@ def main():
         "nets_rewired": len(rewired),
         "nets_rerouted": len(rerouted),
         "rerouted_outside_change": len(outside),
-        "metals_touched": dict(sorted(metals_changed.items())),
+        "layers_changed": dict(sorted(metals_changed.items())),
         "rewired": rewired,
         "rerouted": rerouted,
         "outside": outside,
     }
     print(f"nets rewired {len(rewired)}, rerouted {len(rerouted)}, outside the change {len(outside)}")
-    print("metal layers in rerouted nets: " + (", ".join(f"{k} {v}" for k, v in sorted(metals_changed.items())) or "none"))
+    print("pieces changed by layer: " + (", ".join(f"{k} {v}" for k, v in sorted(metals_changed.items())) or "none"))
     for name in rerouted:
         print(f"  rerouted {name}{'' if name in allowed or not args.allowed else '  (not in the change)'}")
     if args.json:

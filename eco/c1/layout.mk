@@ -1,0 +1,98 @@
+# ============================================================================
+# layout.mk : change C1 in metal only on the 64QAM revision's layouts
+# ============================================================================
+# Each level starts from the revision's routed database with spares and
+# rewires spares by query. Cells, fill and the grid stay; only the nets whose
+# pins change are routed again.
+C1_BUILD         ?= $(BUILD)/c1
+C1_CARRIER       := $(C1_BUILD)/carrier
+C1_TOP           := $(C1_BUILD)/top
+C1_START_CARRIER ?= $(QAM64_CARRIER)
+C1_START_TOP     ?= $(QAM64_TOP)
+C1_CORNERS       := slow typical fast
+
+# The change's nets are routed on M2 to M4 at both levels, so M5 and above
+# keep their masks.
+C1_LAYERS_carrier ?= M2 M4
+C1_LAYERS_top     ?= M2 M4
+C1_CARRIER_VIEWS := $(foreach corner,$(C1_CORNERS),$(C1_CARRIER)/views/icic_carrier_$(corner).lib)
+C1_TOP_VIEWS     := $(foreach corner,$(C1_CORNERS),$(C1_TOP)/views/icic_top_$(corner).lib)
+
+.PHONY: c1-layout c1-carrier c1-top c1-diff
+
+c1-layout:  c1-carrier c1-top
+c1-carrier: $(C1_CARRIER)/final.gds $(C1_CARRIER_VIEWS)
+c1-top:     $(C1_TOP)/final.gds $(C1_TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+C1_CARRIER_ENV = CARRIER_BUILD=$(abspath $(C1_CARRIER)) \
+                 CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
+                 CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE))
+
+$(C1_CARRIER)/10_metal_eco.odb: $(C1_START_CARRIER)/8_route.odb eco/c1/carrier.tcl flow/eco_metal.tcl \
+                                $(CARRIER_FLOW)/10_metal_eco.tcl $(CARRIER_FLOW)/settings.tcl
+	@mkdir -p $(C1_CARRIER)/logs
+	$(C1_CARRIER_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/carrier.tcl) ECO_LAYERS='$(C1_LAYERS_carrier)' \
+	  taskset -c $(CARRIER_CPUS) $(PNR) -exit $(CARRIER_FLOW)/10_metal_eco.tcl \
+	  > $(C1_CARRIER)/logs/10_metal_eco.log 2>&1 || { tail -20 $(C1_CARRIER)/logs/10_metal_eco.log; exit 1; }
+
+$(C1_CARRIER)/final.def: $(C1_CARRIER)/10_metal_eco.odb
+	cp $(C1_CARRIER)/10_metal_eco.def $@
+
+$(C1_CARRIER)/final.gds: $(C1_CARRIER)/final.def $(CARRIER_FLOW)/gds.py
+	klayout -zz -r $(CARRIER_FLOW)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  > $(C1_CARRIER)/logs/gds.log 2>&1 || { tail -20 $(C1_CARRIER)/logs/gds.log; exit 1; }
+
+$(C1_CARRIER)/views/icic_carrier_%.lib: $(C1_CARRIER)/10_metal_eco.odb $(CARRIER_FLOW)/9_views.tcl
+	$(C1_CARRIER_ENV) CARRIER_VIEW_STAGE=10_metal_eco CARRIER_CORNER=$* taskset -c $(CARRIER_CPUS) \
+	  $(PNR) -exit $(CARRIER_FLOW)/9_views.tcl \
+	  > $(C1_CARRIER)/logs/9_views_$*.log 2>&1 || { tail -20 $(C1_CARRIER)/logs/9_views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+C1_TOP_ENV = TOP_BUILD=$(abspath $(C1_TOP)) \
+             TOP_NETLIST=$(abspath $(QAM64_SYNTH)/build/synth/icic_top/synth.v) \
+             TOP_SDC=$(abspath $(TOP_SDC)) \
+             TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
+             CARRIER_LEF=$(abspath $(C1_CARRIER)/views/icic_carrier.lef) \
+             CARRIER_VIEW_DIR=$(abspath $(C1_CARRIER)/views)
+
+$(C1_TOP)/10_metal_eco.odb: $(C1_START_TOP)/8_eco.odb eco/c1/top.tcl flow/eco_metal.tcl \
+                            $(TOP_FLOW)/10_metal_eco.tcl $(TOP_FLOW)/settings.tcl $(C1_CARRIER_VIEWS)
+	@mkdir -p $(C1_TOP)/logs
+	$(C1_TOP_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/top.tcl) ECO_LAYERS='$(C1_LAYERS_top)' \
+	  taskset -c $(TOP_CPUS) $(PNR) -exit $(TOP_FLOW)/10_metal_eco.tcl \
+	  > $(C1_TOP)/logs/10_metal_eco.log 2>&1 || { tail -20 $(C1_TOP)/logs/10_metal_eco.log; exit 1; }
+
+$(C1_TOP)/final.def: $(C1_TOP)/10_metal_eco.odb
+	cp $(C1_TOP)/10_metal_eco.def $@
+
+$(C1_TOP)/final.gds: $(C1_TOP)/final.def $(TOP_FLOW)/gds.py $(C1_CARRIER)/final.gds
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd carrier_lef=$(C1_CARRIER)/views/icic_carrier.lef -rd carrier_gds=$(C1_CARRIER)/final.gds \
+	  > $(C1_TOP)/logs/gds.log 2>&1 || { tail -20 $(C1_TOP)/logs/gds.log; exit 1; }
+
+$(C1_TOP)/views/icic_top.lef: $(C1_TOP)/views/icic_top_slow.lib
+
+$(C1_TOP)/views/icic_top_%.lib: $(C1_TOP)/10_metal_eco.odb $(TOP_FLOW)/9_views.tcl
+	@mkdir -p $(C1_TOP)/logs
+	$(C1_TOP_ENV) TOP_VIEW_STAGE=10_metal_eco TOP_CORNER=$* taskset -c $(TOP_CPUS) \
+	  $(PNR) -exit $(TOP_FLOW)/9_views.tcl \
+	  > $(C1_TOP)/logs/9_views_$*.log 2>&1 || { tail -20 $(C1_TOP)/logs/9_views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+# Each level's nets routed again are compared with the change's own list:
+# a net outside it fails the check.
+c1-diff: $(C1_CARRIER)/final.def $(C1_TOP)/final.def
+	for level in carrier top; do \
+	  start=$(C1_START_CARRIER); [ $$level = top ] && start=$(C1_START_TOP); \
+	  sed -n 's/^net \([^ ]*\).*/\1/p' $(C1_BUILD)/$$level/reports/10_metal_eco.record > $(C1_BUILD)/$$level/reports/touched.txt; \
+	  python3 scripts/eco_diff.py $$start/final.def $(C1_BUILD)/$$level/final.def \
+	    --allowed $(C1_BUILD)/$$level/reports/touched.txt --json $(C1_BUILD)/$$level/reports/eco_diff.json \
+	    || exit 1; \
+	done
