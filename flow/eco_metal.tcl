@@ -11,6 +11,10 @@ set ::eco_lost    {}
 set ::eco_used    {}
 set ::eco_log     {}
 
+# Spares that a change must not take, such as one whose output pin the base
+# layers' wires have shut in (the router's DRT-0073).
+set ::eco_avoid [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : ""}]
+
 proc eco_note {text} {
   lappend ::eco_log $text
   puts "eco: $text"
@@ -78,6 +82,7 @@ proc spare_take {kind x y} {
     if {![string match spare_* [$inst getName]]} { continue }
     if {![string match "${kind}_*" [[$inst getMaster] getName]]} { continue }
     if {[lsearch -exact $::eco_used [$inst getName]] >= 0 || ![spare_free $inst]} { continue }
+    if {[lsearch -exact $::eco_avoid [$inst getName]] >= 0} { continue }
     lassign [eco_center $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -89,6 +94,46 @@ proc spare_take {kind x y} {
   lappend ::eco_used [$best getName]
   set microns [[ord::get_db_tech] getDbUnitsPerMicron]
   eco_note [format "spare %s (%s) at %.1f um from its point" [$best getName] $kind [expr {double($best_distance) / $microns}]]
+  return $best
+}
+
+# Free spares of the given masters, all from the one cluster nearest to a
+# point that holds them all, so that the gates of one part stand together.
+proc spare_group {kinds x y} {
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} { continue }
+    if {[lsearch -exact $::eco_used [$inst getName]] >= 0 || [lsearch -exact $::eco_avoid [$inst getName]] >= 0} { continue }
+    if {![spare_free $inst]} { continue }
+    dict lappend clusters $cluster $inst
+  }
+  set best ""
+  set best_distance 0
+  dict for {cluster insts} $clusters {
+    set pick {}
+    set left $insts
+    foreach kind $kinds {
+      set index -1
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        if {[string match "${kind}_*" [[[lindex $left $i] getMaster] getName]]} { set index $i; break }
+      }
+      if {$index < 0} { set pick ""; break }
+      lappend pick [lindex $left $index]
+      set left [lreplace $left $index $index]
+    }
+    if {$pick eq ""} { continue }
+    lassign [eco_middle $pick] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $pick
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no cluster holds $kinds" }
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst $best { lappend ::eco_used [$inst getName] }
+  eco_note [format "spares %s at %.1f um from their point" [lmap inst $best { $inst getName }] \
+    [expr {double($best_distance) / $microns}]]
   return $best
 }
 
@@ -140,7 +185,7 @@ proc eco_connect {inst pin net} {
 # A net that lost a pin loses its wires and is routed again. A net that only
 # gained a pin keeps its wires, and the router adds the branch to the new
 # pin. Cells, fill and every other wire stay.
-proc eco_route {bottom top} {
+proc eco_route {bottom top drc} {
   set block [ord::get_db_block]
   foreach name $::eco_lost {
     set net [$block findNet $name]
@@ -159,7 +204,8 @@ proc eco_route {bottom top} {
     lappend held $net
   }
   eco_note "[llength $held] nets held during the detailed route"
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit 1800
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit 1800 \
+    -output_drc $drc
   foreach net $held { $net clearSpecial }
 }
 

@@ -74,6 +74,11 @@ qam64_function() {
     --out build/ci/so-carrier64-function || status=1
   taskset -c $QAM64_CPUS signoff run signoff/icic_top_qam64.toml --only design,bench,mutants -j 4 \
     --out build/ci/so-top64-function || status=1
+  make c1-src || return 1
+  taskset -c $QAM64_CPUS signoff run signoff/icic_carrier_c1.toml --only design,bench,mutants -j 4 \
+    --out build/ci/so-carrier-c1-function || status=1
+  taskset -c $QAM64_CPUS signoff run signoff/icic_top_c1.toml --only design,bench,mutants -j 4 \
+    --out build/ci/so-top-c1-function || status=1
   return $status
 }
 
@@ -84,7 +89,14 @@ qam64_layout() {
     --slack build/qam64/carrier/reports/8_route.slack --drc build/qam64/carrier/reports/8_route.drc \
     --def build/qam64/carrier/8_route.def &&
   python3 scripts/check_flow.py --level top64 \
-    --slack build/qam64/top/reports/8_eco.slack --drc build/qam64/top/reports/8_eco.drc
+    --slack build/qam64/top/reports/8_eco.slack --drc build/qam64/top/reports/8_eco.drc &&
+  make c1-synth SYNTH_CPUS=$QAM64_LAYOUT_CPUS &&
+  make c1-layout CARRIER_CPUS=$QAM64_LAYOUT_CPUS TOP_CPUS=$QAM64_LAYOUT_CPUS &&
+  python3 scripts/check_flow.py --level carrier-c1 \
+    --slack build/c1/carrier/reports/10_metal_eco.slack --drc build/c1/carrier/reports/10_metal_eco.drc &&
+  python3 scripts/check_flow.py --level top-c1 \
+    --slack build/c1/top/reports/10_metal_eco.slack --drc build/c1/top/reports/10_metal_eco.drc &&
+  make c1-diff c1-diff-selftest
 }
 
 # ----------------------------------------------------------------------------
@@ -158,6 +170,7 @@ wait_step qam64-function
 wait_step qam64-layout
 step qam64-frozen     make check-frozen FROZEN_CARRIER_BASE=build/carrier/8_route.def \
                         FROZEN_TOP_BASE=build/top/8_eco.def
+step c1-equivalence   make c1-equiv-carrier c1-equiv-top
 
 # ----------------------------------------------------------------------------
 # Summary

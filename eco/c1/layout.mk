@@ -15,10 +15,13 @@ C1_CORNERS       := slow typical fast
 # keep their masks.
 C1_LAYERS_carrier ?= M2 M4
 C1_LAYERS_top     ?= M2 M4
+
+# Spares whose output the base layers' wires shut in at the top.
+C1_AVOID_top      ?= spare_13_nor2x1_1
 C1_CARRIER_VIEWS := $(foreach corner,$(C1_CORNERS),$(C1_CARRIER)/views/icic_carrier_$(corner).lib)
 C1_TOP_VIEWS     := $(foreach corner,$(C1_CORNERS),$(C1_TOP)/views/icic_top_$(corner).lib)
 
-.PHONY: c1-layout c1-carrier c1-top c1-diff
+.PHONY: c1-layout c1-carrier c1-top c1-diff c1-diff-selftest
 
 c1-layout:  c1-carrier c1-top
 c1-carrier: $(C1_CARRIER)/final.gds $(C1_CARRIER_VIEWS)
@@ -63,7 +66,7 @@ C1_TOP_ENV = TOP_BUILD=$(abspath $(C1_TOP)) \
 $(C1_TOP)/10_metal_eco.odb: $(C1_START_TOP)/8_eco.odb eco/c1/top.tcl flow/eco_metal.tcl \
                             $(TOP_FLOW)/10_metal_eco.tcl $(TOP_FLOW)/settings.tcl $(C1_CARRIER_VIEWS)
 	@mkdir -p $(C1_TOP)/logs
-	$(C1_TOP_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/top.tcl) ECO_LAYERS='$(C1_LAYERS_top)' \
+	$(C1_TOP_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/top.tcl) ECO_LAYERS='$(C1_LAYERS_top)' ECO_AVOID='$(C1_AVOID_top)' \
 	  taskset -c $(TOP_CPUS) $(PNR) -exit $(TOP_FLOW)/10_metal_eco.tcl \
 	  > $(C1_TOP)/logs/10_metal_eco.log 2>&1 || { tail -20 $(C1_TOP)/logs/10_metal_eco.log; exit 1; }
 
@@ -96,3 +99,13 @@ c1-diff: $(C1_CARRIER)/final.def $(C1_TOP)/final.def
 	    --allowed $(C1_BUILD)/$$level/reports/touched.txt --json $(C1_BUILD)/$$level/reports/eco_diff.json \
 	    || exit 1; \
 	done
+
+# The record check must fail when a net that the change routed is left off
+# its list.
+c1-diff-selftest: $(C1_CARRIER)/final.def
+	@mkdir -p $(C1_BUILD)/bad
+	sed -n 's/^net \([^ ]*\).*/\1/p' $(C1_CARRIER)/reports/10_metal_eco.record | tail -n +2 > $(C1_BUILD)/bad/touched.txt
+	! python3 scripts/eco_diff.py $(C1_START_CARRIER)/final.def $(C1_CARRIER)/final.def \
+	  --allowed $(C1_BUILD)/bad/touched.txt > $(C1_BUILD)/bad/diff.txt
+	grep -E '^FAIL  eco_diff' $(C1_BUILD)/bad/diff.txt
+	@echo "PASS  eco_diff fails on a net left off the change's list"

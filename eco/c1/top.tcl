@@ -7,7 +7,7 @@
 #   config_address[0]' = a0 | (~a3 & ~a1 & a2 & d3 & d2 & d1 & d0)
 # with a and d the stage's address and data, which the D inputs of the
 # configuration registers carry in true polarity beside them under the
-# partition. Each carrier takes one cluster's gates:
+# partition. Each carrier takes its gates from one cluster:
 #   pair  = NOR2(a3, a1)       high = NAND2(d3, d2)      low = NAND3(d1, d0, a2)
 #   data  = NOR2(high, low)    keep = AOI21(pair, data, a0)   D' = INV(keep)
 
@@ -20,12 +20,7 @@ foreach carrier {1 2 3 4} {
   set target [lindex $address 0]
 
   lassign [eco_middle [concat $address $data]] x y
-  set pair  [spare_take NOR2x1  $x $y]
-  set high  [spare_take NAND2x1 $x $y]
-  set low   [spare_take NAND3x1 $x $y]
-  set both  [spare_take NOR2x1  $x $y]
-  set keep  [spare_take AOI21x1 $x $y]
-  set flip  [spare_take INVx2   $x $y]
+  lassign [spare_group {NOR2x1 NAND2x1 NAND3x1 NOR2x1 AOI21x1 INVx2} $x $y] pair high low both keep flip
 
   eco_connect $pair A $a3
   eco_connect $pair B $a1

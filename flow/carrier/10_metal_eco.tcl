@@ -24,7 +24,8 @@ lassign [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "$min_laye
 set_routing_layers -signal $bottom-$top
 global_route -start_incremental
 source $::env(ECO_CHANGE)
-eco_route $min_layer $max_layer
+file mkdir $build_dir/reports
+eco_route $min_layer $max_layer $build_dir/reports/10_metal_eco.drc
 
 save_stage 10_metal_eco
 file mkdir $build_dir/reports
@@ -50,4 +51,4 @@ foreach name $::eco_touched {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv
 check_wiring
-drt::check_drc -output_file $rpt.drc
+drt::check_drc -output_file $rpt.check_drc

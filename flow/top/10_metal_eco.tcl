@@ -28,7 +28,8 @@ lassign [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : [split $si
 set_routing_layers -signal $bottom-$top -clock $clock_layers
 global_route -start_incremental
 source $::env(ECO_CHANGE)
-eco_route {*}[split $signal_layers -]
+file mkdir $build/reports
+eco_route {*}[split $signal_layers -] $build/reports/10_metal_eco.drc
 
 save_stage 10_metal_eco
 file mkdir $build/reports
@@ -54,4 +55,4 @@ foreach name $::eco_touched {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv
 check_wiring
-drt::check_drc -output_file $rpt.drc
+drt::check_drc -output_file $rpt.check_drc
