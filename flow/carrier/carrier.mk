@@ -18,7 +18,7 @@ CARRIER_LEF     := $(CARRIER_BUILD)/views/icic_carrier.lef
 CARRIER_PICTURE := doc/images/icic_carrier_placed.png
 CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
-SPARES          ?= 0
+SPARES          ?= 1
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \

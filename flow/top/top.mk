@@ -20,11 +20,11 @@ TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
                $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/icic_top_$(corner).lib)
 TOP_PICTURE := doc/images/icic_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
-SPARES      ?= 0
+SPARES      ?= 1
 
 # Release 1.2's routed repair derates late clock wires by 1.21 (Run Record:
 # Hold Path of Release 1.1). Empty keeps release 1.1's repair.
-TOP_CLOCK_WIRE_DERATE ?=
+TOP_CLOCK_WIRE_DERATE ?= 1.21
 
 # The base top holds its registers at their places in release 1.0's placed
 # top, mapped into this outline: laid out unseeded, the same netlist moved
