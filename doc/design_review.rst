@@ -334,7 +334,7 @@ sign-off pending list.
 |      | later than the midpoint.                 |          | extraction still reads a group up to 3.7   |                                |                  |
 |      |                                          |          | ps off sign-off's.                         |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H1   | The top part of C1 misses setup at SS in | high     | No arrangement of spares mends it, because | Setup in ``func`` at SS of the | run pending      |
+| H1   | The top part of C1 misses setup at SS in | high     | No arrangement of spares mends it, because | Setup in ``func`` at SS of the | covered          |
 |      | any netlist form. Accept already carries |          | pop alone arrives after the time that      | C1 top, and the same netlist   |                  |
 |      | the revision top's worst path, 12.3 ps   |          | accept needs and the change may not add or | timing of the rule that        |                  |
 |      | into                                     |          | resize cells. The top part of C1 is        | replaces it on the revision's  |                  |
@@ -358,7 +358,7 @@ sign-off pending list.
 |      | takes queue 4's handover gate from 32.3  |          |                                            |                                |                  |
 |      | to 16.8 ps.                              |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H2   | The change's netlist form names nets     | medium   | Each copy is mapped from its register      | Equivalence of both C1 levels  | run pending      |
+| H2   | The change's netlist form names nets     | medium   | Each copy is mapped from its register      | Equivalence of both C1 levels  | closed           |
 |      | that synthesis did not keep. No queue    |          | names and the cells that they drive, and   | to the patched RTL (sign-off's |                  |
 |      | has a push net, and each copy is built   |          | the record gives each copy's form. The     | ``equiv`` and ``rtl``, and the |                  |
 |      | differently. Accept is an OAI211 with    |          | planned form equals the RTL for all 16     | project's equivalence run).    |                  |
@@ -378,7 +378,7 @@ sign-off pending list.
 |      | to ``step[47]``, and every flop has QN   |          |                                            |                                |                  |
 |      | only.                                    |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H3   | A reconnection changes M1 and the layers | low      | Nets that only gain a load keep their      | ``frozen`` (``layers`` and     | run pending      |
+| H3   | A reconnection changes M1 and the layers | low      | Nets that only gain a load keep their      | ``frozen`` (``layers`` and     | open in part     |
 |      | of the touched nets. Every cell pin is   |          | wires, and the new connections and the     | ``base_layers``) in both C1    |                  |
 |      | on M1, and each net lands on it with a   |          | touched tie nets are routed on M2 to M4.   | sign-off configurations.       |                  |
 |      | VIA12 that the DEF records on M1 (``NEW  |          | The [frozen] layers are V4 to M6 in the    |                                |                  |
@@ -395,7 +395,7 @@ sign-off pending list.
 |      | M6, so a held M8, V8 or M9 holds nothing |          |                                            |                                |                  |
 |      | there.                                   |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H4   | The top part of C1 misses setup at SS in | high     | The decode reads the D nets of each        | Setup in ``func`` at SS and    | run pending      |
+| H4   | The top part of C1 misses setup at SS in | high     | The decode reads the D nets of each        | Setup in ``func`` at SS and    | covered          |
 |      | carrier 4 and breaks the slew and        |          | carrier's eight configuration registers,   | hold at FF of the C1 top, its  |                  |
 |      | capacitance limits. The mapping decodes  |          | which carry the stage registers' values in | electrical check (slew and     |                  |
 |      | each carrier beside the mean place of    |          | true polarity (one or three inverters from | capacitance), and ``frozen``   |                  |
@@ -431,7 +431,7 @@ sign-off pending list.
 |      | change, so the held layers that H3 gives |          |                                            |                                |                  |
 |      | the top fail.                            |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H5   | The partition part of C1 misses setup at | high     | ``config_*`` get an input budget of their  | Setup in ``func`` at SS and    | run pending      |
+| H5   | The partition part of C1 misses setup at | high     | ``config_*`` get an input budget of their  | Setup in ``func`` at SS and    | covered          |
 |      | SS against the partition's budget of 400 |          | own as inputs from a top register, which   | hold at FF of the C1 partition |                  |
 |      | ps on ``config_*``. Those paths keep     |          | the Constraints document derives as 190 ps | with the port budgets of its   |                  |
 |      | only +48.2 ps at ``u_config.freeze`` and |          | (section 4.3), for example 250 ps as       | sign-off configuration, and    |                  |
@@ -457,7 +457,7 @@ sign-off pending list.
 |      | release 1.1), decoded beside the port    |          |                                            |                                |                  |
 |      | buffers, reads -49.7 and -35.6 ps.       |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H6   | Under the second form a step-size packet | medium   | The specification states the new rule as a | The change's testbench runs at | run pending      |
+| H6   | Under the second form a step-size packet | medium   | The specification states the new rule as a | The change's testbench runs at | covered          |
 |      | of 0 to 14 ends a freeze, which it never |          | change of the freeze packet (sections 4.1  | both levels, compared word by  |                  |
 |      | did. In the top testbench's ``packets``  |          | and 6.4 and the change's own section),     | word with the patched model,   |                  |
 |      | run carrier 2 gets freeze 1 and, 70      |          | with the freeze, preload and step sequence | and seen to fail on the 64QAM  |                  |
@@ -472,7 +472,7 @@ sign-off pending list.
 |      | later loses the freeze at the step       |          |                                            |                                |                  |
 |      | packet in the same way.                  |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H7   | The rule that a step exponent of 15      | medium   | The specification says that exponent 15    | The change's test, seen to     | run pending      |
+| H7   | The rule that a step exponent of 15      | medium   | The specification says that exponent 15    | The change's test, seen to     | covered          |
 |      | stops adaptation adds nothing that the   |          | already updates no tap, and states as the  | fail on the 64QAM revision and |                  |
 |      | ports show, because the 64QAM revision   |          | change what is seen at the ports: a step   | to pass on C1, at both levels. |                  |
 |      | already updates no tap at 15. The LMS    |          | 15 is taken as freeze 1, the exponent in   |                                |                  |
@@ -491,7 +491,7 @@ sign-off pending list.
 |      | freeze 0's word, an exponent that the    |          |                                            |                                |                  |
 |      | host did not send last.                  |          |                                            |                                |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| H8   | The top's clusters do not reach every    | low      | The plan states the reach that the top's   | ``reports/spares.rpt`` of the  | run pending      |
+| H8   | The top's clusters do not reach every    | low      | The plan states the reach that the top's   | ``reports/spares.rpt`` of the  | covered          |
 |      | cell within about 20 um, as the spare    |          | points give, or the north channel takes    | top with spares, and the       |                  |
 |      | plan states (Spare Cells, section 3).    |          | four points over each partition like the   | timing of each change's        |                  |
 |      | From release 1.1's placement and the     |          | south channel. Each candidate change is    | candidates.                    |                  |

@@ -210,10 +210,12 @@ base top  78        0            +5.3        +9.5        runs 105, 109
 Sign-off read the base top at +6.8 ps of setup (SS) and +1.2 ps of hold
 (FF), the revision's top at +12.3 ps and +5.4 ps, and flat timing across
 both levels gave the same worst figures (+6.8 and +1.2 ps for the base,
-+12.3 and +5.4 ps for the revision). The base top's hold is thin: its
-routed repair read the same path 8 ps better on its own extraction, within
-the 10 ps that Run Record: Port Registers as the Flow and Sign-off Read Them
-measured between the two extractions. Port skew fell to 15.1 ps and
++12.3 and +5.4 ps for the revision). The base top's hold is thin. Its
+routed repair read its worst hold at +9.5 ps, on another path, and read
+the path that sign-off found (queue entry to handover stage) at +14.4 ps,
+13.2 ps better than sign-off, all of it in the capture clock's trunk (Run
+Record: Hold Path of Release 1.1; an earlier version of this paragraph
+gave 8 ps on the same path). Port skew fell to 15.1 ps and
 18.0 ps at the tops, against 32.0 ps and 32.9 ps in release 1.0.
 
 7. Not done
