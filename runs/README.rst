@@ -124,6 +124,16 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 108  top64      sign-off, recorded      +12.3    0        +5.4     20,445   --        0     766.4 mW    709c273, outline_1_1.rst
 109  top        release sign-off, PASS  +6.8     0        +1.2     20,423   --        0     731.1 mW    6d27e94, outline_1_1.rst
 110  top64      release sign-off, PASS  +12.3    0        +5.4     20,445   --        0     766.4 mW    6d27e94, outline_1_1.rst
+111  carrier64  layout, config 250 ps   +12.2    0        +7.5     73,798   0         0     67.0% util  0bf60c2, spares_1_2.rst
+112  carrier64  whole sign-off, FAIL    --       --       --       74,234   0         0     66.5% util  89d0784, spares_1_2.rst
+113  carrier64  layout, slew repair     +6.2     0        +6.3     74,234   0         0     66.6% util  6a0b0e2, spares_1_2.rst
+114  tops       layout with spares      +15.6    0        +11.7    20,423   60, 91    0     --          6a0b0e2, spares_1_2.rst
+115  carrier    sign-off, recorded      +13.6    0        +6.0     62,729   0         0     58.5% util  905d1c7, spares_1_2.rst
+116  carrier64  sign-off, recorded      +15.1    0        +3.3     74,234   0         0     66.6% util  905d1c7, spares_1_2.rst
+117  carrierC1  sign-off, recorded      +13.5    0        +3.3     75,833   --        0     5 nets      905d1c7, c1_eco.rst
+118  top        sign-off, recorded      +22.4    0        +7.9     20,423   60        0     732.4 mW    905d1c7, spares_1_2.rst
+119  top64      sign-off, recorded      +22.2    0        +13.7    20,445   91        0     770.4 mW    905d1c7, spares_1_2.rst
+120  topC1      sign-off, recorded      C1TS     0        C1TH     20,447   --        0     60 nets     905d1c7, c1_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -183,7 +193,16 @@ seeded base top's wire length and the revision top's cell area had moved
 more than 2% from them. Runs 107 and 108 recorded the figures of those
 layouts (``--record``, each in a folder of its own), and runs 109 and 110
 repeated the two release runs on the same build after that record was
-committed.
+committed. Runs 111 to 120 are release 1.2's base layers with spare cells
+and change C1: run 111 the 64QAM partition with a 250 ps budget on
+``config_*``, whose new netlist took 1,220 more hold buffers; run 112 its
+first sign-off with release 1.1's budget, stopped after ``electrical``
+failed on a clock gate enable's slew; run 113 the same partition with the
+routing stage's slew repair; run 114 both tops (overflow 60 and 91, against
+78 and 92 in release 1.1). Runs 115 to 120 are whole sign-offs with
+``--record`` of the six configurations on one working build. "carrierC1"
+and "topC1" are change C1's levels; their last column gives the nets that
+the change routed again. Hold in run 111 is the flow's figure at FF.
 
 2. Records
 ==========
@@ -215,4 +234,7 @@ Record                         Subject
 ``qam64_eco.rst``              the 64QAM revision as an ECO in the frozen floorplan, and its sign-off
 ``outline_1_1.rst``            the outline of release 1.1, the cause, attempts and sign-off
 ``port_skew.rst``              the port registers as the flow and sign-off read them
+``hold_path_1_1.rst``          the base top's hold path at FF in release 1.1 and the routed repair's clock wire derate
+``spares_1_2.rst``             release 1.2's base layers with spare cells at both levels of both revisions
+``c1_eco.rst``                 change C1 in metal only on spare cells, its two forms and the routing of its nets alone
 =============================  ============================================================

@@ -168,3 +168,16 @@ sign-off's parasitics no longer fit the nets that it changed, so its
 figures are not used. TT was not read, and the partition's flow is
 unchanged. Run Record: Outline of Release 1.1, section 6, says the repair
 read the same path 8 ps better; it read it 13.2 ps better.
+
+7. Outcome in release 1.2
+=========================
+
+Release 1.2's tops were laid out with the derate (runs 114, 118, 119).
+Sign-off read the base top's worst hold at FF at +7.9 ps, from queue 4's
+entry to its handover stage (``u_queue4.gen_entry[7].data[87]`` to
+``u_handover4.stage_data[87]``), and the 64QAM top's at +13.7 ps. Setup
+stayed at +22.4 and +22.2 ps at SS. The cost was far above the estimate of
+section 5: the repair inserted 8,343 hold buffers in the base top's first
+layout, and the final tops hold 18,505 and 8,656 hold cells (7,503 and
+6,737 in release 1.1). The base top's drop rose from 1.38% and 1.41% to
+1.60% and 1.70% of VDD and VSS, inside its 2%.
