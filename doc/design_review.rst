@@ -599,3 +599,21 @@ which is argued and not proved.
 
 R13 rests on the cell counts of the synthesis run record and the
 partition's 62,729 cells at sign-off.
+
+H1 to H8 rest on release 1.2's layouts with spare cells and on change C1's
+second form. H1 and H2 are closed with the first form, whose queue rule no
+spare arrangement could time. H4 and H5 are covered by the whole sign-off
+of C1's levels: the top's decode beside the configuration registers and
+the partition's one NOR2 on the existing write decode left setup at
++19.7 ps and +13.5 ps at SS and hold at +13.7 ps and +3.3 ps at FF (runs
+120 and 117), with the input budget of ``config_*`` at 400 ps. H3 is open
+in part. Nets that only gain a pin keep their wires, and every other net is
+held during the detailed route, so only the change's nets are routed again
+(5 in the partition, 60 at the top, ``make c1-diff``). The router still
+lays each touched net again whole, and those nets ran on every signal
+layer of the partition, so the partition holds no layer; the top holds V7
+to M9, which sign-off's ``frozen`` check found unchanged. H6 and H7 are in
+the specification, section 14, and the change's tests ``step_freeze`` and
+``step_packet`` fail on the revision and pass with C1. H8 is covered by four
+north clusters over each partition and by the reach in Spare Cells, section
+3, which ``scripts/spare_reach.py`` measures on the routed layouts.

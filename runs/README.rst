@@ -133,7 +133,7 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 117  carrierC1  sign-off, recorded      +13.5    0        +3.3     75,833   --        0     5 nets      905d1c7, c1_eco.rst
 118  top        sign-off, recorded      +22.4    0        +7.9     20,423   60        0     732.4 mW    905d1c7, spares_1_2.rst
 119  top64      sign-off, recorded      +22.2    0        +13.7    20,445   91        0     770.4 mW    905d1c7, spares_1_2.rst
-120  topC1      sign-off, recorded      C1TS     0        C1TH     20,447   --        0     60 nets     905d1c7, c1_eco.rst
+120  topC1      sign-off, recorded      +19.7    0        +13.7    20,447   --        0     60 nets     905d1c7, c1_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
