@@ -215,7 +215,9 @@ choice are listed in the Run Record: Outline of Release 1.1, section 3.
 In the outline of section 2 the routed 64QAM revision of release 1.1
 reads 65.9% and the routed base 58.4% by the project's utilization script
 (``scripts/targets.py utilization`` on each ``final.def``), and the base's
-miss is listed as pending.
+miss is listed as pending. With release 1.2's spare cells (28 clusters,
+66.1 um2) they read 66.6% and 58.5% (Run Record: Base Layers With Spare
+Cells, Release 1.2).
 
 Release 1.0 used 2096 sites by 672 rows (die 115.344 x 183.600 um), where
 the base routed at 56.2% and the revision at 63.3%, and it is rebuilt from

@@ -721,9 +721,10 @@ the routed layouts in it are listed in the following table.
 ================  ===========  =======================================  ===========
 Revision          Target       Measured                                 State
 ================  ===========  =======================================  ===========
-Base              near 61%     58.4%, routed                            measured
-64QAM             65.5 to      65.9%, routed in the base's floorplan    measured
-                  66.5%
+Base              near 61%     58.5% routed with spares, 58.2%          open
+                               without them
+64QAM             65.5 to      66.6% routed with spares, 66.3%          open
+                  66.5%        without them (65.9% in release 1.1)
 ================  ===========  =======================================  ===========
 
 The RTL of the base revision is frozen at commit ebde390, with line
@@ -744,7 +745,10 @@ outline. The partition of 2072 sites by 654 rows puts the revision at
 65.9% and the base at 58.4% (Run Record: Outline of Release 1.1,
 section 3). The top's die, channels and pins follow from the frozen
 outline. The project's utilization check reads "near 61%" as 59 to 63%,
-fails the base revision on it, and the miss is listed as pending.
+fails the base revision on it, and the miss is listed as pending. From
+release 1.2 the base layers hold spare cells, which take 0.33% of the core
+(Inter-Carrier Interference Canceller: Spare Cells), and put the 64QAM
+revision 0.1% above its band; that miss is listed as pending too.
 
 12.4 Layers
 -----------
