@@ -57,9 +57,13 @@ levels (`eco/c1/`, [runs/c1_eco.rst](runs/c1_eco.rst)).
   (outline, pins, pin order, V7 to M9) and C1's against the revision
   (`base_layers`, pins, pin order, outline, and V7 to M9 at the top: no
   cell added, removed, moved or resized, 5 and 60 nets routed again);
-  equivalence of C1's levels to its patched RTL (`make c1-equiv-carrier
-  c1-equiv-top`); the base top's hold at FF, +7.9 ps where release 1.1 kept
-  +1.2 ps.
+  equivalence of both revisions and of C1 to their RTL (`make equiv
+  qam64-equiv c1-equiv-carrier c1-equiv-top`); every own target script of
+  the three (`make signoff-targets qam64-targets c1-targets checks
+  check-frozen`: flat timing, SLVT, channels, summed drop, scan shift,
+  four-state reset, views), all on the same working build; `make handoff`
+  wrote the views of the base, the revision and C1; the base top's hold at
+  FF, +7.9 ps where release 1.1 kept +1.2 ps.
 - **Open:** the partition utilizations, 58.5% for the base against near
   61% and 66.6% for the 64QAM revision against 65.5 to 66.5% (66.3%
   without its spares), both listed in `signoff/pending`. The partition's
