@@ -180,7 +180,7 @@ estimate_parasitics -placement
 # gives 10 ps, so hold repair ran out of its buffer allowance without them.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 

@@ -97,7 +97,7 @@ foreach macro [$block getInsts] {
 }
 puts "sized $sized drivers of macro pins to x4"
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 {*}$hold_repair_args
 
 # Hold repair puts the kit's weak hold cells at the head of some long nets,
 # where their slew reached 912 ps and cost the setup of the paths behind.

@@ -22,6 +22,22 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_pattern
   puts "eco: the detailed route left faults, so the port registers are balanced on estimates: $message"
   estimate_parasitics -placement
 }
+
+# With an OpenRCX extraction of the detailed route, every net is derated to
+# the wire delay that sign-off's extraction gives it, on top of the
+# constraints' 0.95 and 1.05. The derates come before the port registers are
+# balanced and before the constraints, whose port delays count from the mean
+# clock arrival, and stay through the repair and its reports.
+if {$rcx_spef ne ""} {
+  write_spef $build/8_eco_start.spef
+  exec python3 [file join [file dirname [info script]] ../../scripts/net_derate.py] \
+    --flow $build/8_eco_start.spef --reference $rcx_spef --early 0.95 --late 1.05 \
+    --output $build/net_derate.tcl >@ stdout
+  source $build/net_derate.tcl
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Each group is brought within 15 ps of the mean. Sign-off holds every
 # register to the limit, not the group's mean: the registers of one group
 # spread about 8 ps around it, and the extraction that sign-off reads puts a
@@ -46,6 +62,7 @@ if {[llength $touched] > 0} {
 # extraction, they counted from registers that lie 18 to 19 ps ahead of the
 # mean at SS on sign-off's parasitics, so they are read again here.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -57,10 +74,8 @@ unset_dont_use [get_lib_cells */HB*]
 
 # Sign-off's extraction reads some long clock trunks up to 40% slower than
 # this one, and release 1.1's base top lost 13.2 ps of hold on one path to
-# its later capture clock. Late clock wires are derated 15% beyond the
-# constraints' 1.05 during the repair, which brings the worst gap between
-# the two readings from 21 to 9 ps of hold, and from 19 to 13 ps of setup,
-# inside the setup margin of 15 ps.
+# its later capture clock. Release 1.2 derated late clock wires 15% beyond
+# the constraints' 1.05 during the repair.
 if {$clock_wire_derate ne ""} {
   set_timing_derate -late -clock -net_delay $clock_wire_derate
 }
@@ -70,9 +85,50 @@ if {$clock_wire_derate ne ""} {
 repair_routed_timing \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -setup_margin 15 \
-  -hold_margin  $hold_margin \
+  -hold_margin  [expr {$rcx_spef ne "" ? $routed_hold_margin : $hold_margin}] \
   -design_args  {-slew_margin 25 -cap_margin 25} \
+  {*}[expr {$hold_recovery ? [list -hold_args $hold_repair_args] : {}}] \
   -route_args   {-droute_time_limit 1800}
+
+# ----------------------------------------------------------------------------
+# Last ends on sign-off's extraction
+# ----------------------------------------------------------------------------
+# The derates are taken on the detailed route, and the repair lays some late
+# nets again on other layers, so a few ends still read up to 20 ps apart from
+# sign-off. The layout is therefore extracted here as sign-off extracts it
+# and read as it is. Ends under the targets are repaired, routed and read
+# again.
+if {$rcx_spef ne ""} {
+  set ::env(RCX_LEFS)  $::env(TOP_RCX_LEFS)
+  set ::env(RCX_RULES) $::env(TOP_RCX_RULES)
+  for {set round 1} {$round <= 4} {incr round} {
+    set ::env(RCX_DEF)  $build/8_eco_final.def
+    set ::env(RCX_SPEF) $build/8_eco_final.spef
+    write_def $::env(RCX_DEF)
+    exec openroad -no_splash -no_init -threads 1 -exit [file join [file dirname [info script]] ../rcx.tcl] \
+      > $build/logs/8_eco_rcx_$round.log 2>@1
+    unset_timing_derate
+    read_spef -corner ss $::env(RCX_SPEF)
+    read_spef -corner ff $::env(RCX_SPEF)
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set worst_hold  [sta::worst_slack -min]
+    set worst_setup [sta::worst_slack -max]
+    puts [format "eco: round %d on sign-off's extraction: setup %.2f ps, hold %.2f ps" $round $worst_setup $worst_hold]
+    if {$worst_hold >= $final_hold_target && $worst_setup >= $final_setup_target} { break }
+    if {$round == 4} { break }
+    report_checks -path_delay max -group_path_count 20 -format end -slack_max $final_setup_margin
+    report_checks -path_delay min -group_path_count 20 -format end -slack_max $final_hold_margin
+    global_route -start_incremental
+    if {$worst_setup < $final_setup_target} {
+      repair_timing -setup -setup_margin $final_setup_margin
+    }
+    repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -82,11 +138,14 @@ save_stage 8_eco
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
-# The constraints are read again, which ends the repair's clock wire derate.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# With sign-off's extraction of the final layout read above, the reports
+# take it. Otherwise the constraints are read again on the flow's own
+# extraction, which ends the repair's clock wire derate.
+if {$rcx_spef eq ""} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
 
 report_worst_slack -max                                          > $rpt.slack
 report_worst_slack -min                                         >> $rpt.slack

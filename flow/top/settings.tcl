@@ -77,6 +77,24 @@ set hold_margin       10
 # Late clock wires in the routed repair, from TOP_CLOCK_WIRE_DERATE: empty
 # keeps the constraints' own derate.
 set clock_wire_derate [expr {[info exists ::env(TOP_CLOCK_WIRE_DERATE)] ? $::env(TOP_CLOCK_WIRE_DERATE) : ""}]
+
+# Release 1.3's hold repair, from TOP_HOLD_RECOVERY. Hold repair otherwise
+# also pads ends that meet its margin narrowly: on release 1.2's base top one
+# call of the global-route stage took 7,693 cells for 208 ends under it.
+set hold_recovery [expr {[info exists ::env(TOP_HOLD_RECOVERY)] && $::env(TOP_HOLD_RECOVERY) eq "1"}]
+set hold_repair_args [expr {$hold_recovery ? {-hold_missed_only} : {}}]
+
+# The routed repair's reading of sign-off's extraction, from TOP_RCX_SPEF.
+# Read so, 99% of ends lie within 2.6 ps of sign-off's hold, and the repair
+# keeps 3 ps for the target and 3 ps for that. The ends that still read under
+# the targets on sign-off's own extraction are mended last.
+set rcx_spef          [expr {[info exists ::env(TOP_RCX_SPEF)] ? $::env(TOP_RCX_SPEF) : ""}]
+set routed_hold_margin 6
+set final_hold_target   3
+set final_hold_margin   5
+set final_setup_target  10
+set final_setup_margin  12
+
 set fill_cells        [concat {*}[lmap flavour {L SL} {
   lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
 }]]

@@ -26,6 +26,19 @@ SPARES      ?= 1
 # Hold Path of Release 1.1). Empty keeps release 1.1's repair.
 TOP_CLOCK_WIRE_DERATE ?= 1.21
 
+# With TOP_HOLD_RECOVERY=1 hold repair mends only the ends under its margin,
+# and the routed repair reads every net as sign-off's extraction does, by
+# per-net derates from an OpenRCX extraction of the detailed route and at
+# last by that extraction itself (Run Record: Hold Repair of Release 1.2).
+# The clock wire derate is then dropped.
+TOP_HOLD_RECOVERY ?= 0
+TOP_RCX_SPEF   := $(TOP_BUILD)/8_detail_route.rcx.spef
+TOP_RCX_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+                  $(abspath $(CARRIER_LEF))
+
 # The base top holds its registers at their places in release 1.0's placed
 # top, mapped into this outline: laid out unseeded, the same netlist moved
 # its crowded places with every small change of the partition's views
@@ -44,7 +57,10 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
           SPARES=$(SPARES) \
-          TOP_CLOCK_WIRE_DERATE=$(TOP_CLOCK_WIRE_DERATE) \
+          TOP_CLOCK_WIRE_DERATE=$(if $(filter 1,$(TOP_HOLD_RECOVERY)),,$(TOP_CLOCK_WIRE_DERATE)) \
+          TOP_HOLD_RECOVERY=$(TOP_HOLD_RECOVERY) \
+          $(if $(filter 1,$(TOP_HOLD_RECOVERY)),TOP_RCX_SPEF=$(abspath $(TOP_RCX_SPEF)) \
+            TOP_RCX_LEFS="$(TOP_RCX_LEFS)" TOP_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules) \
           $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
@@ -69,10 +85,22 @@ $(TOP_BUILD)/3_power.odb:        $(TOP_BUILD)/2_scan_swap.odb
 $(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS) $(TOP_SEED_DEF)
 $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/spares.setting \
                                  $(if $(filter 1,$(SPARES)),flow/spares.tcl)
-$(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
+$(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/hold_recovery.setting
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
 $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
-$(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb
+$(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb $(TOP_BUILD)/hold_recovery.setting \
+                                 $(if $(filter 1,$(TOP_HOLD_RECOVERY)),$(TOP_RCX_SPEF) scripts/net_derate.py flow/rcx.tcl)
+
+$(TOP_BUILD)/hold_recovery.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@echo $(TOP_HOLD_RECOVERY) $(TOP_CLOCK_WIRE_DERATE) | cmp -s - $@ || echo $(TOP_HOLD_RECOVERY) $(TOP_CLOCK_WIRE_DERATE) > $@
+
+# OpenRCX, which sign-off runs, reads the detailed route for the repair.
+$(TOP_RCX_SPEF): $(TOP_BUILD)/8_detail_route.odb flow/rcx.tcl
+	RCX_LEFS="$(TOP_RCX_LEFS)" RCX_DEF=$(abspath $(TOP_BUILD)/8_detail_route.def) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules RCX_SPEF=$(abspath $@) \
+	  taskset -c $(TOP_CPUS) openroad -no_splash -no_init -threads 1 -exit flow/rcx.tcl \
+	  > $(TOP_BUILD)/logs/8_rcx.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/8_rcx.log; exit 1; }
 
 $(TOP_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
