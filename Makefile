@@ -17,6 +17,7 @@ include tools/qam64.mk
 include flow/carrier/carrier.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/spare_pins.mk
 include scripts/targets.mk
 include flow/handoff.mk
 include flow/signoff.mk
