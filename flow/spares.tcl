@@ -265,3 +265,116 @@ proc spare_report {block path} {
   close $out
   puts [format "spares: %d clusters, %d cells, %.3f um2, report %s" [llength $clusters] $cells $total $path]
 }
+
+# ----------------------------------------------------------------------------
+# Output access
+# ----------------------------------------------------------------------------
+# Under SPARE_PIN_ACCESS=1 each open spare output keeps one of the router's
+# own access points through routing: a keep-out on the access via's top layer
+# over the via's pad and one track pitch to each side, so that a later change
+# can drop the via and leave along the track. The inputs need none, because
+# the tie net's own wire holds a way into each of them. A keep-out does not
+# follow its cell, so the spares are FIRM while the keep-outs stand.
+proc spare_access_on {} {
+  return [expr {[info exists ::env(SPARE_PIN_ACCESS)] && $::env(SPARE_PIN_ACCESS) eq "1"}]
+}
+
+proc spare_access_keep {} {
+  if {![spare_access_on]} { return }
+  set block [ord::get_db_block]
+
+  # pin_access passes over a pin without a net, so each open output gets a
+  # net of its own until the access points are read
+  set outputs {}
+  foreach entry [spare_list $block] {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block spare_access_[llength $outputs]]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+        lappend outputs $iterm
+      }
+    }
+  }
+  if {[llength $outputs] == 0} { error "spares: no open spare output to keep" }
+  pin_access
+
+  # The point on both grids nearest the pin's middle is kept.
+  set kept {}
+  foreach iterm $outputs {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] origin_x origin_y
+    set box [$iterm getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach point [$iterm getAccessPoints] {
+      set vias [lindex [$point getVias] 0]
+      if {[lsearch -exact [$point getAccesses] UP] < 0 || [llength $vias] == 0} { continue }
+      lassign [$point getPoint] px py
+      set x [expr {$origin_x + $px}]
+      set y [expr {$origin_y + $py}]
+      set cost [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+      if {[$point getLowType] ne "OnGrid" || [$point getHighType] ne "OnGrid"} { incr cost 1000000 }
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $x $y [[lindex $vias 0] getTopLayer]]
+        set best_cost $cost
+      }
+    }
+
+    set net  [$iterm getNet]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $held
+    odb::dbNet_destroy $net
+    if {$best eq ""} {
+      puts "spares: no access point with a via for [$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+
+    lassign $best x y layer
+    set pitch [$layer getPitch]
+    set half  [expr {[$layer getWidth] / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set rect [list [expr {$x - $pitch}] [expr {$y - $half}] [expr {$x + $pitch}] [expr {$y + $half}]]
+    } else {
+      set rect [list [expr {$x - $half}] [expr {$y - $pitch}] [expr {$x + $half}] [expr {$y + $pitch}]]
+    }
+    odb::dbObstruction_create $block $layer {*}$rect
+    lappend kept [list [$layer getName] {*}$rect]
+  }
+
+  foreach entry [spare_list $block] { [lindex $entry 0] setPlacementStatus FIRM }
+  odb::dbStringProperty_create $block spare_access [join $kept \n]
+  puts "spares: [llength $kept] output access points kept of [llength $outputs] open outputs"
+}
+
+# The keep-outs come off once the last route is done, and the spares are
+# placed like any other cell again.
+proc spare_access_release {} {
+  if {![spare_access_on]} { return }
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block spare_access]
+  if {$property eq "NULL"} { error "spares: no keep-outs recorded in the database" }
+  set kept [split [$property getValue] \n]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set entry [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $kept $entry] >= 0} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  odb::dbProperty_destroy $property
+  foreach entry [spare_list $block] { [lindex $entry 0] setPlacementStatus PLACED }
+  if {$removed != [llength $kept]} {
+    error "spares: removed $removed of [llength $kept] keep-outs"
+  }
+  puts "spares: $removed output keep-outs removed"
+}

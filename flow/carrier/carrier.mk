@@ -20,11 +20,16 @@ CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
 SPARES          ?= 1
 
+# With 1, routing keeps one access point of every open spare output free
+# (Spare Cells, section 6). Release 1.2's layouts are routed with 0.
+SPARE_PIN_ACCESS ?= 0
+
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
               CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
-              SPARES=$(SPARES)
+              SPARES=$(SPARES) \
+              SPARE_PIN_ACCESS=$(SPARE_PIN_ACCESS)
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
@@ -50,7 +55,8 @@ $(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb $(CARRIER_BUILD)/s
                                   $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
 $(CARRIER_BUILD)/7_cts.odb:       $(CARRIER_BUILD)/6_repair.odb
-$(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb
+$(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb $(CARRIER_BUILD)/spare_pin_access.setting \
+                                  $(if $(filter 1,$(SPARE_PIN_ACCESS)),flow/spares.tcl)
 
 # The spare stage is redone when SPARES changes, so its value is kept in a
 # file that is written only when it differs.
@@ -58,6 +64,13 @@ $(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb
 $(CARRIER_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
 	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
+
+# A missing file starts at 0 and is dated back, so that layouts routed before
+# the setting existed stay current.
+$(CARRIER_BUILD)/spare_pin_access.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@test -f $@ || { echo 0 > $@; touch -d @0 $@; }
+	@echo $(SPARE_PIN_ACCESS) | cmp -s - $@ || echo $(SPARE_PIN_ACCESS) > $@
 
 $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	@mkdir -p $(CARRIER_BUILD)/logs

@@ -76,6 +76,8 @@ repair_routed_timing \
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_access_release
 
 save_stage 8_eco
 

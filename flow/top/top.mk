@@ -21,6 +21,7 @@ TOP_VIEWS   := $(TOP_BUILD)/views/icic_top.lef \
 TOP_PICTURE := doc/images/icic_top_placed.png
 TOP_ROUTED_PICTURE := doc/images/icic_top_routed.png
 SPARES      ?= 1
+SPARE_PIN_ACCESS ?= 0
 
 # Release 1.2's routed repair derates late clock wires by 1.21 (Run Record:
 # Hold Path of Release 1.1). Empty keeps release 1.1's repair.
@@ -44,6 +45,7 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           CARRIER_LEF=$(abspath $(CARRIER_LEF)) \
           CARRIER_VIEW_DIR=$(abspath $(CARRIER_BUILD)/views) \
           SPARES=$(SPARES) \
+          SPARE_PIN_ACCESS=$(SPARE_PIN_ACCESS) \
           TOP_CLOCK_WIRE_DERATE=$(TOP_CLOCK_WIRE_DERATE) \
           $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
 
@@ -71,12 +73,20 @@ $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/sp
                                  $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
-$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
+$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb $(TOP_BUILD)/spare_pin_access.setting \
+                                 $(if $(filter 1,$(SPARE_PIN_ACCESS)),flow/spares.tcl)
 $(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb
 
 $(TOP_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
 	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
+
+# A missing file starts at 0 and is dated back, so that layouts routed before
+# the setting existed stay current.
+$(TOP_BUILD)/spare_pin_access.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@test -f $@ || { echo 0 > $@; touch -d @0 $@; }
+	@echo $(SPARE_PIN_ACCESS) | cmp -s - $@ || echo $(SPARE_PIN_ACCESS) > $@
 
 $(TOP_BUILD)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(TOP_BUILD)/logs
@@ -99,9 +109,9 @@ endif
 .PHONY: top-seed-force
 $(BASE_SEED_DEF): top-seed-force
 	$(MAKE) --no-print-directory carrier-views OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
-	  TOP_SEED_DEF= SPARES=0
+	  TOP_SEED_DEF= SPARES=0 SPARE_PIN_ACCESS=0
 	$(MAKE) --no-print-directory top-place OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
-	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF= SPARES=0
+	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF= SPARES=0 SPARE_PIN_ACCESS=0
 
 $(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
 	cp $(TOP_ROUTED).def $@
