@@ -269,62 +269,53 @@ proc spare_report {block path} {
 # ----------------------------------------------------------------------------
 # Output access
 # ----------------------------------------------------------------------------
-# Under SPARE_PIN_ACCESS=1 each open spare output keeps one of the router's
-# own access points through routing: a keep-out on the access via's top layer
-# over the via's pad and one track pitch to each side, so that a later change
-# can drop the via and leave along the track. The inputs need none, because
-# the tie net's own wire holds a way into each of them. A keep-out does not
-# follow its cell, so the spares are FIRM while the keep-outs stand.
+# Under SPARE_PIN_ACCESS=1 the last route of each level is followed by a
+# repair that opens every spare output shut in by other nets' wires, so that
+# a later change can reach it. An output is open while one of the access
+# points that the router's pin_access finds for it has its access via's pad
+# and cut clear of other nets, and one track pitch of the pad's layer clear
+# to the east or the west. For a shut output, the point whose blockers are
+# all routed signal nets, and fewest, gets a keep-out over its pad and one
+# pitch to each side. Those nets lose their wires and are routed again
+# around it, and the keep-outs come off afterwards. The rest of the layout
+# stays as routed. The inputs need no repair, because the tie net's own wire
+# holds a way into each of them and the metal-only stage routes the tie net
+# again once a change takes one of its pins.
 proc spare_access_on {} {
   return [expr {[info exists ::env(SPARE_PIN_ACCESS)] && $::env(SPARE_PIN_ACCESS) eq "1"}]
 }
 
-proc spare_access_keep {} {
-  if {![spare_access_on]} { return }
-  set block [ord::get_db_block]
-
-  # pin_access passes over a pin without a net, so each open output gets a
-  # net of its own until the access points are read
+# Each open spare output with its access points, as {iterm points}, each
+# point {x y via}. pin_access passes over a pin without a net, so each
+# output is on a net of its own while it runs.
+proc spare_access_points {block} {
   set outputs {}
   foreach entry [spare_list $block] {
     set inst [lindex $entry 0]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        set net [odb::dbNet_create $block spare_access_[llength $outputs]]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm connect $net
-        $inst setDoNotTouch $held
-        lappend outputs $iterm
-      }
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} { continue }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [odb::dbNet_create $block spare_access_[llength $outputs]]
+      $inst setDoNotTouch $held
+      lappend outputs $iterm
     }
   }
-  if {[llength $outputs] == 0} { error "spares: no open spare output to keep" }
+  if {[llength $outputs] == 0} { error "spares: no open spare output" }
   pin_access
 
-  # The point on both grids nearest the pin's middle is kept.
-  set kept {}
+  set found {}
   foreach iterm $outputs {
     set inst [$iterm getInst]
     lassign [$inst getLocation] origin_x origin_y
-    set box [$iterm getBBox]
-    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_cost 0
+    set points {}
     foreach point [$iterm getAccessPoints] {
       set vias [lindex [$point getVias] 0]
       if {[lsearch -exact [$point getAccesses] UP] < 0 || [llength $vias] == 0} { continue }
       lassign [$point getPoint] px py
-      set x [expr {$origin_x + $px}]
-      set y [expr {$origin_y + $py}]
-      set cost [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-      if {[$point getLowType] ne "OnGrid" || [$point getHighType] ne "OnGrid"} { incr cost 1000000 }
-      if {$best eq "" || $cost < $best_cost} {
-        set best [list $x $y [[lindex $vias 0] getTopLayer]]
-        set best_cost $cost
-      }
+      lappend points [list [expr {$origin_x + $px}] [expr {$origin_y + $py}] [lindex $vias 0]]
     }
+    lappend found [list $iterm $points]
 
     set net  [$iterm getNet]
     set held [$inst isDoNotTouch]
@@ -332,49 +323,197 @@ proc spare_access_keep {} {
     $iterm disconnect
     $inst setDoNotTouch $held
     odb::dbNet_destroy $net
-    if {$best eq ""} {
-      puts "spares: no access point with a via for [$inst getName]/[[$iterm getMTerm] getName]"
-      continue
-    }
-
-    lassign $best x y layer
-    set pitch [$layer getPitch]
-    set half  [expr {[$layer getWidth] / 2}]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      set rect [list [expr {$x - $pitch}] [expr {$y - $half}] [expr {$x + $pitch}] [expr {$y + $half}]]
-    } else {
-      set rect [list [expr {$x - $half}] [expr {$y - $pitch}] [expr {$x + $half}] [expr {$y + $pitch}]]
-    }
-    odb::dbObstruction_create $block $layer {*}$rect
-    lappend kept [list [$layer getName] {*}$rect]
   }
-
-  foreach entry [spare_list $block] { [lindex $entry 0] setPlacementStatus FIRM }
-  odb::dbStringProperty_create $block spare_access [join $kept \n]
-  puts "spares: [llength $kept] output access points kept of [llength $outputs] open outputs"
+  return $found
 }
 
-# The keep-outs come off once the last route is done, and the spares are
-# placed like any other cell again.
-proc spare_access_release {} {
-  if {![spare_access_on]} { return }
-  set block [ord::get_db_block]
-  set property [odb::dbStringProperty_find $block spare_access]
-  if {$property eq "NULL"} { error "spares: no keep-outs recorded in the database" }
-  set kept [split [$property getValue] \n]
-  set removed 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set entry [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[lsearch -exact $kept $entry] >= 0} {
-      odb::dbObstruction_destroy $obstruction
-      incr removed
+# Shapes of routed and special wires on the given layers, in bins of 1 um
+# around the given cells, as {x0 y0 x1 y1 net special}.
+proc spare_access_shapes {block cells layers} {
+  array set wanted {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - 200) / 1000}]} {$bx <= ([$box xMax] + 200) / 1000} {incr bx} {
+      for {set by [expr {([$box yMin] - 200) / 1000}]} {$by <= ([$box yMax] + 200) / 1000} {incr by} {
+        set wanted($bx,$by) 1
+      }
     }
   }
-  odb::dbProperty_destroy $property
-  foreach entry [spare_list $block] { [lindex $entry 0] setPlacementStatus PLACED }
-  if {$removed != [llength $kept]} {
-    error "spares: removed $removed of [llength $kept] keep-outs"
+  set shapes [dict create]
+  set add {{layer x0 y0 x1 y1 entry} {
+    upvar wanted wanted shapes shapes
+    for {set bx [expr {$x0 / 1000}]} {$bx <= $x1 / 1000} {incr bx} {
+      for {set by [expr {$y0 / 1000}]} {$by <= $y1 / 1000} {incr by} {
+        if {[info exists wanted($bx,$by)]} { dict lappend shapes $layer,$bx,$by $entry }
+      }
+    }
+  }}
+
+  set iterator [odb::dbWireShapeItr]
+  set shape    [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[lsearch -exact $layers $layer] < 0} { continue }
+            set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            apply $add $layer {*}$rect [list {*}$rect [$net getName] 0]
+          }
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {[lsearch -exact $layers $layer] < 0} { continue }
+          set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          apply $add $layer {*}$rect [list {*}$rect [$net getName] 0]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach part $parts {
+          set layer [[$part getTechLayer] getName]
+          if {[lsearch -exact $layers $layer] < 0} { continue }
+          set rect [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          apply $add $layer {*}$rect [list {*}$rect [$net getName] 1]
+        }
+      }
+    }
   }
-  puts "spares: $removed output keep-outs removed"
+  return $shapes
+}
+
+# Nets whose shapes come within the layer's spacing of a box, as a list of
+# {net special}.
+proc spare_access_blockers {shapes layer x0 y0 x1 y1 ignored} {
+  set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  set x0 [expr {$x0 - $space}]
+  set y0 [expr {$y0 - $space}]
+  set x1 [expr {$x1 + $space}]
+  set y1 [expr {$y1 + $space}]
+  set found {}
+  for {set bx [expr {$x0 / 1000}]} {$bx <= $x1 / 1000} {incr bx} {
+    for {set by [expr {$y0 / 1000}]} {$by <= $y1 / 1000} {incr by} {
+      if {![dict exists $shapes $layer,$bx,$by]} { continue }
+      foreach entry [dict get $shapes $layer,$bx,$by] {
+        lassign $entry sx0 sy0 sx1 sy1 net special
+        if {$sx0 >= $x1 || $sx1 <= $x0 || $sy0 >= $y1 || $sy1 <= $y0 || $net in $ignored} { continue }
+        lappend found [list $net $special]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Shut outputs, each as {iterm x y layer nets}: the point to keep open and
+# the routed nets that must give way there.
+proc spare_access_shut {block} {
+  set outputs [spare_access_points $block]
+  set layers {}
+  foreach entry $outputs {
+    foreach point [lindex $entry 1] {
+      foreach box [[lindex $point 2] getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+  }
+  set shapes [spare_access_shapes $block [lmap entry $outputs { [lindex $entry 0] getInst }] [lsort -unique $layers]]
+
+  set shut {}
+  foreach entry $outputs {
+    lassign $entry iterm points
+    regexp {^spare_([0-9]+)_} [[$iterm getInst] getName] -> cluster
+    set ignored [list spare_${cluster}_tie]
+    set box [$iterm getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set open 0
+    set best ""
+    set best_cost 0
+    foreach point $points {
+      lassign $point x y via
+      set layer [$via getTopLayer]
+      set name  [$layer getName]
+      set pitch [$layer getPitch]
+      set half  [expr {[$layer getWidth] / 2}]
+
+      # the via, then the pad's way out to each side
+      set blockers {}
+      foreach part [$via getBoxes] {
+        lappend blockers {*}[spare_access_blockers $shapes [[$part getTechLayer] getName] \
+          [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] $ignored]
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set sides [list [list [expr {$x - $pitch}] [expr {$y - $half}] $x [expr {$y + $half}]] \
+                        [list $x [expr {$y - $half}] [expr {$x + $pitch}] [expr {$y + $half}]]]
+      } else {
+        set sides [list [list [expr {$x - $half}] [expr {$y - $pitch}] [expr {$x + $half}] $y] \
+                        [list [expr {$x - $half}] $y [expr {$x + $half}] [expr {$y + $pitch}]]]
+      }
+      set side_blockers [lmap side $sides { spare_access_blockers $shapes $name {*}$side $ignored }]
+      if {[llength $blockers] == 0 && ([llength [lindex $side_blockers 0]] == 0 || [llength [lindex $side_blockers 1]] == 0)} {
+        set open 1
+        break
+      }
+
+      set nets [lsort -unique [concat $blockers {*}$side_blockers]]
+      if {[lsearch -index 1 $nets 1] >= 0} { continue }
+      set cost [expr {1000000 * [llength $nets] + abs($x - $middle_x) + abs($y - $middle_y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $iterm $x $y $layer [lmap net $nets { lindex $net 0 }]]
+        set best_cost $cost
+      }
+    }
+    if {$open} { continue }
+    if {$best eq ""} {
+      puts "spares: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is shut in by special wires"
+      continue
+    }
+    lappend shut $best
+  }
+  return $shut
+}
+
+# Called after a level's last route, with that route's layers and report.
+proc spare_access_repair {bottom top drc} {
+  if {![spare_access_on]} { return }
+  set block [ord::get_db_block]
+  set kept {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set shut [spare_access_shut $block]
+    if {[llength $shut] == 0} { break }
+
+    global_route -start_incremental
+    set rerouted {}
+    foreach entry $shut {
+      lassign $entry iterm x y layer nets
+      set pitch [$layer getPitch]
+      set half  [expr {[$layer getWidth] / 2}]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set rect [list [expr {$x - $pitch}] [expr {$y - $half}] [expr {$x + $pitch}] [expr {$y + $half}]]
+      } else {
+        set rect [list [expr {$x - $half}] [expr {$y - $pitch}] [expr {$x + $half}] [expr {$y + $pitch}]]
+      }
+      lappend kept [odb::dbObstruction_create $block $layer {*}$rect]
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$name in $rerouted || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
+      }
+      puts "spares: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] opened at ($x, $y), [join $nets {, }] routed again"
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc -droute_time_limit 1800
+  }
+  foreach obstruction $kept { odb::dbObstruction_destroy $obstruction }
+
+  set left [spare_access_shut $block]
+  if {[llength $left] > 0} {
+    puts "spares: [llength $left] spare outputs still shut in after $round rounds"
+  }
 }

@@ -23,8 +23,6 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
-source $flow_dir/../spares.tcl
-spare_access_keep
 global_route -congestion_report_file $rpt.congestion
 
 # ----------------------------------------------------------------------------
@@ -34,7 +32,8 @@ detailed_route \
   -bottom_routing_layer $min_layer \
   -top_routing_layer    $max_layer \
   -output_drc           $rpt.drc
-spare_access_release
+source $flow_dir/../spares.tcl
+spare_access_repair $min_layer $max_layer $rpt.drc
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

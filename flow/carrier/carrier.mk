@@ -20,8 +20,8 @@ CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
 SPARES          ?= 1
 
-# With 1, routing keeps one access point of every open spare output free
-# (Spare Cells, section 6). Release 1.2's layouts are routed with 0.
+# With 1, spare outputs that the last route shut in are opened again (Spare
+# Cells, section 6). Release 1.2's layouts are routed with 0.
 SPARE_PIN_ACCESS ?= 0
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \

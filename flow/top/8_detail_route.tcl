@@ -14,8 +14,6 @@ set rpt $reports/8_detail_route
 # ----------------------------------------------------------------------------
 # The database keeps no guides, so the global route of the stage before is
 # made again with the same settings.
-source [file join [file dirname [info script]] .. spares.tcl]
-spare_access_keep
 set_global_routing_layer_adjustment $signal_layers 0.10
 global_route -congestion_iterations 100 -allow_congestion
 

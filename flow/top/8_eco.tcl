@@ -73,11 +73,11 @@ repair_routed_timing \
   -hold_margin  $hold_margin \
   -design_args  {-slew_margin 25 -cap_margin 25} \
   -route_args   {-droute_time_limit 1800}
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_access_repair M2 M7 $rpt.drc
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-source [file join [file dirname [info script]] .. spares.tcl]
-spare_access_release
 
 save_stage 8_eco
 

@@ -73,9 +73,9 @@ $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/sp
                                  $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_cts.odb
-$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb $(TOP_BUILD)/spare_pin_access.setting \
+$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/7_global_route.odb
+$(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb $(TOP_BUILD)/spare_pin_access.setting \
                                  $(if $(filter 1,$(SPARE_PIN_ACCESS)),flow/spares.tcl)
-$(TOP_BUILD)/8_eco.odb:          $(TOP_BUILD)/8_detail_route.odb
 
 $(TOP_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
