@@ -301,7 +301,7 @@ proc spare_access_points {block} {
       lappend outputs $iterm
     }
   }
-  if {[llength $outputs] == 0} { error "spares: no open spare output" }
+  if {[llength $outputs] == 0} { return {} }
   pin_access
 
   set found {}
