@@ -64,3 +64,18 @@ check-spare-pins-selftest:
 	  $(SPARE_PINS_RUN) > $(SPARE_PINS_BAD)/missing.log 2>&1
 	grep -E '^FAIL  missing: no database' $(SPARE_PINS_BAD)/missing.log
 	@echo "PASS  spare pin check fails on a covered spare output and on a missing database"
+
+# ----------------------------------------------------------------------------
+# One output by the router
+# ----------------------------------------------------------------------------
+# The router's own judgement of one output, for example
+# SPARE_PINS_DB=build/qam64/top/8_eco.odb SPARE_PINS_OUTPUT=spare_13_nor2x1_1/Y
+# SPARE_PINS_INPUT=spare_13_nand2x1_0/A. It fails where the router finds no
+# access point.
+.PHONY: check-spare-pins-route
+
+check-spare-pins-route:
+	@mkdir -p $(SPARE_PINS_BUILD)
+	SPARE_PINS_DB=$(SPARE_PINS_DB) SPARE_PINS_OUTPUT=$(SPARE_PINS_OUTPUT) SPARE_PINS_INPUT=$(SPARE_PINS_INPUT) \
+	  taskset -c $(CHECKS_CPUS) $(PNR) -exit scripts/spare_pins_route.tcl > $(SPARE_PINS_BUILD)/route.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(SPARE_PINS_BUILD)/route.log; exit $$status
