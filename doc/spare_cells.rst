@@ -177,3 +177,127 @@ must stay within 65.5 to 66.5% with its spares counted.
 The scan checks take a flop named ``spare_*`` whose SE is driven by a tie
 cell as a spare and leave it off the chains. Any other flop off a chain
 still fails them.
+
+6. Pin access
+=============
+
+A spare is of use only while a later change can still reach its pins. The
+base route does not know which outputs a change will take, and it can run
+other nets over every way into an open output. In release 1.2 this shut in
+``spare_13_nor2x1_1/Y`` on the 64QAM revision's top, where change C1 is
+made. The router found no access point for it (DRT-0073), and the change
+avoids that spare (``C1_AVOID_top``).
+
+6.1 Check
+---------
+
+``make check-spare-pins`` reads the routed database of both levels of both
+revisions and fails, naming each pin, when a spare pin cannot be reached.
+A pin is reachable when at least one of the access points that the
+router's own ``pin_access`` finds for it is open. An access point is open
+when both of the following hold:
+
+- the router's access via at the point (VIA12 for every spare) stands
+  clear of every shape of another net by the minimum spacing of each of
+  its layers, and
+- the via's M2 pad can leave, either by one track pitch of M2 to the east
+  or west or by a stacked VIA23, clear in the same way.
+
+The shapes of other nets are their routed and special wires, the pins and
+obstructions of other cells, and blockages. The spare's own cell is left to
+``pin_access``, which judges its access points against it. The check
+covers every input and output of every spare but the tie cell, that is 55
+pins a cluster. A flop's clock, and any pin that a change has already
+wired, keep their nets and are not checked. Because ``pin_access`` passes
+over a pin without a net, each open output is given a net of its own in
+the check's session, which is never saved.
+
+Every gate input, and a flop's D, SI and SE, is on the cluster's tie net,
+whose own wire reaches the pin through one of its access points. The tie
+net's shapes are not counted as a blockage for any pin of the cluster. A
+change that takes a spare moves at least one of its inputs off the tie
+net, and the metal-only stage then removes the tie net's wires and routes
+it again, so the access point that the tie wire held is free for the
+change. The router keeps every other net clear of the tie wire, so that
+access point stays open, and no input was found shut in on any layout.
+
+The layouts are named by the make variables in the following table, each
+under ``SPARE_PINS_ROOT`` (default ``build``), which can point at another
+build.
+
+============================  ====================================
+Variable                      Default
+============================  ====================================
+``SPARE_PINS_carrier``        ``$(SPARE_PINS_ROOT)/carrier/8_route.odb``
+``SPARE_PINS_top``            ``$(SPARE_PINS_ROOT)/top/8_eco.odb``
+``SPARE_PINS_qam64_carrier``  ``$(SPARE_PINS_ROOT)/qam64/carrier/8_route.odb``
+``SPARE_PINS_qam64_top``      ``$(SPARE_PINS_ROOT)/qam64/top/8_eco.odb``
+============================  ====================================
+
+Each layout's report, with every pin, its access points, the open ones and
+the nets that block the rest, is written to ``build/checks/spare_pins/``.
+``make check-spare-pins-selftest`` covers one spare output of the base
+partition with a new net's wire on every M2 track across the cell, and
+gives a missing database. Both must fail. ``make check-spare-pins-route``
+asks the router itself about one output (``SPARE_PINS_DB``,
+``SPARE_PINS_OUTPUT``, ``SPARE_PINS_INPUT``): it routes a net from that
+output to an input of another spare, with every other net held as the
+metal-only stage holds them, and fails where the router finds no access
+point.
+
+6.2 Opening shut outputs
+------------------------
+
+With ``SPARE_PIN_ACCESS=1`` the flow opens every spare output that the
+level's last route shut in, after the partition's detailed route and after
+the top's routed repair. It applies a simpler form of the rule above to
+the routed wires alone. An output counts as open while one of its access
+points has the via's cut and pad clear of other nets' wires, and one M2
+track pitch clear to the east or the west. For each shut output the flow
+takes the access point whose blockers are all routed signal nets, the
+fewest of them and then the one nearest the pin's middle. It puts a
+keep-out on M2 over the via's pad and one pitch to each side (72 by 18 nm),
+removes the wires of those nets and routes them again around it. This is
+repeated up to three times, and the keep-outs then come off. Every other
+wire, every cell and the fill stay as routed, so a level with no shut
+output keeps exactly the layout of the default flow. The inputs need no
+repair, for the reason given above. The spares keep their number, kinds
+and cluster points, and their places from the spare stage on. The routed
+repair of the top legalizes around the cells that it adds and moves some
+spares by a few sites, with the option or without it.
+
+A first form of the option put the same keep-out over one access point of
+every open output before the route, 448 in the partition and 640 at the
+top. It kept every output open too, but changed the routing of the whole
+partition and, through its timing views, the top's placement, and the
+64QAM top then missed setup by 15.1 ps (Run Record: Spare Pin Access).
+
+The check's figures on release 1.2's layouts, and on the layouts routed
+with ``SPARE_PIN_ACCESS=1``, are listed in the following table. Each level
+holds 448 (partition) or 640 (top) open outputs.
+
+================  =================  ===========  ===========  ================  =========================================
+Layout            Routing            Pins         Open points  One open point    Shut in
+================  =================  ===========  ===========  ================  =========================================
+Base partition    release 1.2        1,540        11,438       12                none
+Base top          release 1.2        2,200        16,214       18                ``spare_03_xor2x1_0/Y``, ``spare_14_xor2x1_0/Y``
+64QAM partition   release 1.2        1,540        10,642       19                ``spare_15_xor2x1_0/Y``
+64QAM top         release 1.2        2,200        16,209       19                ``spare_11_xor2x1_0/Y``, ``spare_13_nor2x1_1/Y``
+Base partition    outputs opened     1,540        11,438       12                none
+Base top          outputs opened     2,200        16,234       20                none
+64QAM partition   outputs opened     1,540        10,645       20                none
+64QAM top         outputs opened     2,200        16,268       13                none
+================  =================  ===========  ===========  ================  =========================================
+
+The base partition had no shut output and keeps release 1.2's layout. The
+base top opened its two outputs by routing one net each again, and the
+64QAM partition its one. The 64QAM top had none shut after its own route.
+
+The router agrees with the check. A net from each of the five outputs
+found shut in on release 1.2's layouts to an input of the same cluster,
+routed with every other net held as the metal-only stage holds them,
+stopped with DRT-0073 on that output. The same net from
+``spare_13_nor2x1_1/Y`` on the base top, where the check finds that output
+open, was routed, and so were nets from three outputs with a single open
+point and from the three outputs that the option opened. The record of
+these runs is Run Record: Spare Pin Access.

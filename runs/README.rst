@@ -134,6 +134,17 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 118  top        sign-off, recorded      +22.4    0        +7.9     20,423   60        0     732.4 mW    905d1c7, spares_1_2.rst
 119  top64      sign-off, recorded      +22.2    0        +13.7    20,445   91        0     770.4 mW    905d1c7, spares_1_2.rst
 120  topC1      sign-off, recorded      +19.7    0        +13.7    20,447   --        0     60 nets     905d1c7, c1_eco.rst
+121  carrier    keep-outs, layout       +9.12    0        +6.20    --       0         0     --          e61951e, spare_pins.rst
+122  carrier64  keep-outs, layout       +8.92    0        +6.01    --       0         0     --          e61951e, spare_pins.rst
+123  top        keep-outs, layout       +22.60   0        +12.05   --       67        0     --          e61951e, spare_pins.rst
+124  top64      keep-outs, layout       -15.12   -227     +11.78   --       94        0     --          e61951e, spare_pins.rst
+125  top        keep-outs, route only   +17.50   0        +11.62   --       --        0     --          e61951e, spare_pins.rst
+126  top64      keep-outs, route only   +17.38   0        +13.88   --       --        0     --          e61951e, spare_pins.rst
+127  carrier    outputs opened          +9.13    0        +6.22    --       0         0     --          b302f4e, spare_pins.rst
+128  carrier64  outputs opened          +6.20    0        +6.31    --       0         0     --          b302f4e, spare_pins.rst
+129  top        outputs opened          +15.60   0        +11.65   --       60        0     --          b302f4e, spare_pins.rst
+130  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          b302f4e, spare_pins.rst
+131  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     b302f4e, spare_pins.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -203,6 +214,13 @@ routing stage's slew repair; run 114 both tops (overflow 60 and 91, against
 ``--record`` of the six configurations on one working build. "carrierC1"
 and "topC1" are change C1's levels; their last column gives the nets that
 the change routed again. Hold in run 111 is the flow's figure at FF.
+Runs 121 to 130 kept the spare outputs reachable (``SPARE_PIN_ACCESS=1``),
+with the flow's own figures, hold at FF. Runs 121 to 124 put keep-outs
+over every spare output before the last route, and runs 125 and 126 did
+so at the tops alone, from release 1.2's global route databases. Runs 127
+to 130 opened only the outputs that the last route had shut in, and are
+the option's layouts. Run 131 laid change C1 on them with no spare
+avoided. None was signed off.
 
 2. Records
 ==========
@@ -237,4 +255,5 @@ Record                         Subject
 ``hold_path_1_1.rst``          the base top's hold path at FF in release 1.1 and the routed repair's clock wire derate
 ``spares_1_2.rst``             release 1.2's base layers with spare cells at both levels of both revisions
 ``c1_eco.rst``                 change C1 in metal only on spare cells, its two forms and the routing of its nets alone
+``spare_pins.rst``             the check that spare pins stay reachable, and the option that opens shut spare outputs
 =============================  ============================================================

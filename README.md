@@ -70,7 +70,13 @@ levels (`eco/c1/`, [runs/c1_eco.rst](runs/c1_eco.rst)).
   change C1 holds none of its layers, since the nets that it touches ran
   on every signal layer (M1 to M6) and the router lays each of them again
   whole. One spare output at the top was shut in by the base layers' wires
-  and is avoided.
+  and is avoided. `make check-spare-pins` finds five spare outputs shut in
+  on release 1.2's layouts, two at each top and one in the 64QAM
+  partition. Routing with `SPARE_PIN_ACCESS=1` opens them again and
+  leaves every other wire as routed
+  ([doc/spare_cells.rst](doc/spare_cells.rst), section 6). The option is
+  off by default, because release 1.2's layouts were signed off without
+  it, and no layout with it has been signed off.
 - **Release 1.1** is commit 6d27e94 and **release 1.0** commit 49047e2.
   Each rebuilds from its own commit, not from main, whose flow has changed
   since.
@@ -116,6 +122,8 @@ synthesis, layout, simulation and equivalence tools listed in
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
 | `make qam64-layout` | the 64QAM revision's ECO at both levels in `build/qam64/` |
 | `SPARES=0`, `TOP_CLOCK_WIRE_DERATE=` | release 1.1's layouts: no spare stage, no clock wire derate in the top's routed repair |
+| `SPARE_PIN_ACCESS=1` | the last route of each level is followed by a repair that opens every spare output it shut in (default 0, release 1.2's layouts) |
+| `make check-spare-pins` | the check that every spare pin of both levels of both revisions can still be reached (`SPARE_PINS_ROOT` names another build) |
 | `make c1-layout c1-diff` | change C1 in metal only at both levels in `build/c1/`, and the nets and layers that it routed |
 | `signoff run signoff/icic_carrier_c1.toml`, `signoff/icic_top_c1.toml` | sign-off of change C1's levels |
 | `make c1-bench c1-equiv c1-targets` | C1's benches and mutants, equivalence and own targets |
