@@ -140,11 +140,11 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 124  top64      keep-outs, layout       -15.12   -227     +11.78   --       94        0     --          e61951e, spare_pins.rst
 125  top        keep-outs, route only   +17.50   0        +11.62   --       --        0     --          e61951e, spare_pins.rst
 126  top64      keep-outs, route only   +17.38   0        +13.88   --       --        0     --          e61951e, spare_pins.rst
-127  carrier    outputs opened          +9.13    0        +6.22    --       0         0     --          b302f4e, spare_pins.rst
-128  carrier64  outputs opened          +6.20    0        +6.31    --       0         0     --          b302f4e, spare_pins.rst
-129  top        outputs opened          +15.60   0        +11.65   --       60        0     --          b302f4e, spare_pins.rst
-130  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          b302f4e, spare_pins.rst
-131  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     b302f4e, spare_pins.rst
+127  carrier    outputs opened          +9.13    0        +6.22    --       0         0     --          1580b9e, spare_pins.rst
+128  carrier64  outputs opened          +6.20    0        +6.31    --       0         0     --          1580b9e, spare_pins.rst
+129  top        outputs opened          +15.60   0        +11.65   --       60        0     --          1580b9e, spare_pins.rst
+130  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          1580b9e, spare_pins.rst
+131  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     1580b9e, spare_pins.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
