@@ -32,6 +32,8 @@ detailed_route \
   -bottom_routing_layer $min_layer \
   -top_routing_layer    $max_layer \
   -output_drc           $rpt.drc
+source $flow_dir/../spares.tcl
+spare_access_repair $min_layer $max_layer $rpt.drc
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -89,6 +89,8 @@ repair_routed_timing \
   -design_args  {-slew_margin 25 -cap_margin 25} \
   {*}[expr {$hold_recovery ? [list -hold_args $hold_repair_args] : {}}] \
   -route_args   {-droute_time_limit 1800}
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_access_repair M2 M7 $rpt.drc
 
 # ----------------------------------------------------------------------------
 # Last ends on sign-off's extraction
