@@ -69,12 +69,35 @@ def piece_layers(piece):
     return result
 
 
+def above(layer, top):
+    """Whether a metal, or a cut and the metal over it, lies above a metal layer."""
+    level = int(re.match(r"M(\d+)", top).group(1))
+    match = re.fullmatch(r"([MV])(\d+)", layer)
+    if not match:
+        return False
+    number = int(match.group(2))
+    return number > level if match.group(1) == "M" else number >= level
+
+
+def reported_above(path):
+    """Layers above the change's own that its record reports, by net."""
+    reported = defaultdict(set)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "above":
+                reported[words[1]].update(words[3:])
+    return reported
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="DEF before the ECO")
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("--allowed", default="", help="file of the nets that the ECO may reroute, one a line")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--top-layer", help="fail on a layer changed above this metal that --record does not report")
+    parser.add_argument("--record", help="the change's record, whose 'above' lines report layers above the top layer")
     args = parser.parse_args()
 
     start = sections(args.start)
@@ -85,6 +108,7 @@ def main():
 
     rewired, rerouted = [], []
     metals_changed = defaultdict(int)
+    net_layers = defaultdict(set)
     for name in sorted(set(start["NETS"]) | set(final["NETS"])):
         before = split_net(start["NETS"].get(name, "- x ;"))
         after = split_net(final["NETS"].get(name, "- x ;"))
@@ -95,6 +119,7 @@ def main():
             for piece in pieces(before[1]) ^ pieces(after[1]):
                 for layer in piece_layers(piece):
                     metals_changed[layer] += 1
+                    net_layers[name].add(layer)
 
     allowed = set()
     if args.allowed:
@@ -120,8 +145,26 @@ def main():
             json.dump(figures, handle, indent=1)
     if not args.allowed:
         return 0
+    status = 1 if outside else 0
     print(("FAIL" if outside else "PASS") + "  eco_diff: only the change's own nets were routed again")
-    return 1 if outside else 0
+    if args.top_layer:
+        reported = reported_above(args.record) if args.record else {}
+        upper = {name: sorted(l for l in layers if above(l, args.top_layer)) for name, layers in net_layers.items()}
+        upper = {name: layers for name, layers in upper.items() if layers}
+        unreported = {name: [l for l in layers if l not in reported.get(name, set())] for name, layers in upper.items()}
+        unreported = {name: layers for name, layers in unreported.items() if layers}
+        for name, layers in sorted(upper.items()):
+            print(f"  above {args.top_layer}: {name} {' '.join(layers)}{'  (not reported)' if name in unreported else ''}")
+        print(("FAIL" if unreported else "PASS")
+              + f"  eco_diff: every layer changed above {args.top_layer} is reported"
+              + (f" ({len(upper)} nets)" if upper else " (none changed)"))
+        if args.json:
+            figures["above_top_layer"] = upper
+            figures["unreported_above"] = unreported
+            with open(args.json, "w") as handle:
+                json.dump(figures, handle, indent=1)
+        status = status or (1 if unreported else 0)
+    return status
 
 
 if __name__ == "__main__":
