@@ -18,6 +18,11 @@ C1_LAYERS_top     ?= M2 M4
 
 # Spares whose output the base layers' wires shut in at the top.
 C1_AVOID_top      ?= spare_13_nor2x1_1
+
+# With 1, a net that loses a pin keeps its wires but for the branch that
+# served that pin, and new branches keep to the change's layers.
+ECO_KEEP_BRANCHES ?= 0
+
 C1_CARRIER_VIEWS := $(foreach corner,$(C1_CORNERS),$(C1_CARRIER)/views/icic_carrier_$(corner).lib)
 C1_TOP_VIEWS     := $(foreach corner,$(C1_CORNERS),$(C1_TOP)/views/icic_top_$(corner).lib)
 
@@ -27,6 +32,13 @@ c1-layout:  c1-carrier c1-top
 c1-carrier: $(C1_CARRIER)/final.gds $(C1_CARRIER_VIEWS)
 c1-top:     $(C1_TOP)/final.gds $(C1_TOP_VIEWS)
 
+# The stage is redone when ECO_KEEP_BRANCHES changes, so its value is kept
+# in a file that is written only when it differs.
+.PHONY: c1-keep-setting-force
+$(C1_BUILD)/keep_branches.setting: c1-keep-setting-force
+	@mkdir -p $(@D)
+	@echo $(ECO_KEEP_BRANCHES) | cmp -s - $@ || echo $(ECO_KEEP_BRANCHES) > $@
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
@@ -35,9 +47,11 @@ C1_CARRIER_ENV = CARRIER_BUILD=$(abspath $(C1_CARRIER)) \
                  CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE))
 
 $(C1_CARRIER)/10_metal_eco.odb: $(C1_START_CARRIER)/8_route.odb eco/c1/carrier.tcl flow/eco_metal.tcl \
-                                $(CARRIER_FLOW)/10_metal_eco.tcl $(CARRIER_FLOW)/settings.tcl
+                                $(CARRIER_FLOW)/10_metal_eco.tcl $(CARRIER_FLOW)/settings.tcl \
+                                $(C1_BUILD)/keep_branches.setting
 	@mkdir -p $(C1_CARRIER)/logs
 	$(C1_CARRIER_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/carrier.tcl) ECO_LAYERS='$(C1_LAYERS_carrier)' \
+	  ECO_KEEP_BRANCHES=$(ECO_KEEP_BRANCHES) \
 	  taskset -c $(CARRIER_CPUS) $(PNR) -exit $(CARRIER_FLOW)/10_metal_eco.tcl \
 	  > $(C1_CARRIER)/logs/10_metal_eco.log 2>&1 || { tail -20 $(C1_CARRIER)/logs/10_metal_eco.log; exit 1; }
 
@@ -64,9 +78,11 @@ C1_TOP_ENV = TOP_BUILD=$(abspath $(C1_TOP)) \
              CARRIER_VIEW_DIR=$(abspath $(C1_CARRIER)/views)
 
 $(C1_TOP)/10_metal_eco.odb: $(C1_START_TOP)/8_eco.odb eco/c1/top.tcl flow/eco_metal.tcl \
-                            $(TOP_FLOW)/10_metal_eco.tcl $(TOP_FLOW)/settings.tcl $(C1_CARRIER_VIEWS)
+                            $(TOP_FLOW)/10_metal_eco.tcl $(TOP_FLOW)/settings.tcl $(C1_CARRIER_VIEWS) \
+                            $(C1_BUILD)/keep_branches.setting
 	@mkdir -p $(C1_TOP)/logs
 	$(C1_TOP_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/top.tcl) ECO_LAYERS='$(C1_LAYERS_top)' ECO_AVOID='$(C1_AVOID_top)' \
+	  ECO_KEEP_BRANCHES=$(ECO_KEEP_BRANCHES) \
 	  taskset -c $(TOP_CPUS) $(PNR) -exit $(TOP_FLOW)/10_metal_eco.tcl \
 	  > $(C1_TOP)/logs/10_metal_eco.log 2>&1 || { tail -20 $(C1_TOP)/logs/10_metal_eco.log; exit 1; }
 
@@ -90,22 +106,37 @@ $(C1_TOP)/views/icic_top_%.lib: $(C1_TOP)/10_metal_eco.odb $(TOP_FLOW)/9_views.t
 # Record
 # ----------------------------------------------------------------------------
 # Each level's nets routed again are compared with the change's own list:
-# a net outside it fails the check.
+# a net outside it fails the check. With ECO_KEEP_BRANCHES=1 a layer changed
+# above the change's own that the record does not report fails it too.
+C1_ABOVE_carrier = $(if $(filter 1,$(ECO_KEEP_BRANCHES)),--top-layer $(word 2,$(C1_LAYERS_carrier)))
+C1_ABOVE_top     = $(if $(filter 1,$(ECO_KEEP_BRANCHES)),--top-layer $(word 2,$(C1_LAYERS_top)))
+
 c1-diff: $(C1_CARRIER)/final.def $(C1_TOP)/final.def
 	for level in carrier top; do \
-	  start=$(C1_START_CARRIER); [ $$level = top ] && start=$(C1_START_TOP); \
-	  sed -n 's/^net \([^ ]*\).*/\1/p' $(C1_BUILD)/$$level/reports/10_metal_eco.record > $(C1_BUILD)/$$level/reports/touched.txt; \
+	  start=$(C1_START_CARRIER); above="$(C1_ABOVE_carrier)"; \
+	  [ $$level = top ] && { start=$(C1_START_TOP); above="$(C1_ABOVE_top)"; }; \
+	  record=$(C1_BUILD)/$$level/reports/10_metal_eco.record; \
+	  sed -n 's/^net \([^ ]*\).*/\1/p' $$record > $(C1_BUILD)/$$level/reports/touched.txt; \
 	  python3 scripts/eco_diff.py $$start/final.def $(C1_BUILD)/$$level/final.def \
 	    --allowed $(C1_BUILD)/$$level/reports/touched.txt --json $(C1_BUILD)/$$level/reports/eco_diff.json \
-	    || exit 1; \
+	    $$above --record $$record || exit 1; \
 	done
 
 # The record check must fail when a net that the change routed is left off
-# its list.
-c1-diff-selftest: $(C1_CARRIER)/final.def
+# its list. With ECO_KEEP_BRANCHES=1 it must also fail on the top's record
+# without the layers that it reports above the change's own, which assumes
+# that the top reports some.
+c1-diff-selftest: $(C1_CARRIER)/final.def $(if $(filter 1,$(ECO_KEEP_BRANCHES)),$(C1_TOP)/final.def)
 	@mkdir -p $(C1_BUILD)/bad
 	sed -n 's/^net \([^ ]*\).*/\1/p' $(C1_CARRIER)/reports/10_metal_eco.record | tail -n +2 > $(C1_BUILD)/bad/touched.txt
 	! python3 scripts/eco_diff.py $(C1_START_CARRIER)/final.def $(C1_CARRIER)/final.def \
 	  --allowed $(C1_BUILD)/bad/touched.txt > $(C1_BUILD)/bad/diff.txt
 	grep -E '^FAIL  eco_diff' $(C1_BUILD)/bad/diff.txt
 	@echo "PASS  eco_diff fails on a net left off the change's list"
+ifeq ($(ECO_KEEP_BRANCHES),1)
+	grep -v '^above ' $(C1_TOP)/reports/10_metal_eco.record > $(C1_BUILD)/bad/record.txt
+	! python3 scripts/eco_diff.py $(C1_START_TOP)/final.def $(C1_TOP)/final.def \
+	  $(C1_ABOVE_top) --record $(C1_BUILD)/bad/record.txt > $(C1_BUILD)/bad/above.txt
+	grep -E '^FAIL  eco_diff: every layer changed above' $(C1_BUILD)/bad/above.txt
+	@echo "PASS  eco_diff fails on a layer above the change's own left out of its record"
+endif

@@ -25,7 +25,7 @@ set_routing_layers -signal $bottom-$top
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 file mkdir $build_dir/reports
-eco_route $min_layer $max_layer $build_dir/reports/10_metal_eco.drc
+eco_route $min_layer $max_layer $build_dir/reports/10_metal_eco.drc [list $bottom $top]
 
 save_stage 10_metal_eco
 file mkdir $build_dir/reports

@@ -29,7 +29,7 @@ set_routing_layers -signal $bottom-$top -clock $clock_layers
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 file mkdir $build/reports
-eco_route {*}[split $signal_layers -] $build/reports/10_metal_eco.drc
+eco_route {*}[split $signal_layers -] $build/reports/10_metal_eco.drc [list $bottom $top]
 
 save_stage 10_metal_eco
 file mkdir $build/reports
