@@ -143,10 +143,9 @@ def main():
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1)
-    if not args.allowed:
-        return 0
     status = 1 if outside else 0
-    print(("FAIL" if outside else "PASS") + "  eco_diff: only the change's own nets were routed again")
+    if args.allowed:
+        print(("FAIL" if outside else "PASS") + "  eco_diff: only the change's own nets were routed again")
     if args.top_layer:
         reported = reported_above(args.record) if args.record else {}
         upper = {name: sorted(l for l in layers if above(l, args.top_layer)) for name, layers in net_layers.items()}
