@@ -75,3 +75,103 @@ Top        24           60          M1 to M7, V1 to V6
 No cell is added, removed, moved or resized, and the fill stays. The
 partition's nets ran on every one of its signal layers before the change,
 so it holds none of them; the top holds V7, M8, V8 and M9.
+
+5. Keeping the wires of nets that lose a pin
+============================================
+
+With ``ECO_KEEP_BRANCHES=1`` (default 0) a net that loses a pin keeps its
+wires, and only the dead-end branch that served the lost pin is cut back
+to the nearest point that the remaining pins still need. The stage reads
+the net's wire as a graph of points joined by segments and vias, with a
+node for each pin shape, and takes off points of degree one that are no
+pin until none is left. A net whose wire does not join its remaining pins
+as read is routed again whole, as before. Nets that only gain a pin keep
+their wires as they did.
+
+The router would still have taken each new branch to the nearest metal of
+its net, which for the nets that gain a pin was an M5 or M6 trunk, and it
+routes anew any net with wire above the top layer that it is given. The
+detailed route therefore runs on M2 to M4. A touched net that gains no pin
+and has wire above M4 is held with the others. A net that gains a pin and
+has wire above M4 keeps, for the route, only its part at or below M4 that
+joins some of its pins and lies nearest to the new pins; the rest of its
+wire and the pins on it go to a net of their own, held with the others,
+and come back after the route. The vias where the kept part climbs to the
+rest stand out of either net during the route, each with a port of the
+size of its cut on M4, because the router cuts an end that leads to no
+pin. A net that the route on M2 to M4 leaves in a fault against a cell or
+block, which the router does not count, is routed again over the design's
+layers. Violations of the set-aside parts alone during the route go to
+``10_metal_eco.aside.drc``, and the stage's own check runs on the joined
+nets.
+
+5.1 Results
+-----------
+
+Both forms were built from one checkout, the revision's layouts identical
+to release 1.2's build, and the default form gave release 1.2's final DEF
+and record at both levels. The figures are compared in the following
+table. Piece counts are ``make c1-diff``'s, and slack is the stage's own
+report over its SS and FF corners with the flow's constraints.
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          Partition, default   Partition, kept      Top, default         Top, kept
+==============================  ===================  ===================  ===================  ===================
+Nets routed again               5                    5                    60                   60
+Layers changed                  M1 to M6, V1 to V5   M1 to M4, V1 to V3   M1 to M7, V1 to V6   M1 to M7, V1 to V6
+Nets changed above M4           3                    0                    27                   4, all reported
+Pieces changed, M1 to M4        93                   68                   1,081                1,020
+Pieces changed, M5 and above    31                   0                    377                  157
+Vias changed, V1 to V3          35                   35                   457                  485
+Vias changed, V4 and above      12                   0                    218                  84
+Router violations               0                    0                    0                    0
+Set-aside violations            --                   0                    --                   2 (Min Area, M5)
+Stage check_drc                 164                  164                  0                    0
+check_wiring faults             0                    0                    0                    0
+Setup, hold ps                  +6.21, +6.31         +6.20, +6.31         +19.85, +8.43        +19.54, +8.43
+Equivalence to the RTL          equivalent           equivalent           equivalent           equivalent
+==============================  ===================  ===================  ===================  ===================
+
+The partition's 164 check_drc entries are the base layers' M6 supply
+straps over the macro obstructions, as in the revision. The two set-aside
+violations are the M5 metal of two set-aside parts whose via stood out
+during the route; the joined nets pass the stage's check.
+
+5.2 Layers above M4 at the top
+------------------------------
+
+Each carrier's handover register ``config_address[0]`` gives up its D pin
+to the change, and the branch that fed it came down from M7. The record
+lists those branches with their layers, as in these lines of
+``10_metal_eco.record``::
+
+    above net9085 removed M5 M6 M7 V4 V5 V6
+    above net12035 removed M5 M6 M7 V4 V5 V6
+    above net9410 removed M5 M6 M7 V4 V5 V6
+    above _20194_ removed M5 V4
+    above net9410 routed M5 M6 M7 V4 V5 V6
+
+The same four nets gain the AOI21's B input. Three of them reach it on M2
+to M4. The route of ``net9410`` on M2 to M4 left an M2 spacing fault to
+``u_carrier3``, so that net is routed again over M2 to M7 and changes M5
+to M7 as the record says. The 28 nets that only gain a pin, the 24 new
+nets and the four tie nets change nothing above M4.
+
+With the variable, ``make c1-diff`` also fails on a layer changed above
+M4 that the record does not report, and ``make c1-diff-selftest`` sees it
+fail on the top's record without its ``above`` lines. Run on the default
+form's layouts, the same check lists 3 and 27 nets with unreported layers
+above M4.
+
+5.3 Not checked
+---------------
+
+Sign-off was not run on either form, so the kept form has no flat timing,
+SLVT share or static drop of its own (``make c1-targets``, whose flat
+timing, SLVT and drop steps read the change's sign-off outputs). The new
+branches at the partition join their nets 15.5 and 15.8 um from the new
+pins, on M3 and M4 where the default form used M5 and M6, and at the top
+up to 24.2 um away; only the stage's own timing report covers them. A
+removed branch is not reused for a pin that the same net gains nearby, so
+the four ``config_address[0]`` nets lose wire above M4 that a later route
+could have kept.

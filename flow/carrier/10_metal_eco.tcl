@@ -19,7 +19,9 @@ set_dont_use $dont_use
 # The fill stays, since no cell moves. The global route gives the touched
 # nets guides on the change's own layers only, so that the masks above them
 # stay. The detailed route keeps the design's whole range: below it, wires
-# that stand on higher layers read as faults.
+# that stand on higher layers read as faults. With ECO_KEEP_BRANCHES=1 it
+# keeps to the change's layers, and the wire above them is held or set
+# aside (flow/eco_metal.tcl).
 lassign [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "$min_layer $max_layer"}] bottom top
 set_routing_layers -signal $bottom-$top
 global_route -start_incremental
