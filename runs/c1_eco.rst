@@ -108,6 +108,13 @@ nets.
 5.1 Results
 -----------
 
+``make c1-trim-check`` reads every routed net of the revision's layouts
+(97,515 in the partition, 44,155 at the top) as joined to its pins with
+no dead end, finds a net with one segment cut out not joined, and cuts
+6 and 8 shapes of the branch of one sink taken off a sample net, which
+then joins its other pins. With the join test taken out of the engine,
+the check fails on the cut net.
+
 Both forms were built from one checkout, the revision's layouts identical
 to release 1.2's build, and the default form gave release 1.2's final DEF
 and record at both levels. The figures are compared in the following

@@ -26,7 +26,7 @@ ECO_KEEP_BRANCHES ?= 0
 C1_CARRIER_VIEWS := $(foreach corner,$(C1_CORNERS),$(C1_CARRIER)/views/icic_carrier_$(corner).lib)
 C1_TOP_VIEWS     := $(foreach corner,$(C1_CORNERS),$(C1_TOP)/views/icic_top_$(corner).lib)
 
-.PHONY: c1-layout c1-carrier c1-top c1-diff c1-diff-selftest
+.PHONY: c1-layout c1-carrier c1-top c1-diff c1-diff-selftest c1-trim-check
 
 c1-layout:  c1-carrier c1-top
 c1-carrier: $(C1_CARRIER)/final.gds $(C1_CARRIER_VIEWS)
@@ -140,3 +140,19 @@ ifeq ($(ECO_KEEP_BRANCHES),1)
 	grep -E '^FAIL  eco_diff: every layer changed above' $(C1_BUILD)/bad/above.txt
 	@echo "PASS  eco_diff fails on a layer above the change's own left out of its record"
 endif
+
+# ----------------------------------------------------------------------------
+# Trimming
+# ----------------------------------------------------------------------------
+# The reading of wires that ECO_KEEP_BRANCHES uses must find every routed net
+# of the revision's layouts joined with no dead end, a net with a segment
+# cut out not joined, and only the branch of a sink that a net loses.
+c1-trim-check: $(C1_START_CARRIER)/8_route.odb $(C1_START_TOP)/8_eco.odb
+	@mkdir -p $(C1_BUILD)
+	status=0; \
+	for database in $^; do \
+	  log=$(C1_BUILD)/trim_check_$$(basename $$(dirname $$database)).log; \
+	  ECO_START_DB=$(abspath $$database) taskset -c $(CARRIER_CPUS) $(PNR) -exit flow/eco_trim_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log; \
+	done; \
+	exit $$status
