@@ -11,6 +11,7 @@ set ::eco_lost    {}
 set ::eco_used    {}
 set ::eco_log     {}
 set ::eco_gained  {}
+set ::eco_dropped {}
 
 # Spares that a change must not take, such as one whose output pin the base
 # layers' wires have shut in (the router's DRT-0073).
@@ -161,6 +162,12 @@ proc eco_connect {inst pin net} {
   set old [$iterm getNet]
   eco_touch $old
   if {$old ne $net} { lappend ::eco_gained [list [$net getName] $iterm] }
+  if {$old ne "NULL" && $old ne $net} {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      dict lappend ::eco_dropped [$old getName] [list [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
   if {$old ne "NULL" && [lsearch -exact $::eco_lost [$old getName]] < 0} {
     lappend ::eco_lost [$old getName]
   }
@@ -186,12 +193,15 @@ proc eco_connect {inst pin net} {
 # ----------------------------------------------------------------------------
 # With ECO_KEEP_BRANCHES=1 a net that lost a pin keeps its wires, less the
 # dead-end branches that served only the pins it lost, and new branches keep
-# to the change's layers.
+# to the change's layers. A net that also gains a pin keeps its lost branch
+# as far as the point on the change's layers nearest to the new pin, so
+# that the route joins it there.
 set ::eco_keep_branches [expr {[info exists ::env(ECO_KEEP_BRANCHES)] && $::env(ECO_KEEP_BRANCHES) eq "1"}]
 set ::eco_trimmed {}
 set ::eco_above   {}
 set ::eco_routed_above {}
 set ::eco_rest    0
+set ::eco_anchors {}
 
 # The wire as a list of shapes, each a segment, a via or a patch:
 #   seg  layer x1 y1 ext1 x2 y2 ext2 type rule
@@ -526,8 +536,12 @@ proc eco_select {shapes pieces nodes} {
 # Cuts the net's wire back to what joins the pins it still has, less those
 # that it gains, on the given level and below. Returns the removed shapes, or
 # "whole" where the wire could not be read or does not join the pins that
-# stay, so that the caller routes the net again.
-proc eco_trim {net gained {top_level 99}} {
+# stay, so that the caller routes the net again. Given an anchor level, the
+# wire also keeps its way to the point at or below that level nearest to
+# each pin that the net gains, which is kept in ::eco_anchors. A point within
+# a wire's width and spacing of a pin that the net lost is no anchor, for
+# that pin now belongs to another net.
+proc eco_trim {net gained {top_level 99} {anchor_level 0}} {
   set wire [$net getWire]
   if {[catch {eco_wire_shapes $wire} shapes]} {
     set ::eco_why $shapes
@@ -543,6 +557,40 @@ proc eco_trim {net gained {top_level 99}} {
         set ::eco_why "its wire as read does not join the pins that stay"
         return whole
       }
+    }
+  }
+
+  if {$anchor_level} {
+    set number 0
+    foreach iterm $gained {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_distance -1
+      set dropped [expr {[dict exists $::eco_dropped [$net getName]] ? [dict get $::eco_dropped [$net getName]] : {}}]
+      foreach node [dict keys $graph] {
+        lassign $node level px py
+        if {$level eq "pin" || $level < 2 || $level > $anchor_level} { continue }
+        set layer [[ord::get_db_tech] findRoutingLayer $level]
+        set reach [expr {[$layer getWidth] + [$layer getSpacing]}]
+        set near 0
+        foreach box $dropped {
+          lassign $box box_level x0 y0 x1 y1
+          if {$box_level == $level && $px >= $x0 - $reach && $px <= $x1 + $reach && $py >= $y0 - $reach && $py <= $y1 + $reach} {
+            set near 1
+          }
+        }
+        if {$near} { continue }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $node
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} { continue }
+      eco_link graph "pin anchor[incr number]" $best
+      dict lappend ::eco_anchors [$net getName] $best
     }
   }
 
@@ -602,9 +650,33 @@ proc eco_move_iterm {iterm net} {
   foreach object $marked { $object setDoNotTouch 1 }
 }
 
+# A port of the net for the route only, so that the router takes the wire
+# that reaches it for no dead end.
+set ::eco_ports {}
+proc eco_port {net layer x0 y0 x1 y1} {
+  set port [odb::dbBTerm_create $net "eco_port_[incr ::eco_rest]"]
+  $port setIoType INOUT
+  set bpin [odb::dbBPin_create $port]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+  lappend ::eco_ports $port
+}
+
+# The points that a net keeps its wire to for the pins that it gains stand
+# as ports, a wire width square, until the route has joined them.
+proc eco_anchor_ports {net anchors} {
+  set tech [ord::get_db_tech]
+  foreach anchor $anchors {
+    lassign $anchor level x y
+    set layer [$tech findRoutingLayer $level]
+    set half [expr {[$layer getWidth] / 2}]
+    eco_port $net $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  }
+}
+
 # Returns the net that holds the rest, or "" where nothing is set aside.
 proc eco_set_aside {net gained top_level} {
-  if {[llength [$net getBTerms]]} { return "" }
+  if {[llength [lsearch -all -not -glob [lmap bterm [$net getBTerms] { $bterm getName }] eco_port_*]]} { return "" }
   set shapes [eco_wire_shapes [$net getWire]]
   set low [lmap shape $shapes { expr {[eco_shape_level $shape] <= $top_level ? $shape : [continue]} }]
   if {[llength $low] == [llength $shapes]} { return "" }
@@ -681,29 +753,29 @@ proc eco_set_aside {net gained top_level} {
   }
 
   set block [ord::get_db_block]
-  set ports {}
   foreach shape $loose {
     lassign $shape - via x y
     foreach box [$via getBoxes] {
       if {[[$box getTechLayer] getType] ne "CUT"} { continue }
-      set port [odb::dbBTerm_create $net "eco_port_[incr ::eco_rest]"]
-      $port setIoType INOUT
-      set bpin [odb::dbBPin_create $port]
-      odb::dbBox_create $bpin [$via getBottomLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      eco_port $net [$via getBottomLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-      $bpin setPlacementStatus FIRM
-      lappend ports $port
     }
   }
   set other [odb::dbNet_create $block "eco_rest_[incr ::eco_rest]"]
   for {set i 0} {$i < [llength $pins]} {incr i} {
-    if {![dict exists $best "pin $i"]} { eco_move_iterm [lindex $pins $i 0] $other }
+    if {[dict exists $best "pin $i"]} { continue }
+    set object [lindex $pins $i 0]
+    if {[string match *dbBTerm $object]} {
+      set ::eco_ports [lsearch -all -inline -not -exact $::eco_ports $object]
+      odb::dbBTerm_destroy $object
+    } else {
+      eco_move_iterm $object $other
+    }
   }
   eco_wire_write [$net getWire] $kept
   eco_wire_write [odb::dbWire_create $other] $rest
   $other setSpecial
   set ::eco_loose([$net getName]) [concat $loose $stacked]
-  set ::eco_ports([$net getName]) $ports
 
   eco_note [format "%s: new branches join its wire at or below the change's layers, %.1f um from the new pins; %d pins and %d shapes set aside for the route" \
     [$net getName] [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
@@ -714,7 +786,6 @@ proc eco_set_aside {net gained top_level} {
 # The loose shapes go back where the route left no shape of the net over
 # them, and the rest with them.
 proc eco_take_back {net other} {
-  foreach port $::eco_ports([$net getName]) { odb::dbBTerm_destroy $port }
   foreach iterm [$other getITerms] { eco_move_iterm $iterm $net }
   set shapes [expr {[$net getWire] eq "NULL" ? {} : [eco_wire_shapes [$net getWire]]}]
   set back {}
@@ -832,9 +903,10 @@ proc eco_route {bottom top drc {change_layers {}}} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
     if {$keep} {
-      set removed [eco_trim $net [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]]
+      set removed [eco_trim $net [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}] 99 $top_level]
       if {$removed ne "whole"} {
         eco_trim_note $net $removed $top_level
+        if {[dict exists $::eco_anchors $name]} { eco_anchor_ports $net [dict get $::eco_anchors $name] }
         continue
       }
       eco_note "$name: $::eco_why, routed again whole"
@@ -889,6 +961,8 @@ proc eco_route {bottom top drc {change_layers {}}} {
     -output_drc $drc
   foreach net $held { $net clearSpecial }
   if {!$keep} { return }
+  foreach port $::eco_ports { odb::dbBTerm_destroy $port }
+  set ::eco_ports {}
 
   # The set-aside parts exist only during the route, and their ends at the
   # vias that stood out can fall below the area rule there. Violations of
@@ -958,7 +1032,8 @@ proc eco_route {bottom top drc {change_layers {}}} {
   }
 
   # The router may leave short dead ends where it met the ports that stood
-  # for the set-aside wire; they are cut back as a lost branch is.
+  # for the set-aside wire or the anchors; they are cut back as a lost
+  # branch is.
   foreach name $::eco_touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }

@@ -123,10 +123,9 @@ c1-diff: $(C1_CARRIER)/final.def $(C1_TOP)/final.def
 	done
 
 # The record check must fail when a net that the change routed is left off
-# its list. With ECO_KEEP_BRANCHES=1 it must also fail on the top's record
-# without the layers that it reports above the change's own, which assumes
-# that the top reports some.
-c1-diff-selftest: $(C1_CARRIER)/final.def $(if $(filter 1,$(ECO_KEEP_BRANCHES)),$(C1_TOP)/final.def)
+# its list. With ECO_KEEP_BRANCHES=1 it must also fail on a partition DEF in
+# which one M5 wire of some net has moved, a change that no record reports.
+c1-diff-selftest: $(C1_CARRIER)/final.def
 	@mkdir -p $(C1_BUILD)/bad
 	sed -n 's/^net \([^ ]*\).*/\1/p' $(C1_CARRIER)/reports/10_metal_eco.record | tail -n +2 > $(C1_BUILD)/bad/touched.txt
 	! python3 scripts/eco_diff.py $(C1_START_CARRIER)/final.def $(C1_CARRIER)/final.def \
@@ -134,11 +133,13 @@ c1-diff-selftest: $(C1_CARRIER)/final.def $(if $(filter 1,$(ECO_KEEP_BRANCHES)),
 	grep -E '^FAIL  eco_diff' $(C1_BUILD)/bad/diff.txt
 	@echo "PASS  eco_diff fails on a net left off the change's list"
 ifeq ($(ECO_KEEP_BRANCHES),1)
-	grep -v '^above ' $(C1_TOP)/reports/10_metal_eco.record > $(C1_BUILD)/bad/record.txt
-	! python3 scripts/eco_diff.py $(C1_START_TOP)/final.def $(C1_TOP)/final.def \
-	  $(C1_ABOVE_top) --record $(C1_BUILD)/bad/record.txt > $(C1_BUILD)/bad/above.txt
+	awk '/^NETS/ { nets = 1 } nets && !moved && / NEW M5 \( / { sub(/ NEW M5 \( /, " NEW M5 ( 1"); moved = 1 } { print }' \
+	  $(C1_CARRIER)/final.def > $(C1_BUILD)/bad/moved.def
+	! cmp -s $(C1_CARRIER)/final.def $(C1_BUILD)/bad/moved.def
+	! python3 scripts/eco_diff.py $(C1_START_CARRIER)/final.def $(C1_BUILD)/bad/moved.def \
+	  $(C1_ABOVE_carrier) --record $(C1_CARRIER)/reports/10_metal_eco.record > $(C1_BUILD)/bad/above.txt
 	grep -E '^FAIL  eco_diff: every layer changed above' $(C1_BUILD)/bad/above.txt
-	@echo "PASS  eco_diff fails on a layer above the change's own left out of its record"
+	@echo "PASS  eco_diff fails on a layer above the change's own that its record does not report"
 endif
 
 # ----------------------------------------------------------------------------
