@@ -85,23 +85,26 @@ to the nearest point that the remaining pins still need. The stage reads
 the net's wire as a graph of points joined by segments and vias, with a
 node for each pin shape, and takes off points of degree one that are no
 pin until none is left. A net whose wire does not join its remaining pins
-as read is routed again whole, as before. Nets that only gain a pin keep
-their wires as they did.
+as read is routed again whole, as before. A net that loses a pin and
+gains one counts the new pin as remaining: its lost branch is kept as far
+as the point on M2 to M4 nearest to the new pin, but never within a wire
+width and spacing of the lost pin, which now belongs to another net.
 
-The router would still have taken each new branch to the nearest metal of
-its net, which for the nets that gain a pin was an M5 or M6 trunk, and it
-routes anew any net with wire above the top layer that it is given. The
-detailed route therefore runs on M2 to M4. A touched net that gains no pin
-and has wire above M4 is held with the others. A net that gains a pin and
-has wire above M4 keeps, for the route, only its part at or below M4 that
-joins some of its pins and lies nearest to the new pins; the rest of its
-wire and the pins on it go to a net of their own, held with the others,
-and come back after the route. The vias where the kept part climbs to the
-rest stand out of either net during the route, each with a port of the
-size of its cut on M4, because the router cuts an end that leads to no
-pin. A net that the route on M2 to M4 leaves in a fault against a cell or
-block, which the router does not count, is routed again over the design's
-layers. Violations of the set-aside parts alone during the route go to
+The router takes each new branch to the nearest metal of its net, which
+for most nets that gain a pin was an M5 or M6 trunk, and it routes anew
+any net with wire above the top layer that it is given. The detailed
+route therefore runs on M2 to M4. A touched net that gains no pin and has
+wire above M4 is held with the others. A net that gains a pin and has wire
+above M4 keeps, for the route, only its part at or below M4 that joins
+some of its pins and lies nearest to the new pins. The rest of its wire
+and the pins on it go to a net of their own, held with the others, and
+come back after the route. The router cuts an end that leads to no pin,
+so the vias where the kept part climbs to the rest stand out of either
+net during the route, each with a port the size of its cut on M4, and each
+point that a kept lost branch ends at has a port too. A net that the route
+on M2 to M4 leaves in a fault against a cell or block, which the router
+does not count, is routed again over the design's layers. Violations of
+the set-aside parts alone during the route go to
 ``10_metal_eco.aside.drc``, and the stage's own check runs on the joined
 nets.
 
@@ -115,60 +118,60 @@ no dead end, finds a net with one segment cut out not joined, and cuts
 then joins its other pins. With the join test taken out of the engine,
 the check fails on the cut net.
 
-Both forms were built from one checkout, the revision's layouts identical
-to release 1.2's build, and the default form gave release 1.2's final DEF
-and record at both levels. The figures are compared in the following
-table. Piece counts are ``make c1-diff``'s, and slack is the stage's own
-report over its SS and FF corners with the flow's constraints.
+Both forms were built from one checkout, with the revision's layouts
+identical to release 1.2's build, and the default form gave release 1.2's
+final DEF and record at both levels. The figures are compared in the
+following table. Piece counts are ``make c1-diff``'s, and slack is the
+stage's own report over its SS and FF corners with the flow's
+constraints.
 
 ==============================  ===================  ===================  ===================  ===================
 Figure                          Partition, default   Partition, kept      Top, default         Top, kept
 ==============================  ===================  ===================  ===================  ===================
 Nets routed again               5                    5                    60                   60
-Layers changed                  M1 to M6, V1 to V5   M1 to M4, V1 to V3   M1 to M7, V1 to V6   M1 to M7, V1 to V6
-Nets changed above M4           3                    0                    27                   4, all reported
-Pieces changed, M1 to M4        93                   68                   1,081                1,020
-Pieces changed, M5 and above    31                   0                    377                  157
-Vias changed, V1 to V3          35                   35                   457                  485
-Vias changed, V4 and above      12                   0                    218                  84
+Layers changed                  M1 to M6, V1 to V5   M1 to M4, V1 to V3   M1 to M7, V1 to V6   M1 to M4, V1 to V3
+Nets changed above M4           3                    0                    27                   0
+Pieces changed, M1 to M4        93                   68                   1,081                799
+Pieces changed, M5 and above    31                   0                    377                  0
+Vias changed, V1 to V3          35                   35                   457                  385
+Vias changed, V4 and above      12                   0                    218                  0
 Router violations               0                    0                    0                    0
 Set-aside violations            --                   0                    --                   2 (Min Area, M5)
 Stage check_drc                 164                  164                  0                    0
 check_wiring faults             0                    0                    0                    0
-Setup, hold ps                  +6.21, +6.31         +6.20, +6.31         +19.85, +8.43        +19.54, +8.43
+Setup, hold ps                  +6.21, +6.31         +6.20, +6.31         +19.85, +8.43        +19.77, +8.43
 Equivalence to the RTL          equivalent           equivalent           equivalent           equivalent
 ==============================  ===================  ===================  ===================  ===================
 
 The partition's 164 check_drc entries are the base layers' M6 supply
 straps over the macro obstructions, as in the revision. The two set-aside
 violations are the M5 metal of two set-aside parts whose via stood out
-during the route; the joined nets pass the stage's check.
+during the route; the joined nets pass the stage's check. In both forms
+the pins, the cells and their places, and the supply wiring equal the
+revision's.
 
-5.2 Layers above M4 at the top
-------------------------------
+5.2 The nets of each carrier's handover register
+------------------------------------------------
 
 Each carrier's handover register ``config_address[0]`` gives up its D pin
-to the change, and the branch that fed it came down from M7. The record
-lists those branches with their layers, as in these lines of
-``10_metal_eco.record``::
+to the change, and the branch that fed it came down from M7. The same
+net gains the AOI21's B input of the change. Cut back only to what the
+driver and the other loads need, three of those branches lost M5 to M7
+and V4 to V6 and the fourth M5 and V4, and the route of one of the nets on
+M2 to M4 then left an M2 spacing fault to ``u_carrier3``. Kept as far as their points nearest to the new
+pins, they lose 1, 2, 1 and 7 shapes on M2 to M4 and V2 to V3, as these
+lines of ``10_metal_eco.record`` show::
 
-    above net9085 removed M5 M6 M7 V4 V5 V6
-    above net12035 removed M5 M6 M7 V4 V5 V6
-    above net9410 removed M5 M6 M7 V4 V5 V6
-    above _20194_ removed M5 V4
-    above net9410 routed M5 M6 M7 V4 V5 V6
+    trim net9085 1 V2
+    trim net12035 2 M2 V2
+    trim net9410 1 V2
+    trim _20194_ 7 M3 M4 V2 V3
 
-The same four nets gain the AOI21's B input. Three of them reach it on M2
-to M4. The route of ``net9410`` on M2 to M4 left an M2 spacing fault to
-``u_carrier3``, so that net is routed again over M2 to M7 and changes M5
-to M7 as the record says. The 28 nets that only gain a pin, the 24 new
-nets and the four tie nets change nothing above M4.
-
-With the variable, ``make c1-diff`` also fails on a layer changed above
-M4 that the record does not report, and ``make c1-diff-selftest`` sees it
-fail on the top's record without its ``above`` lines. Run on the default
-form's layouts, the same check lists 3 and 27 nets with unreported layers
-above M4.
+The record has no ``above`` line at either level. With the variable,
+``make c1-diff`` also fails on a layer changed above M4 that the record
+does not report, and ``make c1-diff-selftest`` sees it fail on a
+partition DEF with one M5 wire moved. Run on the default form's layouts,
+the same check lists 3 and 27 nets with unreported layers above M4.
 
 5.3 Not checked
 ---------------
@@ -176,9 +179,9 @@ above M4.
 Sign-off was not run on either form, so the kept form has no flat timing,
 SLVT share or static drop of its own (``make c1-targets``, whose flat
 timing, SLVT and drop steps read the change's sign-off outputs). The new
-branches at the partition join their nets 15.5 and 15.8 um from the new
-pins, on M3 and M4 where the default form used M5 and M6, and at the top
-up to 24.2 um away; only the stage's own timing report covers them. A
-removed branch is not reused for a pin that the same net gains nearby, so
-the four ``config_address[0]`` nets lose wire above M4 that a later route
-could have kept.
+branches join their nets 15.5 and 15.8 um from the new pins in the
+partition, on M3 and M4 where the default form used M5 and M6, and up to
+24.2 um away at the top; only the stage's own timing report covers them.
+The engine reads wires made of straight segments, tech vias and patches,
+and routes any other net again whole; it sets no wire aside for a net
+with a port of the design.
