@@ -123,7 +123,8 @@ identical to release 1.2's build, and the default form gave release 1.2's
 final DEF and record at both levels. The figures are compared in the
 following table. Piece counts are ``make c1-diff``'s, and slack is the
 stage's own report over its SS and FF corners with the flow's
-constraints.
+constraints, setup then hold, for the whole level and for the paths
+through the input pins of the nets that the change touched.
 
 ==============================  ===================  ===================  ===================  ===================
 Figure                          Partition, default   Partition, kept      Top, default         Top, kept
@@ -140,6 +141,7 @@ Set-aside violations            --                   0                    --    
 Stage check_drc                 164                  164                  0                    0
 check_wiring faults             0                    0                    0                    0
 Setup, hold ps                  +6.21, +6.31         +6.20, +6.31         +19.85, +8.43        +19.77, +8.43
+Through the change's pins, ps   +10.3, +20.0         +9.2, +23.4          +85.3, +90.7         +80.5, +88.8
 Equivalence to the RTL          equivalent           equivalent           equivalent           equivalent
 ==============================  ===================  ===================  ===================  ===================
 
@@ -176,9 +178,11 @@ the same check lists 3 and 27 nets with unreported layers above M4.
 5.3 Not checked
 ---------------
 
-Sign-off was not run on either form, so the kept form has no flat timing,
-SLVT share or static drop of its own (``make c1-targets``, whose flat
-timing, SLVT and drop steps read the change's sign-off outputs). The new
+Sign-off was not run on either form. ``make c1-targets`` passes every
+step on the default form with release 1.2's sign-off outputs of the same
+layouts. On the kept form its flat timing, SLVT and drop steps fail, since
+they read the change's sign-off outputs and there are none; utilization,
+channels, scan shift, the four-state reset checks and the views pass. The new
 branches join their nets 15.5 and 15.8 um from the new pins in the
 partition, on M3 and M4 where the default form used M5 and M6, and up to
 24.2 um away at the top; only the stage's own timing report covers them.
