@@ -910,6 +910,13 @@ proc eco_route {bottom top drc {change_layers {}}} {
         continue
       }
       eco_note "$name: $::eco_why, routed again whole"
+      set above {}
+      if {[catch {eco_wire_shapes [$net getWire]} shapes]} { set shapes {} }
+      foreach shape $shapes {
+        if {[eco_shape_level $shape] <= $top_level} { continue }
+        lappend above [expr {[lindex $shape 0] eq "via" ? [eco_cut_layer [lindex $shape 1]] : [[lindex $shape 1] getName]}]
+      }
+      if {[llength $above]} { dict set ::eco_above $name [lsort -unique $above] }
     }
     odb::dbWire_destroy [$net getWire]
   }
