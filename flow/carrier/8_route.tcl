@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 # Slew and load are repaired once more on the routes' estimate.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin {*}$routed_hold_options
 detailed_placement
 global_route -congestion_report_file $rpt.congestion
 
@@ -49,3 +49,4 @@ report_tns              >> $rpt.slack
 report_checks -path_delay max -group_path_count 5 -corner ss  > $rpt.paths
 report_checks -path_delay min -group_path_count 5 -corner ff >> $rpt.paths
 report_design_area       > $rpt.area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $rpt.drv

@@ -19,12 +19,16 @@ CARRIER_PICTURE := doc/images/icic_carrier_placed.png
 CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
 SPARES          ?= 1
+CARRIER_AREA_RECOVERY ?= 0
+CARRIER_HOOKS   ?= tools/carrier_hooks.tcl
 
 CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_NETLIST=$(abspath $(CARRIER_NETLIST)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
               CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
-              SPARES=$(SPARES)
+              SPARES=$(SPARES) \
+              CARRIER_AREA_RECOVERY=$(CARRIER_AREA_RECOVERY) \
+              CARRIER_HOOKS=$(abspath $(CARRIER_HOOKS))
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
@@ -50,14 +54,19 @@ $(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb $(CARRIER_BUILD)/s
                                   $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
 $(CARRIER_BUILD)/7_cts.odb:       $(CARRIER_BUILD)/6_repair.odb
-$(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb
+$(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb $(CARRIER_BUILD)/area_recovery.setting $(CARRIER_HOOKS)
 
-# The spare stage is redone when SPARES changes, so its value is kept in a
-# file that is written only when it differs.
+# The spare stage is redone when SPARES changes, and routing when
+# CARRIER_AREA_RECOVERY does, so each value is kept in a file that is written
+# only when it differs.
 .PHONY: spares-setting-force
 $(CARRIER_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
 	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
+
+$(CARRIER_BUILD)/area_recovery.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@echo $(CARRIER_AREA_RECOVERY) | cmp -s - $@ || echo $(CARRIER_AREA_RECOVERY) > $@
 
 $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	@mkdir -p $(CARRIER_BUILD)/logs

@@ -92,6 +92,14 @@ set fill_cells        [concat {*}[lmap flavour {L SL} {
   lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
 }]]
 
+# Extra options of the routed hold repair, which the router's own settings
+# in CARRIER_HOOKS give under CARRIER_AREA_RECOVERY=1. Release 1.2 ran
+# without them.
+set routed_hold_options {}
+if {[info exists ::env(CARRIER_HOOKS)]} {
+  source $::env(CARRIER_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
