@@ -94,6 +94,13 @@ qam64-carrier:
 	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v \
 	  CARRIER_FROZEN_DEF=$(QAM64_BASE_CARRIER)/1_floorplan.def
 
+# OpenRCX timing of the revision's routed partition (make carrier-rcx).
+.PHONY: qam64-carrier-rcx
+qam64-carrier-rcx:
+	$(MAKE) carrier-rcx CARRIER_BUILD=$(QAM64_CARRIER) \
+	  CARRIER_NETLIST=$(QAM64_SYNTH)/build/synth/icic_carrier/synth.v \
+	  CARRIER_FROZEN_DEF=$(QAM64_BASE_CARRIER)/1_floorplan.def
+
 # The revision's top starts from the base top's floorplan database (die,
 # rows, tracks, pins, partitions and deskew macros), holds every register at
 # its place in the base's placed database, and reads the revision partition's

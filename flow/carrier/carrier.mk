@@ -116,6 +116,27 @@ carrier-early: $(CARRIER_PLACED).odb
 	signoff run signoff/icic_carrier.toml --early $(CARRIER_PLACED).def --out $(CARRIER_BUILD)/early
 
 # ----------------------------------------------------------------------------
+# Timing on OpenRCX parasitics
+# ----------------------------------------------------------------------------
+# OpenRCX extracts the routed DEF with sign-off's via resistances, and the
+# layout tool times both modes at SS and FF on that extraction.
+CARRIER_RCX := $(CARRIER_BUILD)/rcx
+
+.PHONY: carrier-rcx
+carrier-rcx: $(CARRIER_RCX)/func.rpt $(CARRIER_RCX)/shift.rpt
+	@for mode in func shift; do sed -n '3p;5,7p' $(CARRIER_RCX)/$$mode.rpt; grep 'limit violations' $(CARRIER_RCX)/$$mode.rpt; done
+
+$(CARRIER_RCX)/icic_carrier.spef: $(CARRIER_BUILD)/final.def scripts/rcx_extract.tcl
+	@mkdir -p $(@D)
+	RCX_DEF=$(abspath $<) RCX_SPEF=$(abspath $@) taskset -c $(CARRIER_CPUS) openroad -no_splash -exit scripts/rcx_extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; rm -f $@; exit 1; }
+
+$(CARRIER_RCX)/%.rpt: $(CARRIER_RCX)/icic_carrier.spef scripts/rcx_timing.tcl constraints/icic_carrier_%.sdc
+	RCX_DEF=$(abspath $(CARRIER_BUILD)/final.def) RCX_SPEF=$(abspath $<) RCX_MODE=$* RCX_REPORT=$(abspath $@) \
+	  taskset -c $(CARRIER_CPUS) $(PNR) -exit scripts/rcx_timing.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 # The layout tool draws no picture, so OpenROAD's offscreen viewer renders the
