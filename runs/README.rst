@@ -134,6 +134,16 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 118  top        sign-off, recorded      +22.4    0        +7.9     20,423   60        0     732.4 mW    905d1c7, spares_1_2.rst
 119  top64      sign-off, recorded      +22.2    0        +13.7    20,445   91        0     770.4 mW    905d1c7, spares_1_2.rst
 120  topC1      sign-off, recorded      +19.7    0        +13.7    20,447   --        0     60 nets     905d1c7, c1_eco.rst
+121  carrier64  trial A, routed         +9.9     0        +6.9     --       0         0     67.0% util  ed54171, area_recovery_1_2.rst
+122  carrier64  trial B, routed         +13.1    0        -5.0     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
+123  carrier64  trial C, routed         +13.1    0        +10.0    --       0         0     66.7% util  ed54171, area_recovery_1_2.rst
+124  carrier64  trial D, routed         +9.7     0        +6.5     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
+125  carrier64  trial D5, routed        +11.7    0        +2.6     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
+126  carrier    trial D, routed         +10.1    0        +6.2     --       0         0     58.0% util  ed54171, area_recovery_1_2.rst
+127  carrier64  layout, area recovery   +10.7    0        +5.7     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
+128  carrier    layout, area recovery   +8.3     0        +6.2     --       0         0     58.1% util  ed54171, area_recovery_1_2.rst
+129  carrier64  layout, default         +6.2     0        +6.3     --       0         0     66.6% util  ed54171, area_recovery_1_2.rst
+130  carrier    layout, default         +9.1     0        +6.2     --       0         0     58.5% util  ed54171, area_recovery_1_2.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -204,6 +214,15 @@ routing stage's slew repair; run 114 both tops (overflow 60 and 91, against
 and "topC1" are change C1's levels; their last column gives the nets that
 the change routed again. Hold in run 111 is the flow's figure at FF.
 
+Runs 121 to 130 recovered area in the partition's routed repair. Runs 121
+to 126 were trials of the route stage alone on release 1.2's clock-tree
+databases, and runs 127 and 128 laid out both revisions with
+``CARRIER_AREA_RECOVERY=1``; each equals the trial of its record that was
+kept (E) bit for bit. Runs 129 and 130 rebuilt both partitions with the
+default, and their layouts equal those of runs 113 and 115. The slack of
+these rows is the flow's own final figure over both clocks, setup at SS
+and hold at FF. Their timing on OpenRCX is in the record.
+
 2. Records
 ==========
 
@@ -237,4 +256,5 @@ Record                         Subject
 ``hold_path_1_1.rst``          the base top's hold path at FF in release 1.1 and the routed repair's clock wire derate
 ``spares_1_2.rst``             release 1.2's base layers with spare cells at both levels of both revisions
 ``c1_eco.rst``                 change C1 in metal only on spare cells, its two forms and the routing of its nets alone
+``area_recovery_1_2.rst``      the 64QAM partition's area by stage, the routed repair's hold padding and its recovery
 =============================  ============================================================

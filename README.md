@@ -116,6 +116,8 @@ synthesis, layout, simulation and equivalence tools listed in
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
 | `make qam64-layout` | the 64QAM revision's ECO at both levels in `build/qam64/` |
 | `SPARES=0`, `TOP_CLOCK_WIRE_DERATE=` | release 1.1's layouts: no spare stage, no clock wire derate in the top's routed repair |
+| `CARRIER_AREA_RECOVERY=1` | the partition's routed hold repair pads only ends that miss the margin: the 64QAM partition at 66.2%, the base at 58.1% ([runs/area_recovery_1_2.rst](runs/area_recovery_1_2.rst)) |
+| `make carrier-rcx`, `make qam64-carrier-rcx` | the routed partition timed by the layout tool on an OpenRCX extraction made as sign-off makes it, both modes at SS and FF |
 | `make c1-layout c1-diff` | change C1 in metal only at both levels in `build/c1/`, and the nets and layers that it routed |
 | `signoff run signoff/icic_carrier_c1.toml`, `signoff/icic_top_c1.toml` | sign-off of change C1's levels |
 | `make c1-bench c1-equiv c1-targets` | C1's benches and mutants, equivalence and own targets |
