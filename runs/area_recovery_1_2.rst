@@ -146,14 +146,21 @@ Base new         +8.25       +6.20
 Mode ``shift`` keeps more than 2.3 ns of setup at both corners in every
 layout. The worst slew on OpenRCX is 208 ps in the new 64QAM layout and
 196 ps in the new base, against 320 ps, and no load or fanout limit is
-broken. The laypnr reading is the stricter one (Tools, section 8).
+broken. The laypnr reading is the stricter one (Tools, section 8). One
+extraction serves both corners, as in sign-off, so a single read without
+``-corner`` gave the same figures on the new 64QAM layout. The reading
+stopped with an error on the base's extraction read against the 64QAM
+layout, and on trial B's hold of -5.77 ps.
 
 5. What was not run
 ===================
 
-Sign-off was not run on either new layout, so its ``slack`` and
-``electrical`` checks, DRC, LVS, IR drop, equivalence and the tops on the
-new partitions are unchecked. Change C1 starts from the 64QAM partition's
+Equivalence of both new routed databases to their RTL passed
+(``make equiv-carrier`` and ``make qam64-equiv-carrier`` with
+``EQUIV_DB_carrier`` and ``QAM64_EQUIV_DB_carrier`` pointed at them,
+EQUIVALENT in 28 and 37 s). Sign-off was not run on either new layout, so
+its ``slack`` and ``electrical`` checks, DRC, LVS, IR drop and the tops on
+the new partitions are unchecked. Change C1 starts from the 64QAM partition's
 routed database and was not laid out again. The base top and the 64QAM top
 read the partitions' timing views, which the new layouts change.
 
