@@ -27,23 +27,16 @@ The slew pass itself adds nothing measurable. The 0.1% that the record of
 the spare cells gave it is the difference between two whole route stages,
 which part from each other once one cell is resized. The route stage's
 hold repair is the largest single step. It found 291 ends under the 10 ps
-hold margin on the global routes' estimate and ended at +10.0 ps, as
-shown in these lines of its log::
-
-  [INFO RSZ-0046] Found 291 endpoints with hold violations.
-      final |     409 |    1195 |            0 |    +0.8% |  10.038 |   0.000 | u_config.stage_data\[235\]$_DFF_P_/D
-
-The same call told to repair only the ends that miss the margin
-(trial E below) reached the same +10.0 ps with 257 buffers and 46
-resized cells::
-
-      final |      46 |     257 |            0 |    +0.2% |  10.011 |   0.000 | input_data\[135\]$_DFF_P_/D
+hold margin on the global routes' estimate and ended at +10.0 ps with
+1,195 buffers and 409 resized cells. The same call told to repair only the
+ends that miss the margin (trial E below) reached the same +10.0 ps with
+257 buffers and 46 resized cells. The router's log lines of both calls are
+in the tools' notes (Tools, section 5).
 
 So 938 hold buffers (79 um2, 0.40% of the core) padded ends that already
 met the margin. The router pads such ends against crosstalk and variation.
 Sign-off counts no crosstalk, and variation is in the constraints' 5%
-derates, which the repair reads too. The router's option for this is named
-in the tools' notes (Tools, section 5).
+derates, which the repair reads too.
 
 2. Fix
 ======
@@ -62,7 +55,7 @@ were rebuilt and their ``final.def`` equal release 1.2's byte for byte.
 Every trial routed release 1.2's clock-tree database of the 64QAM
 partition with one change to the route stage. The results are listed in
 the following table. The flow's reading is its own final report, and the
-OpenRCX reading is laypnr on the extraction of ``make carrier-rcx`` in
+OpenRCX reading is the router's timer on the extraction of ``make carrier-rcx`` in
 mode ``func``, both with setup at SS and hold at FF.
 
 =====  ======================================  ======  ===============  ===============
@@ -115,19 +108,19 @@ Slew, load, fanout violators     0           0           0           0
 "Other buffers" counts the clock, port, repair and spare buffers. The
 timing of the same four layouts on OpenRCX is listed in the following
 table, in ps, in mode ``func`` with the ``shift`` hold at FF in the last
-column. Openroad's reading of the same extraction is given under laypnr's,
+column. Openroad's reading of the same extraction is given under the router's,
 and for release 1.2 it equals sign-off's figures of runs 115 and 116.
 
 ===============  ========  ==========  =========  ==========  =========  ==========
 Layout           Reading   Setup, SS   Hold, SS   Setup, FF   Hold, FF   Shift, FF
 ===============  ========  ==========  =========  ==========  =========  ==========
-64QAM 1.2        laypnr    +9.88       +8.76      +126.24     +3.22      +3.22
+64QAM 1.2        router    +9.88       +8.76      +126.24     +3.22      +3.22
 64QAM 1.2        openroad  +15.10      +8.79      +142.68     +3.29      +10.41
-64QAM new        laypnr    +11.26      +8.90      +123.06     +5.48      +5.48
+64QAM new        router    +11.26      +8.90      +123.06     +5.48      +5.48
 64QAM new        openroad  +14.82      +8.91      +139.35     +5.47      +10.25
-Base 1.2         laypnr    +13.55      +16.19     +129.00     +6.07      +6.07
+Base 1.2         router    +13.55      +16.19     +129.00     +6.07      +6.07
 Base 1.2         openroad  +13.64      +16.17     +139.97     +6.02      +7.69
-Base new         laypnr    +13.67      +16.75     +129.40     +5.22      +5.22
+Base new         router    +13.67      +16.75     +129.40     +5.22      +5.22
 Base new         openroad  +13.83      +16.79     +140.77     +5.24      +7.01
 ===============  ========  ==========  =========  ==========  =========  ==========
 
@@ -146,7 +139,7 @@ Base new         +8.25       +6.20
 Mode ``shift`` keeps more than 2.3 ns of setup at both corners in every
 layout. The worst slew on OpenRCX is 208 ps in the new 64QAM layout and
 196 ps in the new base, against 320 ps, and no load or fanout limit is
-broken. The laypnr reading is the stricter one (Tools, section 8). One
+broken. The router's reading is the stricter one (Tools, section 8). One
 extraction serves both corners, as in sign-off, so a single read without
 ``-corner`` gave the same figures on the new 64QAM layout. The reading
 stopped with an error on the base's extraction read against the 64QAM
