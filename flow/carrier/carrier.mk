@@ -19,6 +19,8 @@ CARRIER_PICTURE := doc/images/icic_carrier_placed.png
 CARRIER_CORNERS := slow typical fast
 CARRIER_VIEWS   := $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_BUILD)/views/icic_carrier_$(corner).lib)
 SPARES          ?= 1
+CARRIER_AREA_RECOVERY ?= 0
+CARRIER_HOOKS   ?= tools/carrier_hooks.tcl
 
 # With 1, spare outputs that the last route shut in are opened again (Spare
 # Cells, section 6). Release 1.2's layouts are routed with 0.
@@ -29,7 +31,9 @@ CARRIER_ENV = CARRIER_BUILD=$(abspath $(CARRIER_BUILD)) \
               CARRIER_SDC=$(abspath $(CARRIER_SDC)) \
               CARRIER_OUTLINE=$(abspath $(CARRIER_OUTLINE)) \
               SPARES=$(SPARES) \
-              SPARE_PIN_ACCESS=$(SPARE_PIN_ACCESS)
+              SPARE_PIN_ACCESS=$(SPARE_PIN_ACCESS) \
+              CARRIER_AREA_RECOVERY=$(CARRIER_AREA_RECOVERY) \
+              CARRIER_HOOKS=$(abspath $(CARRIER_HOOKS))
 
 .PHONY: carrier carrier-floorplan carrier-place carrier-cts carrier-route carrier-lef \
         carrier-views carrier-check carrier-early carrier-picture carrier-clean
@@ -56,10 +60,12 @@ $(CARRIER_BUILD)/5_place.odb:     $(CARRIER_BUILD)/4_scan.odb $(CARRIER_BUILD)/s
 $(CARRIER_BUILD)/6_repair.odb:    $(CARRIER_BUILD)/5_place.odb
 $(CARRIER_BUILD)/7_cts.odb:       $(CARRIER_BUILD)/6_repair.odb
 $(CARRIER_BUILD)/8_route.odb:     $(CARRIER_BUILD)/7_cts.odb $(CARRIER_BUILD)/spare_pin_access.setting \
+                                  $(CARRIER_BUILD)/area_recovery.setting $(CARRIER_HOOKS) \
                                   $(if $(filter 1,$(SPARE_PIN_ACCESS)),flow/spares.tcl)
 
-# The spare stage is redone when SPARES changes, so its value is kept in a
-# file that is written only when it differs.
+# The spare stage is redone when SPARES changes, and routing when
+# CARRIER_AREA_RECOVERY does, so each value is kept in a file that is written
+# only when it differs.
 .PHONY: spares-setting-force
 $(CARRIER_BUILD)/spares.setting: spares-setting-force
 	@mkdir -p $(@D)
@@ -71,6 +77,11 @@ $(CARRIER_BUILD)/spare_pin_access.setting: spares-setting-force
 	@mkdir -p $(@D)
 	@test -f $@ || { echo 0 > $@; touch -d @0 $@; }
 	@echo $(SPARE_PIN_ACCESS) | cmp -s - $@ || echo $(SPARE_PIN_ACCESS) > $@
+
+$(CARRIER_BUILD)/area_recovery.setting: spares-setting-force
+	@mkdir -p $(@D)
+	@test -f $@ || { echo 0 > $@; touch -d @0 $@; }
+	@echo $(CARRIER_AREA_RECOVERY) | cmp -s - $@ || echo $(CARRIER_AREA_RECOVERY) > $@
 
 $(CARRIER_BUILD)/%.odb: $(CARRIER_FLOW)/%.tcl $(CARRIER_FLOW)/settings.tcl
 	@mkdir -p $(CARRIER_BUILD)/logs
@@ -118,6 +129,27 @@ carrier-check: $(CARRIER_PLACED).odb
 
 carrier-early: $(CARRIER_PLACED).odb
 	signoff run signoff/icic_carrier.toml --early $(CARRIER_PLACED).def --out $(CARRIER_BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Timing on OpenRCX parasitics
+# ----------------------------------------------------------------------------
+# OpenRCX extracts the routed DEF with sign-off's via resistances, and the
+# layout tool times both modes at SS and FF on that extraction.
+CARRIER_RCX := $(CARRIER_BUILD)/rcx
+
+.PHONY: carrier-rcx
+carrier-rcx: $(CARRIER_RCX)/func.rpt $(CARRIER_RCX)/shift.rpt
+	@for mode in func shift; do sed -n '3p;5,7p' $(CARRIER_RCX)/$$mode.rpt; grep 'limit violations' $(CARRIER_RCX)/$$mode.rpt; done
+
+$(CARRIER_RCX)/icic_carrier.spef: $(CARRIER_BUILD)/final.def scripts/rcx_extract.tcl
+	@mkdir -p $(@D)
+	RCX_DEF=$(abspath $<) RCX_SPEF=$(abspath $@) taskset -c $(CARRIER_CPUS) openroad -no_splash -exit scripts/rcx_extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; rm -f $@; exit 1; }
+
+$(CARRIER_RCX)/%.rpt: $(CARRIER_RCX)/icic_carrier.spef scripts/rcx_timing.tcl constraints/icic_carrier_%.sdc
+	RCX_DEF=$(abspath $(CARRIER_BUILD)/final.def) RCX_SPEF=$(abspath $<) RCX_MODE=$* RCX_REPORT=$(abspath $@) \
+	  taskset -c $(CARRIER_CPUS) $(PNR) -exit scripts/rcx_timing.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Picture

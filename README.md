@@ -124,6 +124,8 @@ synthesis, layout, simulation and equivalence tools listed in
 | `SPARES=0`, `TOP_CLOCK_WIRE_DERATE=` | release 1.1's layouts: no spare stage, no clock wire derate in the top's routed repair |
 | `SPARE_PIN_ACCESS=1` | the last route of each level is followed by a repair that opens every spare output it shut in (default 0, release 1.2's layouts) |
 | `make check-spare-pins` | the check that every spare pin of both levels of both revisions can still be reached (`SPARE_PINS_ROOT` names another build) |
+| `CARRIER_AREA_RECOVERY=1` | the partition's routed hold repair pads only ends that miss the margin: the 64QAM partition at 66.2%, the base at 58.1% ([runs/area_recovery_1_2.rst](runs/area_recovery_1_2.rst)) |
+| `make carrier-rcx`, `make qam64-carrier-rcx` | the routed partition timed by the layout tool on an OpenRCX extraction made as sign-off makes it, both modes at SS and FF |
 | `make c1-layout c1-diff` | change C1 in metal only at both levels in `build/c1/`, and the nets and layers that it routed |
 | `signoff run signoff/icic_carrier_c1.toml`, `signoff/icic_top_c1.toml` | sign-off of change C1's levels |
 | `make c1-bench c1-equiv c1-targets` | C1's benches and mutants, equivalence and own targets |
