@@ -134,27 +134,32 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 118  top        sign-off, recorded      +22.4    0        +7.9     20,423   60        0     732.4 mW    905d1c7, spares_1_2.rst
 119  top64      sign-off, recorded      +22.2    0        +13.7    20,445   91        0     770.4 mW    905d1c7, spares_1_2.rst
 120  topC1      sign-off, recorded      +19.7    0        +13.7    20,447   --        0     60 nets     905d1c7, c1_eco.rst
-121  carrier    keep-outs, layout       +9.12    0        +6.20    --       0         0     --          e61951e, spare_pins.rst
-122  carrier64  keep-outs, layout       +8.92    0        +6.01    --       0         0     --          e61951e, spare_pins.rst
-123  top        keep-outs, layout       +22.60   0        +12.05   --       67        0     --          e61951e, spare_pins.rst
-124  top64      keep-outs, layout       -15.12   -227     +11.78   --       94        0     --          e61951e, spare_pins.rst
-125  top        keep-outs, route only   +17.50   0        +11.62   --       --        0     --          e61951e, spare_pins.rst
-126  top64      keep-outs, route only   +17.38   0        +13.88   --       --        0     --          e61951e, spare_pins.rst
-127  carrier    outputs opened          +9.13    0        +6.22    --       0         0     --          1580b9e, spare_pins.rst
-128  carrier64  outputs opened          +6.20    0        +6.31    --       0         0     --          1580b9e, spare_pins.rst
-129  top        outputs opened          +15.60   0        +11.65   --       60        0     --          1580b9e, spare_pins.rst
-130  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          1580b9e, spare_pins.rst
-131  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     1580b9e, spare_pins.rst
-121  carrier64  trial A, routed         +9.9     0        +6.9     --       0         0     67.0% util  ed54171, area_recovery_1_2.rst
-122  carrier64  trial B, routed         +13.1    0        -5.0     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
-123  carrier64  trial C, routed         +13.1    0        +10.0    --       0         0     66.7% util  ed54171, area_recovery_1_2.rst
-124  carrier64  trial D, routed         +9.7     0        +6.5     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
-125  carrier64  trial D5, routed        +11.7    0        +2.6     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
-126  carrier    trial D, routed         +10.1    0        +6.2     --       0         0     58.0% util  ed54171, area_recovery_1_2.rst
-127  carrier64  layout, area recovery   +10.7    0        +5.7     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
-128  carrier    layout, area recovery   +8.3     0        +6.2     --       0         0     58.1% util  ed54171, area_recovery_1_2.rst
-129  carrier64  layout, default         +6.2     0        +6.3     --       0         0     66.6% util  ed54171, area_recovery_1_2.rst
-130  carrier    layout, default         +9.1     0        +6.2     --       0         0     58.5% util  ed54171, area_recovery_1_2.rst
+127  carrier    keep-outs, layout       +9.12    0        +6.20    --       0         0     --          e61951e, spare_pins.rst
+128  carrier64  keep-outs, layout       +8.92    0        +6.01    --       0         0     --          e61951e, spare_pins.rst
+129  top        keep-outs, layout       +22.60   0        +12.05   --       67        0     --          e61951e, spare_pins.rst
+130  top64      keep-outs, layout       -15.12   -227     +11.78   --       94        0     --          e61951e, spare_pins.rst
+131  top        keep-outs, route only   +17.50   0        +11.62   --       --        0     --          e61951e, spare_pins.rst
+132  top64      keep-outs, route only   +17.38   0        +13.88   --       --        0     --          e61951e, spare_pins.rst
+133  carrier    outputs opened          +9.13    0        +6.22    --       0         0     --          1580b9e, spare_pins.rst
+134  carrier64  outputs opened          +6.20    0        +6.31    --       0         0     --          1580b9e, spare_pins.rst
+135  top        outputs opened          +15.60   0        +11.65   --       60        0     --          1580b9e, spare_pins.rst
+136  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          1580b9e, spare_pins.rst
+137  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     1580b9e, spare_pins.rst
+138  carrier64  trial A, routed         +9.9     0        +6.9     --       0         0     67.0% util  ed54171, area_recovery_1_2.rst
+139  carrier64  trial B, routed         +13.1    0        -5.0     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
+140  carrier64  trial C, routed         +13.1    0        +10.0    --       0         0     66.7% util  ed54171, area_recovery_1_2.rst
+141  carrier64  trial D, routed         +9.7     0        +6.5     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
+142  carrier64  trial D5, routed        +11.7    0        +2.6     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
+143  carrier    trial D, routed         +10.1    0        +6.2     --       0         0     58.0% util  ed54171, area_recovery_1_2.rst
+144  carrier64  layout, area recovery   +10.7    0        +5.7     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
+145  carrier    layout, area recovery   +8.3     0        +6.2     --       0         0     58.1% util  ed54171, area_recovery_1_2.rst
+146  carrier64  layout, default         +6.2     0        +6.3     --       0         0     66.6% util  ed54171, area_recovery_1_2.rst
+147  carrier    layout, default         +9.1     0        +6.2     --       0         0     58.5% util  ed54171, area_recovery_1_2.rst
+148  top        hold recovery, repair   +20.95   0        +5.19    --       --        0     121 cells   53e9c0c, hold_repair_1_2.rst
+149  top        hold recovery, placed   +11.27   0        +5.31    --       53        0     6,332 hold  53e9c0c, hold_repair_1_2.rst
+150  top64      hold recovery, placed   +17.86   0        +5.50    --       108       0     5,089 hold  53e9c0c, hold_repair_1_2.rst
+151  top        LAYOUT_RELEASE=1.3      +11.27   0        +5.31    --       53        0     6,332 hold  a6dba07, hold_repair_1_2.rst
+152  topC1      kept branches           +19.77   0        +8.43    --       --        0     60 nets     16f3ae1, c1_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -276,4 +281,6 @@ Record                         Subject
 ``c1_eco.rst``                 change C1 in metal only on spare cells, its two forms and the routing of its nets alone
 ``spare_pins.rst``             the check that spare pins stay reachable, and the option that opens shut spare outputs
 ``area_recovery_1_2.rst``      the 64QAM partition's area by stage, the routed repair's hold padding and its recovery
+``hold_repair_1_2.rst``        the tops' hold cells of release 1.2 by stage, the two extractions' split and the hold recovery
+``release_1_2.rst``            the release run of release 1.2 from a clean clone
 =============================  ============================================================

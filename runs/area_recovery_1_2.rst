@@ -86,8 +86,8 @@ was kept.
 ==========
 
 Both revisions were laid out by ``make qam64-carrier`` and ``make
-carrier carrier-views`` with ``CARRIER_AREA_RECOVERY=1`` (runs 127 and
-128). Their layout figures are listed in the following table beside
+carrier carrier-views`` with ``CARRIER_AREA_RECOVERY=1`` (runs 144 and
+145). Their layout figures are listed in the following table beside
 release 1.2's. Utilization and cell area come from ``make
 qam64-utilization`` (the base's from ``scripts/targets.py utilization``),
 and hold and other buffers from ``scripts/cell_classes.py``.

@@ -107,9 +107,10 @@ With ``TOP_HOLD_RECOVERY=1`` the top's flow does three things.
 5. Results
 ==========
 
-The fix was first judged on release 1.2's own placed tops, from the tree
-stage on. The following table gives the hold cells and the last reading on
-OpenRCX's extraction of the final layout.
+The fix was first judged on release 1.2's base top from its detailed
+route on (run 148), then on release 1.2's own placed tops from the tree
+stage on (runs 149 and 150). The following table gives the hold cells and
+the last reading on OpenRCX's extraction of the final layout.
 
 =====================  ==========  ============  =============  =======  =========  ========
 Top, placed database   Tree        Global route  Routed repair  Total    Setup, ps  Hold, ps
@@ -125,7 +126,8 @@ are the stage's last reading on OpenRCX's extraction, which agrees with
 sign-off's within 0.02 ps on the same layout, and they are estimates until
 the layouts are signed off. The 64QAM top's tree and global-route cells
 were not split (5,049 together). A clean build of the base top with
-``LAYOUT_RELEASE=1.3`` (spare outputs kept reachable as well) gave the same
+``LAYOUT_RELEASE=1.3`` (spare outputs kept reachable as well, run 151)
+gave the same
 database, 6,332 cells and the same readings, and its global route
 overflowed on 53 tracks against 60. The router found no violation in
 either top.
@@ -133,9 +135,30 @@ either top.
 The routed repair itself ended the base top at -78.1 ps of setup on a
 queue entry's data (``u_queue2.gen_entry[3]``) in all three rounds; the
 last stage's plain ``repair_timing -setup`` on sign-off's reading mended
-it in two rounds with 49 resized cells and 194 buffers.
+it in two rounds with 35 resized cells and 194 buffers.
+
+On release 1.2's detailed route (run 148), the routed repair with the
+derates and the margin of 6 ps inserted 3,679 and then 2,563 hold cells
+while it still padded ends that met the margin, and 112 once it mended
+only those under it. The last stage then found 8 ends under +3 ps on
+OpenRCX's extraction, the worst at +0.05 ps on a handover stage register
+that the derates read 9.4 ps better, and mended them with 9 cells, ending
+at +5.19 ps of hold and +20.89 ps of setup.
 
 6. Not done
 ===========
 
-NOTDONE
+- The fix was judged on its own reading of OpenRCX's extraction, which
+  equals sign-off's SPEF on the same layout, and not by sign-off until the
+  release 1.3 runs.
+- The hold cells are counted by instance name, so a hold cell that a later
+  repair resized stays counted, and one it removed does not.
+- Base and 64QAM differ in the padding because of the setup repair's last
+  resizing pass before the global route's hold call. Why that pass left so
+  many more ends near the margin in the base top was not traced further.
+- The derates are Elmore ratios. They do not take in the drivers' own
+  delay, which the far-end capacitance also changes, and the residual split
+  at the worst end is 9 ps, which the last stage covers.
+- The partitions' own flow reads with the router's extraction, and its
+  hold repair's padding is treated in Run Record: Area Recovery of the
+  64QAM Partition.
