@@ -145,20 +145,20 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 135  top        outputs opened          +15.60   0        +11.65   --       60        0     --          1580b9e, spare_pins.rst
 136  top64      outputs opened          +17.47   0        +11.37   --       86        0     --          1580b9e, spare_pins.rst
 137  topC1      metal-only, no avoid    +10.05   0        +11.14   --       --        0     60 nets     1580b9e, spare_pins.rst
-138  carrier64  trial A, routed         +9.9     0        +6.9     --       0         0     67.0% util  ed54171, area_recovery_1_2.rst
-139  carrier64  trial B, routed         +13.1    0        -5.0     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
-140  carrier64  trial C, routed         +13.1    0        +10.0    --       0         0     66.7% util  ed54171, area_recovery_1_2.rst
-141  carrier64  trial D, routed         +9.7     0        +6.5     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
-142  carrier64  trial D5, routed        +11.7    0        +2.6     --       0         0     65.8% util  ed54171, area_recovery_1_2.rst
-143  carrier    trial D, routed         +10.1    0        +6.2     --       0         0     58.0% util  ed54171, area_recovery_1_2.rst
-144  carrier64  layout, area recovery   +10.7    0        +5.7     --       0         0     66.2% util  ed54171, area_recovery_1_2.rst
-145  carrier    layout, area recovery   +8.3     0        +6.2     --       0         0     58.1% util  ed54171, area_recovery_1_2.rst
-146  carrier64  layout, default         +6.2     0        +6.3     --       0         0     66.6% util  ed54171, area_recovery_1_2.rst
-147  carrier    layout, default         +9.1     0        +6.2     --       0         0     58.5% util  ed54171, area_recovery_1_2.rst
+138  carrier64  trial A, routed         +9.9     0        +6.9     --       0         0     67.0% util  d96273e, area_recovery_1_2.rst
+139  carrier64  trial B, routed         +13.1    0        -5.0     --       0         0     66.2% util  d96273e, area_recovery_1_2.rst
+140  carrier64  trial C, routed         +13.1    0        +10.0    --       0         0     66.7% util  d96273e, area_recovery_1_2.rst
+141  carrier64  trial D, routed         +9.7     0        +6.5     --       0         0     65.8% util  d96273e, area_recovery_1_2.rst
+142  carrier64  trial D5, routed        +11.7    0        +2.6     --       0         0     65.8% util  d96273e, area_recovery_1_2.rst
+143  carrier    trial D, routed         +10.1    0        +6.2     --       0         0     58.0% util  d96273e, area_recovery_1_2.rst
+144  carrier64  layout, area recovery   +10.7    0        +5.7     --       0         0     66.2% util  d96273e, area_recovery_1_2.rst
+145  carrier    layout, area recovery   +8.3     0        +6.2     --       0         0     58.1% util  d96273e, area_recovery_1_2.rst
+146  carrier64  layout, default         +6.2     0        +6.3     --       0         0     66.6% util  d96273e, area_recovery_1_2.rst
+147  carrier    layout, default         +9.1     0        +6.2     --       0         0     58.5% util  d96273e, area_recovery_1_2.rst
 148  top        hold recovery, repair   +20.95   0        +5.19    --       --        0     121 cells   53e9c0c, hold_repair_1_2.rst
 149  top        hold recovery, placed   +11.27   0        +5.31    --       53        0     6,332 hold  53e9c0c, hold_repair_1_2.rst
 150  top64      hold recovery, placed   +17.86   0        +5.50    --       108       0     5,089 hold  53e9c0c, hold_repair_1_2.rst
-151  top        LAYOUT_RELEASE=1.3      +11.27   0        +5.31    --       53        0     6,332 hold  a6dba07, hold_repair_1_2.rst
+151  top        LAYOUT_RELEASE=1.3      +11.27   0        +5.31    --       53        0     6,332 hold  944de93, hold_repair_1_2.rst
 152  topC1      kept branches           +19.77   0        +8.43    --       --        0     60 nets     16f3ae1, c1_eco.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
