@@ -100,6 +100,79 @@ spare_access_repair M2 M7 $rpt.drc
 # sign-off. The layout is therefore extracted here as sign-off extracts it
 # and read as it is. Ends under the targets are repaired, routed and read
 # again.
+# Hold cells laid on a late path for the estimates of an earlier stage can
+# hold more than FF needs on the final layout. On each path under the setup
+# margin, from its end backwards, a hold cell is taken out while FF hold
+# keeps the hold margin without it.
+proc trim_hold_cells {setup_margin hold_margin} {
+  set removed {}
+  foreach late [find_timing_paths -path_delay max -corner ss -group_path_count 50 -slack_max $setup_margin] {
+    set end_pin [get_property $late endpoint]
+    set cells {}
+    foreach point [get_property $late points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_lib_cells -quiet -of_objects $cell] eq ""} { continue }
+      if {[string match "HB*" [get_name [get_lib_cells -of_objects $cell]]]
+          && [get_full_name $cell] ni $cells && [get_full_name $cell] ni $removed} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    foreach name [lreverse $cells] {
+      set early [lindex [find_timing_paths -path_delay min -corner ff -to $end_pin] 0]
+      if {$early eq ""} { break }
+      set arrivals {}
+      foreach point [get_property $early points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} { continue }
+      set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+      if {[get_property $early slack] - $delay < $hold_margin} { break }
+      remove_buffers [get_cells $name]
+      lappend removed $name
+    }
+  }
+  puts "eco: [llength $removed] hold cells taken off late paths"
+}
+
+# Hold cells laid for the estimates of earlier stages can lie idle on the
+# final layout. Read as sign-off reads it, from the cell with the most hold
+# slack through it down, a hold cell is taken out where hold at SS and FF
+# keeps the given slack without the cell and its two wires.
+proc trim_idle_hold_cells {hold_keep} {
+  set order {}
+  foreach cell [get_cells -quiet hold*] {
+    set pin [get_pins -quiet [get_full_name $cell]/Y]
+    if {$pin eq ""} { continue }
+    lappend order [list [get_full_name $cell] [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]]
+  }
+  set removed 0
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry name through
+    if {$through < $hold_keep + 10} { break }
+    set keep 1
+    foreach corner {ff ss} {
+      set path [lindex [find_timing_paths -path_delay min -corner $corner -through [get_pins $name/Y]] 0]
+      if {$path eq ""} { set keep 0; break }
+      set pins {}
+      set times {}
+      foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+        lappend times [get_property $point arrival]
+      }
+      set at [lsearch -exact $pins $name/A]
+      if {$at < 1 || $at + 2 >= [llength $pins]} { set keep 0; break }
+      set delay [expr {[lindex $times [expr {$at + 2}]] - [lindex $times [expr {$at - 1}]]}]
+      if {[get_property $path slack] - $delay < $hold_keep} { set keep 0; break }
+    }
+    if {$keep} {
+      remove_buffers [get_cells $name]
+      incr removed
+    }
+  }
+  puts "eco: $removed hold cells that sign-off's reading leaves idle taken out"
+}
+
 if {$rcx_spef ne ""} {
   set ::env(RCX_LEFS)  $::env(TOP_RCX_LEFS)
   set ::env(RCX_RULES) $::env(TOP_RCX_RULES)
@@ -117,12 +190,16 @@ if {$rcx_spef ne ""} {
     set worst_hold  [sta::worst_slack -min]
     set worst_setup [sta::worst_slack -max]
     puts [format "eco: round %d on sign-off's extraction: setup %.2f ps, hold %.2f ps" $round $worst_setup $worst_hold]
-    if {$worst_hold >= $final_hold_target && $worst_setup >= $final_setup_target} { break }
+    if {$round > 1 && $worst_hold >= $final_hold_target && $worst_setup >= $final_setup_target} { break }
     if {$round == 4} { break }
     report_checks -path_delay max -group_path_count 20 -format end -slack_max $final_setup_margin
     report_checks -path_delay min -group_path_count 20 -format end -slack_max $final_hold_margin
     global_route -start_incremental
+    if {$round == 1} {
+      trim_idle_hold_cells $trim_hold_keep
+    }
     if {$worst_setup < $final_setup_target} {
+      trim_hold_cells $final_setup_margin $final_hold_margin
       repair_timing -setup -setup_margin $final_setup_margin
     }
     repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only

@@ -94,6 +94,7 @@ set final_hold_target   3
 set final_hold_margin   5
 set final_setup_target  10
 set final_setup_margin  12
+set trim_hold_keep      8
 
 set fill_cells        [concat {*}[lmap flavour {L SL} {
   lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { expr {"${cell}_ASAP7_75t_$flavour"} }
