@@ -103,6 +103,12 @@ With ``TOP_HOLD_RECOVERY=1`` the top's flow does three things.
    extracted by OpenRCX again and read as it is. Ends under +3 ps of hold
    or +10 ps of setup are repaired on that reading and routed, up to three
    times. The reports of the stage take the last reading.
+4. On that first reading, hold cells that the earlier stages laid for
+   their estimates and that sign-off's reading leaves idle are taken out.
+   From the cell with the most hold slack through it down, a cell goes
+   where hold at SS and FF keeps 8 ps without the cell and its two wires.
+   On a path under the setup margin, hold cells are taken off from its end
+   while FF hold keeps the hold margin, before the setup repair.
 
 5. Results
 ==========
@@ -136,6 +142,12 @@ The routed repair itself ended the base top at -78.1 ps of setup on a
 queue entry's data (``u_queue2.gen_entry[3]``) in all three rounds; the
 last stage's plain ``repair_timing -setup`` on sign-off's reading mended
 it in two rounds with 35 resized cells and 194 buffers.
+
+Read as sign-off reads them, release 1.3's tops showed how much of the
+remaining hold cells the earlier stages had laid for their estimates: of
+the 64QAM top's 9,198 cells, 7,080 passed at least 20 ps of hold through
+them, and of the base top's 6,310, 4,054. Item 4 took out 1,210 and 2,989
+of them, with the results of Run Record: Release 1.3's Base Layers.
 
 On release 1.2's detailed route (run 148), the routed repair with the
 derates and the margin of 6 ps inserted 3,679 and then 2,563 hold cells
