@@ -528,37 +528,39 @@ Command                              Level             Result
 ===================================  ================  ===========================================
 
 The layout statuses rest on the run records and the pending list, not on
-runs made for this table. Their figures are those of release 1.1 (commit
-``6d27e94``), whose ``make signoff`` rebuilt both revisions from a clean
-clone and signed off the partitions (runs 103 and 104) and the tops (runs
-105 and 106, repeated on the same layouts as runs 109 and 110). Flat
-timing, drop and channel figures come from the target scripts of that
-``make signoff`` on the same sign-off outputs. The figures are listed in
-the following table.
+runs made for this table. Their figures are those of release 1.2 (commit
+``b19d95c``), whose ``make signoff SIGNOFF_RELEASE=1`` rebuilt both
+revisions and change C1 from a clean clone and signed off the partitions
+(runs 121, 122 and 123) and the tops (runs 124, 125 and 126) with the
+release bars. Flat timing, drop and channel figures come from the target
+scripts of that ``make signoff`` on the same sign-off outputs. The figures
+are listed in the following table.
 
 =================  ===================================================  ============================================
 Finding            Figure                                               Source
 =================  ===================================================  ============================================
-R5, R11            both levels of both revisions signed off in both     Runs 103, 104, 109 and 110
-                   modes at all corners for timing, with port-register
-                   skew of 11.8 ps (partition) and 15.1 ps (top) for
-                   the base and 12.7 ps and 18.0 ps for the 64QAM
+R5, R11            both levels of both revisions and of C1 signed off   Runs 121 to 126
+                   in both modes at all corners, with port-register
+                   skew of 16.8 ps (partition) and 16.4 ps (top) for
+                   the base and 8.6 ps and 24.0 ps for the 64QAM
                    revision
-R7                 base 58.4% routed (run 103) and 64QAM revision       Run Record: Outline of Release 1.1,
-                   65.9% (run 104) in the frozen outline of 2072 by     sections 3 and 6
-                   654, with both tops signed off in it (runs 109
-                   and 110)
-R8                 channels 9.936 to 9.990 um, 0 router and DRC         Runs 109 and 110, and ``target-channels``
+R7                 base 58.5% routed (run 121) and 64QAM revision       Run Record: Base Layers With Spare
+                   66.6% with its 476 spare cells, 66.3% without (run   Cells, Release 1.2, and Run Record: Area
+                   122), both in the pending list                       Recovery of the 64QAM Partition
+R8                 channels 9.936 to 9.990 um, 0 router and DRC         Runs 124 and 125, and ``target-channels``
                    violations at both tops
-R9, S6             partition 0.79% VDD and 0.58% VSS (run 103), top     ``target-ir`` on runs 103 and 105
-                   1.38% and 1.41% (run 105), sum 2.17% and 1.98%
+R9, S6             partition 0.57% VDD and 0.59% VSS (run 121), top     ``target-ir`` on runs 121 and 124
+                   1.60% and 1.70% (run 124), sum 2.17% and 2.29%
                    (base)
-R9, 64QAM          partition 0.53% and 0.58% (run 104), top 1.50% and   ``target-ir`` on runs 104 and 106
-                   1.41% (run 106), sum 2.03% and 1.98%
-R10, R15           flat setup +6.8 ps and hold +1.2 ps, port skew       ``target-flat`` on runs 103 and 105, and on
-                   across levels 23.5 ps at SS and 29.3 ps at FF        runs 104 and 106
-                   (base), and +12.3 ps, +5.4 ps, 25.8 ps and 15.6 ps
+R9, 64QAM          partition 0.53% and 0.58% (run 122), top 1.38% and   ``target-ir`` on runs 122 and 125
+                   1.44% (run 125), sum 1.91% and 2.02%
+R10, R15           flat setup +13.6 ps and hold +6.0 ps, port skew      ``target-flat`` on runs 121 and 124, and on
+                   across levels 18.5 ps at SS and 11.4 ps at FF        runs 122 and 125
+                   (base), and +15.1 ps, +3.3 ps, 30.8 ps and 19.1 ps
                    (64QAM revision)
+H1 to H8           change C1 signed off at both levels, setup +13.5     Runs 123 and 126, ``make c1-diff``
+                   and +19.7 ps at SS, hold +3.3 and +13.7 ps at FF,
+                   5 and 60 nets routed again
 =================  ===================================================  ============================================
 
 R7 stays open because its two figures cannot both be met. The 64QAM
@@ -569,19 +571,24 @@ below its own. Release 1.1 froze that outline at 2072 sites by 654 rows,
 with the revision at 65.9% (run 104) and the base at 58.4% (run 103), and
 both tops closed in it (runs 109 and 110). The project's utilization check
 judges the base against 59 to 63%, and the miss stands in the pending list
-(Run Record: Outline of Release 1.1, section 6).
+(Run Record: Outline of Release 1.1, section 6). Release 1.2's spare cells
+took the revision to 66.6%, 0.1% over its band, where its routed hold
+repair also padded ends that met the margin. Release 1.3's base layers
+(``LAYOUT_RELEASE=1.3``) pad only the ends under it, which gives 66.2%
+with every spare (Run Record: Area Recovery of the 64QAM Partition).
 
 R9 was open after the first whole sign-off of the top, whose grid left
 5.32% of drop at the deskew macros and in the south channel. The grid of
 commit 56c8ca9 met it (Run Record: Top Sign-off, section 3). On the
-release 1.1 layouts, each revision with its own partitions' power, the two
-levels sum to 2.17% and 1.98% for the base and 2.03% and 1.98% for the
+release 1.2 layouts, each revision with its own partitions' power, the two
+levels sum to 2.17% and 2.29% for the base and 1.91% and 2.02% for the
 64QAM revision. R10 was open on the flat port skew at SS (40.0 ps on the
-4928bab layout). The release 1.1 layouts read 23.5 ps at SS and 29.3 ps at
-FF on the base and 25.8 ps and 15.6 ps on the revision, inside the bar of
-35.7 ps. The base's flat hold of +1.2 ps at FF is a path at the top, which
-the routed repair read 13.2 ps better on its own extraction (Run Record:
-Hold Path of Release 1.1).
+4928bab layout). The release 1.2 layouts read 18.5 ps at SS and 11.4 ps at
+FF on the base and 30.8 ps and 19.1 ps on the revision, inside the bar of
+35.7 ps. Release 1.1's flat hold of +1.2 ps at FF was a path at the top,
+which the routed repair read 13.2 ps better on its own extraction (Run
+Record: Hold Path of Release 1.1). Release 1.2 reads it at +7.9 ps, at the
+cost in hold cells that Run Record: Hold Repair of Release 1.2 explains.
 
 R16 was found by ``make check-xprop-top``, which failed with 12 signals
 unknown after a reset of 2 cycles. A reset of 3 cycles passed, which
@@ -617,3 +624,17 @@ the specification, section 14, and the change's tests ``step_freeze`` and
 ``step_packet`` fail on the revision and pass with C1. H8 is covered by four
 north clusters over each partition and by the reach in Spare Cells, section
 3, which ``scripts/spare_reach.py`` measures on the routed layouts.
+
+The review of release 1.2's layouts found four faults, F1 to F4, which
+release 1.3's base layers (``LAYOUT_RELEASE=1.3``) address. F1, the tops'
+hold cells, was traced to the hold repair's padding of ends that met its
+margin and to the two extractions' split, which OpenRCX's far-node
+capacitance causes. With the recovery the tops hold 5,103 and 6,216 hold
+cells on OpenRCX's reading (Run Record: Hold Repair of Release 1.2, and
+runs 155 and 156). F2, the 64QAM partition's utilization, is 66.2% with
+every spare and signed off (run 154). F3, C1's layers, is closed on these
+layouts with no layer above M4 changed at either level (runs 157 and 158,
+``make c1-diff``). F4, shut-in spare pins, is checked by ``make
+check-spare-pins``, which fails on release 1.2's layouts and passes on
+release 1.3's. The three tops of release 1.3 are not yet signed
+off (Run Record: Release 1.3's Base Layers).

@@ -160,6 +160,12 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 150  top64      hold recovery, placed   +17.86   0        +5.50    --       108       0     5,089 hold  53e9c0c, hold_repair_1_2.rst
 151  top        LAYOUT_RELEASE=1.3      +11.27   0        +5.31    --       53        0     6,332 hold  944de93, hold_repair_1_2.rst
 152  topC1      kept branches           +19.77   0        +8.43    --       --        0     60 nets     16f3ae1, c1_eco.rst
+153  carrier    1.3, sign-off, PASS     +13.8    0        +5.1     62,729   0         0     58.1% util  d7f3745, layouts_1_3.rst
+154  carrier64  1.3, sign-off, PASS     +15.0    0        +5.5     74,234   0         0     66.2% util  d7f3745, layouts_1_3.rst
+155  top        1.3, layout             +25.5    0        +4.1     20,423   76        0     5,103 hold  d05bb80, layouts_1_3.rst
+156  top64      1.3, layout             +14.4    0        +5.3     20,445   108       0     6,216 hold  d05bb80, layouts_1_3.rst
+157  carrierC1  1.3, sign-off, PASS     +12.3    0        +5.5     75,833   --        0     5 nets      d7f3745, layouts_1_3.rst
+158  topC1      1.3, metal-only         +13.9    0        +2.6     20,447   --        0     60 nets     d05bb80, layouts_1_3.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -229,22 +235,38 @@ routing stage's slew repair; run 114 both tops (overflow 60 and 91, against
 ``--record`` of the six configurations on one working build. "carrierC1"
 and "topC1" are change C1's levels; their last column gives the nets that
 the change routed again. Hold in run 111 is the flow's figure at FF.
-Runs 121 to 130 kept the spare outputs reachable (``SPARE_PIN_ACCESS=1``),
-with the flow's own figures, hold at FF. Runs 121 to 124 put keep-outs
-over every spare output before the last route, and runs 125 and 126 did
-so at the tops alone, from release 1.2's global route databases. Runs 127
-to 130 opened only the outputs that the last route had shut in, and are
-the option's layouts. Run 131 laid change C1 on them with no spare
+Runs 121 to 126 are the release runs (``--release``) of ``make signoff``
+on a clean clone of commit b19d95c, release 1.2, which rebuilt every layout
+and gave the figures of runs 115 to 120.
+
+Runs 127 to 136 kept the spare outputs reachable (``SPARE_PIN_ACCESS=1``),
+with the flow's own figures, hold at FF. Runs 127 to 130 put keep-outs
+over every spare output before the last route, and runs 131 and 132 did
+so at the tops alone, from release 1.2's global route databases. Runs 133
+to 136 opened only the outputs that the last route had shut in, and are
+the option's layouts. Run 137 laid change C1 on them with no spare
 avoided. None was signed off.
 
-Runs 121 to 130 recovered area in the partition's routed repair. Runs 121
-to 126 were trials of the route stage alone on release 1.2's clock-tree
-databases, and runs 127 and 128 laid out both revisions with
+Runs 138 to 147 recovered area in the partition's routed repair. Runs 138
+to 143 were trials of the route stage alone on release 1.2's clock-tree
+databases, and runs 144 and 145 laid out both revisions with
 ``CARRIER_AREA_RECOVERY=1``; each equals the trial of its record that was
-kept (E) bit for bit. Runs 129 and 130 rebuilt both partitions with the
+kept (E) bit for bit. Runs 146 and 147 rebuilt both partitions with the
 default, and their layouts equal those of runs 113 and 115. The slack of
 these rows is the flow's own final figure over both clocks, setup at SS
 and hold at FF. Their timing on OpenRCX is in the record.
+
+Runs 148 to 151 are the top's hold recovery. Run 148 repaired release
+1.2's base top from its detailed route, and runs 149 and 150 laid out both
+tops from release 1.2's placed databases; run 151 rebuilt the base top
+from a clean build with ``LAYOUT_RELEASE=1.3``. Their slack is the last
+reading on OpenRCX's extraction, and their last column the hold cells. Run
+152 laid change C1 on release 1.2's revision with only the lost branches
+cut (``ECO_KEEP_BRANCHES=1``), with the stage's own figures. Runs 153 to
+158 are release 1.3's base layers and change C1 (``LAYOUT_RELEASE=1.3``):
+the partitions' slack is their route stage's, and the tops' the last
+reading on OpenRCX's extraction, C1's top read the same way. Run 153 is the base partition's whole sign-off with
+``--record``; its row gives sign-off's slack.
 
 2. Records
 ==========
@@ -283,4 +305,5 @@ Record                         Subject
 ``area_recovery_1_2.rst``      the 64QAM partition's area by stage, the routed repair's hold padding and its recovery
 ``hold_repair_1_2.rst``        the tops' hold cells of release 1.2 by stage, the two extractions' split and the hold recovery
 ``release_1_2.rst``            the release run of release 1.2 from a clean clone
+``layouts_1_3.rst``            release 1.3's base layers and change C1, their figures and the one sign-off run
 =============================  ============================================================
