@@ -33,6 +33,7 @@ include flow/carrier/carrier.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include scripts/spare_pins.mk
+include scripts/realign.mk
 include scripts/targets.mk
 include flow/handoff.mk
 include flow/signoff.mk

@@ -30,6 +30,8 @@
       "+test=packets",
       "+test=reset",
       "+test=start",
+      "+test=realign",
+      "+test=rearm",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=1",
       "+test=random +seed=2"

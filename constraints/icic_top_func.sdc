@@ -13,6 +13,11 @@ create_clock -name clk -period 714 [get_ports clk]
 # test_mode low selects clk at the clock multiplexer and frees the reset.
 set_case_analysis 0 [get_ports test_mode]
 
+# The synthesized clock multiplexer takes clk on two inputs, so with test_mode
+# low it still passes scan_clk for part of each cycle. scan_clk must be held
+# low in functional use.
+set_case_analysis 0 [get_ports scan_clk]
+
 # scan_en is held low in functional use, so the scan inputs of the flops are
 # left out of this mode.
 set_case_analysis 0 [get_ports scan_en]
@@ -35,8 +40,7 @@ set_output_delay {*}$core -max 357 [get_ports fec*]
 set_output_delay {*}$core -min 0   [get_ports fec*]
 
 # reset and test
-# scan_clk is a plain input here, stopped at the clock multiplexer.
-set_input_delay  {*}$core -max 285 [get_ports {rst_n test_mode scan_en scan_in* scan_clk}]
-set_input_delay  {*}$core -min 0   [get_ports {rst_n test_mode scan_en scan_in* scan_clk}]
+set_input_delay  {*}$core -max 285 [get_ports {rst_n test_mode scan_en scan_in*}]
+set_input_delay  {*}$core -min 0   [get_ports {rst_n test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 357 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

@@ -85,6 +85,7 @@ module icic_top
   logic [3:0][PRELOAD_BITS-1:0]   packet_data;
   logic [3:0]                     align_valid;
   logic [3:0][7:0]                align_event;
+  logic [3:0]                     align_present;
 
   icic_top_input u_input1 (
     .clk            (core_clk),
@@ -99,7 +100,8 @@ module icic_top
     .packet_address (packet_address[0]),
     .packet_data    (packet_data[0]),
     .align_valid    (align_valid[0]),
-    .align_event    (align_event[0])
+    .align_event    (align_event[0]),
+    .align_present  (align_present[0])
   );
 
   icic_top_input u_input2 (
@@ -115,7 +117,8 @@ module icic_top
     .packet_address (packet_address[1]),
     .packet_data    (packet_data[1]),
     .align_valid    (align_valid[1]),
-    .align_event    (align_event[1])
+    .align_event    (align_event[1]),
+    .align_present  (align_present[1])
   );
 
   icic_top_input u_input3 (
@@ -131,7 +134,8 @@ module icic_top
     .packet_address (packet_address[2]),
     .packet_data    (packet_data[2]),
     .align_valid    (align_valid[2]),
-    .align_event    (align_event[2])
+    .align_event    (align_event[2]),
+    .align_present  (align_present[2])
   );
 
   icic_top_input u_input4 (
@@ -147,7 +151,8 @@ module icic_top
     .packet_address (packet_address[3]),
     .packet_data    (packet_data[3]),
     .align_valid    (align_valid[3]),
-    .align_event    (align_event[3])
+    .align_event    (align_event[3]),
+    .align_present  (align_present[3])
   );
 
   // ==========================================================================
@@ -169,7 +174,7 @@ module icic_top
   logic [3:0]       overflow_return;
   logic [3:0][5:0]  read_address;
 
-  icic_top_deskew u_deskew_control1 (
+  icic_top_deskew #(.CARRIER(0)) u_deskew_control1 (
     .clk             (core_clk),
     .rst             (top_rst),
     .word_valid      (word_valid[0]),
@@ -180,6 +185,7 @@ module icic_top
     .event_all       (event_number),
     .early_all       (early_held),
     .overflow_all    (overflow_status),
+    .align_all       (align_present),
     .word_count      (word_count[0]),
     .armed           (armed[0]),
     .event_number    (event_number[0]),
@@ -194,7 +200,7 @@ module icic_top
     .read_address    (read_address[0])
   );
 
-  icic_top_deskew u_deskew_control2 (
+  icic_top_deskew #(.CARRIER(1)) u_deskew_control2 (
     .clk             (core_clk),
     .rst             (top_rst),
     .word_valid      (word_valid[1]),
@@ -205,6 +211,7 @@ module icic_top
     .event_all       (event_number),
     .early_all       (early_held),
     .overflow_all    (overflow_status),
+    .align_all       (align_present),
     .word_count      (word_count[1]),
     .armed           (armed[1]),
     .event_number    (event_number[1]),
@@ -219,7 +226,7 @@ module icic_top
     .read_address    (read_address[1])
   );
 
-  icic_top_deskew u_deskew_control3 (
+  icic_top_deskew #(.CARRIER(2)) u_deskew_control3 (
     .clk             (core_clk),
     .rst             (top_rst),
     .word_valid      (word_valid[2]),
@@ -230,6 +237,7 @@ module icic_top
     .event_all       (event_number),
     .early_all       (early_held),
     .overflow_all    (overflow_status),
+    .align_all       (align_present),
     .word_count      (word_count[2]),
     .armed           (armed[2]),
     .event_number    (event_number[2]),
@@ -244,7 +252,7 @@ module icic_top
     .read_address    (read_address[2])
   );
 
-  icic_top_deskew u_deskew_control4 (
+  icic_top_deskew #(.CARRIER(3)) u_deskew_control4 (
     .clk             (core_clk),
     .rst             (top_rst),
     .word_valid      (word_valid[3]),
@@ -255,6 +263,7 @@ module icic_top
     .event_all       (event_number),
     .early_all       (early_held),
     .overflow_all    (overflow_status),
+    .align_all       (align_present),
     .word_count      (word_count[3]),
     .armed           (armed[3]),
     .event_number    (event_number[3]),

@@ -1,7 +1,9 @@
 // ============================================================================
 // icic_top_deskew.sv : deskew write side and release copy, one carrier
 // ============================================================================
-module icic_top_deskew (
+module icic_top_deskew #(
+  parameter int CARRIER = 0
+) (
   input  logic            clk,
   input  logic            rst,
   input  logic            word_valid,
@@ -12,6 +14,7 @@ module icic_top_deskew (
   input  logic [3:0][7:0] event_all,
   input  logic [3:0]      early_all,
   input  logic [3:0]      overflow_all,
+  input  logic [3:0]      align_all,
   output logic [6:0]      word_count,
   output logic            armed,
   output logic [7:0]      event_number,
@@ -29,7 +32,10 @@ module icic_top_deskew (
   // ==========================================================================
   // Release copy
   // ==========================================================================
-  icic_top_release u_release (
+  logic stop;
+  logic carrier_return;
+
+  icic_top_release #(.CARRIER(CARRIER)) u_release (
     .clk             (clk),
     .rst             (rst),
     .count_all       (count_all),
@@ -37,10 +43,12 @@ module icic_top_deskew (
     .event_all       (event_all),
     .early_all       (early_all),
     .overflow_all    (overflow_all),
+    .align_all       (align_all),
     .running         (running),
     .release_word    (release_word),
     .release_index   (release_index),
-    .overflow_return (overflow_return)
+    .stop            (stop),
+    .carrier_return  (carrier_return)
   );
 
   assign read_address = release_index[5:0];
@@ -58,9 +66,23 @@ module icic_top_deskew (
   assign write_enable  = word_valid & armed & ~full;
   assign write_address = word_count[5:0];
 
-  // An alignment packet in the cycle of an overflow return arms its carrier
+  // An alignment packet in the cycle in which release stops arms its carrier
   // even though release is still running in that cycle.
-  assign arm = align_valid & (~running | overflow_return);
+  assign arm = align_valid & (~running | stop);
+
+  // An arm in the cycle of a return or in the cycle before it came after the
+  // overflowing word, so the return leaves it.
+  logic arm_before;
+
+  assign overflow_return = carrier_return & ~arm_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arm_before <= 1'b0;
+    end else begin
+      arm_before <= arm;
+    end
+  end
 
   // ==========================================================================
   // Status

@@ -16,7 +16,8 @@ module icic_top_input
   output logic [CFG_ADDR_BITS-1:0] packet_address,
   output logic [PRELOAD_BITS-1:0]  packet_data,
   output logic                     align_valid,
-  output logic [7:0]               align_event
+  output logic [7:0]               align_event,
+  output logic                     align_present
 );
 
   // ==========================================================================
@@ -27,11 +28,15 @@ module icic_top_input
   logic [WORD_BITS-1:0] input_data;
   logic                 data_clk;
 
+  // align_present equals align_valid, from a register of its own, since it
+  // is status for the release copies across the die.
   always_ff @(posedge clk) begin
     if (rst) begin
-      input_valid <= 1'b0;
+      input_valid   <= 1'b0;
+      align_present <= 1'b0;
     end else begin
-      input_valid <= eq_valid;
+      input_valid   <= eq_valid;
+      align_present <= eq_valid & eq_packet & (eq_data[3:0] == PKT_ALIGNMENT);
     end
   end
 

@@ -1,7 +1,9 @@
 // ============================================================================
 // icic_top_release.sv : one copy of the shared release decision
 // ============================================================================
-module icic_top_release (
+module icic_top_release #(
+  parameter int CARRIER = 0
+) (
   input  logic            clk,
   input  logic            rst,
   input  logic [3:0][6:0] count_all,
@@ -9,10 +11,12 @@ module icic_top_release (
   input  logic [3:0][7:0] event_all,
   input  logic [3:0]      early_all,
   input  logic [3:0]      overflow_all,
+  input  logic [3:0]      align_all,
   output logic            running,
   output logic            release_word,
   output logic [6:0]      release_index,
-  output logic            overflow_return
+  output logic            stop,
+  output logic            carrier_return
 );
 
   // ==========================================================================
@@ -26,6 +30,7 @@ module icic_top_release (
   logic [3:0][7:0] event_copy;
   logic [3:0]      early_copy;
   logic [3:0]      overflow_copy;
+  logic [3:0]      align_copy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -34,12 +39,14 @@ module icic_top_release (
       event_copy    <= '0;
       early_copy    <= '0;
       overflow_copy <= '0;
+      align_copy    <= '0;
     end else begin
       count_copy    <= count_all;
       armed_copy    <= armed_all;
       event_copy    <= event_all;
       early_copy    <= early_all;
       overflow_copy <= overflow_all;
+      align_copy    <= align_all;
     end
   end
 
@@ -48,29 +55,37 @@ module icic_top_release (
   // ==========================================================================
   logic       started;
   logic       recover;
-  logic       recover_before;
   logic       aligned;
   logic       aligned_before;
-  logic       early_any;
+  logic       overflow_any;
+  logic       hold;
   logic       start;
   logic       release_start;
   logic [3:0] written;
 
-  assign overflow_return = |overflow_copy;
+  // An overflow stops a running release and returns all four carriers. While
+  // release is stopped it returns only its own carrier, whose event the others
+  // may never reach.
+  assign overflow_any   = |overflow_copy;
+  assign stop           = started & overflow_any;
+  assign carrier_return = stop | overflow_copy[CARRIER];
 
-  // The copies still show the carriers armed in the cycle after an overflow
-  // has returned them to unaligned, so recover keeps release stopped then.
+  // The start waits while an overflow return is due and while a carrier holds
+  // an alignment packet, which would arm it in the cycle before the start
+  // without the copies seeing it. The copies still show an overflowing
+  // carrier armed in the cycle after its return, so recover holds the start
+  // then.
   assign aligned   = (&armed_copy) & (event_copy[0] == event_copy[1]) & (event_copy[0] == event_copy[2]) & (event_copy[0] == event_copy[3]);
-  assign early_any = |early_copy;
-  assign start     = ~recover & aligned & ~early_any;
+  assign hold      = (|early_copy) | overflow_any | (|align_copy);
+  assign start     = ~recover & aligned & ~hold;
   assign running   = started | start;
 
   // The read enable takes the alignment of one cycle earlier from a register,
   // which keeps the event compare off the macro pins. The two differ only
-  // after an arm or a return at the end of the cycle before last, and then
-  // the armed carrier has written no word yet, so no word is released either
-  // way.
-  assign release_start = aligned_before & ~early_any & ~recover & ~recover_before;
+  // after an arm or a return at the end of the cycle before last. A carrier
+  // armed then has written no word yet, so no word is released either way,
+  // and one returned then shows unarmed in the copies.
+  assign release_start = aligned_before & (&armed_copy) & ~hold & ~recover;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -88,15 +103,13 @@ module icic_top_release (
     if (rst) begin
       started        <= 1'b0;
       recover        <= 1'b0;
-      recover_before <= 1'b0;
       aligned_before <= 1'b0;
       release_index  <= 7'd0;
     end else begin
-      started        <= running & ~overflow_return;
-      recover        <= overflow_return;
-      recover_before <= recover;
+      started        <= running & ~stop;
+      recover        <= overflow_any;
       aligned_before <= aligned;
-      if (overflow_return) begin
+      if (stop) begin
         release_index <= 7'd0;
       end else if (release_word) begin
         release_index <= release_index + 7'd1;

@@ -106,6 +106,7 @@ step qam64-copy       make qam64-src
 background_step qam64-function qam64_function
 step carrier-function signoff_only signoff/icic_carrier.toml lock,design,bench,coverage,mutants build/ci/so-carrier-function
 step top-function     signoff_only signoff/icic_top.toml     lock,design,bench,coverage,mutants build/ci/so-top-function
+step realign-sweep    make realign-sweep realign-sweep-selftest
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout at full size

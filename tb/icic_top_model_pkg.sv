@@ -100,9 +100,11 @@ package icic_top_model_pkg;
     int                                   seen_count   [CARRIERS];
     bit                                   seen_ready_to_start;
 
-    // overflow on its way to the release copies
-    bit                                   overflow_first;
-    bit                                   overflow_second;
+    // overflows on their way to the release copies, and arms of the cycle
+    // before, which a return does not undo
+    bit                                   overflow_first  [CARRIERS];
+    bit                                   overflow_second [CARRIERS];
+    bit                                   armed_before    [CARRIERS];
 
     // release pipeline
     bit                                   read_valid;
@@ -138,6 +140,11 @@ package icic_top_model_pkg;
     int                                   early_packets;
     int                                   rearms;
     int                                   largest_occupancy;
+    int                                   starts;
+    int                                   stops;
+    int                                   alignment_holds;
+    int                                   returns      [CARRIERS];
+    logic [7:0]                           start_event;
 
     function new();
       for (int n = 0; n < CARRIERS; n++) begin
@@ -154,6 +161,13 @@ package icic_top_model_pkg;
       early_packets     = 0;
       rearms            = 0;
       largest_occupancy = 0;
+      starts            = 0;
+      stops             = 0;
+      alignment_holds   = 0;
+      start_event       = '0;
+      for (int n = 0; n < CARRIERS; n++) begin
+        returns[n] = 0;
+      end
       clear_top();
       for (int n = 0; n < CARRIERS; n++) begin
         carrier_out[n]   = '0;
@@ -186,9 +200,10 @@ package icic_top_model_pkg;
       sample_valid = 0;
       sample_trace = '0;
       seen_ready_to_start = 0;
-      overflow_first      = 0;
-      overflow_second     = 0;
       for (int n = 0; n < CARRIERS; n++) begin
+        overflow_first[n]  = 0;
+        overflow_second[n] = 0;
+        armed_before[n]    = 0;
         armed[n]          = 0;
         event_number[n]   = '0;
         write_count[n]    = 0;
@@ -214,7 +229,7 @@ package icic_top_model_pkg;
       return 1;
     endfunction
 
-    // queued packets become early when their carrier is armed or overflows
+    // queued packets become early when their carrier is armed or returns
     function void make_early(int n);
       for (int i = 0; i < packet_queue[n].size(); i++) begin
         packet_queue[n][i].early = 1;
@@ -271,7 +286,10 @@ package icic_top_model_pkg;
       logic         top_rst;
       bit           started;
       bit           release_word;
-      bit           overflow;
+      bit           overflow     [CARRIERS];
+      bit           returning;
+      bit           stop;
+      bit           hold;
       bit           ready_now;
       bit           take_head    [CARRIERS];
       bit           arming       [CARRIERS];
@@ -340,6 +358,8 @@ package icic_top_model_pkg;
       started = releasing || seen_ready_to_start;
       if (started && !releasing) begin
         start_cycle = cycle;
+        start_event = event_number[0];
+        starts++;
       end
 
       release_word = started;
@@ -401,23 +421,32 @@ package icic_top_model_pkg;
 
       // overflow: a word on a carrier that holds 64 unreleased words, the
       // word released in this cycle included
-      overflow = 0;
       for (int n = 0; n < CARRIERS; n++) begin
+        overflow[n] = 0;
         if (in_valid[n] && !in_packet[n] && armed[n]) begin
           if (write_count[n] - read_count > largest_occupancy) begin
             largest_occupancy = write_count[n] - read_count;
           end
           if (write_count[n] - read_count >= DESKEW_DEPTH) begin
-            overflow = 1;
+            overflow[n] = 1;
           end
         end
       end
+
+      // An overflow of two cycles ago stops a running release, and alignment
+      // packets arm again in the cycle in which it stops.
+      returning = 0;
+      for (int n = 0; n < CARRIERS; n++) begin
+        returning |= overflow_second[n];
+      end
+      stop = started && returning;
+
       // input registers of the previous cycle: writes, packets, alignment
       for (int n = 0; n < CARRIERS; n++) begin
         arming[n] = 0;
         if (in_valid[n] && in_packet[n]) begin
           if (in_data[n][3:0] == PKT_ALIGNMENT) begin
-            if (!started || overflow_second) begin
+            if (!started || stop) begin
               rearms         += int'(armed[n]);
               arming[n]       = 1;
               armed[n]        = 1;
@@ -453,28 +482,49 @@ package icic_top_model_pkg;
       releasing   = started;
       read_count += int'(release_word);
 
-      // An overflow reaches the release copies two cycles later. Every
-      // carrier then returns to unaligned, except one armed in this cycle,
-      // and a start already on its way is dropped with the rest.
-      if (overflow_second) begin
+      // An overflow reaches the release copies two cycles later. A running
+      // release stops and every carrier returns to unaligned; with release
+      // stopped only the overflowing carrier returns. A carrier armed in this
+      // cycle or the one before keeps its new arm.
+      if (returning) begin
         overflow_seen = 1;
         overflows++;
-        releasing           = 0;
-        read_count          = 0;
-        ready_now           = 0;
+        stops += int'(stop);
         for (int n = 0; n < CARRIERS; n++) begin
-          if (!arming[n]) begin
+          if ((stop || overflow_second[n]) && !arming[n] && !armed_before[n]) begin
             armed[n]       = 0;
             write_count[n] = 0;
+            returns[n]++;
+            make_early(n);
           end
-          make_early(n);
+        end
+        if (stop) begin
+          releasing  = 0;
+          read_count = 0;
         end
       end
-      overflow_second = overflow_first;
-      overflow_first  = overflow;
+
+      // No start in the cycle after an alignment packet in an input
+      // register, nor two or three cycles after an overflow.
+      hold = 0;
+      for (int n = 0; n < CARRIERS; n++) begin
+        if (in_valid[n] && in_packet[n] && in_data[n][3:0] == PKT_ALIGNMENT) begin
+          hold = 1;
+        end
+      end
+      alignment_holds += int'(hold && ready_now && !releasing);
+      for (int n = 0; n < CARRIERS; n++) begin
+        hold |= overflow_first[n] || overflow_second[n];
+      end
+
+      for (int n = 0; n < CARRIERS; n++) begin
+        overflow_second[n] = overflow_first[n];
+        overflow_first[n]  = overflow[n];
+        armed_before[n]    = arming[n];
+      end
 
       // status seen by the release copies in the next cycle
-      seen_ready_to_start = ready_now;
+      seen_ready_to_start = ready_now && !hold;
       for (int n = 0; n < CARRIERS; n++) begin
         seen_count[n] = count_before[n];
       end

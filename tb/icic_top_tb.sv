@@ -206,6 +206,44 @@ module icic_top_tb;
     return data;
   endfunction
 
+  // Coded words have rails of magnitude 32 whose signs give the carrier and
+  // the word's index in its stream, so that the results read at the ports
+  // show which words were released together.
+  bit coded_samples;
+
+  function automatic logic [31:0] word_code(int carrier, int word);
+    logic [31:0] check;
+    check = mix(32'(carrier) * 32'h2545f491 ^ 32'(word) * 32'h9e3779b9 ^ 32'h0c0d0e0f);
+    return {2'(carrier), check[13:0], 16'(word)};
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] coded_word(int carrier, int word);
+    logic [WORD_BITS-1:0] data;
+    logic [31:0]          code;
+    code = word_code(carrier, word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[16*lane+8 +: 8] = code[2*lane+1] ? -8'sd32 : 8'sd32;
+      data[16*lane   +: 8] = code[2*lane]   ? -8'sd32 : 8'sd32;
+    end
+    return data;
+  endfunction
+
+  // carrier and word of a result, from the signs of its decisions
+  function automatic bit decode_result(logic [DEC_WORD-1:0] hard, output int carrier, output int word);
+    logic [31:0] code;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [RAIL_BITS-1:0] rail_i;
+      logic [RAIL_BITS-1:0] rail_q;
+      rail_i = decision_rail(hard, lane, 0);
+      rail_q = decision_rail(hard, lane, 1);
+      code[2*lane+1] = rail_i[RAIL_BITS-1];
+      code[2*lane]   = rail_q[RAIL_BITS-1];
+    end
+    carrier = int'(code[31:30]);
+    word    = int'(code[15:0]);
+    return word_code(carrier, word) == code;
+  endfunction
+
   // ==========================================================================
   // Packets
   // ==========================================================================
@@ -278,6 +316,15 @@ module icic_top_tb;
   int    gap_percent   [CARRIERS];
   bit    junk_inputs;
   int    delivered     [CARRIERS][int];
+  int    delivered_cycle [CARRIERS][int];
+  int    alignment_sent  [CARRIERS][int];
+
+  // results of coded words, the word from which a preload applies, and the
+  // first word seen with it
+  int    result_cycle    [CARRIERS][int];
+  int    coded_results   [CARRIERS];
+  int    preload_word    [CARRIERS];
+  int    preload_first   [CARRIERS];
 
   function automatic void append_words(int n, int count);
     item_t item;
@@ -306,6 +353,13 @@ module icic_top_tb;
     end
   endfunction
 
+  // a packet sent whatever the time since the carrier's last one
+  function automatic void append_unspaced(int n, logic [WORD_BITS-1:0] data);
+    item_t item;
+    item = '{ITEM_PACKET, next_word[n], 1, data};
+    items[n].push_back(item);
+  endfunction
+
   function automatic void append_idle(int n, int count);
     item_t item;
     for (int i = 0; i < count; i++) begin
@@ -322,6 +376,25 @@ module icic_top_tb;
     for (int n = 0; n < CARRIERS; n++) begin
       items[n].delete();
       stall[n] = 0;
+    end
+  endfunction
+
+  // Stream state at the start of a test, so that tests listed together in
+  // +test=A,B run as they do alone.
+  function automatic void fresh_streams();
+    clear_streams();
+    coded_samples = 0;
+    qam16_change_index.delete();
+    qam16_change_value.delete();
+    for (int n = 0; n < CARRIERS; n++) begin
+      next_word[n]     = 0;
+      words_sent[n]    = 0;
+      gap_percent[n]   = 0;
+      coded_results[n] = 0;
+      preload_word[n]  = -1;
+      preload_first[n] = -1;
+      delivered_cycle[n].delete();
+      result_cycle[n].delete();
     end
   endfunction
 
@@ -357,6 +430,7 @@ module icic_top_tb;
   int            words_out;
   int            model_words;
   int            max_latency;
+  bit            no_results;
 
   // throughput window
   bit            window_open;
@@ -424,6 +498,10 @@ module icic_top_tb;
       check_latency();
     end
 
+    if (coded_samples) begin
+      check_coded();
+    end
+
     if (window_open && cycle >= window_start && cycle < window_start + WINDOW_CYCLES) begin
       for (int n = 0; n < CARRIERS; n++) begin
         window_count[n] += int'(fec_valid[n] === 1'b1);
@@ -470,6 +548,70 @@ module icic_top_tb;
     words_out++;
   endfunction
 
+  // Results of coded words, judged from the ports alone. Every result is a
+  // word sent on its own carrier, and the four carriers give the same word
+  // in one cycle. A word is read from the deskew 14 cycles before its result,
+  // and the word 64 places on in the carrier's stream takes the same address,
+  // so it must reach its input register after that read. Otherwise the
+  // address was read and written in one cycle, or written over unread.
+  localparam int READ_TO_RESULT = 14;
+
+  function automatic void check_coded();
+    int carrier;
+    int word;
+    int common;
+    common = -1;
+    for (int n = 0; n < CARRIERS; n++) begin
+      int shifted;
+      int off_level;
+      if (fec_valid[n] !== 1'b1) continue;
+      if (!decode_result(fec_hard[n], carrier, word) || carrier != n) begin
+        fail($sformatf("carrier %0d result is no word sent on it", n + 1));
+        continue;
+      end
+      if (common < 0) begin
+        common = word;
+      end else if (word != common) begin
+        fail($sformatf("carrier %0d released word %0d beside word %0d", n + 1, word, common));
+      end
+      coded_results[n]++;
+      result_cycle[n][word] = cycle;
+      if (result_cycle[n].exists(word - DESKEW_DEPTH) && delivered_cycle[n].exists(word)) begin
+        if (delivered_cycle[n][word] + 1 <= result_cycle[n][word - DESKEW_DEPTH] - READ_TO_RESULT) begin
+          fail($sformatf("carrier %0d word %0d written in cycle %0d, word %0d read in cycle %0d", n + 1, word,
+                         delivered_cycle[n][word] + 1, word - DESKEW_DEPTH,
+                         result_cycle[n][word - DESKEW_DEPTH] - READ_TO_RESULT));
+        end
+      end
+
+      // All taps are 0, so every rail is +-64 until the preload moves the
+      // polarization X rails off it.
+      shifted   = 0;
+      off_level = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int rail = 0; rail < 2; rail++) begin
+          int value;
+          value = soft_rail(fec_soft[n], lane, rail);
+          if (value != 64 && value != -64) begin
+            if (lane < POL_LANES) shifted++;
+            else off_level++;
+          end
+        end
+      end
+      if (off_level != 0 || (shifted != 0 && shifted != 2 * POL_LANES)) begin
+        fail($sformatf("carrier %0d word %0d has %0d X and %0d Y rails off +-64", n + 1, word, shifted, off_level));
+      end else if (shifted != 0 && preload_first[n] < 0) begin
+        preload_first[n] = word;
+      end
+      if ((shifted != 0) != (preload_word[n] >= 0 && word >= preload_word[n])) begin
+        fail($sformatf("carrier %0d word %0d %s the preload", n + 1, word, shifted != 0 ? "has" : "lacks"));
+      end
+    end
+    if (common >= 0 && fec_valid !== '1) begin
+      fail($sformatf("word %0d released on carriers %b only", common, fec_valid));
+    end
+  endfunction
+
   // words that carrier n is behind the leading carrier
   function automatic int lag(int n);
     int most;
@@ -502,8 +644,9 @@ module icic_top_tb;
       case (items[n][0].kind)
         ITEM_WORD: begin
           inputs.eq_valid[n] = 1'b1;
-          inputs.eq_data[n]  = sample_word(n, items[n][0].index);
+          inputs.eq_data[n]  = coded_samples ? coded_word(n, items[n][0].index) : sample_word(n, items[n][0].index);
           delivered[n][cycle] = items[n][0].index;
+          delivered_cycle[n][items[n][0].index] = cycle;
           words_sent[n]++;
         end
         ITEM_PACKET: begin
@@ -511,6 +654,9 @@ module icic_top_tb;
           inputs.eq_packet[n] = 1'b1;
           inputs.eq_data[n]   = items[n][0].data;
           last_packet[n] = cycle;
+          if (items[n][0].data[3:0] == PKT_ALIGNMENT) begin
+            alignment_sent[n][int'(items[n][0].data[15:8])] = cycle;
+          end
         end
         default: begin
         end
@@ -842,15 +988,28 @@ module icic_top_tb;
     drain();
   endtask
 
-  // Carrier 3 is armed alone and overflows, and goes on sending words that
-  // must be dropped while the others are armed with the next event and take
-  // packets as they wait for it. Carrier 1 is armed again, with an event of
-  // its own, in the cycle before release starts, so every release copy runs
-  // on with event numbers that no longer agree. Only an event that reaches
-  // one carrier can arm it in that cycle within the skew limit.
+  // Carrier 3 is armed alone and overflows with release stopped, so it alone
+  // returns to unaligned and goes on sending words that are dropped, while
+  // the others are armed with the next event and take packets as they wait
+  // for it. Carrier 1's alignment packet for an event of its own is in its
+  // input register in the cycle before release would start, which holds the
+  // start. Carrier 1 is then armed with that event and no later event comes,
+  // so release never starts and every carrier overflows and returns alone.
   task automatic test_start();
     int lone_event;
     int next_event;
+    int rearms_before;
+    int holds_before;
+    int starts_before;
+    int stops_before;
+    int returns_before [CARRIERS];
+    int words_before;
+    rearms_before = model.rearms;
+    holds_before  = model.alignment_holds;
+    starts_before = model.starts;
+    stops_before  = model.stops;
+    returns_before = model.returns;
+    words_before  = model_words;
     reset_for(8);
     run(3);
     lone_event   = 40;
@@ -900,7 +1059,14 @@ module icic_top_tb;
       append_words(n, 1200 - next_word[n]);
     end
     drain();
-    if (model.overflows == 0 || model.rearms == 0) fail("start case not reached");
+    if (model.rearms == rearms_before || model.alignment_holds == holds_before) fail("start case not reached");
+    if (model.starts != starts_before || model.stops != stops_before || model_words != words_before) begin
+      fail("release started");
+    end
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (model.returns[n] == returns_before[n]) fail($sformatf("carrier %0d never returned alone", n + 1));
+    end
+    no_results = 1;
   endtask
 
   // Reset alone, in mid-traffic at 2 cycles with traffic in the first
@@ -1015,10 +1181,283 @@ module icic_top_tb;
   endtask
 
   // ==========================================================================
+  // Realignment
+  // ==========================================================================
+
+  // one tap preload of 48 + 0j in slot 3, polarization X
+  function automatic logic [WORD_BITS-1:0] single_tap_packet(int side);
+    logic [WORD_BITS-1:0] data;
+    data = packet(PKT_PRELOAD);
+    data[4] = 1'(side);
+    data[5] = 1'b0;
+    data[16 +: PRELOAD_BITS] = '0;
+    data[16+24*3 +: 12] = 12'd48;
+    return data;
+  endfunction
+
+  int realign_cases;
+  int realign_passed;
+  int realign_lost;
+  int realign_mismatched;
+  bit realign_quiet;
+
+  // Events spacing words apart on every carrier with no gaps, the late carrier
+  // lag cycles behind the others. A 2-cycle reset drops the others' alignment
+  // packet of the second event and keeps the late one's, so the late carrier
+  // is armed alone and overflows when the spacing is over 64 words, and the
+  // next event must realign all four. Words are coded, and their stream
+  // index restarts at 0 in each case. With packets, a preload follows word 5
+  // of the next event on the carrier after the late one, queued before the
+  // late carrier returns, and another follows the late carrier's own packet
+  // of that event; both must apply at their words.
+  task automatic realign_case(int spacing, int lag, int late, bit with_packets = 0);
+    int early;
+    int dropped_event;
+    int dropped_cycle;
+    int late_packet;
+    int expected_start;
+    int errors_before;
+    int starts_before;
+    int results_before [CARRIERS];
+    int first_word;
+    int last_word;
+    int gaps;
+    string outcome;
+
+    // fresh start
+    clear_streams();
+    reset_for(3);
+    run(3);
+    for (int n = 0; n < CARRIERS; n++) begin
+      skip_to(n, 0);
+      delivered_cycle[n].delete();
+      result_cycle[n].delete();
+      coded_results[n] = 0;
+      preload_word[n]  = -1;
+    end
+    errors_before = errors;
+
+    // four events, the second dropped by the reset on all but the late carrier
+    early = (late + 1) % CARRIERS;
+    dropped_event = event_number + 2;
+    for (int e = 0; e < 4; e++) begin
+      event_number++;
+      for (int n = 0; n < CARRIERS; n++) begin
+        append_unspaced(n, alignment_packet(event_number));
+        if (with_packets && e == 2 && n == late) begin
+          append_unspaced(n, single_tap_packet(n == 0));
+          preload_word[n] = next_word[n];
+        end
+        for (int word = 0; word < spacing; word++) begin
+          append_words(n, 1);
+          if (with_packets && e == 2 && n == early && word == 5) begin
+            append_unspaced(n, single_tap_packet(n == 0));
+            preload_word[n] = next_word[n];
+          end
+        end
+      end
+    end
+    stall[late] += lag;
+
+    // the early carriers' packet in the last port cycle that the reset drops
+    while (cycles_to_packet(early) != 3) tick();
+    reset_n = 1'b0;
+    run(2);
+    reset_n = 1'b1;
+    dropped_cycle = cycle + 1;
+
+    // With no lag the reset drops the event on all four.
+    while (cycle < dropped_cycle + lag + 2) tick();
+    for (int n = 0; n < CARRIERS; n++) begin
+      bit armed_alone;
+      armed_alone = n == late && lag > 0;
+      if (model.armed[n] != armed_alone || (armed_alone && model.event_number[n] != 8'(dropped_event))) begin
+        fail($sformatf("realign case not reached: carrier %0d %s", n + 1, model.armed[n] ? "armed" : "unarmed"));
+      end
+      results_before[n] = coded_results[n];
+    end
+    starts_before = model.starts;
+
+    while (!streams_empty()) tick();
+    run(20);
+
+    // The start follows the late carrier's packet of the next event by 3
+    // cycles. At spacings of 65 to 67 words its last overflowing word is in
+    // its input register in the packet's port cycle, which holds the start
+    // one cycle more.
+    late_packet    = alignment_sent[late][(dropped_event + 1) % 256];
+    expected_start = late_packet + 3;
+    if (lag > 0 && spacing > DESKEW_DEPTH && spacing <= DESKEW_DEPTH + 3) expected_start++;
+    if (model.starts != starts_before + 1 || model.start_event != 8'(dropped_event + 1)) begin
+      fail($sformatf("model started %0d times, last with event %0d", model.starts - starts_before, model.start_event));
+    end else if (model.start_cycle != expected_start) begin
+      fail($sformatf("release started in cycle %0d, %0d after the late carrier's packet", model.start_cycle,
+                     model.start_cycle - late_packet));
+    end
+
+    // two events of results, continuous but for the late carrier's packet
+    first_word = 2 * spacing;
+    last_word  = 4 * spacing - 1;
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (coded_results[n] - results_before[n] != 2 * spacing) begin
+        fail($sformatf("carrier %0d gave %0d results after the reset, expected %0d", n + 1,
+                       coded_results[n] - results_before[n], 2 * spacing));
+      end
+    end
+    gaps = -1;
+    if (result_cycle[0].exists(first_word) && result_cycle[0].exists(last_word)) begin
+      gaps = result_cycle[0][last_word] - result_cycle[0][first_word] + 1 - 2 * spacing;
+    end
+    if (gaps != 1) begin
+      fail($sformatf("%0d cycles without a result between words %0d and %0d", gaps, first_word, last_word));
+    end
+
+    realign_cases++;
+    if (errors == errors_before) begin
+      realign_passed++;
+      outcome = "realigned";
+    end else if (coded_results[0] == results_before[0]) begin
+      realign_lost++;
+      outcome = "FAIL, no result after the reset";
+    end else begin
+      realign_mismatched++;
+      outcome = "FAIL, results differ from the model";
+    end
+    if (!realign_quiet || errors != errors_before) begin
+      string first_result;
+      first_result = "none";
+      if (result_cycle[0].exists(first_word)) begin
+        first_result = $sformatf("%0d (+%0d)", result_cycle[0][first_word], result_cycle[0][first_word] - late_packet);
+      end
+      $display("realign spacing %0d lag %0d late carrier %0d%s: next event's packet in cycle %0d, start in %0d (+%0d), first result %s: %s",
+               spacing, lag, late + 1, with_packets ? " with preloads" : "", late_packet, model.start_cycle,
+               model.start_cycle - late_packet, first_result, outcome);
+    end
+  endtask
+
+  // Spacings and lags at which a return of every carrier would keep the block
+  // unaligned, their neighbours and the ends of the range, the late carrier
+  // rotated, and two with preloads. +sweep=full runs every
+  // spacing from 64 to 130 words with every lag from 0 to 56 cycles.
+  task automatic test_realign();
+    int    spacings [] = '{80, 100, 80, 100, 121, 122, 65, 66, 67, 64, 80, 130, 140, 80, 66};
+    int    lags     [] = '{30, 50, 56, 56, 56, 56, 30, 56, 40, 56, 8, 0, 56, 30, 30};
+    bit    preloads [] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    string sweep;
+    int    index;
+    sweep = "";
+    void'($value$plusargs("sweep=%s", sweep));
+    coded_samples = 1;
+
+    if (sweep == "full") begin
+      realign_quiet = 1;
+      index = 0;
+      for (int spacing = 64; spacing <= 130; spacing++) begin
+        for (int lag = 0; lag <= 56; lag++) begin
+          realign_case(spacing, lag, index % CARRIERS);
+          index++;
+        end
+      end
+    end else begin
+      foreach (spacings[i]) realign_case(spacings[i], lags[i], (i + 3) % CARRIERS, preloads[i]);
+    end
+    $display("realign: %0d cases, %0d realigned and matched, %0d gave no result, %0d mismatched",
+             realign_cases, realign_passed, realign_lost, realign_mismatched);
+  endtask
+
+  // Events 64 words apart on every carrier, carrier 3 48 cycles behind. A
+  // 2-cycle reset drops the others' alignment packet of event E and keeps
+  // carrier 3's, which then sends 8 modulation packets in E's period and ends
+  // it 56 cycles behind. Its packets turn early when it is armed with E+1,
+  // and while they are handed over the others' packet of E+2 is in their
+  // input registers in the cycle before release would start. Release must
+  // wait for E+2 on all four. Every carrier sends a preload before word 10
+  // of E+4, which must apply at that word on every carrier.
+  task automatic test_rearm();
+    int late;
+    int dropped_event;
+    int dropped_cycle;
+    int starts_before;
+    int holds_before;
+    int early_before;
+    int results_before [CARRIERS];
+    int event_first    [7];
+    int start_packet;
+    late          = 2;
+    coded_samples = 1;
+    reset_for(8);
+    run(3);
+
+    stall[late] += 48;
+    dropped_event = event_number + 2;
+    // Alignment packets count in no packet spacing, so the first modulation
+    // packet follows two words after one.
+    for (int e = 0; e < 7; e++) begin
+      event_number++;
+      event_first[e] = next_word[0];
+      for (int n = 0; n < CARRIERS; n++) begin
+        append_unspaced(n, alignment_packet(event_number));
+        for (int word = 0; word < DESKEW_DEPTH; word++) begin
+          append_words(n, 1);
+          if (e == 1 && n == late && word % 8 == 1) append_unspaced(n, modulation_packet(MOD_QPSK));
+          if (e == 5 && word == 9) append_packet(n, single_tap_packet(n == 0 || n == 2));
+        end
+      end
+    end
+    for (int n = 0; n < CARRIERS; n++) preload_word[n] = event_first[5] + 10;
+
+    // carrier 1's packet of E in the last port cycle that the reset drops
+    while (cycles_to_packet(0) != 3) tick();
+    reset_n = 1'b0;
+    run(2);
+    reset_n = 1'b1;
+    dropped_cycle = cycle + 1;
+    while (cycle < dropped_cycle + 50) tick();
+    for (int n = 0; n < CARRIERS; n++) begin
+      if (model.armed[n] != (n == late) || (n == late && model.event_number[n] != 8'(dropped_event))) begin
+        fail($sformatf("rearm case not reached: carrier %0d %s", n + 1, model.armed[n] ? "armed" : "unarmed"));
+      end
+      results_before[n] = coded_results[n];
+    end
+    starts_before = model.starts;
+    holds_before  = model.alignment_holds;
+    early_before  = model.early_packets;
+    drain();
+
+    // start with E+2 three cycles after carrier 3's packet of it
+    start_packet = alignment_sent[late][(dropped_event + 2) % 256];
+    if (model.early_packets - early_before != 8 || model.alignment_holds == holds_before) begin
+      fail($sformatf("%0d early packets, %0d starts held by an alignment packet", model.early_packets - early_before,
+                     model.alignment_holds - holds_before));
+    end
+    if (model.starts != starts_before + 1 || model.start_event != 8'(dropped_event + 2)
+        || model.start_cycle != start_packet + 3) begin
+      fail($sformatf("release started %0d times, last in cycle %0d with event %0d", model.starts - starts_before,
+                     model.start_cycle, model.start_event));
+    end
+    for (int n = 0; n < CARRIERS; n++) begin
+      int event_index;
+      if (coded_results[n] - results_before[n] != 4 * DESKEW_DEPTH) begin
+        fail($sformatf("carrier %0d gave %0d results after the reset", n + 1, coded_results[n] - results_before[n]));
+      end
+      event_index = 0;
+      for (int e = 0; e < 7; e++) begin
+        if (preload_first[n] >= event_first[e]) event_index = e;
+      end
+      $display("rearm carrier %0d: preload from word %0d of event E+%0d", n + 1,
+               preload_first[n] - event_first[event_index], event_index - 1);
+    end
+    $display("rearm: carrier 3's packet of E+1 in cycle %0d, the others' of E+2 in %0d and carrier 3's in %0d, start in %0d",
+             alignment_sent[late][(dropped_event + 1) % 256], alignment_sent[0][(dropped_event + 2) % 256], start_packet,
+             model.start_cycle);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   string test_name;
+  string test_list [$];
 
   initial begin
     model          = new();
@@ -1029,6 +1468,12 @@ module icic_top_tb;
     model_only     = $test$plusargs("model_only");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    for (int from = 0, i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     random_state   = mix(32'(seed) ^ 32'h5eed0001);
     cycle          = 0;
     check_from     = -1;
@@ -1036,21 +1481,24 @@ module icic_top_tb;
     words_out      = 0;
     model_words    = 0;
     max_latency    = 0;
+    no_results     = 0;
     event_number   = 0;
     junk_inputs    = 0;
     window_open    = 0;
+    realign_cases      = 0;
+    realign_passed     = 0;
+    realign_lost       = 0;
+    realign_mismatched = 0;
+    realign_quiet      = 0;
     set_leakage();
+    fresh_streams();
     for (int n = 0; n < CARRIERS; n++) begin
-      next_word[n]    = 0;
-      stall[n]        = 0;
       last_packet[n]  = -PACKET_SPACING;
-      words_sent[n]   = 0;
-      gap_percent[n]  = 0;
       window_count[n] = 0;
     end
 
     // the first edge comes before the first tick
-    reset_n        = test_name == "random_start";
+    reset_n        = test_list[0] == "random_start";
     inputs         = '0;
     inputs.rst_n   = reset_n;
     rst_n          = reset_n;
@@ -1066,24 +1514,29 @@ module icic_top_tb;
     @(posedge clk);
     running        = 1;
 
-    case (test_name)
-      "workload":     test_workload();
-      "skew":         test_skew();
-      "overflow":     test_overflow();
-      "events":       test_events();
-      "packets":      test_packets();
-      "reset":        test_reset();
-      "start":        test_start();
-      "random_start": test_random_start();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (i > 0) fresh_streams();
+      case (test_list[i])
+        "workload":     test_workload();
+        "skew":         test_skew();
+        "overflow":     test_overflow();
+        "events":       test_events();
+        "packets":      test_packets();
+        "reset":        test_reset();
+        "start":        test_start();
+        "realign":      test_realign();
+        "rearm":        test_rearm();
+        "random_start": test_random_start();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
 
     $display("test %s seed %0d: %0d cycles, %0d words out, largest latency %0d", test_name, seed, cycle,
              words_out, max_latency);
     $display("deskew: %0d overflows, %0d early packets, %0d rearms, %0d packets discarded, occupancy up to %0d",
              model.overflows, model.early_packets, model.rearms, model.packets_discarded, model.largest_occupancy);
-    if (words_out == 0) begin
+    if (words_out == 0 && !no_results) begin
       fail("no result word in the whole run");
     end
     if (window_open) begin
@@ -1106,9 +1559,13 @@ module icic_top_tb;
     $finish;
   end
 
-  // watchdog
+  // watchdog, longer for the full realign sweep
   initial begin
-    repeat (20000) @(posedge clk);
+    string sweep;
+    int    limit;
+    limit = 20000;
+    if ($value$plusargs("sweep=%s", sweep) && sweep == "full") limit = 4000000;
+    repeat (limit) @(posedge clk);
     $error("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;

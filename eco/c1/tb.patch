@@ -2,16 +2,21 @@
 # tb.patch : change C1 models, benches and runs, for patch -p1
 # ============================================================================
 diff --git a/design.json b/design.json
-index 0c68121..77fd4ff 100644
+index dc24af1..9731335 100644
 --- a/design.json
 +++ b/design.json
-@@ -33,7 +33,8 @@
+@@ -29,12 +29,12 @@
+       "+test=events",
+       "+test=packets",
+       "+test=reset",
+-      "+test=start",
+       "+test=realign",
        "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=qam64 +seed=3"
-+      "+test=qam64 +seed=3",
-+      "+test=step_packet +seed=5"
+-      "+test=qam64,rearm +seed=3"
++      "+test=qam64,rearm +seed=3",
++      "+test=step_packet,start +seed=5"
      ]
    },
    "spec": "doc/specification.rst",
@@ -132,10 +137,10 @@ index b05d02c..8e3e07f 100644
            CFG_MODULATION: modulation    = inputs.config_data[1:0];
            default: ;
 diff --git a/tb/icic_top_model_pkg.sv b/tb/icic_top_model_pkg.sv
-index d5597e1..b4083a4 100644
+index 2321820..e91a2af 100644
 --- a/tb/icic_top_model_pkg.sv
 +++ b/tb/icic_top_model_pkg.sv
-@@ -235,9 +235,15 @@ package icic_top_model_pkg;
+@@ -250,9 +250,15 @@ package icic_top_model_pkg;
            write.data    = data[16 +: PRELOAD_BITS];
            return 1;
          end
@@ -154,10 +159,10 @@ index d5597e1..b4083a4 100644
          end
          PKT_FREEZE: begin
 diff --git a/tb/icic_top_tb.sv b/tb/icic_top_tb.sv
-index ee993c3..6f0d108 100644
+index a3fea17..18add45 100644
 --- a/tb/icic_top_tb.sv
 +++ b/tb/icic_top_tb.sv
-@@ -1054,6 +1054,62 @@ module icic_top_tb;
+@@ -1220,6 +1220,62 @@ module icic_top_tb;
      drain();
    endtask
  
@@ -218,13 +223,13 @@ index ee993c3..6f0d108 100644
 +  endtask
 +
    // ==========================================================================
-   // Main
+   // Realignment
    // ==========================================================================
-@@ -1117,6 +1173,7 @@ module icic_top_tb;
-       "random_start": test_random_start();
-       "random":       test_random();
-       "qam64":        test_qam64();
-+      "step_packet":  test_step_packet();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+@@ -1568,6 +1624,7 @@ module icic_top_tb;
+         "random_start": test_random_start();
+         "random":       test_random();
+         "qam64":        test_qam64();
++        "step_packet":  test_step_packet();
+         default:        fail($sformatf("unknown test %s", test_list[i]));
+       endcase
+     end

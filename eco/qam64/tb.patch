@@ -2,16 +2,19 @@
 # tb.patch : 64QAM models, benches and runs, for patch -p1
 # ============================================================================
 diff --git a/design.json b/design.json
-index f66a184..64cb22b 100644
+index 643382a..dc24af1 100644
 --- a/design.json
 +++ b/design.json
-@@ -31,7 +31,8 @@
+@@ -31,10 +31,10 @@
        "+test=reset",
+       "+test=start",
+       "+test=realign",
+-      "+test=rearm",
        "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
 +      "+test=random +seed=2",
-+      "+test=qam64 +seed=3"
++      "+test=qam64,rearm +seed=3"
      ]
    },
    "spec": "doc/specification.rst",
@@ -30,7 +33,7 @@ index 7692785..8ce463e 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/icic_carrier_tb.sv b/tb/icic_carrier_tb.sv
-index 1dc8d4a..387c76d 100644
+index 1dc8d4a..3570456 100644
 --- a/tb/icic_carrier_tb.sv
 +++ b/tb/icic_carrier_tb.sv
 @@ -92,6 +92,7 @@ module icic_carrier_tb;
@@ -229,10 +232,10 @@ index 3ee72e8..b05d02c 100644
            int group;
            group = 2 * polarization + side;
 diff --git a/tb/icic_top_model_pkg.sv b/tb/icic_top_model_pkg.sv
-index 16371fc..d5597e1 100644
+index eafef06..2321820 100644
 --- a/tb/icic_top_model_pkg.sv
 +++ b/tb/icic_top_model_pkg.sv
-@@ -143,7 +143,7 @@ package icic_top_model_pkg;
+@@ -150,7 +150,7 @@ package icic_top_model_pkg;
        for (int n = 0; n < CARRIERS; n++) begin
          carriers[n] = new();
        end
@@ -242,7 +245,7 @@ index 16371fc..d5597e1 100644
        sync_first   = 1'b1;
        sync_second  = 1'b1;
 diff --git a/tb/icic_top_tb.sv b/tb/icic_top_tb.sv
-index 8f907fc..4f839bf 100644
+index 7774f26..a3fea17 100644
 --- a/tb/icic_top_tb.sv
 +++ b/tb/icic_top_tb.sv
 @@ -114,30 +114,36 @@ module icic_top_tb;
@@ -309,7 +312,18 @@ index 8f907fc..4f839bf 100644
      end
      return data;
    endfunction
-@@ -599,10 +605,10 @@ module icic_top_tb;
+@@ -384,8 +390,8 @@ module icic_top_tb;
+   function automatic void fresh_streams();
+     clear_streams();
+     coded_samples = 0;
+-    qam16_change_index.delete();
+-    qam16_change_value.delete();
++    modulation_change_index.delete();
++    modulation_change_code.delete();
+     for (int n = 0; n < CARRIERS; n++) begin
+       next_word[n]     = 0;
+       words_sent[n]    = 0;
+@@ -745,10 +751,10 @@ module icic_top_tb;
      stall[3] += skew3;
    endfunction
  
@@ -324,7 +338,7 @@ index 8f907fc..4f839bf 100644
    endfunction
  
    // All four send a word every cycle for well over the window after
-@@ -612,7 +618,7 @@ module icic_top_tb;
+@@ -758,7 +764,7 @@ module icic_top_tb;
      run(4);
      preload_all(90);
      append_all_packet(step_packet(7));
@@ -333,7 +347,7 @@ index 8f907fc..4f839bf 100644
      align_all();
      set_skew(0, 2, 1, 3);
      append_all_words(WINDOW_CYCLES + 200);
-@@ -715,8 +721,8 @@ module icic_top_tb;
+@@ -861,8 +867,8 @@ module icic_top_tb;
      // the same event
      clear_streams();
      for (int n = 0; n < CARRIERS; n++) skip_to(n, 400);
@@ -344,7 +358,7 @@ index 8f907fc..4f839bf 100644
      append_idle(3, 30);
      append_packet(1, step_packet(6));
      append_packet(2, freeze_packet(1));
-@@ -937,7 +943,7 @@ module icic_top_tb;
+@@ -1164,7 +1170,7 @@ module icic_top_tb;
        carrier = random_below(CARRIERS);
        for (int i = 0; i < 4; i++) value[i] = random_below(150);
        case (choice)
@@ -353,7 +367,7 @@ index 8f907fc..4f839bf 100644
          1: append_packet(carrier, step_packet(value[0] % 12));
          2: append_packet(carrier, freeze_packet(value[0] % 3 == 0));
          3: append_packet(carrier, preload_packet(value[0] % 2, value[1] % 2, value[2], value[3] % 9 - 4));
-@@ -953,6 +959,40 @@ module icic_top_tb;
+@@ -1180,6 +1186,40 @@ module icic_top_tb;
      drain();
    endtask
  
@@ -392,13 +406,13 @@ index 8f907fc..4f839bf 100644
 +  endtask
 +
    // ==========================================================================
-   // Main
+   // Realignment
    // ==========================================================================
-@@ -1014,6 +1054,7 @@ module icic_top_tb;
-       "reset":        test_reset();
-       "random_start": test_random_start();
-       "random":       test_random();
-+      "qam64":        test_qam64();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+@@ -1527,6 +1567,7 @@ module icic_top_tb;
+         "rearm":        test_rearm();
+         "random_start": test_random_start();
+         "random":       test_random();
++        "qam64":        test_qam64();
+         default:        fail($sformatf("unknown test %s", test_list[i]));
+       endcase
+     end
