@@ -20,6 +20,7 @@ the clock tree and hold repair.
 Mode              Clocks                                 Case analysis
 ================  =====================================  ==========================
 ``func``          ``clk``                                ``test_mode`` = 0 (top),
+                                                         ``scan_clk`` = 0 (top),
                                                          ``scan_en`` = 0
 ``shift``         ``scan_clk``                           ``test_mode`` = 1 (top),
                                                          ``scan_en`` = 1
@@ -81,16 +82,17 @@ Ports                                           Mode    Max         Min
 ``eqN_valid``, ``eqN_packet``, ``eqN_data``     func    285         0
 ``fecN_valid``, ``fecN_soft``, ``fecN_hard``    func    357         0
 ``rst_n``, ``test_mode``, ``scan_en``,          func    285         0
-``scan_in``, ``scan_clk``
+``scan_in``
 ``scan_out``                                    func    357         0
 every port but ``scan_clk``                     shift   2000 (40%)  0
 ==============================================  ======  ==========  ====
 
-``scan_clk`` in ``func`` and ``clk`` in ``shift`` are plain inputs that the
-clock multiplexer stops, and take the budget of the other inputs. In the
-``flow`` file the functional ports and ``rst_n`` keep their ``func`` budget
-on ``clk``, and ``scan_en``, ``scan_in`` and ``scan_out`` their ``shift``
-budget on ``scan_clk``. ``test_mode`` gets 500 ps on ``scan_clk`` there,
+``clk`` in ``shift`` is a plain input that the clock multiplexer stops,
+and takes the budget of the other inputs. ``scan_clk`` has no budget in
+``func``, which holds it at 0 (section 5). In the ``flow`` file the
+functional ports and ``rst_n`` keep their ``func`` budget on ``clk``, and
+``scan_en``, ``scan_in`` and ``scan_out`` their ``shift`` budget on
+``scan_clk``. ``test_mode`` gets 500 ps on ``scan_clk`` there,
 because it meets the clock multiplexer, whose check falls on the low half
 of ``scan_clk``, and 2000 ps after the mean arrival lay past that edge. The
 sign-off modes hold ``test_mode`` constant, so they have no such check.
@@ -219,6 +221,12 @@ Exception                                    Files        Reason
 ===========================================  ===========  =====================================
 ``test_mode`` = 0                            top func     selects ``clk`` at the multiplexer
                                                           and frees the synchronized reset
+``scan_clk`` = 0                             top func     the synthesized multiplexer takes
+                                                          ``clk`` on two inputs, 46 ps apart
+                                                          at SS, so with ``test_mode`` at 0
+                                                          it passes ``scan_clk`` for part of
+                                                          every cycle, and the chip holds
+                                                          ``scan_clk`` low in functional use
 ``test_mode`` = 1                            top shift    selects ``scan_clk`` and holds the
                                                           synchronized reset inactive
 ``scan_en`` = 0                              func         scan inputs of the flops are unused
@@ -237,9 +245,8 @@ the clock tree and hold repair see the shift paths at the fast corner.
 6. Reset
 ========
 
-``rst_n`` has one clock, ``clk``, and is not asynchronous to it. It is
-still sampled by the two-stage synchronizer at the top, as the
-Specification, section 8 (Reset) requires. It keeps its input budget in every
-mode, and the top's sign-off configuration lists it as a reset crossing in
-``func`` and as static in ``shift``, where ``test_mode`` holds the
-synchronized reset inactive.
+``rst_n`` may be asynchronous to ``clk``. It is sampled by the two-stage
+synchronizer at the top (Specification, section 8, Reset), and keeps its
+input budget on ``clk`` in every mode. The top's sign-off configuration
+lists it as a reset crossing in ``func`` and as static in ``shift``,
+where ``test_mode`` holds the synchronized reset inactive.

@@ -197,12 +197,35 @@ sign-off pending list.
 |      | on valid words only, pairs that error    |          | sections 6.3 and 7.4).                     | compared word by word with the |                  |
 |      | with another word's decisions.           |          |                                            | model.                         |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
-| S2   | A reset or overflow that ends after an   | high     | Alignment events are numbered. Release     | Top testbench ``events`` and   | covered          |
-|      | alignment packet has passed some         |          | starts only when all four carriers are     | ``start`` runs: events 64      |                  |
-|      | carriers but not others lets the         |          | armed with the same number, events repeat  | words apart, a reset between   |                  |
-|      | carriers align to different events, or   |          | at least every 4096 words and at least 64  | them, repeated and partial     |                  |
-|      | never align again.                       |          | words apart, and repeats are ignored once  | events, and a rearm in the     |                  |
-|      |                                          |          | running (Specification, section 5.2).      | cycle before release.          |                  |
+| S2   | A reset or overflow that ends after an   | high     | Alignment events are numbered, repeat at   | Top testbench ``events`` and   | covered          |
+|      | alignment packet has passed some         |          | least every 4096 words and at least 64     | ``start`` runs: events 64      |                  |
+|      | carriers but not others lets the         |          | words apart, and are ignored while release | words apart, a reset between   |                  |
+|      | carriers align to different events, or   |          | runs. Release starts only when all four    | them, repeated and partial     |                  |
+|      | never align again. Within the            |          | carriers are armed with the same number,   | events, and an alignment       |                  |
+|      | equalizers' rules this happens when a    |          | no carrier holds an alignment packet in    | packet in the cycle before a   |                  |
+|      | 2-cycle reset drops the alignment packet |          | its input register in the cycle before and | start. The ``realign`` run     |                  |
+|      | of event E on carriers 1 to 3 and keeps  |          | no overflow has its return in that cycle   | resets the block in mid        |                  |
+|      | it on carrier 4, which lags, so that     |          | or the one before, so no carrier is armed  | traffic so that only the       |                  |
+|      | carrier 4 overflows just after the       |          | in the cycle before a start. An overflow   | lagging carrier keeps the      |                  |
+|      | others armed with E+1, or when a carrier |          | while release is stopped returns only its  | alignment packet of an event,  |                  |
+|      | is armed again in the cycle before       |          | own carrier, and a return never undoes an  | and checks against the model   |                  |
+|      | release starts and then pairs its words  |          | arm taken in the two cycles after the      | that the block realigns at the |                  |
+|      | and packets with another event.          |          | overflowing word (Specification, sections  | next event that reaches every  |                  |
+|      |                                          |          | 5.2 and 5.3).                              | carrier. The ``rearm`` run     |                  |
+|      |                                          |          |                                            | puts an alignment packet in    |                  |
+|      |                                          |          |                                            | the cycle before a start, with |                  |
+|      |                                          |          |                                            | packets queued on the late     |                  |
+|      |                                          |          |                                            | carrier and tap preloads that  |                  |
+|      |                                          |          |                                            | show which symbols meet, and   |                  |
+|      |                                          |          |                                            | checks that every packet       |                  |
+|      |                                          |          |                                            | applies at its symbol on every |                  |
+|      |                                          |          |                                            | carrier.                       |                  |
+|      |                                          |          |                                            | ``make realign-sweep`` repeats |                  |
+|      |                                          |          |                                            | the ``realign`` case for event |                  |
+|      |                                          |          |                                            | spacings of 64 to 130 words    |                  |
+|      |                                          |          |                                            | and lags of 0 to 56 cycles,    |                  |
+|      |                                          |          |                                            | and checks that every case     |                  |
+|      |                                          |          |                                            | realigns.                      |                  |
 +------+------------------------------------------+----------+--------------------------------------------+--------------------------------+------------------+
 | S3   | Configuration packets tagged to words    | medium   | Packets received before alignment, or      | Top testbench ``packets``,     | covered          |
 |      | that are dropped before alignment or at  |          | still queued when the carrier is armed or  | ``events``, ``overflow`` and   |                  |

@@ -214,6 +214,13 @@ Clock         Period    Frequency    Use
 The partition has one clock port, ``clk``, which carries ``scan_clk`` in
 ``shift``.
 
+The chip must hold ``scan_clk`` low in ``func``, while ``test_mode`` is 0.
+The root multiplexer is synthesized into a gate that takes ``clk`` on two
+inputs, 46 ps apart at SS, so with ``test_mode`` at 0 its output follows
+``scan_clk`` for part of every cycle, and a ``scan_clk`` edge there would
+move or split the clock of every register and macro. The ``func``
+constraints hold ``scan_clk`` at 0 for the same reason.
+
 The modes are listed in the following table.
 
 =====  =============  ===========  ============  ========================
@@ -274,6 +281,8 @@ other ports     func    285 ps               357 ps
 every port      shift   40% of the period    40% of the period
 ==============  ======  ===================  ===================
 
+``scan_clk`` has no input delay in ``func``, where it is held low.
+
 A partition used alone has the budgets of its sign-off configuration,
 which are the same in both revisions and are listed in the following
 table. Max and Min are the ``-max`` and ``-min`` values of the input and
@@ -295,14 +304,18 @@ every port                                both    45%   0     shift
 ========
 
 ``rst_n`` is asserted low and is synchronized inside, so it can be driven
-from any clean source. It must stay low for at least 2 cycles of ``clk``
-with the clock running. A one-cycle pulse is filtered out. The first word
-is accepted in the third cycle after the last low cycle of ``rst_n``, and
-the cycle of every effect is given in the Interface, section 8 (Reset). In
-``shift`` mode ``test_mode`` holds the internal reset inactive, so the
-block must be reset after a scan session before functional use. After
-every reset the outputs stay invalid until the equalizers send an
-alignment event (section 6). The reset is the same in both revisions.
+from any clean source, including one asynchronous to ``clk``. With the
+clock running it must stay low for at least 3 cycles of ``clk`` from an
+asynchronous source and at least 2 cycles from a register on ``clk``. A
+one-cycle pulse from a register on ``clk`` is filtered out. From a
+register on ``clk`` the first word is accepted in the third cycle after
+the last low cycle of ``rst_n``, and the cycle of every effect is given
+in the Interface, section 8 (Reset). An asynchronous source can add one
+cycle to each. In ``shift`` mode ``test_mode`` holds the internal reset
+inactive, so the block must be reset after a scan session before
+functional use. After every reset the outputs stay invalid until the
+equalizers send an alignment event (section 6). The reset is the same in
+both revisions.
 
 6. Equalizer obligations
 ========================
@@ -322,12 +335,18 @@ alignment events                 on all four carriers before the same    no rele
 repetition of alignment events   at least once every 4096 words          a carrier armed with an older event
                                                                          waits for the next one
 spacing of alignment events      at least 64 words                       not stated by the specification
-skew between carriers            at most 56 words from the same event,   overflow, unreleased words are lost
-                                 one cycle per packet included           and the carriers realign at the next
-                                                                         event
-packets not yet applied          at most 8 per carrier                   a packet that finds 8 queued is
-                                                                         discarded
-spacing of packets               at least 8 cycles on one carrier        queued while there is room
+skew between carriers            at most 56 words, where the skew of a   overflow, which returns all four
+                                 word is the number of cycles between    carriers to unaligned, with their
+                                 the first and the last carrier's        unreleased words lost, if release
+                                 delivery of it, counted from the same   runs and the overflowing carrier
+                                 event                                   alone if not, and the carriers
+                                                                         realign at the next event
+packets not yet handed over      at most 8 per carrier, each counted     a packet that finds 8 queued is
+                                 until it is handed over (Interface,     discarded
+                                 section 5.4), alignment packets not
+                                 counted
+spacing of packets               at least 8 cycles on one carrier,       queued while there is room
+                                 alignment packets not counted
 modulation code                  0 or 1, and also 2 in the 64QAM         the packet is discarded
                                  revision
 ===============================  ======================================  ======================================
@@ -339,6 +358,11 @@ A packet sent while the carrier is not aligned applies before the first
 word that leaves after the next alignment, and release waits until every
 such packet has been handed over. The packet format and the tagging rule
 are given in the Interface, section 5 (Configuration packets).
+
+No port reports an overflow, so the equalizers keep sending through one.
+The words sent meanwhile are handled by the rules of the Interface,
+section 7.5 (Skew and overflow), and the carriers are aligned again at
+the next alignment event that reaches all four.
 
 7. FEC side
 ===========
@@ -352,9 +376,9 @@ the partitions' result registers through buffers in the north channel,
 with no register at the top.
 
 ``fecN_valid`` is low from reset until all four carriers are aligned and
-release has started. After an overflow it falls once the words released
-before the overflow took effect have left, and stays low until the
-carriers are aligned again.
+release has started. After an overflow that stops release it falls once
+the words released before the overflow took effect have left, and stays
+low until the carriers are aligned again.
 
 8. Scan
 =======
@@ -442,10 +466,9 @@ partition ``sample_data`` to ``result_soft``   12            13
 =============================================  ============  =====================
 
 A word can leave later than 17 cycles only when release starts with words
-already waiting. Words are then released one a cycle, and each waits
-behind the one before it until a cycle in which no carrier delivers a
-word. Packets never delay a word. Upstream carrier-phase recovery takes the
-hard decisions, so the 13-cycle partition limit cannot grow.
+already waiting. The extra cycles are given in the Interface, section 2
+(Latency). Packets never delay a word. Upstream carrier-phase recovery
+takes the hard decisions, so the 13-cycle partition limit cannot grow.
 
 11. Memory macros
 =================

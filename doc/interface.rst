@@ -26,8 +26,8 @@ is a cycle in which its valid is high.
 
 The fixed latencies between the ports are listed in the following table.
 ``L`` is the cycle in which the last of the four carriers delivered a
-word on ``eqN_data``, and ``W`` the number of cycles by which the release
-of the word before it delayed its own release (section 7.4).
+word on ``eqN_data``, and ``W`` the number of cycles by which the word's
+release comes after its earliest release in cycle ``L+3`` (section 7.4).
 
 +-----------------------------------------------+------------+---------------+
 | Path                                          | Cycles     | Specification |
@@ -49,9 +49,16 @@ of the word before it delayed its own release (section 7.4).
 +-----------------------------------------------+------------+---------------+
 
 The cancellation latency limit of 13 cycles applies to ``sample_data`` to
-``result_soft``. ``W`` is 0 except after release starts with words
-already waiting, and then only until a cycle in which no carrier delivers
-a word.
+``result_soft``. ``W`` of the first word released after release starts is
+the number of cycles by which the start comes after that word's cycle
+``L+3``, or 0 when it comes no later. ``W`` of every later word is ``W``
+of the word before it less the number of cycles strictly between the two
+words' cycles ``L``, and never below 0. ``W`` is therefore 0 except after
+release starts with words already waiting. For example, a word whose
+cycle ``L`` comes two cycles after that of the word before it, which had
+``W`` of 8, has ``W`` of 7. A cycle without a word on a carrier other
+than the one that delivers last changes nothing, because only the cycles
+``L`` count.
 
 3. Top ports
 ============
@@ -66,8 +73,10 @@ Port               Dir  Width  Edge  Timing                                    V
 =================  ===  =====  ====  ========================================  ==================
 ``clk``            in   1      S     0.714 ns period
 ``scan_clk``       in   1      S     5.0 ns period, used when ``test_mode``
-                                     is 1
+                                     is 1, held low while ``test_mode`` is 0
 ``rst_n``          in   1      S     low for at least 2 cycles of ``clk``
+                                     from a register on ``clk``, 3 from a
+                                     source asynchronous to ``clk``
 ``test_mode``      in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_en``        in   1      S     static, 0 in ``func``, 1 in ``shift``
 ``scan_in``        in   36     S     shifted on ``scan_clk``
@@ -234,7 +243,8 @@ is tagged 13, not 11.
 
 A packet received while its carrier is unaligned is not tagged. It is
 queued as an early packet, as is every packet still queued when its
-carrier is armed or when an overflow takes effect.
+carrier is armed or when an overflow returns it to unaligned
+(section 7.5).
 
 5.4 Parser queue
 ----------------
@@ -253,7 +263,7 @@ entry tag          word      none      section 5.3
                    index
 entry early flag   0 or 1    none      set as the packet is queued while unaligned, and
                                        on every entry when the carrier is armed or an
-                                       overflow takes effect
+                                       overflow returns it to unaligned (section 7.5)
 latest tag         word      none      section 5.3, cleared when the carrier is armed
                    index
 head handover      one a     none      an early head in every cycle while release is
@@ -331,7 +341,8 @@ partition. The instances of carrier N are listed in the following table.
 =============================================  ==============================================
 Instance                                       Contents
 =============================================  ==============================================
-``u_inputN``                                   input register and packet parser
+``u_inputN``                                   input register, packet parser and alignment
+                                               status
 ``u_queueN``                                   packet queue of section 5.4
 ``u_deskew_controlN``                          write side, status registers, and one copy
                                                of the release decision (``u_release``)
@@ -363,16 +374,25 @@ State                           Sample word                Alignment packet ``E`
 unaligned                       dropped                    armed with ``E``            queued as early
 armed ``A``, release stopped    written, count advances    armed with ``E``, words     queued with a tag
                                                            written so far discarded
-armed ``A``, release started    written, count advances    ignored                     queued with a tag
+armed ``A``, release started    written, count advances    ignored, but armed with     queued with a tag
+                                                           ``E`` in the cycle in
+                                                           which an overflow stops
+                                                           release
 ==============================  =========================  ==========================  ======================
 
 Reset makes every carrier unaligned with release stopped. Arming
 restarts the carrier's word count at 0 with its next sample word, and
 turns its queued packets into early packets. Release starts in cycle
 ``d`` when, at the end of cycle ``d-2``, every carrier was armed with the
-same event number and held no early packet. Word 0 is then the first word
-to release. An overflow returns every carrier to unaligned and stops
-release (section 7.5).
+same event number and held no early packet, no carrier holds an alignment
+packet in its input register in cycle ``d-1``, and ``d`` is not cycle
+``o+2`` or ``o+3`` of an overflow (section 7.5). Word 0 is then the first
+word to release. An alignment packet in an input register therefore
+holds the start for one cycle, until the start status shows its arm, and
+no carrier is armed in the cycle before release starts. An overflow while
+release runs returns every carrier to unaligned and stops release, and
+an overflow while release is stopped returns only its own carrier
+(section 7.5).
 
 7.3 Counts and pointers
 -----------------------
@@ -389,6 +409,10 @@ write address         carrier      0             word count mod 64
 status                carrier      0             word count, armed, event number, early packet
                                                  held and overflow, registered beside the
                                                  carrier and again at every release copy
+alignment status      carrier      0             an alignment packet in the input register,
+                                                 registered in ``u_inputN`` in parallel with
+                                                 the input register and again at every
+                                                 release copy
 release index         shared       0             next word to release, one identical copy in
                                                  each release copy, read address is release
                                                  index mod 64
@@ -417,15 +441,19 @@ never delay a word.
 7.5 Skew and overflow
 ---------------------
 
-The deskew absorbs 56 words of skew between carriers, counted from the
-same alignment event and including the cycle that each packet takes on
-its carrier. A word counts as unreleased up to and including the cycle of
-its release, so the macros never read and write one address in one
+The deskew absorbs 56 words of skew between carriers. The skew of a word
+is the number of cycles between the first and the last carrier's
+delivery of it, with the words of every carrier counted from the same
+alignment event, so the cycle that each packet takes on its carrier
+counts in it. A word counts as unreleased up to and including the cycle
+of its release, so the macros never read and write one address in one
 cycle.
 
 An overflow happens when a sample word is in a carrier's input register
-in cycle ``o`` while its FIFO holds 64 unreleased words. The cycles that
-follow are listed in the following table.
+in cycle ``o`` while its FIFO holds 64 unreleased words. Release is
+running in cycle ``o+2`` when it started before ``o+2`` and no earlier
+overflow has stopped it. The cycles that follow are listed in the
+following table.
 
 =======  ================================================================
 Cycle    Effect
@@ -433,23 +461,45 @@ Cycle    Effect
 ``o``    the overflowing word is not written, other input registers are
          handled as usual and release goes on
 ``o+1``  input registers handled as usual, release goes on
-``o+2``  as ``o+1``, and an alignment packet in the input register arms
-         its carrier; at the end of the cycle every carrier returns to
-         unaligned, unreleased words are lost, release stops and every
-         queued packet becomes early
+``o+2``  as ``o+1``, release cannot start, and an alignment packet in an
+         input register arms its carrier even while release runs; at the
+         end of the cycle carriers return to unaligned as listed below
 ``o+3``  release cannot start, because the start status still shows the
-         carriers armed from before the overflow
+         returned carriers armed from before the overflow
 =======  ================================================================
 
-A word released up to cycle ``o+2`` finishes normally, and ``fecN_valid``
-falls after the last of them.
+The carriers that return at the end of ``o+2``, apart from any carrier
+armed in ``o+1`` or ``o+2``, are listed in the following table.
+
+=====================  ========================  ==================================================
+Release in ``o+2``     Carriers that return      Effect
+=====================  ========================  ==================================================
+running                all four                  release stops, unreleased words are lost and
+                                                 every queued packet becomes early
+not running            the overflowing carrier   its words are dropped until its next alignment
+                                                 packet and its queued packets become early, and
+                                                 the other carriers keep their arms, event
+                                                 numbers, written words and tags
+=====================  ========================  ==================================================
+
+A return never undoes a newer arm. A carrier armed by an alignment packet
+in its input register in cycle ``o+1`` or ``o+2`` does not return, and
+stays armed with that event. Its packets queued before the arm became
+early at the arm, and those queued after it keep their tags. A sample
+word in cycle ``o+1`` or ``o+2`` that again finds its FIFO full is an
+overflow of its own, with its cycles counted from its own ``o`` and its
+return decided by the same test in its own cycle ``o+2``.
+
+A word released up to cycle ``o+2`` finishes normally. When release
+stops, ``fecN_valid`` falls after the last of them.
 
 8. Reset
 ========
 
 ``rst_n`` is synchronized and filtered at the top. The cycles of each
-effect, for ``rst_n`` low in cycles ``a`` to ``b``, are listed in the
-following table.
+effect, for ``rst_n`` driven from a register on ``clk`` and low in cycles
+``a`` to ``b``, are listed in the following table. A source asynchronous
+to ``clk`` can add one cycle to each.
 
 =================================  ======================
 Event                              Cycles
@@ -462,11 +512,12 @@ first word accepted on ``eqN_*``   ``b+3``
 first word accepted by partition   ``b+4``
 =================================  ======================
 
-The minimum length is 2 cycles of ``clk`` with the clock running, and a
-low pulse of one cycle has no effect. A reset clears every valid bit,
-count, pointer, queue and configuration register in one edge. Datapath
-registers have no reset. In ``shift`` mode ``test_mode`` holds the reset
-inactive.
+With the clock running, the minimum length is 2 cycles of ``clk`` from a
+register on ``clk`` and 3 cycles from a source asynchronous to ``clk``. A
+low pulse of one cycle from a register on ``clk`` has no effect. A reset
+clears every valid bit, count, pointer, queue and configuration register
+in one edge. Datapath registers have no reset. In ``shift`` mode
+``test_mode`` holds the reset inactive.
 
 Each exchange register is reset by the reset register of its source
 partition (``carrierN_rst``), so it leaves reset in the same cycle as both partitions that it
@@ -527,20 +578,29 @@ table.
 | their carrier is armed         | release starts.                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Every carrier armed with one   | Release starts in cycle ``x+2``, where ``x`` is the first  | 4.2, 5.2      |
-| number while a carrier still   | cycle at whose end no carrier holds an early packet. Words |               |
-| holds early packets            | wait meanwhile and are then released one a cycle.          |               |
+| number while a carrier still   | cycle at whose end no carrier holds an early packet,       |               |
+| holds early packets            | unless an alignment packet or an overflow holds the start  |               |
+|                                | then (section 7.2). Words wait meanwhile and are then      |               |
+|                                | released one a cycle.                                      |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Last carrier armed with the    | An alignment packet on ``eqN_data`` in cycle ``c`` arms at | 5.2, 5.4      |
-| common number                  | the end of ``c+1``. With no early packet left, release     |               |
-|                                | starts in ``c+3``, and word 0 is released once every       |               |
-|                                | carrier has written it.                                    |               |
+| common number                  | the end of ``c+1``. With no early packet left, no          |               |
+|                                | alignment packet in an input register in ``c+2`` and no    |               |
+|                                | overflow that holds the start, release starts in ``c+3``,  |               |
+|                                | and word 0 is released once every carrier has written it.  |               |
++--------------------------------+------------------------------------------------------------+---------------+
+| Alignment packet in an input   | Release does not start in ``d``. The packet arms its       | 5.2           |
+| register in cycle ``d-1``,     | carrier at the end of ``d-1``, and the start in ``d+1`` is |               |
+| before a start due in cycle    | decided on status that shows the arm.                      |               |
+| ``d``                          |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Carriers armed with different  | No release. Each carrier stays armed until its next        | 5.2, 5.3      |
 | numbers                        | alignment packet. A carrier that fills its FIFO meanwhile  |               |
-|                                | overflows and returns all four to unaligned.               |               |
+|                                | overflows and returns to unaligned alone, and the other    |               |
+|                                | carriers keep their arms.                                  |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet while release | Ignored. It takes its cycle.                               | 5.2           |
-| has started                    |                                                            |               |
+| Alignment packet while release | Ignored, except in cycle ``o+2`` of an overflow that stops | 5.2, 5.3      |
+| has started                    | release. It takes its cycle.                               |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Alignment packet while armed   | Armed again with the new number. Words written so far are  | 5.2           |
 | and release is stopped         | discarded, the count restarts and queued packets become    |               |
@@ -553,24 +613,27 @@ table.
 | Word released in cycles ``o``  | Finishes normally.                                         | 5.3           |
 | to ``o+2`` of an overflow      |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Configuration packet in an     | Queued as usual, and early from the end of ``o+2``.        | 5.3           |
-| input register in cycles       |                                                            |               |
-| ``o+1`` or ``o+2``             |                                                            |               |
+| Configuration packet in an     | Queued as usual. It becomes early at the end of ``o+2`` if | 5.3           |
+| input register in cycles       | its carrier returns then, or at an arm of its carrier in   |               |
+| ``o+1`` or ``o+2``             | ``o+2``, and keeps its tag otherwise.                      |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet in an input   | Arms its carrier, although release still runs in that      | 5.3           |
-| register in cycle ``o+2``      | cycle.                                                     |               |
+| Alignment packet in an input   | Arms its carrier, even while release still runs in that    | 5.3           |
+| register in cycle ``o+2``      | cycle, and the carrier stays armed at the end of ``o+2``.  |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Alignment packet in an input   | Handled as usual. An arm taken then is undone at the end   | 5.2, 5.3      |
-| register in cycle ``o`` or     | of ``o+2``.                                                |               |
-| ``o+1``                        |                                                            |               |
+| Alignment packet in an input   | Handled as usual, and an arm taken then is kept at the end | 5.2, 5.3      |
+| register in cycle ``o`` or     | of ``o+2``. In ``o+1`` this holds for the overflowing      |               |
+| ``o+1``                        | carrier too. In ``o`` only another carrier can be armed,   |               |
+|                                | and release is then not running in ``o+2``, so that        |               |
+|                                | carrier keeps its arm.                                     |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Second sample word on a full   | Not stated by the specification. The RTL and the reference | 5.3           |
-| FIFO in cycle ``o+1`` or       | model take it as an overflow of its own, which takes       |               |
-| ``o+2``                        | effect two cycles after it and undoes an arm from the      |               |
-|                                | first one.                                                 |               |
+| Second sample word on a full   | An overflow of its own, with its cycles counted from its   | 5.3           |
+| FIFO in cycle ``o+1`` or       | own ``o``. Its return at the end of its own ``o+2`` takes  |               |
+| ``o+2``                        | all four carriers if release still runs then and its own   |               |
+|                                | carrier alone if not, and it keeps an arm taken in the two |               |
+|                                | cycles after the word.                                     |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| Release start due in cycle     | Not taken. Release cannot start in that cycle.             | 5.3           |
-| ``o+3``                        |                                                            |               |
+| Release start due in cycle     | Not taken. Release cannot start in those cycles.           | 5.2, 5.3      |
+| ``o+2`` or ``o+3``             |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | Packet or word during reset    | Lost. The first word accepted is in cycle ``b+3``.         | 8             |
 +--------------------------------+------------------------------------------------------------+---------------+
@@ -578,7 +641,8 @@ table.
 | first after reset              | unaligned, an alignment packet arms, and a configuration   |               |
 |                                | packet is queued as early.                                 |               |
 +--------------------------------+------------------------------------------------------------+---------------+
-| ``rst_n`` low for one cycle    | No effect.                                                 | 8             |
+| ``rst_n`` low for one cycle,   | No effect.                                                 | 8             |
+| from a register on ``clk``     |                                                            |               |
 +--------------------------------+------------------------------------------------------------+---------------+
 | ``eqN_packet`` high with       | No word. Nothing happens.                                  | 3.1           |
 | ``eqN_valid`` low              |                                                            |               |

@@ -189,8 +189,8 @@ sample word between them therefore apply from two consecutive words, in
 the order received.
 
 Packets that are received while their carrier is not aligned, and packets
-still queued when the carrier is armed or the deskew overflows, are kept
-as early packets. Early packets are handed to the partition, one per
+still queued when the carrier is armed or an overflow returns it to the
+unaligned state (section 5.3), are kept as early packets. Early packets are handed to the partition, one per
 cycle and in the order received, while release is stopped, the first of
 them in the cycle after it is queued, and release
 does not start until every carrier has handed over its early packets. They
@@ -206,8 +206,11 @@ full queue never discards one.
 The parser queue holds 8 packets per carrier. A queue that holds 8
 packets at the start of a cycle discards a packet arriving in that cycle,
 even if its head is handed over in that cycle. The equalizers must send no
-more than 8 packets on a carrier that have not yet been applied, and
-packets on one carrier must be at least 8 cycles apart.
+more than 8 packets on a carrier that have not yet been handed over, and
+packets on one carrier must be at least 8 cycles apart. A packet counts
+from the cycle in which it is sent until it is handed over
+(Inter-Carrier Interference Canceller: Interface, section 5.4), and
+alignment packets count in neither rule.
 
 4.3 Partition configuration writes
 ----------------------------------
@@ -262,14 +265,23 @@ queued packets become early packets (section 4.2). An armed carrier that
 receives another alignment packet before release starts is armed again
 with the new number, and its words written so far are discarded.
 
-Release starts in cycle ``d`` when, at the end of cycle ``d-2``, every
-carrier was armed with the same event number and held no early packet.
-Word 0 is then the first word to release. Once release has started,
-alignment packets are ignored. A carrier armed again in cycle ``d-1``
-does not stop the start, so release pairs its words with the others'
-from a different event until the next overflow or reset, and its early
-packets stay queued, ahead of later packets, until release stops. The
-equalizers' rules below exclude this case.
+Release starts in cycle ``d`` when all of the following hold:
+
+* at the end of cycle ``d-2`` every carrier was armed with the same event
+  number and held no early packet;
+* no carrier holds an alignment packet in its input register in cycle
+  ``d-1``;
+* ``d`` is not cycle ``o+2`` or ``o+3`` of an overflow on any carrier
+  (section 5.3).
+
+Word 0 is then the first word to release. Each carrier registers a flag
+for an alignment packet in its input register, in parallel with that
+register, and sends it to every release copy through a second register,
+so the copies see the packet in the cycle after it. An alignment packet
+therefore holds the start for one cycle, until the start status shows
+the arm that it makes, and no carrier can be armed in the cycle before
+release starts. Once release has started, alignment packets are ignored,
+except in the cycle in which an overflow stops release (section 5.3).
 
 The equalizers must send an alignment packet on all four carriers before
 the same symbol, with a new event number each time (modulo 256), and
@@ -280,28 +292,47 @@ than the others only until the next event reaches it.
 5.3 Skew and overflow
 ---------------------
 
-The deskew absorbs a skew of up to 56 words between carriers, counted from
-the same alignment event, which includes the lag of one cycle that each
-packet adds to its carrier. The equalizers must keep the carriers within
-this skew. An overflow happens when a sample word is in a carrier's input
-register (cycle ``o``) while its FIFO holds 64 unreleased words. A word
-counts as unreleased up to and including the cycle in which it is
-released, so the deskew never reads and writes one address in one cycle.
+The deskew absorbs a skew of up to 56 words between carriers. The skew of
+a word is the number of cycles between the first and the last carrier's
+delivery of it, with the words of every carrier counted from the same
+alignment event, so the cycle that each packet takes on its carrier
+counts in it. The equalizers must keep the skew of every word within 56.
+An overflow happens when a sample word is in a carrier's input register
+(cycle ``o``) while its FIFO holds 64 unreleased words. A word counts as
+unreleased up to and including the cycle in which it is released, so the
+deskew never reads and writes one address in one cycle.
 
 The overflowing word is not written. Words in the input registers in
 cycles ``o+1`` and ``o+2`` are handled as usual, and release goes on in
-those cycles, so a word released up to cycle ``o+2`` finishes normally. At
-the end of cycle ``o+2`` all four carriers return to the unaligned state:
-unreleased words are lost, release stops, and words are dropped until the
-next alignment event. Queued packets become early packets, including a
-packet queued from the input register in cycle ``o+2``. An alignment
-packet in a carrier's input register in cycle ``o+2`` arms that carrier.
-Release cannot start in cycle ``o+3``, whose start status still shows the
-carriers armed from before the overflow. A word in an input register in
-cycle ``o+1`` or ``o+2`` that again finds its FIFO full is a new overflow,
-which returns all carriers to the unaligned state two cycles later, so an
-equalizer should stop sending until its next alignment event once its
-carrier has overflowed.
+those cycles, so a word released up to cycle ``o+2`` finishes normally.
+What happens at the end of cycle ``o+2`` depends on whether release is
+running in that cycle, that is, whether it started before ``o+2`` and no
+earlier overflow has stopped it.
+
+* If release is running in cycle ``o+2``, all four carriers return to the
+  unaligned state at its end. Release stops, unreleased words are lost,
+  and every carrier's queued packets become early packets, including a
+  packet queued from the input register in cycle ``o+2``.
+* If release is not running in cycle ``o+2``, only the overflowing carrier
+  returns to the unaligned state at its end. Its words are dropped until
+  its next alignment packet, and its queued packets become early packets.
+  The other carriers keep their arms, event numbers, written words and
+  tags.
+
+A return never undoes a newer arm. A carrier armed by an alignment packet
+in its input register in cycle ``o+1`` or ``o+2`` stays armed with that
+event at the end of ``o+2``. Its packets queued before the arm became
+early at the arm, and those queued after it are tagged for the new event.
+An alignment packet in cycle ``o+2`` arms its carrier even while release
+runs in that cycle, because release stops at its end.
+
+Release cannot start in cycle ``o+2``, at whose end the return is made,
+or in cycle ``o+3``, whose start status still shows the returned carriers
+armed from before the overflow. A word in an input register in cycle
+``o+1`` or ``o+2`` that again finds its FIFO full is a new overflow, with
+its own return at the end of its own cycle ``o+2``, decided by the same
+test in that cycle. No port reports an overflow, and words sent meanwhile
+are handled by the rules of this section.
 
 5.4 Top latency
 ---------------
@@ -335,10 +366,10 @@ cycle.
 The top's stated input latency is therefore 5 cycles. The top does not
 register results, so ``fecN_*`` follows ``result_*`` in the same cycle.
 The port-to-port latency of a word is 17 cycles counted from the cycle in
-which the last of the four carriers delivered it, and exactly 17 whenever
-the release of the word before it did not delay it. That happens only
-after release starts with words already waiting, until a cycle in which
-no carrier delivers a word.
+which the last of the four carriers delivered it, except after release
+starts with words already waiting, when the release of the word before it
+can delay it further (Inter-Carrier Interference Canceller: Interface,
+section 2).
 
 6. Partition pipeline
 =====================
@@ -498,7 +529,9 @@ samples. Both assertion and release take effect after synchronization. In
 shift mode ``test_mode`` holds the internal reset inactive. The
 synchronized reset reaches each partition's ``rst`` through one register.
 
-For ``rst_n`` low in cycles ``a`` to ``b`` (at least two cycles):
+The effects of ``rst_n`` driven from a register on ``clk`` and low in
+cycles ``a`` to ``b`` are listed in the following table. From a source
+asynchronous to ``clk`` each cycle can be one later.
 
 =================================  ==============================
 Event                              Cycles
@@ -514,12 +547,18 @@ The exchange registers at the top are reset together with the partitions
 (``a+4`` to ``b+3``), so a partition leaving reset never receives a valid
 bit that its neighbour held before its own reset.
 
-The minimum reset length is 2 cycles of ``clk`` with the clock running. A
-low pulse of one cycle has no effect. A synchronous reset clears every
-valid bit, count, pointer, queue and configuration register in one edge,
-so 2 cycles also clear the deskew and both pipelines. Datapath registers
-have no reset. No port accepts a transfer while the logic behind it is in
-reset.
+The minimum reset length, with the clock running, is 2 cycles of ``clk``
+when ``rst_n`` comes from a register on ``clk`` and 3 cycles when its
+source is asynchronous to ``clk``. A low pulse of one cycle from a
+register on ``clk`` has no effect. An asynchronous edge can fall inside
+the first stage's sampling window and be taken at either of two edges, so
+a pulse of exactly 2 cycles can give only one clean low sample and be
+dropped, and a pulse of just over one cycle can be sampled low twice and
+reset the block. A synchronous reset clears every valid bit, count,
+pointer, queue and configuration register in one edge, so a reset of the
+minimum length also clears the deskew and both pipelines. Datapath
+registers have no reset. No port accepts a transfer while the logic
+behind it is in reset.
 
 A reset of a partition alone (``rst`` high) clears that partition's valid
 bits, history and configuration registers to their reset values, and
@@ -539,12 +578,15 @@ SDC.
 ======  ===============================  ==================  ========
 Mode    Case analysis                    Clock on the flops  Period
 ======  ===============================  ==================  ========
-func    test_mode = 0, scan_en = 0       ``clk``             0.714 ns
+func    test_mode = 0, scan_en = 0,      ``clk``             0.714 ns
+        scan_clk = 0
 shift   test_mode = 1, scan_en = 1       ``scan_clk``        5.0 ns
 ======  ===============================  ==================  ========
 
 A clock multiplexer behind a wrapper at the top's clock root selects
-``scan_clk`` when ``test_mode`` is high. The partitions have one clock
+``scan_clk`` when ``test_mode`` is high. Its synthesized gate passes
+``scan_clk`` for part of every cycle even while ``test_mode`` is low, so
+``scan_clk`` must be held low in ``func``. The partitions have one clock
 port, and their shift-mode SDC creates ``scan_clk`` on port ``clk``. All
 scan flops use synchronous reset. Clock gates (integrated clock gate cells
 behind a wrapper, test enable on ``scan_en``) gate the LMS tap registers,
