@@ -114,7 +114,7 @@ qam64-top:
 	$(MAKE) top-place TOP_BUILD=$(QAM64_BASE_TOP)
 	$(MAKE) top TOP_BUILD=$(QAM64_TOP) TOP_NETLIST=$(QAM64_SYNTH)/build/synth/icic_top/synth.v \
 	  CARRIER_BUILD=$(QAM64_CARRIER) TOP_FROZEN_DEF=$(QAM64_BASE_TOP)/1_floorplan.def \
-	  TOP_SEED_DEF=$(QAM64_BASE_TOP)/5_place.def
+	  TOP_SEED_DEF=$(QAM64_BASE_TOP)/5_place.def TOP_LOGIC_SEED=
 
 qam64-layout: qam64-carrier
 	$(MAKE) qam64-top

@@ -368,9 +368,80 @@ if {[info exists ::env(TOP_SEED_DEF)] && $::env(TOP_SEED_DEF) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Logic of a placed seed
+# ----------------------------------------------------------------------------
+# With TOP_PLACE_SEED set, the gates whose fan-in cones the placed top held
+# are held at the places they had there (scripts/place_seed.py), and every
+# other gate starts at the median place of the placed pins that it joins,
+# which keeps it beside its registers when a long net such as the release
+# index also reaches across the die. The placer then places only these gates,
+# from those starts, and the held gates are freed for legalization. Left to
+# the placer, a netlist that differed in the deskew's 24 registers and their
+# gates took the top from 76 to 643 of overflow with every register held.
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set held_gates {}
+set start_options {}
+if {[info exists ::env(TOP_PLACE_SEED)] && $::env(TOP_PLACE_SEED) ne ""} {
+  set places_file [open $::env(TOP_PLACE_SEED)]
+  while {[gets $places_file line] >= 0} {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} { continue }
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+  close $places_file
+
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend free $inst }
+  }
+  set free_count [llength $free]
+  foreach pass {1 2 3 4 5 6 7 8} {
+    set left {}
+    foreach inst $free {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} { continue }
+          set box [$other getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach port [$net getBTerms] {
+          set box [$port getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {$xs eq ""} { lappend left $inst; continue }
+      $inst setLocation [median $xs] [median $ys]
+      $inst setPlacementStatus PLACED
+    }
+    set free $left
+  }
+  if {$free ne ""} { error "global_place: [llength $free] gates join no placed cell" }
+  puts "global_place: [llength $held_gates] gates held at the seed's places, $free_count others started beside the pins they join"
+  set start_options {-skip_initial_place}
+}
+
+# ----------------------------------------------------------------------------
 # First pass for the chain order
 # ----------------------------------------------------------------------------
-global_placement -density $place_density
+global_placement -density $place_density {*}$start_options
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -43,13 +43,25 @@ TOP_RCX_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The base top holds its registers at their places in release 1.0's placed
 # top, mapped into this outline: laid out unseeded, the same netlist moved
 # its crowded places with every small change of the partition's views
-# (from 756 to 2,479 of overflow), and seeded it routed with 78. The seed is
-# built here by this flow in release 1.0's outline, unseeded, and a
-# revision's top names its own seed.
+# (from 756 to 2,479 of overflow), and seeded it routed with 78. The seed
+# holds the registers, clock gates and partitions of release 1.0's outline,
+# placed unseeded by this flow, and is committed, since a seed built from
+# each new netlist moves with it: the deskew's 24 added registers moved the
+# seed's registers by a median of 8 um and took the top from 76 to 676 of
+# overflow. make top-seed-export writes it again from a seed build of the
+# current netlist. A revision's top names its own seed.
 SEED_OUTLINE  ?= 2096x672
 SEED_BUILD    ?= $(BUILD)/seed
-BASE_SEED_DEF := $(SEED_BUILD)/top/5_place.def
+BASE_SEED_DEF := flow/top/seed_1_0.def
 TOP_SEED_DEF  ?= $(BASE_SEED_DEF)
+
+# The base top's gates start from the places of the same fan-in cones in the
+# placed top of the netlist before the deskew's alignment status was added,
+# so that the change moves only its own gates. The seed is committed and
+# written by make top-place-seed-export from a build of that netlist.
+BASE_LOGIC_SEED := flow/top/logic_seed.txt
+TOP_LOGIC_SEED  ?= $(BASE_LOGIC_SEED)
+TOP_PLACE_SEED   = $(if $(TOP_LOGIC_SEED),$(TOP_BUILD)/logic_places.txt)
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -63,7 +75,8 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_HOLD_RECOVERY=$(TOP_HOLD_RECOVERY) \
           $(if $(filter 1,$(TOP_HOLD_RECOVERY)),TOP_RCX_SPEF=$(abspath $(TOP_RCX_SPEF)) \
             TOP_RCX_LEFS="$(TOP_RCX_LEFS)" TOP_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules) \
-          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF)))
+          $(if $(TOP_SEED_DEF),TOP_SEED_DEF=$(abspath $(TOP_SEED_DEF))) \
+          $(if $(TOP_PLACE_SEED),TOP_PLACE_SEED=$(abspath $(TOP_PLACE_SEED)))
 
 .PHONY: top top-floorplan top-place top-cts top-global-route top-route top-views \
         top-check top-congestion top-demand top-port-arrival top-early top-picture top-clean
@@ -84,7 +97,8 @@ top-views:        $(TOP_VIEWS)
 $(TOP_BUILD)/1_floorplan.odb:    $(TOP_NETLIST) $(TOP_SDC) $(CARRIER_LEF) $(CARRIER_VIEWS)
 $(TOP_BUILD)/2_scan_swap.odb:    $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_power.odb:        $(TOP_BUILD)/2_scan_swap.odb
-$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS) $(TOP_SEED_DEF)
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_HOOKS) $(TOP_SEED_DEF) \
+                                 $(TOP_PLACE_SEED)
 $(TOP_BUILD)/5_place.odb:        $(TOP_BUILD)/4_global_place.odb $(TOP_BUILD)/spares.setting \
                                  $(if $(filter 1,$(SPARES)),flow/spares.tcl)
 $(TOP_BUILD)/6_cts.odb:          $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/hold_recovery.setting
@@ -136,14 +150,25 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan_eco.tcl flow/frozen_floorp
 	  $(PNR) -exit $< > $(TOP_BUILD)/logs/1_floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/1_floorplan.log; exit 1; }
 endif
 
-# The seed's own rules decide what to rebuild, so they are always asked.
 # The seed is built without spares, so that it stays release 1.0's layout.
-.PHONY: top-seed-force
-$(BASE_SEED_DEF): top-seed-force
+.PHONY: top-seed-export
+top-seed-export:
 	$(MAKE) --no-print-directory carrier-views OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
 	  TOP_SEED_DEF= SPARES=0 SPARE_PIN_ACCESS=0
 	$(MAKE) --no-print-directory top-place OUTLINE=$(SEED_OUTLINE) CARRIER_BUILD=$(SEED_BUILD)/carrier \
-	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF= SPARES=0 SPARE_PIN_ACCESS=0
+	  TOP_BUILD=$(SEED_BUILD)/top TOP_SEED_DEF= TOP_LOGIC_SEED= SPARES=0 SPARE_PIN_ACCESS=0
+	python3 scripts/seed_export.py $(SEED_BUILD)/top/5_place.def $(BASE_SEED_DEF) \
+	  --source "$(SEED_BUILD)/top/5_place.def at commit $$(git rev-parse --short HEAD)"
+
+# The logic seed is written from the base top's own build, placed without it.
+.PHONY: top-place-seed-export
+top-place-seed-export:
+	$(MAKE) --no-print-directory top-place TOP_LOGIC_SEED=
+	python3 scripts/place_seed.py export $(TOP_BUILD)/3_power.def $(TOP_BUILD)/4_global_place.def $(BASE_LOGIC_SEED) \
+	  --source "$(TOP_BUILD)/4_global_place.def at commit $$(git rev-parse --short HEAD)"
+
+$(TOP_BUILD)/logic_places.txt: $(TOP_BUILD)/3_power.odb $(TOP_LOGIC_SEED) scripts/place_seed.py
+	python3 scripts/place_seed.py match $(TOP_BUILD)/3_power.def $(TOP_LOGIC_SEED) $@
 
 $(TOP_BUILD)/final.def: $(TOP_ROUTED).odb
 	cp $(TOP_ROUTED).def $@
