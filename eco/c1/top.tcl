@@ -7,9 +7,10 @@
 #   config_address[0]' = a0 | (~a3 & ~a1 & a2 & d3 & d2 & d1 & d0)
 # with a and d the stage's address and data, which the D inputs of the
 # configuration registers carry in true polarity beside them under the
-# partition. Each carrier takes its gates from one cluster:
-#   pair  = NOR2(a3, a1)       high = NAND2(d3, d2)      low = NAND3(d1, d0, a2)
-#   data  = NOR2(high, low)    keep = AOI21(pair, data, a0)   D' = INV(keep)
+# partition. a3 comes the length of the die from the stage and arrives last,
+# so it enters the last gate. Each carrier takes its gates from one cluster:
+#   high = NAND2(d3, d2)     low = NAND3(d1, d0, a2)     term = NOR3(a1, high, low)
+#   off  = INV(term)         clear = INV(a0)             D' = OAI21(a3, off, clear)
 
 foreach carrier {1 2 3 4} {
   set prefix u_handover$carrier
@@ -20,11 +21,8 @@ foreach carrier {1 2 3 4} {
   set target [lindex $address 0]
 
   lassign [eco_middle [concat $address $data]] x y
-  lassign [spare_group {NOR2x1 NAND2x1 NAND3x1 NOR2x1 AOI21x1 INVx2} $x $y] pair high low both keep flip
+  lassign [spare_group {NAND2x1 NAND3x1 NOR3x1 INVx2 INVx2 OAI21x1} $x $y] high low term off clear last
 
-  eco_connect $pair A $a3
-  eco_connect $pair B $a1
-  eco_connect $pair Y [eco_new_net c1_carrier${carrier}_pair]
   eco_connect $high A $d3
   eco_connect $high B $d2
   eco_connect $high Y [eco_new_net c1_carrier${carrier}_high]
@@ -32,14 +30,17 @@ foreach carrier {1 2 3 4} {
   eco_connect $low  B $d0
   eco_connect $low  C $a2
   eco_connect $low  Y [eco_new_net c1_carrier${carrier}_low]
-  eco_connect $both A [eco_pin_net $high Y]
-  eco_connect $both B [eco_pin_net $low Y]
-  eco_connect $both Y [eco_new_net c1_carrier${carrier}_data]
-  eco_connect $keep A1 [eco_pin_net $pair Y]
-  eco_connect $keep A2 [eco_pin_net $both Y]
-  eco_connect $keep B  $a0
-  eco_connect $keep Y  [eco_new_net c1_carrier${carrier}_keep]
-  eco_connect $flip A [eco_pin_net $keep Y]
-  eco_connect $flip Y [eco_new_net c1_carrier${carrier}_address]
-  eco_connect $target D [eco_pin_net $flip Y]
+  eco_connect $term A [eco_pin_net $high Y]
+  eco_connect $term B [eco_pin_net $low Y]
+  eco_connect $term C $a1
+  eco_connect $term Y [eco_new_net c1_carrier${carrier}_term]
+  eco_connect $off  A [eco_pin_net $term Y]
+  eco_connect $off  Y [eco_new_net c1_carrier${carrier}_off]
+  eco_connect $clear A $a0
+  eco_connect $clear Y [eco_new_net c1_carrier${carrier}_clear]
+  eco_connect $last A1 $a3
+  eco_connect $last A2 [eco_pin_net $off Y]
+  eco_connect $last B  [eco_pin_net $clear Y]
+  eco_connect $last Y  [eco_new_net c1_carrier${carrier}_address]
+  eco_connect $target D [eco_pin_net $last Y]
 }
