@@ -75,11 +75,17 @@ C1_TOP_ENV = TOP_BUILD=$(abspath $(C1_TOP)) \
              TOP_SDC=$(abspath $(TOP_SDC)) \
              TOP_HOOKS=$(abspath $(TOP_HOOKS)) \
              CARRIER_LEF=$(abspath $(C1_CARRIER)/views/icic_carrier.lef) \
-             CARRIER_VIEW_DIR=$(abspath $(C1_CARRIER)/views)
+             CARRIER_VIEW_DIR=$(abspath $(C1_CARRIER)/views) \
+             $(if $(filter 1,$(TOP_HOLD_RECOVERY)),TOP_RCX_LEFS="$(C1_RCX_LEFS)" \
+               TOP_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+
+# The stage's reports read OpenRCX's extraction where the revision's routed
+# repair did.
+C1_RCX_LEFS = $(filter-out $(abspath $(CARRIER_LEF)),$(TOP_RCX_LEFS)) $(abspath $(C1_CARRIER)/views/icic_carrier.lef)
 
 $(C1_TOP)/10_metal_eco.odb: $(C1_START_TOP)/8_eco.odb eco/c1/top.tcl flow/eco_metal.tcl \
                             $(TOP_FLOW)/10_metal_eco.tcl $(TOP_FLOW)/settings.tcl $(C1_CARRIER_VIEWS) \
-                            $(C1_BUILD)/keep_branches.setting
+                            $(C1_BUILD)/keep_branches.setting flow/rcx.tcl
 	@mkdir -p $(C1_TOP)/logs
 	$(C1_TOP_ENV) ECO_START_DB=$(abspath $<) ECO_CHANGE=$(abspath eco/c1/top.tcl) ECO_LAYERS='$(C1_LAYERS_top)' ECO_AVOID='$(C1_AVOID_top)' \
 	  ECO_KEEP_BRANCHES=$(ECO_KEEP_BRANCHES) \

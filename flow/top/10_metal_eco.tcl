@@ -40,8 +40,23 @@ eco_write_record $build/reports/10_metal_eco.record
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# With TOP_RCX_LEFS set, the layout is read on OpenRCX's extraction, as the
+# routed repair of release 1.3's tops reads it and sign-off does.
 set rpt $build/reports/10_metal_eco
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {[info exists ::env(TOP_RCX_LEFS)] && $::env(TOP_RCX_LEFS) ne ""} {
+  set ::env(RCX_LEFS) $::env(TOP_RCX_LEFS)
+  set ::env(RCX_RULES) $::env(TOP_RCX_RULES)
+  set ::env(RCX_DEF)  $build/10_metal_eco.def
+  set ::env(RCX_SPEF) $build/10_metal_eco.rcx.spef
+  exec openroad -no_splash -no_init -threads 1 -exit [file join [file dirname [info script]] ../rcx.tcl] \
+    > $build/logs/10_metal_eco_rcx.log 2>@1
+  read_spef -corner ss $::env(RCX_SPEF)
+  read_spef -corner ff $::env(RCX_SPEF)
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 report_worst_slack -max                                      > $rpt.slack
 report_worst_slack -min                                     >> $rpt.slack
 report_tns                                                  >> $rpt.slack
