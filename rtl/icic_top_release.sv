@@ -55,6 +55,7 @@ module icic_top_release #(
   // ==========================================================================
   logic       started;
   logic       recover;
+  logic       recover_before;
   logic       aligned;
   logic       aligned_before;
   logic       overflow_any;
@@ -83,9 +84,9 @@ module icic_top_release #(
   // The read enable takes the alignment of one cycle earlier from a register,
   // which keeps the event compare off the macro pins. The two differ only
   // after an arm or a return at the end of the cycle before last. A carrier
-  // armed then has written no word yet, so no word is released either way,
-  // and one returned then shows unarmed in the copies.
-  assign release_start = aligned_before & (&armed_copy) & ~hold & ~recover;
+  // armed then has written no word yet, so no word is released either way.
+  // After a return the copies show whether every carrier kept its arm.
+  assign release_start = aligned_before & ~hold & ~recover & (~recover_before | (&armed_copy));
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -103,11 +104,13 @@ module icic_top_release #(
     if (rst) begin
       started        <= 1'b0;
       recover        <= 1'b0;
+      recover_before <= 1'b0;
       aligned_before <= 1'b0;
       release_index  <= 7'd0;
     end else begin
       started        <= running & ~stop;
       recover        <= overflow_any;
+      recover_before <= recover;
       aligned_before <= aligned;
       if (stop) begin
         release_index <= 7'd0;
