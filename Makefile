@@ -12,11 +12,12 @@ all: place
 # ----------------------------------------------------------------------------
 # Layout release
 # ----------------------------------------------------------------------------
-# LAYOUT_RELEASE=1.3 lays out release 1.3's base layers: the top's hold
-# recovery (Run Record: Hold Repair of Release 1.2), spare outputs kept
-# reachable (Spare Cells, section 6), the partition's area recovery, and
-# change C1 with only the lost branches cut. Release 1.2's are the default.
-LAYOUT_RELEASE ?= 1.2
+# Release 1.3's base layers are the default: the top's hold recovery (Run
+# Record: Hold Repair of Release 1.2), spare outputs kept reachable (Spare
+# Cells, section 6), the partition's area recovery, and change C1 with only
+# the lost branches cut. LAYOUT_RELEASE=1.2 turns the four off. Release 1.2
+# itself rebuilds from its own commit.
+LAYOUT_RELEASE ?= 1.3
 ifeq ($(LAYOUT_RELEASE),1.3)
 TOP_HOLD_RECOVERY     ?= 1
 SPARE_PIN_ACCESS      ?= 1
