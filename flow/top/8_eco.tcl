@@ -189,8 +189,11 @@ if {$rcx_spef ne ""} {
     set_propagated_clock [all_clocks]
     set worst_hold  [sta::worst_slack -min]
     set worst_setup [sta::worst_slack -max]
-    puts [format "eco: round %d on sign-off's extraction: setup %.2f ps, hold %.2f ps" $round $worst_setup $worst_hold]
-    if {$round > 1 && $worst_hold >= $final_hold_target && $worst_setup >= $final_setup_target} { break }
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    set limit_misses [regexp -all {VIOLATED} $limits]
+    puts [format "eco: round %d on sign-off's extraction: setup %.2f ps, hold %.2f ps, %d slew or load misses" \
+      $round $worst_setup $worst_hold $limit_misses]
+    if {$round > 1 && $worst_hold >= $final_hold_target && $worst_setup >= $final_setup_target && $limit_misses == 0} { break }
     if {$round == 4} { break }
     report_checks -path_delay max -group_path_count 20 -format end -slack_max $final_setup_margin
     report_checks -path_delay min -group_path_count 20 -format end -slack_max $final_hold_margin
@@ -201,6 +204,11 @@ if {$rcx_spef ne ""} {
     if {$worst_setup < $final_setup_target} {
       trim_hold_cells $final_setup_margin $final_hold_margin
       repair_timing -setup -setup_margin $final_setup_margin
+    }
+    # A hold cell that the last round added can drive its load past the slew
+    # limit on this reading (0.326 ns against 0.32 on the 64QAM top).
+    if {$limit_misses > 0} {
+      repair_design -slew_margin 25 -cap_margin 25
     }
     repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
     detailed_placement
