@@ -43,7 +43,37 @@ if {$rcx_spef ne ""} {
 # spread about 8 ps around it, and the extraction that sign-off reads puts a
 # group up to 3.7 ps elsewhere. With the groups aimed 15 ps early the
 # revision's top read one register 37.6 ps ahead of the mean (run 100).
-set touched [balance_port_gates]
+# The first flop of each of the top's own scan chains takes its data from a
+# scan_in port, so sign-off holds it to the same limit, and it can stand
+# behind a clock gate far from the mean (u_handover2.config_data[78] read
+# 40.0 ps early at sign-off). One that reads earlier than the band gets
+# buffers ahead of its clock pin.
+proc balance_scan_ports {{band 15.0}} {
+  set corner  [string tolower [lindex $::corners 0]]
+  set touched {}
+  foreach endpoint [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+    set cell [get_cells -of_objects $endpoint]
+    if {![string match SDF* [get_property $cell ref_name]]} { continue }
+    set clock  [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set before [expr {[clock_arrival $corner $clock] - [mean_clock_arrival clk $corner]}]
+    set offset $before
+    set count  0
+    while {$count < 4 && $offset < -$band} {
+      set name [string map {[ _ ] _ \\ {} . _ $ _} [get_full_name $cell]]_port$count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock -buffer_name $name -net_name ${name}_net
+      set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
+      lappend touched [get_full_name [get_nets -of_objects $clock]] \
+        [get_full_name [get_nets -of_objects [get_pins -of_objects $added -filter "direction == input"]]]
+      incr count
+      set offset [expr {[clock_arrival $corner $clock] - [mean_clock_arrival clk $corner]}]
+    }
+    puts [format "scan port register %s at %s: %+.1f ps from the mean before, %d buffers, %+.1f ps after" \
+      [get_full_name $cell] $corner $before $count $offset]
+  }
+  return [lsort -unique $touched]
+}
+
+set touched [concat [balance_port_gates] [balance_scan_ports]]
 detailed_placement
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]
