@@ -38,22 +38,23 @@ if {$rcx_spef ne ""} {
   set_propagated_clock [all_clocks]
 }
 
-# Each group is brought within 15 ps of the mean. Sign-off holds every
-# register to the limit, not the group's mean: the registers of one group
-# spread about 8 ps around it, and the extraction that sign-off reads puts a
-# group up to 3.7 ps elsewhere. With the groups aimed 15 ps early the
-# revision's top read one register 37.6 ps ahead of the mean (run 100).
-# The first flop of each of the top's own scan chains takes its data from a
-# scan_in port, so sign-off holds it to the same limit, and it can stand
-# behind a clock gate far from the mean (u_handover2.config_data[78] read
-# 40.0 ps early at sign-off). One that reads earlier than the band gets
-# buffers ahead of its clock pin.
+# The first and last flops of each of the top's own scan chains take their
+# data from a scan_in port or drive a scan_out port, so sign-off holds them to
+# the same limit, and they can stand behind a clock gate far from the mean
+# (u_handover2.config_data[78] and [96] read 40.0 ps early at sign-off). One
+# that reads earlier than the band gets buffers ahead of its clock pin.
 proc balance_scan_ports {{band 15.0}} {
   set corner  [string tolower [lindex $::corners 0]]
   set touched {}
-  foreach endpoint [get_fanout -from [get_ports scan_in*] -endpoints_only] {
-    set cell [get_cells -of_objects $endpoint]
-    if {![string match SDF* [get_property $cell ref_name]]} { continue }
+  set cells   {}
+  foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only] \
+                      [get_fanin -to [get_ports scan_out*] -startpoints_only]] {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] == 1 && [string match SDF* [get_property $cell ref_name]]} {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  foreach cell [dict values $cells] {
     set clock  [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     set before [expr {[clock_arrival $corner $clock] - [mean_clock_arrival clk $corner]}]
     set offset $before
@@ -73,6 +74,11 @@ proc balance_scan_ports {{band 15.0}} {
   return [lsort -unique $touched]
 }
 
+# Each group is brought within 15 ps of the mean. Sign-off holds every
+# register to the limit, not the group's mean: the registers of one group
+# spread about 8 ps around it, and the extraction that sign-off reads puts a
+# group up to 3.7 ps elsewhere. With the groups aimed 15 ps early the
+# revision's top read one register 37.6 ps ahead of the mean (run 100).
 set touched [concat [balance_port_gates] [balance_scan_ports]]
 detailed_placement
 foreach name $touched {
