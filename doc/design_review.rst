@@ -424,20 +424,20 @@ sign-off pending list.
 |      | each carrier beside the mean place of    |          | true polarity (one or three inverters from | capacitance), and ``frozen``   |                  |
 |      | its eight stage registers, and on        |          | QN in all 32) and stand within 2 um of     | (``layers``) in the C1 top's   |                  |
 |      | release 1.1 those registers are          |          | each other, 11 to 13 um from a south       | sign-off configuration.        |                  |
-|      | scattered. Carrier 4's                   |          | cluster. Step 15 is then NOR2 of NAND3     |                                |                  |
-|      | ``stage_address[0]`` and                 |          | (``data[3:1]``) and NAND2 (``data[0]``,    |                                |                  |
-|      | ``stage_data[3]`` stand in the           |          | ``address[2]``), and an AOI21 takes it     |                                |                  |
-|      | south-east corner, so its mean lies      |          | with NOR3 (``address[3]``, ``address[1]``, |                                |                  |
-|      | inside ``u_carrier4`` and the decode     |          | ``address[0]``) and with address 0's own D |                                |                  |
-|      | takes the north cluster at (467.4,       |          | net on B, followed by an INVx2 into the D  |                                |                  |
-|      | 193.6) um, 229 and 226 um from those two |          | pin. That is 6 gates of one cluster and no |                                |                  |
-|      | registers (91 um from three others).     |          | long net, routed on M2 to M4. Timed in the |                                |                  |
-|      | Their QN nets then carry 52.3 and 51.9   |          | same way it reads +120.4 to +203.2 ps at   |                                |                  |
-|      | fF (limit 46.08 fF) at 670 to 777 ps of  |          | SS and +128.5 to +149.7 ps of hold at FF   |                                |                  |
-|      | slew (limit 320 ps), and                 |          | in the four carriers, with no slew or      |                                |                  |
-|      | ``u_handover4.config_address[0]`` reads  |          | capacitance miss, and it equals the RTL    |                                |                  |
-|      | -216.4 ps at SS, against +355.5 ps       |          | for all 256 stage values, as the planned   |                                |                  |
-|      | before. At half the extracted wire per   |          | form does.                                 |                                |                  |
+|      | scattered. Carrier 4's                   |          | cluster. Step 15 is NOR3 of                |                                |                  |
+|      | ``stage_address[0]`` and                 |          | ``address[1]``, NAND2 (``data[3:2]``) and  |                                |                  |
+|      | ``stage_data[3]`` stand in the           |          | NAND3 (``data[1:0]``, ``address[2]``),     |                                |                  |
+|      | south-east corner, so its mean lies      |          | inverted, and an OAI21 takes it with       |                                |                  |
+|      | inside ``u_carrier4`` and the decode     |          | ``address[3]``, which arrives last from    |                                |                  |
+|      | takes the north cluster at (467.4,       |          | the stage across the die, and with address |                                |                  |
+|      | 193.6) um, 229 and 226 um from those two |          | 0's own D net through an inverter, into    |                                |                  |
+|      | registers (91 um from three others).     |          | the D pin. That is 6 gates of one cluster  |                                |                  |
+|      | Their QN nets then carry 52.3 and 51.9   |          | and no long net. On release 1.3's layouts  |                                |                  |
+|      | fF (limit 46.08 fF) at 670 to 777 ps of  |          | the C1 top reads +15.3 ps of setup at SS   |                                |                  |
+|      | slew (limit 320 ps), and                 |          | and +3.6 ps of hold at FF on OpenRCX's     |                                |                  |
+|      | ``u_handover4.config_address[0]`` reads  |          | extraction, and it equals the RTL for all  |                                |                  |
+|      | -216.4 ps at SS, against +355.5 ps       |          | 256 stage values, as the planned form      |                                |                  |
+|      | before. At half the extracted wire per   |          | does.                                      |                                |                  |
 |      | um it reads +86.5 ps, but the slews stay |          |                                            |                                |                  |
 |      | at 421 to 433 ps. Carriers 1 to 3 read   |          |                                            |                                |                  |
 |      | +152.1, +235.7 and +159.2 ps, with 29 to |          |                                            |                                |                  |

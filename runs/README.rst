@@ -166,6 +166,44 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 156  top64      1.3, layout             +14.4    0        +5.3     20,445   108       0     6,216 hold  d05bb80, layouts_1_3.rst
 157  carrierC1  1.3, sign-off, PASS     +12.3    0        +5.5     75,833   --        0     5 nets      d7f3745, layouts_1_3.rst
 158  topC1      1.3, metal-only         +13.9    0        +2.6     20,447   --        0     60 nets     d05bb80, layouts_1_3.rst
+159  carrier    1.3, sign-off, PASS     +13.8    0        +5.1     62,729   0         0     58.1% util  b0da21f, deskew_1_3.rst
+160  carrier64  1.3, sign-off, PASS     +15.0    0        +5.5     74,234   0         0     66.2% util  b0da21f, deskew_1_3.rst
+161  carrierC1  1.3, sign-off, PASS     +12.3    0        +5.5     75,829   --        0     5 nets      b0da21f, deskew_1_3.rst
+162  top        deskew, new seed        -130.8   -3,805   -104.8   --       676       934   --          da226c6, deskew_1_3.rst
+163  top        register seed, GR       -38.4    -1,362   +1.6     --       643       --    --          scratch, deskew_1_3.rst
+164  top        logic seed, free, GR    -17.2    -26.9    -2.0     --       1,452     --    --          scratch, deskew_1_3.rst
+165  top        logic seed, held, GR    -148.4   -8,450   -5.7     --       73        --    --          scratch, deskew_1_3.rst
+166  top        held, mean start        +11.7    0        +5.4     --       59        0     6,080 hold  scratch, deskew_1_3.rst
+167  top        held, mean start        -27.4    -188.1   +5.3     --       62        0     5,305 hold  scratch, deskew_1_3.rst
+168  top        no placer, placed       -363.4   -30,216  --       --       177,692   --    --          scratch, deskew_1_3.rst
+169  top        held, median start      +22.1    0        +5.6     --       33        0     4,725 hold  b12cf1c, deskew_1_3.rst
+170  top64      layout                  +15.4    0        +3.9     --       92        0     4,413 hold  b12cf1c, deskew_1_3.rst
+171  topC1      first gate mapping      -17.9    --       +3.3     --       --        0     60 nets     b12cf1c, deskew_1_3.rst
+172  topC1      last-gate mapping       +15.3    0        +3.6     --       --        0     60 nets     53170c8, deskew_1_3.rst
+173  top        sign-off, PASS          +22.0    0        +5.7     20,448   --        0     26.1 skew   b12cf1c, deskew_1_3.rst
+174  top64      sign-off, stopped       --       --       --       --       --        --    --          b12cf1c, deskew_1_3.rst
+175  topC1      sign-off, FAIL routing  --       --       --       --       --        1     --          53170c8, deskew_1_3.rst
+176  top        layout                  +13.2    0        +5.2     --       48        0     4,251 hold  78fa8c4, deskew_1_3.rst
+177  top64      layout                  +30.1    0        +3.9     --       99        0     4,641 hold  78fa8c4, deskew_1_3.rst
+178  topC1      layout                  +24.1    0        +3.1     --       --        0     60 nets     e06ba7b, deskew_1_3.rst
+179  top        sign-off, FAIL skew     --       --       --       --       --        0     40.0 skew   78fa8c4, deskew_1_3.rst
+180  top64      sign-off, FAIL slew     --       --       --       --       --        0     0.326 ns    78fa8c4, deskew_1_3.rst
+181  top        layout                  +13.5    0        +5.3     --       48        0     4,255 hold  7f12a0f, deskew_1_3.rst
+182  top64      layout                  +23.1    0        +4.7     --       99        0     4,719 hold  7f12a0f, deskew_1_3.rst
+183  topC1      layout                  +26.9    0        +3.7     --       --        0     60 nets     7f12a0f, deskew_1_3.rst
+184  carrier    sign-off, PASS          +13.8    0        +5.1     62,729   0         0     58.1% util  78fa8c4, deskew_1_3.rst
+185  top        sign-off, FAIL skew     --       --       --       --       --        0     40.0 skew   7f12a0f, deskew_1_3.rst
+186  top64      sign-off, stopped       --       --       --       --       --        --    --          7f12a0f, deskew_1_3.rst
+187  topC1      sign-off, stopped       --       --       --       --       --        --    --          7f12a0f, deskew_1_3.rst
+188  top        layout                  +13.6    0        +5.2     --       48        0     4,244 hold  b1c1482, deskew_1_3.rst
+189  top64      layout                  +26.2    0        +5.2     --       99        0     4,718 hold  b1c1482, deskew_1_3.rst
+190  topC1      layout                  +26.5    0        +5.2     --       --        0     60 nets     b1c1482, deskew_1_3.rst
+191  carrier64  sign-off, PASS          +15.0    0        +5.5     74,234   0         0     66.2% util  7f12a0f, deskew_1_3.rst
+192  carrierC1  sign-off, stopped       --       --       --       --       --        --    --          b1c1482, deskew_1_3.rst
+193  carrierC1  sign-off, PASS          +12.3    0        +5.5     75,829   --        0     5 nets      b1c1482, deskew_1_3.rst
+194  top        sign-off, PASS          +13.8    0        +6.0     20,450   --        0     35.2 skew   b1c1482, deskew_1_3.rst
+195  top64      sign-off, PASS          +28.4    0        +5.2     20,635   --        0     19.8 skew   b1c1482, deskew_1_3.rst
+196  topC1      sign-off, FAIL routing  +26.7    0        +5.2     20,490   --        1     60 nets     b1c1482, deskew_1_3.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -268,6 +306,18 @@ the partitions' slack is their route stage's, and the tops' the last
 reading on OpenRCX's extraction, C1's top read the same way. Run 153 is the base partition's whole sign-off with
 ``--record``; its row gives sign-off's slack.
 
+Runs 159 to 196 are the deskew repair on release 1.3's base layers (Run
+Record: Deskew Realignment in Release 1.3). Runs 159 to 161 signed off the
+three partitions, whose RTL did not change. Runs 162 to 169 are the base
+top's placement attempts with the mended RTL, 170 to 172 the 64QAM top and
+C1's top on the kept placement, and 173 to 196 the sign-offs and the
+layouts that each fault they found led to. The tops' slack is the last
+reading on OpenRCX's extraction, that of sign-off rows sign-off's own, and
+a stopped run was taken off when a later layout made it stale. Runs 184
+and 191 to 193 signed the partitions off again with ``--record`` on the
+final commit's tree, since an earlier figure file was lost; 192 was stopped
+by the kernel when memory ran out.
+
 2. Records
 ==========
 
@@ -306,4 +356,5 @@ Record                         Subject
 ``hold_repair_1_2.rst``        the tops' hold cells of release 1.2 by stage, the two extractions' split and the hold recovery
 ``release_1_2.rst``            the release run of release 1.2 from a clean clone
 ``layouts_1_3.rst``            release 1.3's base layers and change C1, their figures and the one sign-off run
+``deskew_1_3.rst``             the deskew's realignment repair, its tests, the base top's placement as an ECO and the sign-offs
 =============================  ============================================================

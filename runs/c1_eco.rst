@@ -35,9 +35,12 @@ drive, and the spares by name and tie net (``eco/c1/carrier.tcl``,
 - Top: each carrier's configuration register ``config_address[0]`` takes
   ``a0 | (~a3 & ~a1 & a2 & d3 & d2 & d1 & d0)`` from the D inputs of its
   own configuration registers, which carry the stage's values in true
-  polarity under the partition (H4). Six gates a carrier (NOR2, NAND2,
-  NAND3, NOR2, AOI21, INVx2) come from one cluster, 12.9 to 23.4 um from
-  the registers.
+  polarity under the partition (H4). Six gates a carrier come from one
+  cluster, 12.9 to 23.4 um from the registers. From release 1.3 they are
+  NAND2, NAND3, NOR3 and two inverters ahead of one OAI21 that takes
+  ``a3``, which comes last from the stage across the die (Run Record:
+  Deskew Realignment in Release 1.3, section 4). Before, NOR2, NAND2,
+  NAND3, NOR2, AOI21 and INVx2 put three gates after ``a3``.
 
 3. Routing only the change's nets
 =================================

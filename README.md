@@ -13,111 +13,108 @@ The design has 32 `fakeregfile_64x64` macros.
 
 <img src="doc/images/icic_top_routed.png" width="600" alt="routed top">
 
-The picture shows the routed top of the base revision with release 1.2's
+The picture shows the routed top of the base revision with release 1.3's
 base layers, with the four partitions in blue, the 16 deskew macros in
 yellow upright in the vertical channels, and the top's signal wiring in the
 channels and over the partitions' west and east strips. It is drawn by
-`make top-picture` from the layout of run 118, and `make carrier-picture`
+`make top-picture` from the layout of run 188, and `make carrier-picture`
 draws the partition's routed layout in
 [doc/images/icic_carrier_routed.png](doc/images/icic_carrier_routed.png),
 with its column of four sample-buffer macros on the axis.
 
 ## Status
 
-Two revisions share one frozen floorplan: the base (QPSK and 16QAM, RTL
-frozen at ebde390) and the 64QAM revision, whose RTL and test changes are
-patches in `eco/qam64/`. Release 1.1 froze the partition outline at 2072
-sites by 654 rows (114.048 by 178.740 um) and the top's die at 505.872 by
-198.720 um (aspect 2.546), with every pin, macro and partition place and
-the power grid ([runs/outline_1_1.rst](runs/outline_1_1.rst)). The base top
-holds its registers at their places in release 1.0's placed top, and the
-revision is laid out as an ECO inside the base's floorplan
-([runs/qam64_eco.rst](runs/qam64_eco.rst)).
+Two revisions share one frozen floorplan: the base (QPSK and 16QAM) and
+the 64QAM revision, whose RTL and test changes are patches in `eco/qam64/`.
+The partition's RTL is frozen at ebde390, and the top's RTL has changed
+once since, in the deskew's alignment (commits da226c6 and 78fa8c4,
+[runs/deskew_1_3.rst](runs/deskew_1_3.rst)). Release 1.1 froze the
+partition outline at 2072 sites by 654 rows (114.048 by 178.740 um) and
+the top's die at 505.872 by 198.720 um (aspect 2.546), with every pin,
+macro and partition place and the power grid
+([runs/outline_1_1.rst](runs/outline_1_1.rst)). The base top holds its
+registers at their places in release 1.0's placed top
+(`flow/top/seed_1_0.def`) and its gates at the places that their fan-in
+cones had in the placed top before the deskew repair
+(`flow/top/logic_seed.txt`). The revision is laid out as an ECO inside the
+base's floorplan ([runs/qam64_eco.rst](runs/qam64_eco.rst)).
 
-Main builds release 1.2's base layers by default: spare cells at both
-levels of both revisions (28 clusters of 17 cells in the partition, 40
-along the top's channels, [doc/spare_cells.rst](doc/spare_cells.rst)) and a
-routed repair of the top that derates late clock wires by 1.21
-([runs/hold_path_1_1.rst](runs/hold_path_1_1.rst)). Change C1, in which the
-step-size packet controls adaptation (specification, section 14), is made
-on the 64QAM revision's layouts in metal only, on spare cells, at both
-levels (`eco/c1/`, [runs/c1_eco.rst](runs/c1_eco.rst)). `LAYOUT_RELEASE=1.3`
-builds release 1.3's base layers instead, which are not yet released.
+Main builds release 1.3's base layers by default (`LAYOUT_RELEASE=1.3`):
+spare cells at both levels of both revisions (28 clusters of 17 cells in
+the partition, 40 along the top's channels,
+[doc/spare_cells.rst](doc/spare_cells.rst)), a routed repair of the top
+that reads the layout as sign-off's extraction does and adds hold cells
+only where that reading needs them
+([runs/hold_repair_1_2.rst](runs/hold_repair_1_2.rst)), spare outputs kept
+reachable, and a partition repair that pads only ends under its margin
+([runs/area_recovery_1_2.rst](runs/area_recovery_1_2.rst)). Change C1, in
+which the step-size packet controls adaptation (specification, section
+14), is made on the 64QAM revision's layouts in metal only, on spare
+cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
+[runs/c1_eco.rst](runs/c1_eco.rst)).
 
-- **Release 1.2 is commit b19d95c.** A clean clone of it ran `make signoff
-  SIGNOFF_RELEASE=1` in one go (3 h 25 min, 18 steps), which rebuilt both
-  revisions and change C1 and signed off all six configurations with the
-  release bars, each SIGNOFF PASS: the base and 64QAM partitions (runs 121
-  and 122), C1's partition (123), the base and 64QAM tops (124 and 125) and
-  C1's top (126), with the same figures as the recorded runs 115 to 120
-  ([runs/release_1_2.rst](runs/release_1_2.rst)). The same run proved every
-  level equivalent to its RTL, checked the 64QAM revision and C1 as frozen
-  layouts, and passed every own target script, the survivor proofs and the
-  hand-off.
-- **Closed in release 1.2:** SIGNOFF PASS at the six configurations; the
-  64QAM revision's `frozen` check against the base (outline, pins, pin
-  order, V7 to M9) and C1's against the revision (`base_layers`, pins, pin
-  order, outline, and V7 to M9 at the top: no cell added, removed, moved
-  or resized, 5 and 60 nets routed again); equivalence of both revisions
-  and of C1; flat timing, SLVT share, channels, summed drop, scan shift,
-  four-state reset and views; the base top's hold at FF, +7.9 ps where
-  release 1.1 kept +1.2 ps.
-- **Open in release 1.2:** the partition utilizations, 58.5% for the base
-  against near 61% and 66.6% for the 64QAM revision against 65.5 to 66.5%
-  (66.3% without its spares), both listed in `signoff/pending`. The base
-  top holds 18,505 hold cells against release 1.1's 7,503 ([Run Record:
-  Hold Repair of Release 1.2](runs/hold_repair_1_2.rst)). The partition's
-  change C1 holds none of its layers, since the router lays each touched
-  net again whole. `make check-spare-pins` finds five spare outputs shut in
-  on release 1.2's layouts, two at each top and one in the 64QAM partition
-  ([runs/spare_pins.rst](runs/spare_pins.rst)).
-- **Release 1.3, in progress** (`LAYOUT_RELEASE=1.3`): the same RTL,
-  outline, pins, macros, grid and spares, with four changes to the base
-  layers and C1. (1) Hold repair at the top mends only the ends under its
-  margin, and the routed repair reads the layout as sign-off's extraction
-  does ([runs/hold_repair_1_2.rst](runs/hold_repair_1_2.rst)). (2) The
-  partition's routed hold repair pads only ends under its margin, which puts
-  the 64QAM partition at 66.2% with every spare
-  ([runs/area_recovery_1_2.rst](runs/area_recovery_1_2.rst)). (3) Spare
-  outputs shut in by the last route are opened again, and `make
-  check-spare-pins` passes on all four layouts. (4) C1 cuts only the branch
-  of a lost pin, so it changes no layer above M4 at either level
-  ([runs/c1_eco.rst](runs/c1_eco.rst), section 5). The routed repair
-  also takes out the hold cells that sign-off's reading leaves idle, so
-  the tops hold 5,103 and 6,216 hold cells (bars 8,250 and 7,410) and
-  read +25.5 and +14.4 ps of setup and +4.1 and +5.3 ps of hold on
-  OpenRCX's extraction of their final layouts
-  ([runs/layouts_1_3.rst](runs/layouts_1_3.rst)). Both partitions and
-  C1's partition passed whole sign-off with `--record` (runs 153, 154 and
-  157: setup +13.8, +15.0 and +12.3 ps, hold +5.1, +5.5 and +5.5 ps,
-  58.1% and 66.2%, with the revision's and C1's `frozen` checks). The
-  three tops were not signed off, C1's top reads +2.6 ps of hold against
-  the target of +3 ps, and release 1.3's clean-clone release run was not
-  made. Main therefore builds release 1.2's layouts by default and keeps
-  release 1.2's figures in `runs/signoff.csv`.
+- **Signed off on main (layouts of commit b1c1482):** five of the six
+  configurations gave SIGNOFF PASS with `--record`: the base, 64QAM and C1
+  partitions (runs 184, 191 and 193) and the base and 64QAM tops (runs 194
+  and 195), each with equivalence, coverage, mutants, gate-level
+  simulation, DRC and LVS, and the revision's `frozen` checks.
+  The deskew realigns after a reset or overflow that splits an alignment
+  event and arms no carrier in the cycle before a start: the top bench's
+  `realign` and `rearm` runs pass, and `make realign-sweep` realigns all
+  3,819 cases of event spacing and lag. The tops hold 4,244 and 4,718
+  hold cells (bars 8,250 and 7,410), the 64QAM partition routes at 66.2%
+  with its spares, `make check-spare-pins` finds no spare pin shut in on
+  the four layouts, C1 changes no layer above M4 at either level, and
+  `make equiv qam64-equiv c1-equiv-carrier c1-equiv-top` proves every
+  level of both revisions and of C1 equivalent to its RTL.
+- **Open: C1's top fails sign-off** (run 196, SIGNOFF FAIL on routing
+  alone): one corner spacing fault on M4 between `_16666_` and
+  `_16671_` at (139.509, 8.874) um, where C1's new wire of carrier 2's
+  address bit 1 joins its kept via beside bit 2 of the data. The router
+  does not check that rule; a first such fault in carrier 4 was cleared by
+  taking the cluster's inverters in the other order
+  ([runs/deskew_1_3.rst](runs/deskew_1_3.rst), section 4). Its other 29
+  checks passed (setup +26.7 ps, hold +5.2 ps, `frozen` against the
+  revision). `runs/signoff.csv` keeps release 1.2's figures for C1's top.
+- **Open:** release 1.3 has no release run yet: `make signoff
+  SIGNOFF_RELEASE=1` from a clean clone (about 3.5 h) was not made, so
+  release 1.3 has no commit, and the own target scripts (flat timing,
+  summed drop, SLVT share, channels) were not run on these layouts. The
+  base partition's utilization, 58.1% against near 61%, stays on the
+  pending list with its cause.
 - **Release 1.2** is commit b19d95c, **release 1.1** commit 6d27e94 and
-  **release 1.0** commit 49047e2. Each rebuilds from its own commit.
+  **release 1.0** commit 49047e2. Each rebuilds from its own commit; main
+  can no longer build release 1.2's layouts, since the top's RTL changed.
+  Release 1.2's flow settings (`LAYOUT_RELEASE=1.2`, with the routed
+  repair's clock wire derate) stay in the tree outside the default build
+  and CI, and lay out release 1.2 at b19d95c.
 - **Estimates:** memory macro timing rests on the kit's typical-only view.
 
 ## Targets and results
 
-The figures below come from the release runs of release 1.2 named in each
-column (listed in [runs/README.rst](runs/README.rst)), on the layouts that
-commit b19d95c rebuilt from a clean clone.
+The figures below come from the sign-off runs named in each column (listed
+in [runs/README.rst](runs/README.rst)), made with `--record` on the layouts
+of commit b1c1482; C1's top failed its routing check, and its column gives
+the figures of that run.
 
-| Target | Limit | Base partition (121) | Base top (124) | 64QAM partition (122) | 64QAM top (125) | C1 partition (123) | C1 top (126) |
+| Target | Limit | Base partition (184) | Base top (194) | 64QAM partition (191) | 64QAM top (195) | C1 partition (193) | C1 top (196, FAIL) |
 |---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +13.6 ps setup | +22.4 ps | +15.1 ps | +22.2 ps | +13.5 ps | +19.7 ps |
-| Hold at FF | met | +6.0 ps | +7.9 ps | +3.3 ps | +13.7 ps | +3.3 ps | +13.7 ps |
-| Scan shift, SS | 5.0 ns | +2,359 ps | +2,608 ps | +2,348 ps | +2,598 ps | +2,349 ps | +2,599 ps |
-| Port-register skew | 35.7 ps | 16.8 ps | 16.4 ps | 8.6 ps | 24.0 ps | 8.6 ps | 23.8 ps |
-| Partition utilization | 65.5 to 66.5% final, base near 61% | 58.5% (open) | -- | 66.6% (open), 66.3% without spares | -- | 66.6% | -- |
-| Static IR drop | 1% partition, 2% top, 3% summed | 0.57% VDD, 0.59% VSS | 1.60%, 1.70% | 0.53%, 0.58% | 1.38%, 1.44% | 0.53%, 0.58% | 1.38%, 1.44% |
-| Router and DRC violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +13.8 ps setup | +13.8 ps | +15.0 ps | +28.4 ps | +12.3 ps | +26.7 ps |
+| Hold at FF | met | +5.1 ps | +6.0 ps | +5.5 ps | +5.2 ps | +5.5 ps | +5.2 ps |
+| Scan shift, SS | 5.0 ns | +2,354 ps | +2,596 ps | +2,355 ps | +2,618 ps | +2,355 ps | +2,619 ps |
+| Port-register skew | 35.7 ps | 15.2 ps | 35.2 ps | 11.4 ps | 19.8 ps | 11.5 ps | 19.9 ps |
+| Partition utilization | 65.5 to 66.5% final, base near 61% | 58.1% (open) | -- | 66.2%, 65.9% without spares | -- | 66.2% | -- |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.56% VDD, 0.58% VSS | 1.53%, 1.70% | 0.53%, 0.58% | 1.46%, 1.64% | 0.53%, 0.58% | 1.46%, 1.64% |
+| Router and DRC violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 1 (corner spacing, M4), 0 |
 | Frozen | against the base, or for C1 the revision | -- | -- | outline, pins, pin order | outline, pins, pin order, V7 to M9 | base layers, pins, pin order, outline; 5 nets | base layers, pins, pin order, outline, V7 to M9; 60 nets |
-| Coverage; mutants, control | 90%; 85%, 70% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 96.7%, 100% | 100%, 100%; 96.7%, 100% | 100%, 99.0%; 96.7%, 100% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 96.7%, 100% |
-| Power, workload at TT | estimate | 128.4 mW | 732.4 mW | 138.0 mW | 770.4 mW | 138.0 mW | 770.5 mW |
+| Coverage; mutants, control | 90%; 85%, 70% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 93.3%, 95.0% | 100%, 100%; 96.7%, 100% | 100%, 99.0%; 93.3%, 95.0% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 93.3%, 95.0% |
+| Power, workload at TT | estimate | 127.9 mW | 730.9 mW | 137.4 mW | 767.6 mW | 137.4 mW | 767.6 mW |
+| Hold cells at the top | release 1.1 plus 10% | -- | 4,244 (8,250) | -- | 4,718 (7,410) | -- | -- |
 | Spare cells | -- | 476, 66.1 um2 | 680, 94.5 um2 | 476 | 680 | 1 used | 24 used |
+
+The own target scripts (flat timing across both levels, summed drop, SLVT
+share, channels) run in the release run and were not run on these
+layouts.
 
 ## Use
 
@@ -138,9 +135,11 @@ synthesis, layout, simulation and equivalence tools listed in
 | `signoff run signoff/icic_carrier.toml` | sign-off of the partition |
 | `signoff run signoff/icic_top.toml` | sign-off of the top |
 | `make qam64-layout` | the 64QAM revision's ECO at both levels in `build/qam64/` |
-| `LAYOUT_RELEASE=1.3` | release 1.3's base layers and change C1, which sets `TOP_HOLD_RECOVERY=1` (the top's hold recovery), `CARRIER_AREA_RECOVERY=1`, `SPARE_PIN_ACCESS=1` and `ECO_KEEP_BRANCHES=1` (C1 cuts only the branch of a lost pin), each of which can also be set alone |
-| `SPARES=0`, `TOP_CLOCK_WIRE_DERATE=` | release 1.1's layouts: no spare stage, no clock wire derate in the top's routed repair |
-| `SPARE_PIN_ACCESS=1` | the last route of each level is followed by a repair that opens every spare output it shut in (default 0, release 1.2's layouts) |
+| `LAYOUT_RELEASE=1.3` (default) | release 1.3's base layers and change C1, which sets `TOP_HOLD_RECOVERY=1` (the top's hold recovery), `CARRIER_AREA_RECOVERY=1`, `SPARE_PIN_ACCESS=1` and `ECO_KEEP_BRANCHES=1` (C1 cuts only the branch of a lost pin), each of which can also be set alone; `LAYOUT_RELEASE=1.2` turns the four off |
+| `SPARES=0`, `TOP_CLOCK_WIRE_DERATE=` | with `LAYOUT_RELEASE=1.2`, release 1.1's flow settings: no spare stage, no clock wire derate in the top's routed repair |
+| `SPARE_PIN_ACCESS=1` | the last route of each level is followed by a repair that opens every spare output it shut in |
+| `make realign-sweep` | the top bench's realignment case at every event spacing from 64 to 130 words and every lag from 0 to 56 cycles (`realign-sweep-selftest` runs it on a copy whose overflow returns every carrier) |
+| `make top-seed-export`, `make top-place-seed-export` | write the base top's committed register seed and logic seed again from builds of the current netlist |
 | `make check-spare-pins` | the check that every spare pin of both levels of both revisions can still be reached (`SPARE_PINS_ROOT` names another build) |
 | `CARRIER_AREA_RECOVERY=1` | the partition's routed hold repair pads only ends that miss the margin: the 64QAM partition at 66.2%, the base at 58.1% ([runs/area_recovery_1_2.rst](runs/area_recovery_1_2.rst)) |
 | `make carrier-rcx`, `make qam64-carrier-rcx` | the routed partition timed by the layout tool on an OpenRCX extraction made as sign-off makes it, both modes at SS and FF |
