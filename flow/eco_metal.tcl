@@ -967,7 +967,10 @@ proc eco_route {bottom top drc {change_layers {}}} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $route_top -droute_time_limit 1800 \
     -output_drc $drc
   foreach net $held { $net clearSpecial }
-  if {!$keep} { return }
+  if {!$keep} {
+    eco_faults_left [eco_mend_faults $bottom $top $drc 99] $drc
+    return
+  }
   foreach port $::eco_ports { odb::dbBTerm_destroy $port }
   set ::eco_ports {}
 
@@ -1051,6 +1054,7 @@ proc eco_route {bottom top drc {change_layers {}}} {
       eco_note "$name: [llength $removed] dead-end shapes that the route left are removed"
     }
   }
+  set left [eco_mend_faults $bottom $top $drc $top_level]
   set upper_after [eco_upper_shapes $top_level]
   foreach name $::eco_touched {
     set before [expr {[dict exists $upper_before $name] ? [lsort [dict get $upper_before $name]] : {}}]
@@ -1067,7 +1071,108 @@ proc eco_route {bottom top drc {change_layers {}}} {
       dict set ::eco_routed_above $name $layers
     }
   }
+  eco_faults_left $left $drc
+}
 
+# ----------------------------------------------------------------------------
+# Faults after the route
+# ----------------------------------------------------------------------------
+# The router drops a net's patches where it routes the net again, and the
+# loose vias and set-aside wire that come back after the route were not
+# there for it to see. A new branch can so end beside another net's line end
+# where a rule fails, such as M4's corner spacing. The whole layout is
+# therefore checked after the route. The change's nets that the faults name
+# are routed again together, over the design's layers and with every other
+# net held, so that the router mends its own faults on them. A net whose
+# wire above the change's layers that route alters gets its first wire back
+# and is not tried again. ECO_MEND_ROUNDS bounds the rounds; the faults that
+# are left are returned.
+set ::eco_mend_rounds [expr {[info exists ::env(ECO_MEND_ROUNDS)] ? $::env(ECO_MEND_ROUNDS) : 3}]
+
+# A fault counts where it names a signal net. The router's check also reads
+# the grid's straps over a macro's obstructions as shorts; the change alters
+# neither, and the revision's layout has them too.
+proc eco_check {path} {
+  drt::check_drc -output_file $path
+  set block [ord::get_db_block]
+  set entries {}
+  set other 0
+  foreach entry [eco_report_read $path] {
+    set signal 0
+    foreach source [eco_report_sources $entry] {
+      if {![string match net:* $source]} { continue }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} { set signal 1 }
+    }
+    if {$signal} { lappend entries $entry } else { incr other }
+  }
+  file delete $path
+  if {$other} { eco_note "$other faults of the check name no signal net, so they are not the change's" }
+  return $entries
+}
+
+proc eco_upper_of {shapes top_level} {
+  return [lsort [lmap shape $shapes { expr {[eco_shape_level $shape] > $top_level ? $shape : [continue]} }]]
+}
+
+proc eco_mend_faults {bottom top drc top_level} {
+  set block [ord::get_db_block]
+  set stuck {}
+  for {set round 1} {1} {incr round} {
+    set entries [eco_check $drc.check]
+    if {![llength $entries] || $round > $::eco_mend_rounds} { return $entries }
+    set free {}
+    foreach entry $entries {
+      foreach source [eco_report_sources $entry] {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && [lsearch -exact $::eco_touched $name] >= 0 &&
+            [lsearch -exact $stuck $name] < 0} {
+          lappend free $name
+        }
+      }
+    }
+    set free [lsort -unique $free]
+    eco_note "round $round after the route: [llength $entries] faults, the change's nets among them: [expr {[llength $free] ? [join $free {, }] : {none}}]"
+    if {![llength $free]} { return $entries }
+    set before {}
+    foreach name $free {
+      set net [$block findNet $name]
+      dict set before $name [expr {[$net getWire] eq "NULL" ? {} : [eco_wire_shapes [$net getWire]]}]
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [lsearch -exact $free [$net getName]] >= 0 || [$net getWire] eq "NULL"} { continue }
+      $net setSpecial
+      lappend held $net
+    }
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit 1800 \
+      -output_drc $drc.mend
+    foreach net $held { $net clearSpecial }
+    file delete $drc.mend
+    foreach name $free {
+      set net [$block findNet $name]
+      set after [expr {[$net getWire] eq "NULL" ? {} : [eco_wire_shapes [$net getWire]]}]
+      if {[eco_upper_of [dict get $before $name] $top_level] eq [eco_upper_of $after $top_level]} {
+        eco_note "$name: routed again to mend the faults that named it"
+        continue
+      }
+      eco_note "$name: the route that was to mend its faults altered its wire above the change's layers, so it keeps its wire"
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      eco_wire_write [odb::dbWire_create $net] [dict get $before $name]
+      lappend stuck $name
+    }
+  }
+}
+
+# Faults that are left stop the stage, listed in the route's report folder.
+proc eco_faults_left {entries drc} {
+  if {![llength $entries]} {
+    eco_note "no faults after the route"
+    return
+  }
+  set path [file rootname $drc].left.drc
+  eco_report_write $path $entries
+  error "eco: [llength $entries] faults are left after the route, listed in $path"
 }
 
 proc eco_write_record {path} {

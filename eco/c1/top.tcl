@@ -21,9 +21,6 @@ foreach carrier {1 2 3 4} {
   set target [lindex $address 0]
 
   lassign [eco_middle [concat $address $data]] x y
-  # The two inverters are taken in this order because in the other, carrier
-  # 4's address bit 0 reached its inverter past a line end on M4 that broke
-  # sign-off's corner spacing rule, which the router does not check.
   lassign [spare_group {NAND2x1 NAND3x1 NOR3x1 INVx2 INVx2 OAI21x1} $x $y] high low term clear off last
 
   eco_connect $high A $d3
