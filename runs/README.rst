@@ -204,6 +204,9 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 194  top        sign-off, PASS          +13.8    0        +6.0     20,450   --        0     35.2 skew   b1c1482, deskew_1_3.rst
 195  top64      sign-off, PASS          +28.4    0        +5.2     20,635   --        0     19.8 skew   b1c1482, deskew_1_3.rst
 196  topC1      sign-off, FAIL routing  +26.7    0        +5.2     20,490   --        1     60 nets     b1c1482, deskew_1_3.rst
+197  topC1      layout, faults mended   +26.5    0        +5.2     --       --        0     60 nets     9d42a0e, deskew_1_3.rst
+198  topC1      layout, no mend round   --       --       --       --       --        1     stopped     9d42a0e, deskew_1_3.rst
+199  topC1      sign-off, PASS          +26.7    0        +5.2     20,490   --        0     19.9 skew   9d42a0e, deskew_1_3.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The

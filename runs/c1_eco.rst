@@ -55,6 +55,20 @@ wires. Nets that only gained one keep them, and the router adds the branch:
 a long net of the first top mapping, rerouted whole on M2 to M4, read 473
 ps of wire and -393.2 ps of slack.
 
+The router's own check then reads the whole layout. Where a fault names
+one of the change's nets, those nets are routed again together over the
+level's whole range with every other net held, so that the router mends
+its own fault; a net whose wire above the change's layers that route
+would alter keeps its first wire, and a fault that names a signal net and
+is left stops the stage. The check is needed because the route holds
+every other net, puts the set-aside wire and its vias back after it, and
+drops the patches of the nets it routes again: at the top, carrier 2's
+address bit 1 lost the M4 patch at its kept via beside bit 2 of the data,
+which broke the corner spacing rule (Run Record: Deskew Realignment in
+Release 1.3, section 6). The router's check also reads the grid's straps
+over the partition's macros as shorts; those name no signal net, and the
+revision's layout has them too.
+
 One spare's output, ``spare_13_nor2x1_1``, was shut in by the base
 layers' wires (DRT-0073), since the base's router had run other nets over
 the unused pin. The change avoids it (``C1_AVOID_top``), and each carrier

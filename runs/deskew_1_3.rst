@@ -135,8 +135,8 @@ and the layouts built again.
 - C1's top failed its routing check on one corner spacing fault on M4
   between ``_20205_`` (carrier 4's address bit 0) and ``net9732`` at
   (428.058, 8.730) um (run 175). The net's new tap ended in a line end
-  there, which the router does not check. With the cluster's two inverters
-  taken in the other order the tap routes elsewhere. C1's own stage also
+  there. With the cluster's two inverters taken in the other order the tap
+  routes elsewhere (the cause, in section 6, was found later). C1's own stage also
   read its layout on the router's extraction (hold -15.1 ps against +3.8
   ps on OpenRCX's), and now reads OpenRCX's as the tops' repair does.
 - After 78fa8c4 the base top failed port skew twice (runs 179 and 185):
@@ -187,7 +187,7 @@ C1 top            196   SIGNOFF FAIL  +26.7 ps  +5.2 ps   1.64%       19.9 ps   
 C1's top failed its routing check alone, on one corner spacing fault on M4
 between ``_16666_`` and ``_16671_`` at (139.509, 8.874) um: C1's new wire
 of carrier 2's address bit 1 leaves its kept via there beside bit 2 of the
-data, which the router does not check. Routing the change's nets first,
+data (the cause is given in section 6). Routing the change's nets first,
 so that they keep off their neighbours, left the wire as it was, an
 obstruction at the fault did not move it either, since it leaves the
 net's kept via there, and routing the change on M2 and M3 alone left
@@ -197,3 +197,46 @@ figure file and runs 184, 191 and 193 recorded them again, with run 192
 stopped by the kernel when memory ran out beside three top sign-offs.
 Not run on these layouts: the release run and the own target scripts
 (flat timing, summed drop, SLVT share, channels).
+
+6. Metal change checked after its route
+=======================================
+
+The fault of run 196 was not in the router's rule set but in what the
+change's route saw. The revision's wire of ``_16666_`` has an M4 patch at
+its via at (139.548, 8.850) um that lines its end up with the end of
+``_16671_``'s wire on the next track. The change's route holds every
+other net, stands for the set-aside part's vias by ports, and routes the
+touched nets again; it dropped the patch, and the via came back after the
+route beside the other line end. The router's own check (the one that
+sign-off's routing check runs) found the fault in the stage's last report
+(``10_metal_eco.check_drc``), and nothing stopped on it.
+
+``flow/eco_metal.tcl`` (commit 9d42a0e) now checks the whole layout after
+the route, routes the change's nets that a fault names again together
+over the level's whole range with every other net held, keeps a net's
+first wire where that route would alter it above the change's layers, and
+stops the stage on any fault left that names a signal net. This covers
+every net that the change rewires at both levels. The runs are listed in
+the following table.
+
+===  ===============================  ==========================================================
+Run  Stage                            Outcome
+===  ===============================  ==========================================================
+197  C1 top, with the check           one fault after the route (``_16666_``, ``_16671_``); one
+                                      round restored the M4 patch ``RECT ( -56 -12 -11 12 )`` at
+                                      the via and changed nothing else; no fault left; +26.5 ps
+                                      setup, +5.2 ps hold on OpenRCX's reading
+198  C1 top, ``ECO_MEND_ROUNDS=0``    stopped on the one fault, as a stage must without the mend
+--   C1 partition, with the check     no fault that names a signal net (164 of the router's check
+                                      read the grid's straps over the macros as shorts, as in the
+                                      revision's layout); DEF identical to that of run 193
+199  C1 top sign-off, ``--record``    SIGNOFF PASS, 30 checks
+===  ===============================  ==========================================================
+
+Run 199 read +26.7 ps of setup at SS, +5.2 ps of hold at FF, 19.9 ps of
+port skew, 1.46% and 1.64% of drop and 767.6 mW at TT, passed its frozen
+checks against the revision (base layers, pins, pin order, outline, V7 to
+M9), and found no routing fault. C1 still changes no layer above M4 at
+either level. The cluster's inverter order of run 175 stays, since it is
+the mapping that the layouts were built with.
+

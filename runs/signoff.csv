@@ -52,18 +52,18 @@ icic_top,synth_cells,20450
 icic_top,timed_endpoints,50794
 icic_top,wire_length_um,808158
 icic_top_c1,bench_symbols_per_cycle,8
-icic_top_c1,cell_area_um2,6142.39
+icic_top_c1,cell_area_um2,5902.48
 icic_top_c1,core_area_um2,100254
 icic_top_c1,die_area_um2,100527
 icic_top_c1,excepted_endpoints,0
-icic_top_c1,exceptions,4
-icic_top_c1,hold_slack_ns,0.013665
+icic_top_c1,exceptions,5
+icic_top_c1,hold_slack_ns,0.005207
 icic_top_c1,period_ns,0.714
-icic_top_c1,power_mw,770.455
-icic_top_c1,setup_slack_ns,0.019665
-icic_top_c1,synth_cells,20427
-icic_top_c1,timed_endpoints,51082
-icic_top_c1,wire_length_um,821211
+icic_top_c1,power_mw,767.607
+icic_top_c1,setup_slack_ns,0.026679
+icic_top_c1,synth_cells,20490
+icic_top_c1,timed_endpoints,51178
+icic_top_c1,wire_length_um,825756
 icic_top_qam64,bench_symbols_per_cycle,8
 icic_top_qam64,cell_area_um2,5902.48
 icic_top_qam64,core_area_um2,100254

@@ -53,11 +53,12 @@ which the step-size packet controls adaptation (specification, section
 cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
 [runs/c1_eco.rst](runs/c1_eco.rst)).
 
-- **Signed off on main (layouts of commit b1c1482):** five of the six
-  configurations gave SIGNOFF PASS with `--record`: the base, 64QAM and C1
-  partitions (runs 184, 191 and 193) and the base and 64QAM tops (runs 194
-  and 195), each with equivalence, coverage, mutants, gate-level
-  simulation, DRC and LVS, and the revision's `frozen` checks.
+- **Signed off on main:** all six configurations gave SIGNOFF PASS with
+  `--record`: the base, 64QAM and C1 partitions (runs 184, 191 and 193)
+  and the base and 64QAM tops (runs 194 and 195) on the layouts of commit
+  b1c1482, and C1's top (run 199) on that of commit 9d42a0e, each with
+  equivalence, coverage, mutants, gate-level simulation, DRC and LVS, and
+  the revision's `frozen` checks.
   The deskew realigns after a reset or overflow that splits an alignment
   event and arms no carrier in the cycle before a start: the top bench's
   `realign` and `rearm` runs pass, and `make realign-sweep` realigns all
@@ -66,20 +67,14 @@ cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
   with its spares, `make check-spare-pins` finds no spare pin shut in on
   the four layouts, C1 changes no layer above M4 at either level, and
   `make equiv qam64-equiv c1-equiv-carrier c1-equiv-top` proves every
-  level of both revisions and of C1 equivalent to its RTL.
-- **Open: C1's top fails sign-off** (run 196, SIGNOFF FAIL on routing
-  alone): one corner spacing fault on M4 between `_16666_` and
-  `_16671_` at (139.509, 8.874) um, where C1's new wire of carrier 2's
-  address bit 1 joins its kept via beside bit 2 of the data. The router
-  does not check that rule; a first such fault in carrier 4 was cleared by
-  taking the cluster's inverters in the other order
-  ([runs/deskew_1_3.rst](runs/deskew_1_3.rst), section 4). Its other 29
-  checks passed (setup +26.7 ps, hold +5.2 ps, `frozen` against the
-  revision). `runs/signoff.csv` keeps release 1.2's figures for C1's top.
-- **Open:** release 1.3 has no release run yet: `make signoff
-  SIGNOFF_RELEASE=1` from a clean clone (about 3.5 h) was not made, so
-  release 1.3 has no commit, and the own target scripts (flat timing,
-  summed drop, SLVT share, channels) were not run on these layouts. The
+  level of both revisions and of C1 equivalent to its RTL. C1's metal
+  change checks the layout after its route and routes again the change's
+  nets that a fault names (`flow/eco_metal.tcl`,
+  [runs/deskew_1_3.rst](runs/deskew_1_3.rst), section 6).
+- **Open:** release 1.3's release run, `make signoff SIGNOFF_RELEASE=1`
+  from a clean clone (about 3.5 h), has not finished, so release 1.3 has
+  no commit yet, and the own target scripts (flat timing, summed drop,
+  SLVT share, channels) have no result of that run. The
   base partition's utilization, 58.1% against near 61%, stays on the
   pending list with its cause.
 - **Release 1.2** is commit b19d95c, **release 1.1** commit 6d27e94 and
@@ -94,10 +89,9 @@ cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
 
 The figures below come from the sign-off runs named in each column (listed
 in [runs/README.rst](runs/README.rst)), made with `--record` on the layouts
-of commit b1c1482; C1's top failed its routing check, and its column gives
-the figures of that run.
+of commit b1c1482, and for C1's top on that of commit 9d42a0e.
 
-| Target | Limit | Base partition (184) | Base top (194) | 64QAM partition (191) | 64QAM top (195) | C1 partition (193) | C1 top (196, FAIL) |
+| Target | Limit | Base partition (184) | Base top (194) | 64QAM partition (191) | 64QAM top (195) | C1 partition (193) | C1 top (199) |
 |---|---|---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 0.714 ns | +13.8 ps setup | +13.8 ps | +15.0 ps | +28.4 ps | +12.3 ps | +26.7 ps |
 | Hold at FF | met | +5.1 ps | +6.0 ps | +5.5 ps | +5.2 ps | +5.5 ps | +5.2 ps |
@@ -105,7 +99,7 @@ the figures of that run.
 | Port-register skew | 35.7 ps | 15.2 ps | 35.2 ps | 11.4 ps | 19.8 ps | 11.5 ps | 19.9 ps |
 | Partition utilization | 65.5 to 66.5% final, base near 61% | 58.1% (open) | -- | 66.2%, 65.9% without spares | -- | 66.2% | -- |
 | Static IR drop | 1% partition, 2% top, 3% summed | 0.56% VDD, 0.58% VSS | 1.53%, 1.70% | 0.53%, 0.58% | 1.46%, 1.64% | 0.53%, 0.58% | 1.46%, 1.64% |
-| Router and DRC violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 1 (corner spacing, M4), 0 |
+| Router and DRC violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Frozen | against the base, or for C1 the revision | -- | -- | outline, pins, pin order | outline, pins, pin order, V7 to M9 | base layers, pins, pin order, outline; 5 nets | base layers, pins, pin order, outline, V7 to M9; 60 nets |
 | Coverage; mutants, control | 90%; 85%, 70% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 93.3%, 95.0% | 100%, 100%; 96.7%, 100% | 100%, 99.0%; 93.3%, 95.0% | 100%, 100%; 96.7%, 100% | 100%, 99.1%; 93.3%, 95.0% |
 | Power, workload at TT | estimate | 127.9 mW | 730.9 mW | 137.4 mW | 767.6 mW | 137.4 mW | 767.6 mW |
