@@ -207,6 +207,12 @@ Run  Level      Stage reached           WNS ps   TNS ps   Hold ps  Cells    Over
 197  topC1      layout, faults mended   +26.5    0        +5.2     --       --        0     60 nets     9d42a0e, deskew_1_3.rst
 198  topC1      layout, no mend round   --       --       --       --       --        1     stopped     9d42a0e, deskew_1_3.rst
 199  topC1      sign-off, PASS          +26.7    0        +5.2     20,490   --        0     19.9 skew   9d42a0e, deskew_1_3.rst
+200  carrier    release sign-off, PASS  +13.8    0        +5.1     62,729   0         0     58.1% util  6a5d97b, release_1_3.rst
+201  carrier64  release sign-off, PASS  +15.0    0        +5.5     74,234   0         0     66.2% util  6a5d97b, release_1_3.rst
+202  carrierC1  release sign-off, PASS  +12.3    0        +5.5     75,829   0         0     66.2% util  6a5d97b, release_1_3.rst
+203  top        release sign-off, PASS  +13.8    0        +6.0     20,450   --        0     730.9 mW    6a5d97b, release_1_3.rst
+204  top64      release sign-off, PASS  +28.4    0        +5.2     20,635   --        0     767.6 mW    6a5d97b, release_1_3.rst
+205  topC1      release sign-off, PASS  +26.7    0        +5.2     20,490   --        0     767.6 mW    6a5d97b, release_1_3.rst
 ===  =========  ======================  =======  =======  =======  =======  ========  ====  ==========  ===============================
 
 "carrier64" is the partition of the 64QAM revision. "est." marks the synthesis estimate, which has no placement or tree. The
@@ -319,7 +325,12 @@ reading on OpenRCX's extraction, that of sign-off rows sign-off's own, and
 a stopped run was taken off when a later layout made it stale. Runs 184
 and 191 to 193 signed the partitions off again with ``--record`` on the
 final commit's tree, since an earlier figure file was lost; 192 was stopped
-by the kernel when memory ran out.
+by the kernel when memory ran out. Runs 197 to 199 are C1's top with the
+metal change's check after its route: the stage with it (197), without its
+mending round (198, stopped on the one fault) and the sign-off with
+``--record`` (199). Runs 200 to 205 are the release runs (``--release``)
+of ``make signoff`` on a clean clone of commit 6a5d97b (Run Record:
+Release 1.3).
 
 2. Records
 ==========
@@ -359,5 +370,6 @@ Record                         Subject
 ``hold_repair_1_2.rst``        the tops' hold cells of release 1.2 by stage, the two extractions' split and the hold recovery
 ``release_1_2.rst``            the release run of release 1.2 from a clean clone
 ``layouts_1_3.rst``            release 1.3's base layers and change C1, their figures and the one sign-off run
-``deskew_1_3.rst``             the deskew's realignment repair, its tests, the base top's placement as an ECO and the sign-offs
+``deskew_1_3.rst``             the deskew's realignment repair, its tests, the base top's placement as an ECO, the sign-offs and the metal change's check after its route
+``release_1_3.rst``            the release run of release 1.3 from a clean clone, and the own targets on its layouts
 =============================  ============================================================

@@ -53,12 +53,15 @@ which the step-size packet controls adaptation (specification, section
 cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
 [runs/c1_eco.rst](runs/c1_eco.rst)).
 
-- **Signed off on main:** all six configurations gave SIGNOFF PASS with
-  `--record`: the base, 64QAM and C1 partitions (runs 184, 191 and 193)
-  and the base and 64QAM tops (runs 194 and 195) on the layouts of commit
-  b1c1482, and C1's top (run 199) on that of commit 9d42a0e, each with
-  equivalence, coverage, mutants, gate-level simulation, DRC and LVS, and
-  the revision's `frozen` checks.
+- **Release 1.3 is commit 6a5d97b.** Its release run, `make signoff
+  SIGNOFF_RELEASE=1` from a clean clone, passed all 18 steps (runs 200 to
+  205, [runs/release_1_3.rst](runs/release_1_3.rst)): the six
+  configurations (base, 64QAM and C1, each at both levels) gave SIGNOFF
+  PASS with the release bars, each with equivalence, coverage, mutants,
+  gate-level simulation, DRC and LVS, and the revision's `frozen` checks,
+  and every own target script passed on the layouts of all three. The
+  layouts are byte for byte those recorded with `--record` in runs 184,
+  191, 193, 194, 195 (commit b1c1482) and 199 (C1's top, commit 9d42a0e).
   The deskew realigns after a reset or overflow that splits an alignment
   event and arms no carrier in the cycle before a start: the top bench's
   `realign` and `rearm` runs pass, and `make realign-sweep` realigns all
@@ -71,12 +74,10 @@ cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
   change checks the layout after its route and routes again the change's
   nets that a fault names (`flow/eco_metal.tcl`,
   [runs/deskew_1_3.rst](runs/deskew_1_3.rst), section 6).
-- **Open:** release 1.3's release run, `make signoff SIGNOFF_RELEASE=1`
-  from a clean clone (about 3.5 h), has not finished, so release 1.3 has
-  no commit yet, and the own target scripts (flat timing, summed drop,
-  SLVT share, channels) have no result of that run. The
-  base partition's utilization, 58.1% against near 61%, stays on the
-  pending list with its cause.
+- **Open:** the base partition's utilization, 58.1% against near 61%,
+  stays on the pending list with its cause (`signoff/pending`). The
+  thinnest margin is the base design's flat hold in shift mode at FF,
+  +1.0 ps.
 - **Release 1.2** is commit b19d95c, **release 1.1** commit 6d27e94 and
   **release 1.0** commit 49047e2. Each rebuilds from its own commit; main
   can no longer build release 1.2's layouts, since the top's RTL changed.
@@ -89,7 +90,10 @@ cells, at both levels, and cuts only the branch of a lost pin (`eco/c1/`,
 
 The figures below come from the sign-off runs named in each column (listed
 in [runs/README.rst](runs/README.rst)), made with `--record` on the layouts
-of commit b1c1482, and for C1's top on that of commit 9d42a0e.
+of commit b1c1482, and for C1's top on that of commit 9d42a0e; release 1.3's
+release run (runs 200 to 205, commit 6a5d97b) gave the same figures on the
+same layouts, but for the 64QAM top's port skew (18.7 ps). The own targets'
+rows come from that release run.
 
 | Target | Limit | Base partition (184) | Base top (194) | 64QAM partition (191) | 64QAM top (195) | C1 partition (193) | C1 top (199) |
 |---|---|---|---|---|---|---|---|
@@ -106,9 +110,14 @@ of commit b1c1482, and for C1's top on that of commit 9d42a0e.
 | Hold cells at the top | release 1.1 plus 10% | -- | 4,244 (8,250) | -- | 4,718 (7,410) | -- | -- |
 | Spare cells | -- | 476, 66.1 um2 | 680, 94.5 um2 | 476 | 680 | 1 used | 24 used |
 
-The own target scripts (flat timing across both levels, summed drop, SLVT
-share, channels) run in the release run and were not run on these
-layouts.
+| Own target | Limit | Base design | 64QAM design | C1 design |
+|---|---|---|---|---|
+| Flat timing, both levels: setup SS, hold FF (func) | 0 | +13.8, +4.1 ps | +15.0, +3.6 ps | +15.0, +3.6 ps |
+| Flat timing: hold FF (shift) | 0 | +1.0 ps | +3.6 ps | +3.6 ps |
+| Flat port-register skew | 35.7 ps | 27.2 ps | 15.7 ps | 15.6 ps |
+| Summed IR drop, VDD and VSS | 3% | 2.09%, 2.28% | 1.99%, 2.22% | 1.99%, 2.22% |
+| SLVT share | 25% | 13.4% | 13.8% | 13.8% |
+| Channel widths | 10.0 um | 9.936 to 9.990 um | 9.936 to 9.990 um | 9.936 to 9.990 um |
 
 ## Use
 
