@@ -195,8 +195,8 @@ router faults; none of the three was kept. The base top's port skew of 35.2 ps i
 Partition runs 159 to 161 passed first; their figures were lost from the
 figure file and runs 184, 191 and 193 recorded them again, with run 192
 stopped by the kernel when memory ran out beside three top sign-offs.
-Not run on these layouts: the release run and the own target scripts
-(flat timing, summed drop, SLVT share, channels).
+The release run and the own target scripts ran later on the same
+layouts, with C1's top mended (Run Record: Release 1.3).
 
 6. Metal change checked after its route
 =======================================
